@@ -1,0 +1,438 @@
+Esterhazy-SBM specification
+===========================
+
+Esterhazy-SBM is the subblock merge and affine motion unit of the 8K video
+decoder. For every subblock merge CU it builds the five-entry candidate list of
+ITU-T H.266 (clause 8.5.5, subblock-based merge and affine motion) and expands
+the chosen model into 4x4 subblock vectors. Affine AMVP CUs arrive with final
+control points and use only the expansion. Every other inter or intra CU passes
+through so that the unit keeps the neighbour and temporal motion that later CUs
+and pictures need. The unit is one flat ASAP7 macro, ``sbm``, clocked at 900 MHz,
+with seven SRAMs.
+
+The ports, beat formats and registers are in the interface document. The
+arithmetic that the model and the RTL share is in the arithmetic document. This
+document covers what the unit does with them, how it is built, and the
+floorplan and clocking.
+
+Normal operation
+----------------
+
+Software writes the picture registers and the first slice bank, sets
+``CONTROL.enable``, and the syntax decoder sends a picture start, then for each
+CTU a CTU start and the CTU's CUs in decoding order. Regular, GPM and affine AMVP
+CUs pull their motion from ``mv_``. The unit answers every subblock merge and
+affine AMVP CU with a header beat and its subblock beats on ``sb_``, and every CU
+with its temporal entries on ``tmv_``.
+
+For a subblock merge CU the unit looks up seven neighbours (A0, A1, A2, B0, B1,
+B2, B3 of clause 8.5.5), and builds the list in the standard's order:
+
+1. the SbTMVP candidate, when SbTMVP and temporal prediction are enabled and the
+   CU is at least 8x8;
+2. the inherited candidate from the left (first affine neighbour of A0, A1);
+3. the inherited candidate from above (first affine neighbour of B0, B1, B2);
+4. constructed candidates from the corners CP1 (B2, B3, A2), CP2 (B1, B0),
+   CP3 (A1, A0) and CP4 (collocated bottom-right), in the six combinations of
+   clause 8.5.5.6, the three-point ones only when six-parameter affine is
+   enabled;
+5. zero candidates up to ``MaxNumSubblockMergeCand``.
+
+The builder decides one candidate a cycle and stops at ``merge_subblock_idx``.
+An index at or beyond ``MaxNumSubblockMergeCand`` is taken as the last entry and
+sets ``ERROR.bad_index``. A ``MaxNumSubblockMergeCand`` of 0 is taken as 1.
+
+The chosen affine model is expanded into 4x4 vectors with the per-list bandwidth
+fallback, rounding and 18-bit clipping of clause 8.5.5.9. An SbTMVP candidate
+gives one motion for each 8x8 subblock, from the collocated field, and each of
+its four 4x4s carries it.
+
+Availability
+~~~~~~~~~~~~
+
+A neighbouring 4x4 is available when it lies inside the picture, has been
+decoded, belongs to an inter CU, and lies in the current CTU or in a neighbouring
+CTU that the CTU start marks available. The unit never decides slice, tile or
+subpicture boundaries itself.
+
+Temporal motion
+~~~~~~~~~~~~~~~
+
+The collocated picture is ``RefPicList[collocated_from_l0 ? 0 : 1][collocated_ref_idx]``
+of the CU's slice. Its field arrives on ``col_`` at 8x8 granularity with
+compressed vectors and POC distances. When the CTU start says that the right
+CTU is in another subpicture, SbTMVP positions are clipped at the current CTU's
+right edge and CP4 is unavailable where it would reach into the right CTU.
+POC distances are held in 8 bits, so a picture and each of its references must
+be within 127 pictures of each other in POC. Temporal entries leave on ``tmv_``
+for the picture-aligned 8x8 grid, as the interface document describes. A DMVR
+CU's entries carry the refined mark, and the vectors in them are the
+unrefined ones, which motion compensation replaces.
+
+Slice parameters
+~~~~~~~~~~~~~~~~
+
+Two slice banks hold the reference POC lists, long-term flags and collocated
+choice. A CTU start with its first-of-slice bit copies the named bank into the
+core and clears its ``loaded`` bit, and waits for a loaded bank. Software can
+therefore refill a bank as soon as ``loaded`` reads 0.
+
+Errors
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - action
+   * - reserved command type
+     - dropped, ``ERROR.bad_command``
+   * - CU outside the current CTU or the picture, or before a CTU start
+     - dropped after its ``mv_`` beats, ``ERROR.bad_position``
+   * - ``merge_subblock_idx`` beyond the list
+     - last entry used, ``ERROR.bad_index``
+   * - ``mv_`` beat or ``col_`` entry of the other parity
+     - dropped, ``ERROR.parity``
+   * - ``col_`` entry outside the CTU expected
+     - dropped, ``ERROR.col_order``
+   * - unmapped AXI4-Lite address
+     - SLVERR, no effect
+
+Resets and modes
+----------------
+
+The resets are described in the interface document. The core and the register
+file are timed together, so the register file feeds the core directly with a
+full core period. A core signal that the register file must see (an error event,
+the clear of a ``loaded`` bit) is held for two ``clk`` cycles, which always
+covers one ``reg_clk`` edge.
+
+In scan mode (``test_mode`` high) the reset synchronizers are bypassed and the
+clock gates are opened by ``scan_en``. Chains and shift timing are in the
+implementation section.
+
+Architecture
+------------
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - contents
+   * - ``u_linebuf_bank[0..3]``
+     - ``fakeram7_256x256``
+     - line buffer: the bottom 4x4 row of the CTU row above, 2,048 entries of
+       128 bits; entry ``e`` is in bank ``(e>>1)&3``, word ``e>>3``, half ``e&1``
+   * - ``u_horizon``
+     - ``fakeram7_64x256``
+     - horizon of the current CTU, indexed by diagonal
+   * - ``u_colbank[0..1]``
+     - ``fakeram_256x64``
+     - collocated field of the current CTU and of its right neighbour, entry
+       ``(y8 mod n)*n + (x8 mod n)`` for an n x n field of 8x8 entries
+
+Every SRAM sits behind a wrapper. The fakeram views have no write mask, so a
+line-buffer word is always written as a pair of entries.
+
+Horizon
+~~~~~~~
+
+The decoded part of a CTU is a staircase. Each corner point (c, r) of its
+boundary, in 4-sample units relative to the CTU, has its own diagonal
+d = c - r, and its entry holds the 4x4 at (c-1, r-1). The seven neighbours of a
+CU at (x, y) of size (w, h) are the entries d = x-y-h-1 (A0), x-y-h (A1),
+x-y-1 (A2), x-y (B2), x-y+1 (B3), x+w-y (B1) and x+w-y+1 (B0). A commit rewrites
+the w+h-1 entries from d = x-y-h+1 to x+w-y-1.
+
+In a 128x128 CTU, d runs from -32 to 32. The SRAM word is (d + base) mod 64,
+and base advances by the CTU width in 4x4 columns at each CTU start, which
+turns the left CTU's right column into the new CTU's left entries. The old
+d = 0 entry (the left CTU's bottom-right 4x4) then sits at d = -32, so A0 and A1
+of a CU at the CTU's bottom-left corner read the real record of the left
+CTU's bottom-right CU, control points included. Only d = 32 (the above-right
+4x4 of the CTU's top-right corner) comes from the line buffer.
+
+Entries d = 0 to 31 of a new CTU hold the previous CTU's bottom row until the
+line buffer has copied them. A flag per entry records whether the current CTU
+has written it, and entries with the flag clear are read from the line buffer.
+The row of each entry's corner point is kept in flops for availability.
+
+A horizon entry is the record of the 4x4's owner, 256 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[2:0]``
+     - owner type: 0 none, 1 regular, 2 affine, 3 SbTMVP, 4 GPM, 5 intra
+   * - ``[9:3]``, ``[16:10]``
+     - owner's x4 and y4, modulo 128
+   * - ``[19:17]``, ``[22:20]``
+     - owner's log2 width and height
+   * - ``[23]``, ``[24]``
+     - L0 and L1 used
+   * - ``[28:25]``, ``[32:29]``
+     - L0 and L1 reference index
+   * - ``[35:33]``
+     - BcwIdx
+   * - ``[36]``, ``[37]``
+     - L0 and L1 bandwidth fallback
+   * - ``[38]``
+     - six-parameter model
+   * - ``[146:39]``, ``[254:147]``
+     - affine owner: L0 and L1 control points 0, 1, 2 (x then y, 18 bits each);
+       other owners: the 4x4's L0 and L1 vectors in ``[74:39]`` and ``[110:75]``
+   * - ``[255]``
+     - zero
+
+An affine owner's 4x4 vector is computed by an extrapolation engine when a
+constructed candidate needs it, with the owner's own fallback, so it equals the
+vector that the evaluation array gave.
+
+Line buffer
+~~~~~~~~~~~
+
+A line-buffer entry holds the motion of one 4x4 of the bottom row of the CTU row
+above, 128 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[2:0]``
+     - owner type, as in the horizon
+   * - ``[38:3]``, ``[74:39]``
+     - L0 and L1 vectors of this 4x4
+   * - ``[78:75]``, ``[82:79]``
+     - L0 and L1 reference index, 15 for an unused list
+   * - ``[85:83]``
+     - BcwIdx
+   * - ``[96:86]``
+     - owner's x4
+   * - ``[99:97]``
+     - owner's log2 width
+   * - ``[100]``
+     - owner has the six-parameter model
+   * - ``[127:101]``
+     - zero
+
+An inherited candidate from a neighbour above the CTU row uses the stored
+vectors of the owner's bottom-left and bottom-right 4x4s (clause 8.5.5.5), which
+neighbour fetch reads from the line buffer with two more reads.
+
+At a CTU's end its bottom row is copied into the line buffer, in pairs of
+entries, during horizon cycles that the next CTU leaves idle. A commit that would
+overwrite an entry not yet copied waits for it. Before the copy overwrites the
+above row at the CTU's last column, that entry and the first column of its owner
+are kept in registers, because the next CTU's B2 and inherited candidate can
+still need them.
+
+Pipeline
+~~~~~~~~
+
+The recurrence that sets the throughput runs from taking a command to that CU's
+model being visible to the next lookup. For an 8x8 subblock merge CU it is 16
+cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - 1
+     - take the command, compute the seven positions
+   * - 2 to 8
+     - seven horizon reads, one a cycle, line-buffer reads beside them
+   * - 4 to 11
+     - extrapolation engines (three stages) and the temporal unit
+   * - 9 to 15
+     - list builder, one candidate a cycle
+   * - 16
+     - chosen model in the last-CU bypass register
+
+A lookup reads the bypass before the horizon. Horizon writes of a committed CU
+drain behind it. A lookup of an entry that is still pending (the edge of an
+SbTMVP CU whose subblock motion is not expanded yet) waits on a scoreboard. CTU
+and picture starts are decoded while the previous CU is in the pipeline, so
+they cost no cycle in steady state.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``sbm_intake``
+     - two-entry skid buffers on ``cmd_`` and ``mv_``, ready from flops
+   * - ``sbm_ctrl``
+     - command decoder and sequencer, picture and CTU context, slice copy,
+       drop rules after a reset, error events
+   * - ``sbm_nbr_fetch``
+     - neighbour positions, availability, horizon and line-buffer reads, bypass
+   * - ``sbm_horizon``
+     - horizon SRAM, base, written flags, corner rows, scoreboard
+   * - ``sbm_linebuf``
+     - four line-buffer banks, read mux, CTU-end copy
+   * - ``sbm_temporal``
+     - ``col_`` intake, collocated banks, lookups, decompression, POC scaling,
+       SbTMVP centre and subblocks, CP4
+   * - ``sbm_poc_scale``
+     - reciprocal table for ``td``, then the two multiplies, three stages
+   * - ``sbm_extrap``
+     - an affine model at a point, three stages (two instances)
+   * - ``sbm_list_builder``
+     - the candidate list, and the CU record of every CU type
+   * - ``sbm_commit``
+     - bypass register, horizon writes, per-4x4 motion of SbTMVP and GPM CUs
+   * - ``sbm_eval_array``
+     - ``LANES`` lanes, one 8x8 block a cycle with four lanes
+   * - ``sbm_eval_lane``
+     - one 4x4 vector pair, rounding and clipping
+   * - ``sbm_out_packer``
+     - header and subblock beats, output skid register
+   * - ``sbm_tmv_packer``
+     - temporal entries, vector compression
+   * - ``sbm_gpm_motion``
+     - stored motion of one 4x4 of a GPM CU
+   * - ``sbm_regfile``
+     - AXI4-Lite slave on ``reg_clk``
+   * - ``sbm_reset_sync``, ``sbm_clock_gate``
+     - reset synchronizer and clock gate wrappers
+   * - ``sbm_sram_*``
+     - SRAM wrappers
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+The CU record (``rec_*``) leaves the list builder for every CU, once, and goes
+to commit and to the evaluation side:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``rec_valid``
+     - 1
+     - a record this cycle; commit always takes it, and the list builder sends
+       one only while ``rec_room`` is high
+   * - ``rec_room``
+     - 1
+     - the evaluation side has room for another record
+   * - ``rec_cu_type``
+     - 3
+     - command type code (2 to 6)
+   * - ``rec_x4``, ``rec_y4``
+     - 11 each
+     - CU position
+   * - ``rec_log2w``, ``rec_log2h``
+     - 3 each
+     - CU size
+   * - ``rec_cand``, ``rec_index``, ``rec_comb``
+     - 3 each
+     - candidate type, merge index used and combination, as in the header
+   * - ``rec_six``
+     - 1
+     - six-parameter model
+   * - ``rec_pred``
+     - 2
+     - L0 and L1 used
+   * - ``rec_ref0``, ``rec_ref1``
+     - 4 each
+     - reference indices
+   * - ``rec_bcw``
+     - 3
+     - BcwIdx
+   * - ``rec_cp0``, ``rec_cp1``
+     - 108 each
+     - L0 and L1 control points; for a regular CU the vector is control point 0
+   * - ``rec_gpm``
+     - 88
+     - a GPM CU's ``mv_`` beat, bits 87 to 0
+   * - ``rec_dmvr``
+     - 1
+     - DMVR flag
+   * - ``rec_dist0``, ``rec_dist1``
+     - 8 each
+     - POC distance of the L0 and L1 reference (a GPM CU: of its first and
+       second partition)
+   * - ``rec_lt0``, ``rec_lt1``
+     - 1 each
+     - long-term flags of the same references
+
+SbTMVP subblock motion leaves the temporal unit as a stream of one 8x8
+subblock a beat, in raster order within the CU (``sbt_valid``, ``sbt_ready``,
+``sbt_last``, ``sbt_pred[1:0]``, ``sbt_mv0[35:0]``, ``sbt_mv1[35:0]``). Commit and
+the evaluation side both take each beat, so ``sbt_ready`` is the AND of their
+readies. Reference indices are 0 for a used list and BcwIdx is 0.
+
+Neighbour fetch gives the list builder one neighbour a beat (``nb_valid``,
+``nb_sel[3:0]``: 0 A0, 1 A1, 2 A2, 3 B0, 4 B1, 5 B2, 6 B3, 7 and 8 the bottom-left
+and bottom-right 4x4 of an owner above the CTU row), with its availability, the
+owner record, the owner's position relative to the CU, and ``nb_above`` when it
+came from the line buffer.
+
+Sizing
+~~~~~~
+
+``LANES`` sets the evaluation array, with four lanes planned and two to six
+accepted. A 128x128 CU takes 1,024/``LANES`` cycles. With four lanes the array
+expands one 8x8 block a cycle, so the temporal output keeps pace with it.
+
+Implementation
+--------------
+
+Clocks
+~~~~~~
+
+``clk`` and ``reg_clk`` arrive on their own pins from one PLL and are timed
+together with their trees balanced. The seven SRAMs hang on an early branch of
+the ``clk`` tree, about 60 ps ahead of the registers, so that their 50 ps input
+hold is met by skew. Their inputs keep over 700 ps of setup.
+
+Floorplan
+~~~~~~~~~
+
+The outline is 1.5 times as tall as wide, at 53% starting utilization counted
+after the scan swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - content
+   * - south edge
+     - the four line-buffer macros in a row, two mirrored pairs each facing a
+       12 um channel; AXI4-Lite pins in the gap between the pairs, the register
+       file above it
+   * - west edge
+     - ``cmd_`` and ``mv_`` pins at mid-height; the horizon macro in the
+       north-west, pins facing east; neighbour fetch and commit between them
+   * - north edge
+     - ``col_`` and ``tmv_`` pins at the middle; the two collocated macros below
+       them; the temporal unit south of those
+   * - centre
+     - extrapolation engines and list builder
+   * - east edge
+     - bit slices from west to east: candidate registers, lanes, output skid
+       register, two bits a row; ``sb_`` pins above the line-buffer row, in
+       slice order
+
+Signals use M1 to M7. The power grid has M1 and M2 rails, straps that reach the
+macros' M4 pins, and the main mesh on M8 and M9, which carries the supply pins.
+
+Scan
+~~~~
+
+Sixteen chains are stitched by location: fifteen on ``clk`` and one on
+``reg_clk``, so no chain crosses a clock. Reset synchronizers stay out of the
+chains. Scan mode shifts at 100 MHz on both clocks.

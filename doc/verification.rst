@@ -1,0 +1,295 @@
+Esterhazy-SBM verification
+==========================
+
+The top-level testbench ``sbm_tb`` (``tb/sbm_tb.sv``) drives the ports of
+``sbm`` as the syntax decoder, the frame-store DMA, motion compensation and
+software would, and checks every output against the reference model's case
+files in ``tests/cases``. It was written from the interface document and the
+specification, not from the RTL. It instantiates the design once, as ``dut``, by
+named ports, and reaches nothing inside it.
+
+Running the testbench
+---------------------
+
+Build the bench with Verilator and run it from the repository root, once for
+each run in the table further down:
+
+.. code-block:: none
+
+   verilator --binary --timing -Wno-fatal --top-module sbm_tb -Mdir build/tb/obj \
+       tb/sbm_tb.sv rtl/*.v <SRAM models>
+   build/tb/obj/Vsbm_tb +test=workload +period_ns=1.111
+
+A run passes when its last line is ``BENCH PASS``. Each error is printed with
+its core cycle, and the run ends with ``BENCH FAIL`` and the error count. The
+bench prints its progress as it goes: each picture's start, its beat counts as
+they complete, its ``ERROR`` value and the resets it applies.
+
+.. list-table:: Plusargs
+   :header-rows: 1
+
+   * - plusarg
+     - default
+     - meaning
+   * - ``+test=NAME``
+     - ``workload``
+     - the run, which sets the traffic and the figures
+   * - ``+case=A,B``
+     - the run's name
+     - case folders to play in turn, each after a reset of both domains
+   * - ``+case_dir=DIR``
+     - ``tests/cases``
+     - where the case folders are
+   * - ``+period_ns=T``
+     - 1.111
+     - ``clk`` period. ``reg_clk`` runs at twice the period, with each of its
+       rising edges on a rising edge of ``clk``.
+   * - ``+seed=N``
+     - 1
+     - seed of the random gaps and ready patterns
+   * - ``+gaps=P``, ``+ready=P``
+     - set by the run
+     - percentage of input beats preceded by a gap, and of cycles with
+       ``sb_tready`` and ``tmv_tready`` high
+   * - ``+max_cycles=N``
+     - 3,000,000
+     - watchdog limit of the run in core cycles
+
+Two watchdogs end a run with ``BENCH FAIL``: the cycle limit, and 20,000 cycles
+without a transfer on ``cmd_``, ``mv_``, ``col_``, ``sb_`` or ``tmv_`` while a
+case is playing. Every AXI4-Lite transaction must also finish within 2,000
+``reg_clk`` cycles. The bench writes no file and uses no DPI.
+
+How a case is played
+--------------------
+
+The case format is described in ``tests/cases/README.rst``. The bench checks
+that every file has exactly the number of lines that ``meta.hex`` gives, and
+fails when one is missing or short. For each picture it then does the
+following:
+
+#. It waits until every expected output of the previous picture has arrived,
+   reads ``ERROR``, compares it with the previous picture's line of
+   ``err.hex`` and clears it by writing back what it read.
+#. It writes the picture's registers from ``regs.hex``.
+#. It sends the picture's commands, and sends the picture's ``mv_`` and
+   ``col_`` beats only after the picture start has transferred.
+#. It issues each bank load of ``banks.hex`` in file order, once the bank's
+   ``loaded`` bit in ``STATUS`` reads 0.
+
+Inputs are sent as fast as the unit takes them, with random gaps when the run
+asks for them. Inputs are driven a tenth of a period after the rising edge and
+outputs are sampled at the edge.
+
+Checks
+------
+
+These checks apply to every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+   * - ``sb_`` and ``tmv_`` beats
+     - each beat equals the next expected one bit for bit, ``tuser`` and
+       ``tlast`` included. The first mismatches are printed with the header,
+       record or temporal fields decoded by name.
+   * - completeness
+     - after the last picture every expected beat has arrived, every input has
+       been taken, and no further beat arrives within 300 cycles
+   * - AXI4-Stream hold
+     - once ``sb_tvalid`` or ``tmv_tvalid`` is high, it stays high with the
+       same beat until the beat transfers
+   * - ``ERROR``
+     - equals ``err.hex`` after each picture
+   * - ``CU_COUNT``
+     - equals the picture's number of CU commands (types 2 to 6), read after
+       the picture, when ``err.hex`` has no ``bad_position`` for it
+   * - outputs in reset
+     - from the second rising edge after a reset pin falls until the
+       synchronized reset releases, every ready and valid output of that
+       domain is low (``cmd_ready``, ``mv_ready``, ``col_tready``,
+       ``sb_tvalid``, ``tmv_tvalid``, or ``axil_awready``, ``axil_wready``,
+       ``axil_bvalid``, ``axil_arready``, ``axil_rvalid``)
+   * - AXI4-Lite responses
+     - ``bvalid`` and ``rvalid`` hold with the same response until taken, and
+       come only after an address (and data) was taken
+
+No output is judged before the first reset has acted, so the bench can run on a
+netlist that starts from random or all-ones state.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case and traffic
+     - what it covers
+     - finding
+   * - ``+test=workload``
+     - ``workload``: 384 8x8 subblock merge CUs in six 64x64 CTUs, no gaps,
+       outputs always ready
+     - sustained throughput, activity for power, ``cu8x8_cycles`` and
+       ``header_latency_cycles``
+     - R3
+   * - ``+test=affine128``
+     - ``affine128``: a 128x128 affine AMVP CU and a subblock merge CU that
+       inherits it, no backpressure
+     - ``affine128_cycles``
+     - R13
+   * - ``+test=directed``
+     - ``directed``: eleven pictures, 10% input gaps, outputs ready 75% of
+       cycles
+     - B2 and staircase corners at CTU edges and across CTU rows (pictures 1,
+       8 and 10), BcwIdx and PROF off by fallback (2), the DMVR mark (3), GPM
+       neighbours and temporal entries (4), the subpicture right edge set and
+       clear (5, 6), fallback in one list only (7), temporal entries on the
+       8x8 grid (9), every ``ERROR`` bit (11)
+     - R1, R2, R3, R4, R5, R9, R12
+   * - ``+test=random32``, ``random64``, ``random128``
+     - random multi-type-tree partitions and CU types at each CTU size, three
+       slices on banks 0, 1 and 0, out-of-range merge indices, same traffic as
+       ``directed``
+     - every unit against the model, slice bank reuse while the other bank is
+       in use
+     - R1, R6
+   * - ``+test=backpressure``
+     - ``backpressure``: ``sb_tready`` and ``tmv_tready`` each in random phases
+       of 20 to 200 cycles high, 50 to 300 cycles toggling and 100 to 500
+       cycles low, ``col_`` left empty for 100 to 500 cycles at the picture
+       start and after 30% of its fields, 20% input gaps
+     - the output skid registers, AXI4-Stream hold, stalls through the
+       pipeline
+     - R8
+   * - ``+test=reset_core``
+     - ``reset_core``: a core reset in the middle of the second of three
+       pictures
+     - see `Core reset`_
+     - R7, R8
+   * - ``+test=reset_reg``
+     - ``reset_reg``: a register reset in the middle of the first of two
+       pictures
+     - see `Register reset`_
+     - R6, R8
+   * - ``+test=axil``
+     - no case file
+     - see `Register run`_
+     - R6
+
+Findings R10 and R11 concern placement and the clock tree and are covered by
+the runs recorded under ``runs/``, not by the testbench.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run
+     - rule
+   * - ``cu8x8_cycles``
+     - ``workload``
+     - for each picture, the cycle of its last header beat transfer minus that
+       of its first, summed over the pictures and divided by the number of
+       header beats less one for each picture; printed with two decimals. With
+       the single-picture workload this is (last header - first header) / (CUs
+       - 1). The specification's bound is 16.
+   * - ``affine128_cycles``
+     - ``affine128``
+     - the most cycles from the header beat transfer of a 128x128 CU with an
+       affine candidate to the transfer of its ``sb_tlast`` beat. With four
+       lanes the specification expects 256.
+   * - ``header_latency_cycles``
+     - ``workload``, ``directed``
+     - the least number of cycles from a subblock merge or affine AMVP
+       command's transfer to its header beat's transfer. Commands are matched
+       to headers by position, so dropped CUs are skipped.
+
+Core reset
+----------
+
+In a picture whose flag bit 0 is set, the bench waits until half of the
+picture's commands have been taken, then holds ``sb_tready`` and ``tmv_tready``
+low until an output beat is waiting, preferably on ``sb_``. It drops ``rst_n``
+a tenth of a period after a rising edge, with a command offered, and keeps it
+low for about 40 cycles. The outputs compared so far must be a prefix of the
+picture's expected beats, and the rest of the picture's expected beats are
+skipped. During the reset ``STATUS`` must show the core in reset. The bench
+releases ``rst_n`` with the next command still offered, so that the command is
+on the port in the first cycle after the reset ends, and ``STATUS`` must then
+show no picture open.
+
+The bench keeps sending the rest of the picture's commands, ``mv_`` beats and
+``col_`` entries, which the unit must take and drop, and waits until all have
+transferred. It then checks that every register written so far still holds
+its value, clears any ``loaded`` bit that the lost picture left, and reads
+``ERROR`` without comparing it. The next picture must then match the model
+exactly, ``ERROR`` included, which shows that no old beat was matched to a new
+command.
+
+Register reset
+--------------
+
+In a picture whose flag bit 1 is set, the bench holds back the first
+first-of-slice CTU start of the second half of the picture (or the middle
+command when there is none), writes the bank loads that do not depend on it,
+and waits until only the load for the held CTU start is still loaded. It then
+offers a ``PIC_POC`` write, drops ``reg_rst_n`` a tenth of a period after the
+edge that takes its address, and lets the held command go. It withdraws the
+write once the synchronized reset has asserted, as a master in the same reset
+would. It offers a read of ``CONTROL`` in the first cycle after the reset ends,
+which must answer OKAY with zero.
+
+Every register must then read zero except ``STATUS``, which must show the
+picture still open and both banks unloaded. For 300 cycles no ``sb_`` beat of a
+CU behind the held CTU start may arrive, because its bank must be loaded again
+first. The bench then writes the picture registers of this and every earlier
+picture again and repeats the cleared bank loads. The picture's outputs must
+match the model exactly. Its ``ERROR`` value may only hold bits that
+``err.hex`` expects, because the reset cleared those raised before it.
+
+Register run
+------------
+
+The ``axil`` run needs no case file and takes its expected values from the
+interface document. Responses come with random ``bready`` and ``rready``
+delays of up to three cycles. In order, it checks:
+
+#. the reset value (zero) of every register;
+#. a full write and a read-back of every read-write register, then a write with
+   random byte strobes and random address bits ``[1:0]``;
+#. writes to ``STATUS`` and ``CU_COUNT``, which answer OKAY and change nothing;
+#. reads and writes of twelve unmapped addresses, which answer SLVERR, read
+   zero and change no register;
+#. a read and a write of one register offered in the same cycle, where the
+   read must return the new value;
+#. writes with the address three cycles ahead of the data and the other way
+   round;
+#. ``SLICE_LOADED`` with and without its strobe, writes to a loaded bank
+   (SLVERR, no change), a write to the other bank, and the clear of
+   ``loaded``;
+#. a picture start that waits while ``CONTROL.enable`` is 0 and is taken once
+   it is set;
+#. ``ERROR.bad_command`` and ``ERROR.bad_position`` from a reserved command and
+   a CU before any CTU start, cleared one bit at a time, with strobes and with
+   zeros written to set bits;
+#. a first-of-slice CTU start held on unloaded bank 1 until software loads it,
+   after which the core clears ``loaded`` and the bank keeps its contents;
+#. an 8x8 intra CU and its temporal entry, and ``CU_COUNT`` before and after it;
+#. a register reset, after which every register reads zero and the picture
+   stays open.
+
+What is not checked
+-------------------
+
+The bench does not try to make the core's clear of ``loaded`` and a software
+write of it fall in the same cycle, because it cannot see the core's clear
+coming. It does not compare ``ERROR`` after a picture lost to a core reset,
+because the specification does not say whether commands dropped after a core
+reset set error bits. It checks ``CU_COUNT`` only after pictures in which no CU
+is dropped, because the specification does not say whether a dropped CU is
+counted. The scan ports are held low in every run.
