@@ -1,0 +1,712 @@
+// CU commit
+
+module sbm_commit (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire [1:0]   pic_ctu_code,
+    input  wire         pic_start,
+    input  wire         ctu_start,
+    input  wire [5:0]   horizon_base,
+
+    // CU record
+    input  wire         rec_valid,
+    input  wire [2:0]   rec_cu_type,
+    input  wire [10:0]  rec_x4,
+    input  wire [10:0]  rec_y4,
+    input  wire [2:0]   rec_log2w,
+    input  wire [2:0]   rec_log2h,
+    input  wire [2:0]   rec_cand,
+    input  wire         rec_six,
+    input  wire [1:0]   rec_pred,
+    input  wire [3:0]   rec_ref0,
+    input  wire [3:0]   rec_ref1,
+    input  wire [2:0]   rec_bcw,
+    input  wire [107:0] rec_cp0,
+    input  wire [107:0] rec_cp1,
+    input  wire [87:0]  rec_gpm,
+
+    // SbTMVP subblock motion
+    input  wire         sbt_valid,
+    input  wire         sbt_ready,
+    input  wire         sbt_last,
+    input  wire [1:0]   sbt_pred,
+    input  wire [35:0]  sbt_mv0,
+    input  wire [35:0]  sbt_mv1,
+    output wire         sbt_ready_commit,
+
+    // Last committed CU for the next lookup
+    output wire         bypass_hit_enable,
+    output wire [10:0]  bypass_x4,
+    output wire [10:0]  bypass_y4,
+    output wire [11:0]  bypass_x_end,
+    output wire [11:0]  bypass_y_end,
+    output wire [254:0] bypass_record,
+
+    // Horizon writes
+    output wire         write_valid,
+    output wire [5:0]   write_word,
+    output wire [254:0] write_data,
+    output wire         write_current,
+    output wire [6:0]   write_row_index,
+    output wire [5:0]   write_row_value,
+    input  wire         write_grant,
+
+    // Copy of the finished CTU's bottom row
+    input  wire         copy_pending,
+    input  wire [5:0]   copy_first_word,
+    input  wire [5:0]   copy_ptr,
+    input  wire [5:0]   copy_count,
+
+    // Status for the sequencer and the copy
+    output wire         commit_idle,
+    output wire         commit_older_done,
+    output wire         commit_lookup_ok,
+    output wire         commit_old_pending
+);
+
+    localparam OWNER_REGULAR = 3'd1;
+    localparam OWNER_AFFINE = 3'd2;
+    localparam OWNER_SBTMVP = 3'd3;
+    localparam OWNER_GPM = 3'd4;
+    localparam OWNER_INTRA = 3'd5;
+
+    // Bypass register
+    reg         bypass_valid_q;
+    reg         bypass_untaken_q;
+    reg         bypass_hit_q;
+    reg         bypass_special_q;
+    reg [254:0] bypass_record_q;
+    reg [10:0]  bypass_x4_q;
+    reg [10:0]  bypass_y4_q;
+    reg [11:0]  bypass_x_end_q;
+    reg [11:0]  bypass_y_end_q;
+    reg [4:0]   bypass_x_rel_q;
+    reg [4:0]   bypass_y_rel_q;
+    reg [5:0]   bypass_w4_q;
+    reg [5:0]   bypass_h4_q;
+    reg [5:0]   bypass_base_q;
+    reg         bypass_epoch_q;
+    reg [1:0]   bypass_seq_q;
+    reg [1:0]   bypass_fallback_q;
+    reg         bypass_fallback_valid_q;
+    reg         epoch_q;
+
+    // Fallback pipeline
+    reg         stage_a_valid_q;
+    reg [1:0]   stage_a_seq_q;
+    reg         stage_a_affine_q;
+    reg         stage_a_six_q;
+    reg [1:0]   stage_a_pred_q;
+    reg [2:0]   stage_a_shift_w_q;
+    reg [2:0]   stage_a_shift_h_q;
+    reg [75:0]  stage_a_grad0_q;
+    reg [75:0]  stage_a_grad1_q;
+    reg         stage_b_valid_q;
+    reg [1:0]   stage_b_seq_q;
+    reg         stage_b_affine_q;
+    reg         stage_b_six_q;
+    reg [1:0]   stage_b_pred_q;
+    reg [99:0]  stage_b_part0_q;
+    reg [99:0]  stage_b_part1_q;
+    reg         stage_c_valid_q;
+    reg [1:0]   stage_c_seq_q;
+    reg         stage_c_affine_q;
+    reg [1:0]   stage_c_pred_q;
+    reg [29:0]  stage_c_terms0_q;
+    reg [29:0]  stage_c_terms1_q;
+
+    // Writer
+    reg         writer_busy_q;
+    reg [254:0] writer_record_q;
+    reg [2:0]   writer_owner_q;
+    reg [4:0]   writer_x_rel_q;
+    reg [4:0]   writer_y_rel_q;
+    reg [5:0]   writer_w4_q;
+    reg [5:0]   writer_h4_q;
+    reg [5:0]   writer_base_q;
+    reg         writer_epoch_q;
+    reg [1:0]   writer_seq_q;
+    reg [1:0]   writer_fallback_q;
+    reg         writer_fallback_valid_q;
+    reg         writer_jobs_done_q;
+    reg [4:0]   enum_x_q;
+    reg [4:0]   enum_y_q;
+    reg [7:0]   enum_diag_q;
+
+    // SbTMVP beats and their edge entries
+    reg [3:0]   sbt_col_q;
+    reg [3:0]   sbt_row_q;
+    reg         sbt_done_q;
+    reg         hold_valid_q;
+    reg [1:0]   hold_kind_q;
+    reg [1:0]   hold_index_q;
+    reg [3:0]   hold_col_q;
+    reg [3:0]   hold_row_q;
+    reg [1:0]   hold_pred_q;
+    reg [35:0]  hold_mv0_q;
+    reg [35:0]  hold_mv1_q;
+
+    // Job and write stages
+    reg         job_valid_q;
+    reg [4:0]   job_x_q;
+    reg [4:0]   job_y_q;
+    reg [1:0]   job_pred_q;
+    reg [35:0]  job_mv0_q;
+    reg [35:0]  job_mv1_q;
+    reg [7:0]   job_diag_q;
+    reg         store_valid_q;
+    reg [5:0]   store_word_q;
+    reg [254:0] store_data_q;
+    reg [6:0]   store_row_index_q;
+    reg [5:0]   store_row_value_q;
+    reg         store_blocked_q;
+
+    // Owner type of the record
+    reg [2:0] rec_owner;
+
+    always @(*) begin
+        case (rec_cu_type)
+            3'd2: rec_owner = (rec_cand == 3'd0) ? OWNER_SBTMVP : OWNER_AFFINE;
+            3'd3: rec_owner = OWNER_AFFINE;
+            3'd4: rec_owner = OWNER_REGULAR;
+            3'd5: rec_owner = OWNER_GPM;
+            3'd6: rec_owner = OWNER_INTRA;
+            default: rec_owner = 3'd0;
+        endcase
+    end
+
+    // Horizon record of the CU
+    wire         rec_affine = rec_owner == OWNER_AFFINE;
+    wire         rec_regular = rec_owner == OWNER_REGULAR;
+    wire         rec_gpm_owner = rec_owner == OWNER_GPM;
+    wire         rec_sbtmvp = rec_owner == OWNER_SBTMVP;
+    wire [1:0]   rec_used = (rec_affine | rec_regular | rec_sbtmvp) ? rec_pred : 2'b00;
+    wire [107:0] rec_list0 = rec_used[0] ? rec_cp0 : 108'd0;
+    wire [107:0] rec_list1 = rec_used[1] ? rec_cp1 : 108'd0;
+    reg  [215:0] rec_payload;
+
+    always @(*) begin
+        if (rec_affine) begin
+            rec_payload = {rec_list1, rec_list0};
+        end else if (rec_regular) begin
+            rec_payload = {144'd0, rec_list1[35:0], rec_list0[35:0]};
+        end else if (rec_gpm_owner) begin
+            rec_payload = {128'd0, rec_gpm};
+        end else begin
+            rec_payload = 216'd0;
+        end
+    end
+
+    wire [254:0] rec_record = {rec_payload, rec_affine & rec_six, 2'b00, (rec_affine | rec_regular) ? rec_bcw : 3'd0, rec_used[1] ? rec_ref1 : 4'd15, rec_used[0] ? rec_ref0 : 4'd15, rec_used, rec_log2h, rec_log2w, rec_y4[6:0], rec_x4[6:0], rec_owner};
+
+    // Geometry of the CU in 4-sample units
+    wire [4:0] ctu_mask = (pic_ctu_code == 2'd0) ? 5'd7 : ((pic_ctu_code == 2'd1) ? 5'd15 : 5'd31);
+    wire [5:0] rec_w4 = 6'd1 << (rec_log2w - 3'd2);
+    wire [5:0] rec_h4 = 6'd1 << (rec_log2h - 3'd2);
+
+    // Bypass register, loaded the cycle after the record
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            bypass_valid_q <= 1'b0;
+            bypass_untaken_q <= 1'b0;
+            bypass_seq_q <= 2'd0;
+            epoch_q <= 1'b0;
+        end else begin
+            if (pic_start) begin
+                bypass_valid_q <= 1'b0;
+            end else if (rec_valid) begin
+                bypass_valid_q <= 1'b1;
+            end
+            if (rec_valid) begin
+                bypass_untaken_q <= 1'b1;
+                bypass_seq_q <= bypass_seq_q + 2'd1;
+            end else if (~writer_busy_q) begin
+                bypass_untaken_q <= 1'b0;
+            end
+            if (ctu_start) begin
+                epoch_q <= ~epoch_q;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rec_valid) begin
+            bypass_hit_q <= rec_regular | rec_affine | (rec_owner == OWNER_INTRA);
+            bypass_special_q <= rec_sbtmvp | rec_gpm_owner;
+            bypass_record_q <= rec_record;
+            bypass_x4_q <= rec_x4;
+            bypass_y4_q <= rec_y4;
+            bypass_x_end_q <= {1'b0, rec_x4} + {6'd0, rec_w4};
+            bypass_y_end_q <= {1'b0, rec_y4} + {6'd0, rec_h4};
+            bypass_x_rel_q <= rec_x4[4:0] & ctu_mask;
+            bypass_y_rel_q <= rec_y4[4:0] & ctu_mask;
+            bypass_w4_q <= rec_w4;
+            bypass_h4_q <= rec_h4;
+            bypass_base_q <= horizon_base;
+            bypass_epoch_q <= epoch_q;
+        end
+    end
+
+    // Control-point differences of one list, in the record cycle
+    function [75:0] differences;
+        input [107:0] points;
+        reg [18:0] x0;
+        reg [18:0] y0;
+        reg [18:0] x1;
+        reg [18:0] y1;
+        reg [18:0] x2;
+        reg [18:0] y2;
+        begin
+            x0 = {points[17], points[17:0]};
+            y0 = {points[35], points[35:18]};
+            x1 = {points[53], points[53:36]};
+            y1 = {points[71], points[71:54]};
+            x2 = {points[89], points[89:72]};
+            y2 = {points[107], points[107:90]};
+            differences = {y2 - y0, x2 - x0, y1 - y0, x1 - x0};
+        end
+    endfunction
+
+    // Gradients plus the 2048 offset, kept as magnitude parts
+    function [99:0] gradients;
+        input [75:0] diff;
+        input [2:0] shift_w;
+        input [2:0] shift_h;
+        reg [23:0] hor_x;
+        reg [23:0] ver_x;
+        reg [23:0] hor_y;
+        reg [23:0] ver_y;
+        begin
+            hor_x = ({{5{diff[18]}}, diff[18:0]} << shift_w) + 24'd2048;
+            ver_x = {{5{diff[37]}}, diff[37:19]} << shift_w;
+            hor_y = {{5{diff[56]}}, diff[56:38]} << shift_h;
+            ver_y = ({{5{diff[75]}}, diff[75:57]} << shift_h) + 24'd2048;
+            gradients = {ver_y[23], ver_y ^ {24{ver_y[23]}}, hor_y[23], hor_y ^ {24{hor_y[23]}}, ver_x[23], ver_x ^ {24{ver_x[23]}}, hor_x[23], hor_x ^ {24{hor_x[23]}}};
+        end
+    endfunction
+
+    // Block-size terms (bx - 9) of one list, saturated at 31
+    function [4:0] saturate;
+        input [15:0] value;
+        begin
+            saturate = (value[15:5] != 11'd0) ? 5'd31 : value[4:0];
+        end
+    endfunction
+
+    function [29:0] size_terms;
+        input [99:0] part;
+        input six;
+        reg [23:0] a_mag;
+        reg [23:0] c_mag;
+        reg [23:0] b_mag;
+        reg [23:0] e_mag;
+        reg [24:0] ab_sum;
+        reg [24:0] ce_sum;
+        begin
+            a_mag = part[23:0] + {23'd0, part[24]};
+            c_mag = part[48:25] + {23'd0, part[49]};
+            b_mag = six ? (part[73:50] + {23'd0, part[74]}) : c_mag;
+            e_mag = six ? (part[98:75] + {23'd0, part[99]}) : a_mag;
+            ab_sum = {1'b0, a_mag} + {1'b0, b_mag};
+            ce_sum = {1'b0, c_mag} + {1'b0, e_mag};
+            size_terms = {saturate({1'b0, e_mag[23:9]}), saturate({1'b0, b_mag[23:9]}), saturate({1'b0, c_mag[23:9]}), saturate({1'b0, a_mag[23:9]}), saturate(ab_sum[24:9]), saturate(ce_sum[24:9])};
+        end
+    endfunction
+
+    // Largest n with (m + 9) * (n + 9) within the limit, or none
+    function within_225;
+        input [4:0] m;
+        input [4:0] n;
+        begin
+            case (m)
+                5'd0: within_225 = n <= 5'd16;
+                5'd1: within_225 = n <= 5'd13;
+                5'd2: within_225 = n <= 5'd11;
+                5'd3: within_225 = n <= 5'd9;
+                5'd4: within_225 = n <= 5'd8;
+                5'd5: within_225 = n <= 5'd7;
+                5'd6: within_225 = n <= 5'd6;
+                5'd7: within_225 = n <= 5'd5;
+                5'd8: within_225 = n <= 5'd4;
+                5'd9: within_225 = n <= 5'd3;
+                5'd10: within_225 = n <= 5'd2;
+                5'd11: within_225 = n <= 5'd2;
+                5'd12: within_225 = n <= 5'd1;
+                5'd13: within_225 = n <= 5'd1;
+                5'd14: within_225 = n == 5'd0;
+                5'd15: within_225 = n == 5'd0;
+                5'd16: within_225 = n == 5'd0;
+                default: within_225 = 1'b0;
+            endcase
+        end
+    endfunction
+
+    function within_165;
+        input [4:0] m;
+        input [4:0] n;
+        begin
+            case (m)
+                5'd0: within_165 = n <= 5'd9;
+                5'd1: within_165 = n <= 5'd7;
+                5'd2: within_165 = n <= 5'd6;
+                5'd3: within_165 = n <= 5'd4;
+                5'd4: within_165 = n <= 5'd3;
+                5'd5: within_165 = n <= 5'd2;
+                5'd6: within_165 = n <= 5'd2;
+                5'd7: within_165 = n <= 5'd1;
+                5'd8: within_165 = n == 5'd0;
+                5'd9: within_165 = n == 5'd0;
+                default: within_165 = 1'b0;
+            endcase
+        end
+    endfunction
+
+    // Fallback of one list from its size terms
+    function fallback;
+        input [29:0] terms;
+        input both;
+        begin
+            if (both) begin
+                fallback = ~within_225(terms[9:5], terms[4:0]);
+            end else begin
+                fallback = ~(within_165(terms[14:10], terms[19:15]) & within_165(terms[24:20], terms[29:25]));
+            end
+        end
+    endfunction
+
+    // Fallback stage A, in the record cycle
+    // The flags must be ready for the next CU's first beat three cycles after the
+    // record, so the differences are taken straight from the record inputs.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stage_a_valid_q <= 1'b0;
+            stage_b_valid_q <= 1'b0;
+            stage_c_valid_q <= 1'b0;
+        end else begin
+            stage_a_valid_q <= rec_valid;
+            stage_b_valid_q <= stage_a_valid_q;
+            stage_c_valid_q <= stage_b_valid_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rec_valid) begin
+            stage_a_seq_q <= bypass_seq_q + 2'd1;
+            stage_a_affine_q <= rec_affine;
+            stage_a_six_q <= rec_six;
+            stage_a_pred_q <= rec_pred;
+            stage_a_shift_w_q <= 3'd7 - rec_log2w;
+            stage_a_shift_h_q <= 3'd7 - rec_log2h;
+            stage_a_grad0_q <= differences(rec_cp0);
+            stage_a_grad1_q <= differences(rec_cp1);
+        end
+    end
+
+    // Fallback stage B: shifted gradients
+    always @(posedge clk) begin
+        stage_b_seq_q <= stage_a_seq_q;
+        stage_b_affine_q <= stage_a_affine_q;
+        stage_b_six_q <= stage_a_six_q;
+        stage_b_pred_q <= stage_a_pred_q;
+        stage_b_part0_q <= gradients(stage_a_grad0_q, stage_a_shift_w_q, stage_a_shift_h_q);
+        stage_b_part1_q <= gradients(stage_a_grad1_q, stage_a_shift_w_q, stage_a_shift_h_q);
+    end
+
+    // Fallback stage C: magnitudes and size terms
+    always @(posedge clk) begin
+        stage_c_seq_q <= stage_b_seq_q;
+        stage_c_affine_q <= stage_b_affine_q;
+        stage_c_pred_q <= stage_b_pred_q;
+        stage_c_terms0_q <= size_terms(stage_b_part0_q, stage_b_six_q);
+        stage_c_terms1_q <= size_terms(stage_b_part1_q, stage_b_six_q);
+    end
+
+    // Fallback stage D: the limit tables
+    wire       both_lists = stage_c_pred_q == 2'b11;
+    wire [1:0] fallback_now;
+
+    assign fallback_now[0] = stage_c_affine_q & stage_c_pred_q[0] & fallback(stage_c_terms0_q, both_lists);
+    assign fallback_now[1] = stage_c_affine_q & stage_c_pred_q[1] & fallback(stage_c_terms1_q, both_lists);
+
+    wire fallback_for_bypass = stage_c_valid_q & (stage_c_seq_q == bypass_seq_q);
+    wire fallback_for_writer = stage_c_valid_q & (stage_c_seq_q == writer_seq_q);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            bypass_fallback_valid_q <= 1'b0;
+        end else if (rec_valid) begin
+            bypass_fallback_valid_q <= 1'b0;
+        end else if (fallback_for_bypass) begin
+            bypass_fallback_valid_q <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fallback_for_bypass) begin
+            bypass_fallback_q <= fallback_now;
+        end
+    end
+
+    wire [1:0] bypass_fallback = fallback_for_bypass ? fallback_now : bypass_fallback_q;
+
+    // Writer takes the bypass CU as soon as it is free
+    // The sequencer issues a CU only when the writer holds nothing older than the
+    // bypass CU, so the next record never overwrites an untaken bypass CU.
+    wire writer_load = bypass_untaken_q & ~writer_busy_q;
+    wire writer_sbtmvp = writer_owner_q == OWNER_SBTMVP;
+    wire writer_gpm = writer_owner_q == OWNER_GPM;
+
+    always @(posedge clk) begin
+        if (writer_load) begin
+            writer_record_q <= bypass_record_q;
+            writer_owner_q <= bypass_record_q[2:0];
+            writer_x_rel_q <= bypass_x_rel_q;
+            writer_y_rel_q <= bypass_y_rel_q;
+            writer_w4_q <= bypass_w4_q;
+            writer_h4_q <= bypass_h4_q;
+            writer_base_q <= bypass_base_q;
+            writer_epoch_q <= bypass_epoch_q;
+            writer_seq_q <= bypass_seq_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (writer_load) begin
+            writer_fallback_q <= bypass_fallback;
+        end else if (fallback_for_writer & ~writer_fallback_valid_q) begin
+            writer_fallback_q <= fallback_now;
+        end
+    end
+
+    // Edge entries that one SbTMVP beat gives
+    wire [3:0] sbt_last_col = writer_w4_q[4:1] - 4'd1;
+    wire [3:0] sbt_last_row = writer_h4_q[4:1] - 4'd1;
+    wire       sbt_at_col = sbt_col_q == sbt_last_col;
+    wire       sbt_at_row = sbt_row_q == sbt_last_row;
+    wire       sbt_edge = sbt_at_col | sbt_at_row;
+    wire       sbt_active = writer_busy_q & writer_sbtmvp & ~sbt_done_q;
+    wire       sbt_take = sbt_valid & sbt_ready & sbt_active;
+
+    assign sbt_ready_commit = sbt_active & (~hold_valid_q | ~sbt_edge);
+
+    // Next job: bottom row left to right, then the right column upwards
+    wire [4:0] last_x = writer_w4_q[4:0] - 5'd1;
+    wire       enum_last = (enum_x_q == last_x) & (enum_y_q == 5'd0);
+    reg  [4:0] hold_x;
+    reg  [4:0] hold_y;
+
+    always @(*) begin
+        case (hold_kind_q)
+            2'd0: begin
+                hold_x = writer_w4_q[4:0] - 5'd1;
+                hold_y = {hold_row_q, hold_index_q[0]};
+            end
+            2'd1: begin
+                hold_x = {hold_col_q, hold_index_q[0]};
+                hold_y = writer_h4_q[4:0] - 5'd1;
+            end
+            default: begin
+                hold_x = (hold_index_q == 2'd0) ? (writer_w4_q[4:0] - 5'd2) : (writer_w4_q[4:0] - 5'd1);
+                hold_y = (hold_index_q == 2'd2) ? (writer_h4_q[4:0] - 5'd2) : (writer_h4_q[4:0] - 5'd1);
+            end
+        endcase
+    end
+
+    wire hold_last_job = (hold_kind_q == 2'd2) ? (hold_index_q == 2'd2) : (hold_index_q == 2'd1);
+    wire job_available = writer_busy_q & (writer_sbtmvp ? hold_valid_q : ~writer_jobs_done_q);
+    wire job_to_write = job_valid_q & writer_fallback_valid_q & (~store_valid_q | write_grant);
+    wire job_load = job_available & (~job_valid_q | job_to_write);
+
+    // Writer state
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            writer_busy_q <= 1'b0;
+            writer_fallback_valid_q <= 1'b0;
+            writer_jobs_done_q <= 1'b0;
+            sbt_done_q <= 1'b0;
+            hold_valid_q <= 1'b0;
+            job_valid_q <= 1'b0;
+            store_valid_q <= 1'b0;
+        end else if (writer_load) begin
+            writer_busy_q <= 1'b1;
+            writer_fallback_valid_q <= bypass_fallback_valid_q | fallback_for_bypass;
+            writer_jobs_done_q <= 1'b0;
+            sbt_done_q <= 1'b0;
+            hold_valid_q <= 1'b0;
+        end else begin
+            if (fallback_for_writer) begin
+                writer_fallback_valid_q <= 1'b1;
+            end
+            if (job_load & ~writer_sbtmvp & enum_last) begin
+                writer_jobs_done_q <= 1'b1;
+            end
+            if (sbt_take & sbt_last) begin
+                sbt_done_q <= 1'b1;
+            end
+            if (sbt_take & sbt_edge) begin
+                hold_valid_q <= 1'b1;
+            end else if (job_load & writer_sbtmvp & hold_last_job) begin
+                hold_valid_q <= 1'b0;
+            end
+            if (job_load) begin
+                job_valid_q <= 1'b1;
+            end else if (job_to_write) begin
+                job_valid_q <= 1'b0;
+            end
+            if (job_to_write) begin
+                store_valid_q <= 1'b1;
+            end else if (write_grant) begin
+                store_valid_q <= 1'b0;
+            end
+            if (writer_busy_q & ~job_valid_q & ~store_valid_q & (writer_sbtmvp ? (sbt_done_q & ~hold_valid_q) : writer_jobs_done_q)) begin
+                writer_busy_q <= 1'b0;
+            end
+        end
+    end
+
+    // Enumeration position and its diagonal
+    always @(posedge clk) begin
+        if (writer_load) begin
+            enum_x_q <= 5'd0;
+            enum_y_q <= bypass_h4_q[4:0] - 5'd1;
+            enum_diag_q <= {3'd0, bypass_x_rel_q} - {3'd0, bypass_y_rel_q} - {2'd0, bypass_h4_q} + 8'd1;
+        end else if (job_load & ~writer_sbtmvp) begin
+            enum_diag_q <= enum_diag_q + 8'd1;
+            if (enum_x_q == last_x) begin
+                enum_y_q <= enum_y_q - 5'd1;
+            end else begin
+                enum_x_q <= enum_x_q + 5'd1;
+            end
+        end
+    end
+
+    // SbTMVP beat position and held motion
+    always @(posedge clk) begin
+        if (writer_load) begin
+            sbt_col_q <= 4'd0;
+            sbt_row_q <= 4'd0;
+        end else if (sbt_take) begin
+            if (sbt_at_col) begin
+                sbt_col_q <= 4'd0;
+                sbt_row_q <= sbt_row_q + 4'd1;
+            end else begin
+                sbt_col_q <= sbt_col_q + 4'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (sbt_take & sbt_edge) begin
+            hold_kind_q <= (sbt_at_col & sbt_at_row) ? 2'd2 : (sbt_at_col ? 2'd0 : 2'd1);
+            hold_index_q <= 2'd0;
+            hold_col_q <= sbt_col_q;
+            hold_row_q <= sbt_row_q;
+            hold_pred_q <= sbt_pred;
+            hold_mv0_q <= sbt_mv0;
+            hold_mv1_q <= sbt_mv1;
+        end else if (job_load & writer_sbtmvp) begin
+            hold_index_q <= hold_index_q + 2'd1;
+        end
+    end
+
+    // Job stage
+    wire [7:0] hold_diag = {3'd0, writer_x_rel_q} - {3'd0, writer_y_rel_q} + {3'd0, hold_x} - {3'd0, hold_y};
+
+    always @(posedge clk) begin
+        if (job_load) begin
+            job_x_q <= writer_sbtmvp ? hold_x : enum_x_q;
+            job_y_q <= writer_sbtmvp ? hold_y : enum_y_q;
+            job_diag_q <= writer_sbtmvp ? hold_diag : enum_diag_q;
+            job_pred_q <= hold_pred_q;
+            job_mv0_q <= hold_mv0_q;
+            job_mv1_q <= hold_mv1_q;
+        end
+    end
+
+    // Stored motion of one 4x4 of a GPM CU
+    wire [1:0]  gpm_pred;
+    wire [35:0] gpm_mv0;
+    wire [35:0] gpm_mv1;
+    wire [3:0]  gpm_ref0;
+    wire [3:0]  gpm_ref1;
+    wire [50:0] gpm_line;
+    reg  [50:0] gpm_line_q;
+
+    sbm_gpm_motion u_gpm_motion (
+        .log2w   (writer_record_q[19:17]),
+        .log2h   (writer_record_q[22:20]),
+        .sub_x   (job_x_q),
+        .sub_y   (job_y_q),
+        .gpm     (writer_record_q[126:39]),
+        .line_in (gpm_line_q),
+        .pred    (gpm_pred),
+        .mv0     (gpm_mv0),
+        .mv1     (gpm_mv1),
+        .ref0    (gpm_ref0),
+        .ref1    (gpm_ref1),
+        .second0 (),
+        .second1 (),
+        .line    (gpm_line)
+    );
+
+    // The split line is fixed for the CU, so register it once
+    always @(posedge clk) begin
+        gpm_line_q <= gpm_line;
+    end
+
+    // Entry of the job: word, corner row and record
+    wire [1:0]   job_motion_pred = writer_gpm ? gpm_pred : job_pred_q;
+    wire [35:0]  job_motion_mv0 = writer_gpm ? gpm_mv0 : job_mv0_q;
+    wire [35:0]  job_motion_mv1 = writer_gpm ? gpm_mv1 : job_mv1_q;
+    wire [3:0]   job_ref0 = ~job_motion_pred[0] ? 4'd15 : (writer_gpm ? gpm_ref0 : 4'd0);
+    wire [3:0]   job_ref1 = ~job_motion_pred[1] ? 4'd15 : (writer_gpm ? gpm_ref1 : 4'd0);
+    wire [35:0]  job_vector0 = job_motion_pred[0] ? job_motion_mv0 : 36'd0;
+    wire [35:0]  job_vector1 = job_motion_pred[1] ? job_motion_mv1 : 36'd0;
+    wire [254:0] job_record_motion = {144'd0, job_vector1, job_vector0, 6'd0, job_ref1, job_ref0, job_motion_pred, writer_record_q[22:0]};
+    wire [254:0] job_record_whole = {writer_record_q[254:38], writer_fallback_q, writer_record_q[35:0]};
+
+    // Write stage
+    always @(posedge clk) begin
+        if (job_to_write) begin
+            store_word_q <= job_diag_q[5:0] + writer_base_q;
+            store_row_index_q <= job_diag_q[6:0] + 7'd32;
+            store_row_value_q <= {1'b0, writer_y_rel_q} + {1'b0, job_y_q} + 6'd1;
+            store_data_q <= (writer_gpm | writer_sbtmvp) ? job_record_motion : job_record_whole;
+        end
+    end
+
+    // Hold back a write over a word that the copy has not read yet
+    // A registered check is safe because a waiting entry can only go from blocked
+    // to free, as the copy pointer only advances within a CTU.
+    wire [5:0] blocked_word = job_to_write ? (job_diag_q[5:0] + writer_base_q) : store_word_q;
+    wire [5:0] copy_offset = blocked_word - copy_first_word;
+    wire       blocked = (writer_epoch_q == epoch_q) & copy_pending & (copy_offset >= copy_ptr) & (copy_offset < copy_count);
+
+    always @(posedge clk) begin
+        store_blocked_q <= blocked;
+    end
+
+    assign write_valid = store_valid_q & ~store_blocked_q;
+    assign write_word = store_word_q;
+    assign write_data = store_data_q;
+    assign write_current = writer_epoch_q == epoch_q;
+    assign write_row_index = store_row_index_q;
+    assign write_row_value = store_row_value_q;
+
+    // Bypass outputs
+    assign bypass_hit_enable = bypass_valid_q & bypass_hit_q;
+    assign bypass_x4 = bypass_x4_q;
+    assign bypass_y4 = bypass_y4_q;
+    assign bypass_x_end = bypass_x_end_q;
+    assign bypass_y_end = bypass_y_end_q;
+    assign bypass_record = {bypass_record_q[254:38], bypass_fallback, bypass_record_q[35:0]};
+
+    // Status
+    wire writer_on_bypass = writer_busy_q & (writer_seq_q == bypass_seq_q);
+
+    assign commit_idle = ~bypass_untaken_q & ~writer_busy_q;
+    assign commit_older_done = ~writer_busy_q | writer_on_bypass;
+    assign commit_lookup_ok = ~(bypass_valid_q & bypass_special_q & (bypass_untaken_q | writer_on_bypass));
+    assign commit_old_pending = (bypass_untaken_q & (bypass_epoch_q != epoch_q)) | (writer_busy_q & (writer_epoch_q != epoch_q));
+
+endmodule

@@ -1,0 +1,164 @@
+// Subblock output packer
+
+module sbm_out_packer #(
+    parameter LANES = 4
+) (
+    input  wire                 clk,
+    input  wire                 rst_n,
+    input  wire                 scan_en,
+
+    input  wire                 take,
+    input  wire                 first,
+    input  wire                 last,
+    input  wire [2:0]           slot,
+    input  wire [2:0]           count,
+    input  wire [LANES*36-1:0]  lane_mv0,
+    input  wire [LANES*36-1:0]  lane_mv1,
+    input  wire [10:0]          record_tail,
+    input  wire [463:0]         header,
+    output wire                 room,
+
+    output wire                 sb_tvalid,
+    input  wire                 sb_tready,
+    output wire [663:0]         sb_tdata,
+    output wire                 sb_tuser,
+    output wire                 sb_tlast
+);
+
+    // Records that a beat can leave waiting for a later step
+    // Positions at or above HOLD are always filled by the step that ends
+    // their beat, so they need no register.
+    localparam HOLD = (8 % LANES == 0) ? 8 - LANES : 7;
+
+    // Place the step's records in the beat
+    wire [7:0]   written;
+    wire [663:0] records;
+
+    genvar p;
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : g_position
+            wire [3:0] lane = {1'b0, p[2:0]} - {1'b0, slot};
+            assign written[p] = !lane[3] && (lane[2:0] < count);
+            assign records[83 * p +: 83] = written[p] ? {record_tail, sbm_pick(lane_mv1, lane[2:0]), sbm_pick(lane_mv0, lane[2:0])} : 83'd0;
+        end
+    endgenerate
+
+    // Assemble the beat
+    wire         header_push = take && first;
+    wire         beat_push = take && (count != 3'd0) && (last || ({1'b0, slot} + {1'b0, count} == 4'd8));
+    wire         hold_load = take && (count != 3'd0) && !beat_push;
+    wire [663:0] beat;
+    reg  [83*HOLD-1:0] held_q;
+
+    generate
+        for (p = 0; p < 8; p = p + 1) begin : g_beat
+            if (p < HOLD) begin : g_held
+                wire [82:0] waiting = first ? 83'd0 : held_q[83 * p +: 83];
+                assign beat[83 * p +: 83] = written[p] ? records[83 * p +: 83] : waiting;
+            end else begin : g_direct
+                assign beat[83 * p +: 83] = records[83 * p +: 83];
+            end
+        end
+    endgenerate
+
+    // Hold the records of an unfinished beat
+    // A finished beat leaves zeros, so the next beat starts empty.
+    wire held_clk;
+
+    sbm_clock_gate u_held_gate (
+        .clk         (clk),
+        .enable      (hold_load || beat_push || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+    );
+
+    always @(posedge held_clk) begin
+        held_q <= beat_push ? {83*HOLD{1'b0}} : beat[83*HOLD-1:0];
+    end
+
+    // Two-entry output skid register
+    // out_data_q drives the port. skid_data_q takes a beat only while the
+    // port holds one, and room tells the lanes that one more beat fits.
+    wire         push = header_push || beat_push;
+    wire [665:0] push_word = header_push ? {1'b1, 1'b0, 200'd0, header} : {1'b0, last, beat};
+
+    reg          out_valid_q;
+    reg          skid_valid_q;
+    reg  [663:0] out_data_q;
+    reg          out_user_q;
+    reg          out_last_q;
+    reg  [663:0] skid_data_q;
+    reg          skid_user_q;
+    reg          skid_last_q;
+
+    wire pop = out_valid_q && sb_tready;
+    wire out_from_push = push && (!out_valid_q || pop);
+    wire out_from_skid = pop && skid_valid_q;
+    wire skid_from_push = push && out_valid_q && !pop;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            out_valid_q <= 1'b0;
+            skid_valid_q <= 1'b0;
+        end else begin
+            out_valid_q <= out_from_push || out_from_skid || (out_valid_q && !pop);
+            skid_valid_q <= skid_from_push || (skid_valid_q && !pop);
+        end
+    end
+
+    wire out_clk;
+    wire skid_clk;
+
+    sbm_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (out_from_push || out_from_skid || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+    );
+
+    sbm_clock_gate u_skid_gate (
+        .clk         (clk),
+        .enable      (skid_from_push || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (skid_clk)
+    );
+
+    always @(posedge out_clk) begin
+        if (out_from_skid) begin
+            out_data_q <= skid_data_q;
+            out_user_q <= skid_user_q;
+            out_last_q <= skid_last_q;
+        end else begin
+            out_data_q <= push_word[663:0];
+            out_user_q <= push_word[665];
+            out_last_q <= push_word[664];
+        end
+    end
+
+    always @(posedge skid_clk) begin
+        skid_data_q <= push_word[663:0];
+        skid_user_q <= push_word[665];
+        skid_last_q <= push_word[664];
+    end
+
+    assign room = !skid_valid_q;
+    assign sb_tvalid = out_valid_q;
+    assign sb_tdata = out_data_q;
+    assign sb_tuser = out_user_q;
+    assign sb_tlast = out_last_q;
+
+    // Select one lane's vector pair
+    function [35:0] sbm_pick;
+        input [LANES*36-1:0] vectors;
+        input [2:0]          lane;
+        integer l;
+        begin
+            sbm_pick = 36'd0;
+            for (l = 0; l < LANES; l = l + 1) begin
+                if (lane == l[2:0])
+                    sbm_pick = vectors[36 * l +: 36];
+            end
+        end
+    endfunction
+
+endmodule
