@@ -133,10 +133,10 @@ intake fills. The intake holds two commands.
    * - ``[63:36]``
      - zero
 
-Subblock merge and affine AMVP CUs are at least 8x8 and 16x16. A CU must lie
-inside the current CTU and the picture, and must follow a CTU start of the
-current picture. Otherwise it is dropped, its ``mv_`` beats are still pulled,
-and ``ERROR.bad_position`` is set. Commands are taken in decoding order, and the
+Subblock merge CUs are at least 8x8 and affine AMVP CUs at least 16x16. A CU
+must have that size, lie inside the current CTU and the picture, and follow a
+CTU start of the current picture. Otherwise it is dropped, its ``mv_`` beats
+are still pulled, and ``ERROR.bad_position`` is set. Commands are taken in decoding order, and the
 unit does not check that a CU lies in a part of the CTU that is not decoded yet.
 
 Regular motion port (west)
@@ -248,8 +248,11 @@ high, the beat is held until it transfers.
      - L0 and L1 bandwidth fallback
    * - ``[53]``, ``[54]``
      - L0 and L1 PROF
+   * - ``[55]``
+     - zero
    * - ``[163:56]``
      - L0 control points 0, 1, 2, each horizontal then vertical, 18 bits
+       (control point 2 is zero for the four-parameter model)
    * - ``[271:164]``
      - L1 control points
    * - ``[367:272]``
@@ -339,10 +342,14 @@ but the position and parity.
 ``tmv_`` sends, for every CU in decoding order, one entry for each point
 (8i, 8j) of the picture that the CU covers, in raster order within the CU, with
 the motion of the 4x4 at that point. A CU that covers no such point (a 4-wide CU
-at an odd x4, say) sends none. ``tmv_tlast`` is high on a CU's last entry.
+at an odd x4, say) sends none. ``tmv_tlast`` is high on a CU's last entry. The
+long-term flag and POC distance of a list are those of the reference index that
+the 4x4 uses, with the distance computed in 16-bit arithmetic and clipped to
+[-128, 127].
 
 ``col_`` brings the collocated picture's field, one CTU at a time, each CTU's
-entries in raster order with ``col_tlast`` on its last. At each CTU start, the
+entries that lie inside the picture in raster order, with ``col_tlast`` on its
+last. At each CTU start, the
 unit needs the field of that CTU (unless it already holds it) and then that of
 the CTU to its right, if the right CTU is inside the picture. The sender gives
 them in that order. The unit holds two CTU fields. Fields are needed only when
@@ -364,6 +371,9 @@ both waiting, the write is served first, so the read returns the new value.
 Byte strobes apply to every writable register. Address bits ``[1:0]`` are
 ignored. An unmapped address reads as zero and answers SLVERR (``2'b10``), and a
 write to it changes nothing and answers SLVERR. Other accesses answer OKAY.
+Bits that a register does not list read as zero and ignore writes, and writes
+to the read-only registers change nothing. When a core event and a software
+clear of the same ``ERROR`` bit fall in one cycle, the event wins.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -389,7 +399,8 @@ write to it changes nothing and answers SLVERR. Other accesses answer OKAY.
    * - 0x00C
      - ``CU_COUNT``
      - RO
-     - ``[15:0]`` CUs taken since the last picture start
+     - ``[15:0]`` CU commands taken since the last picture start, dropped ones
+       included
    * - 0x010
      - ``PIC_SIZE``
      - RW
@@ -399,7 +410,8 @@ write to it changes nothing and answers SLVERR. Other accesses answer OKAY.
      - RW
      - ``[1:0]`` CTU size (0: 32, 1: 64, 2: 128), ``[2]`` affine,
        ``[3]`` six-parameter affine, ``[4]`` SbTMVP, ``[5]`` temporal,
-       ``[6]`` PROF disabled, ``[10:8]`` ``MaxNumSubblockMergeCand``
+       ``[6]`` PROF disabled, ``[10:8]`` ``MaxNumSubblockMergeCand`` (0 is read
+       as 1 and values above 5 as 5); a CTU size of 3 is read as 128
    * - 0x018
      - ``PIC_POC``
      - RW
@@ -421,7 +433,8 @@ write to it changes nothing and answers SLVERR. Other accesses answer OKAY.
    * - 0x110 to 0x12C, 0x190 to 0x1AC
      - ``SLICE_L0_POC`` 0 to 7
      - RW
-     - ``[15:0]`` POC of L0 entry 2k, ``[31:16]`` POC of entry 2k+1
+     - ``[15:0]`` POC of L0 entry 2k, ``[31:16]`` POC of entry 2k+1 (reads
+       zero in word 7, as there is no entry 15)
    * - 0x130 to 0x14C, 0x1B0 to 0x1CC
      - ``SLICE_L1_POC`` 0 to 7
      - RW
@@ -450,11 +463,19 @@ Resets alone
 
 A core reset alone loses the picture in progress and leaves the registers. The
 intake then drops commands up to the next picture start, and drops ``mv_`` beats
-and ``col_`` entries until a picture start is taken, and after it those whose
-parity differs from the picture's.
+and ``col_`` entries until a picture start has transferred on ``cmd_``. After
+that, a beat or entry whose parity differs from the picture's is dropped when
+it is reached and sets ``ERROR.parity``. A picture start waits in the intake
+until the previous picture's CUs have left the front end.
+
+Commands, beats and entries dropped after a core reset set no ``ERROR`` bit,
+and ``STATUS.picture_open`` reads 0 until the next picture start.
 
 A register reset alone clears ``CONTROL``, ``ERROR``, the picture registers and
-both slice banks with their ``loaded`` bits. The core keeps its copies, so the
+both slice banks with their ``loaded`` bits. An AXI4-Lite transaction in flight
+at a register reset is lost without a response, and the master withdraws its
+valid signals while the slave is in reset. ``STATUS`` and ``CU_COUNT`` show core
+values, which a register reset does not change. The core keeps its copies, so the
 picture in progress goes on, and a later first-of-slice CTU start waits until
 software loads the bank again.
 

@@ -17,13 +17,23 @@ each run in the table further down:
 .. code-block:: none
 
    verilator --binary --timing -Wno-fatal --top-module sbm_tb -Mdir build/tb/obj \
-       tb/sbm_tb.sv rtl/*.v <SRAM models>
+       tb/sbm_tb.sv rtl/*.v views/fakeram7_64x256.v \
+       $FLOW_HOME/platforms/asap7/verilog/fakeram7_256x256.v \
+       $FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v <clock gate model>
    build/tb/obj/Vsbm_tb +test=workload +period_ns=1.111
 
+The clock gate wrapper instantiates the kit's ``ICGx1_ASAP7_75t_R``, whose
+library model Verilator cannot read, so a local build needs a behavioural
+model of that cell. The ``signoff`` command supplies its own.
+
 A run passes when its last line is ``BENCH PASS``. Each error is printed with
-its core cycle, and the run ends with ``BENCH FAIL`` and the error count. The
-bench prints its progress as it goes: each picture's start, its beat counts as
-they complete, its ``ERROR`` value and the resets it applies.
+its core cycle, and the run ends with ``BENCH FAIL`` and the error count. Beat
+mismatches and other errors are counted and printed apart, up to 40 of each, so
+that a flood of mismatches cannot hide a protocol or reset error. The first four
+mismatching beats of each picture are always printed and decoded field by
+field. The bench prints its
+progress as it goes: each picture's start, its beat counts as they complete,
+its ``ERROR`` value and the resets it applies.
 
 .. list-table:: Plusargs
    :header-rows: 1
@@ -54,6 +64,13 @@ they complete, its ``ERROR`` value and the resets it applies.
    * - ``+max_cycles=N``
      - 3,000,000
      - watchdog limit of the run in core cycles
+   * - ``+max_errors=N``
+     - 200
+     - errors after which the run stops
+   * - ``+skip_flags``
+     - off
+     - plays a case without the resets and backpressure that its picture
+       flags ask for, to tell a reset fault from a plain mismatch
 
 Two watchdogs end a run with ``BENCH FAIL``: the cycle limit, and 20,000 cycles
 without a transfer on ``cmd_``, ``mv_``, ``col_``, ``sb_`` or ``tmv_`` while a
@@ -77,9 +94,11 @@ following:
 #. It issues each bank load of ``banks.hex`` in file order, once the bank's
    ``loaded`` bit in ``STATUS`` reads 0.
 
-Inputs are sent as fast as the unit takes them, with random gaps when the run
-asks for them. Inputs are driven a tenth of a period after the rising edge and
-outputs are sampled at the edge.
+A picture's flags ask for a core reset (bit 0), a register reset (bit 1) or the
+traffic of the ``backpressure`` run (bit 2) in that picture. Inputs are sent as
+fast as the unit takes them, with random gaps when the run asks for them. They
+are driven a tenth of a period after the rising edge, and outputs are sampled
+at the edge.
 
 Checks
 ------
@@ -104,8 +123,8 @@ These checks apply to every run.
    * - ``ERROR``
      - equals ``err.hex`` after each picture
    * - ``CU_COUNT``
-     - equals the picture's number of CU commands (types 2 to 6), read after
-       the picture, when ``err.hex`` has no ``bad_position`` for it
+     - equals the picture's number of CU commands (types 2 to 6), dropped ones
+       included, read after each picture without a reset
    * - outputs in reset
      - from the second rising edge after a reset pin falls until the
        synchronized reset releases, every ready and valid output of that
@@ -163,7 +182,7 @@ Runs
        start and after 30% of its fields, 20% input gaps
      - the output skid registers, AXI4-Stream hold, stalls through the
        pipeline
-     - R8
+     - none
    * - ``+test=reset_core``
      - ``reset_core``: a core reset in the middle of the second of three
        pictures
@@ -213,8 +232,8 @@ Core reset
 ----------
 
 In a picture whose flag bit 0 is set, the bench waits until half of the
-picture's commands have been taken, then holds ``sb_tready`` and ``tmv_tready``
-low until an output beat is waiting, preferably on ``sb_``. It drops ``rst_n``
+picture's commands have been taken, then holds ``sb_tready`` low until a beat
+waits on ``sb_``, and then ``tmv_tready`` as well. It drops ``rst_n``
 a tenth of a period after a rising edge, with a command offered, and keeps it
 low for about 40 cycles. The outputs compared so far must be a prefix of the
 picture's expected beats, and the rest of the picture's expected beats are
@@ -290,6 +309,4 @@ The bench does not try to make the core's clear of ``loaded`` and a software
 write of it fall in the same cycle, because it cannot see the core's clear
 coming. It does not compare ``ERROR`` after a picture lost to a core reset,
 because the specification does not say whether commands dropped after a core
-reset set error bits. It checks ``CU_COUNT`` only after pictures in which no CU
-is dropped, because the specification does not say whether a dropped CU is
-counted. The scan ports are held low in every run.
+reset set error bits. The scan ports are held low in every run.

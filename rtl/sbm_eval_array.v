@@ -89,17 +89,15 @@ module sbm_eval_array #(
 
     wire advance;
 
-    // ------------------------------------------------------------------
     // Record queue
-    // ------------------------------------------------------------------
 
     // Keep only what the outputs use
     // A GPM record keeps its beat where control points would be, and a list
     // that a CU does not use keeps zero control points.
-    wire         rec_subblock = (rec_cu_type == TYPE_SUBBLOCK) && (rec_cand == 3'd0);
+    wire         rec_sbtmvp = (rec_cu_type == TYPE_SUBBLOCK) && (rec_cand == 3'd0);
     wire         rec_gpm_type = (rec_cu_type == TYPE_GPM);
-    wire [107:0] rec_cp0_kept = sbm_keep_cps(rec_cp0, rec_pred[0] && !rec_subblock, rec_six);
-    wire [107:0] rec_cp1_kept = sbm_keep_cps(rec_cp1, rec_pred[1] && !rec_subblock, rec_six);
+    wire [107:0] rec_cp0_kept = sbm_keep_cps(rec_cp0, rec_pred[0] && !rec_sbtmvp, rec_six);
+    wire [107:0] rec_cp1_kept = sbm_keep_cps(rec_cp1, rec_pred[1] && !rec_sbtmvp, rec_six);
     wire [107:0] rec_cp0_stored = rec_gpm_type ? {20'd0, rec_gpm} : rec_cp0_kept;
 
     wire [RECORD_BITS-1:0] rec_word = {
@@ -109,10 +107,10 @@ module sbm_eval_array #(
     };
 
     reg  [1:0] entry_valid_q;
-    reg  [1:0] entry_prepped_q;
+    reg  [1:0] entry_set_up_q;
     reg  [1:0] entry_issued_q;
     reg        write_ptr_q;
-    reg        prep_ptr_q;
+    reg        setup_ptr_q;
     reg        issue_ptr_q;
 
     wire [RECORD_BITS-1:0] record [0:1];
@@ -121,14 +119,14 @@ module sbm_eval_array #(
     wire [1:0]   fallback [0:1];
     wire [1:0]   prof [0:1];
 
-    wire [1:0] prep_done;
+    wire [1:0] setup_done;
     wire [1:0] retire;
     wire [1:0] issue_done;
     wire [1:0] gradient_load;
     wire [1:0] decide_load;
     wire [1:0] base_load;
-    wire [191:0] gradient_value;
     wire [191:0] gradient_write;
+    wire [127:0] base_write;
     wire [3:0]   decide_value;
     wire [127:0] base_value;
 
@@ -140,17 +138,17 @@ module sbm_eval_array #(
             always @(posedge clk) begin
                 if (!rst_n) begin
                     entry_valid_q[e] <= 1'b0;
-                    entry_prepped_q[e] <= 1'b0;
+                    entry_set_up_q[e] <= 1'b0;
                     entry_issued_q[e] <= 1'b0;
                 end else if (write) begin
                     entry_valid_q[e] <= 1'b1;
-                    entry_prepped_q[e] <= 1'b0;
+                    entry_set_up_q[e] <= 1'b0;
                     entry_issued_q[e] <= 1'b0;
                 end else begin
                     if (retire[e])
                         entry_valid_q[e] <= 1'b0;
-                    if (prep_done[e])
-                        entry_prepped_q[e] <= 1'b1;
+                    if (setup_done[e])
+                        entry_set_up_q[e] <= 1'b1;
                     if (issue_done[e])
                         entry_issued_q[e] <= 1'b1;
                 end
@@ -196,7 +194,7 @@ module sbm_eval_array #(
             end
 
             always @(posedge base_clk) begin
-                base_q <= base_value;
+                base_q <= base_write;
             end
 
             always @(posedge clk) begin
@@ -223,109 +221,123 @@ module sbm_eval_array #(
             write_ptr_q <= !write_ptr_q;
     end
 
-    // ------------------------------------------------------------------
     // Set-up of each record
-    // ------------------------------------------------------------------
+    // The set-up keeps intermediate values in the entry's own gradient and
+    // base fields before it writes their final values.
+    localparam [3:0] SETUP_IDLE = 4'd0;
+    localparam [3:0] SETUP_DIFFERENCE = 4'd1;
+    localparam [3:0] SETUP_GRADIENT = 4'd2;
+    localparam [3:0] SETUP_OFFSET = 4'd3;
+    localparam [3:0] SETUP_MAGNITUDE = 4'd4;
+    localparam [3:0] SETUP_SUM = 4'd5;
+    localparam [3:0] SETUP_DECIDE = 4'd6;
+    localparam [3:0] SETUP_TERMS = 4'd7;
+    localparam [3:0] SETUP_BASE = 4'd8;
+    localparam [3:0] SETUP_LINE = 4'd9;
 
-    localparam [2:0] PREP_IDLE = 3'd0;
-    localparam [2:0] PREP_GRADIENT = 3'd1;
-    localparam [2:0] PREP_MAGNITUDE = 3'd2;
-    localparam [2:0] PREP_SUM = 3'd3;
-    localparam [2:0] PREP_DECIDE = 3'd4;
-    localparam [2:0] PREP_BASE = 3'd5;
-    localparam [2:0] PREP_LINE = 3'd6;
+    reg  [3:0] setup_state_q;
 
-    reg  [2:0] prep_state_q;
+    wire [RECORD_BITS-1:0] setup_record = record[setup_ptr_q];
+    wire [191:0] setup_gradient = gradient[setup_ptr_q];
+    wire [127:0] setup_base = base[setup_ptr_q];
+    wire [1:0]   setup_fallback = fallback[setup_ptr_q];
+    wire [2:0]   setup_type = setup_record[F_TYPE +: 3];
+    wire         setup_affine = sbm_affine(setup_record[F_TYPE +: 3], setup_record[F_CAND +: 3]);
+    wire         setup_waiting = entry_valid_q[setup_ptr_q] && !entry_set_up_q[setup_ptr_q];
+    wire         setup_expands = (setup_type == TYPE_SUBBLOCK) || (setup_type == TYPE_AMVP);
+    wire [2:0]   setup_log2w = setup_record[F_LOG2W +: 3];
+    wire [2:0]   setup_log2h = setup_record[F_LOG2H +: 3];
+    wire         setup_six = setup_record[F_SIX];
+    wire [1:0]   setup_pred = setup_record[F_PRED +: 2];
+    wire [1:0]   setup_keep = setup_pred & {2{setup_affine}};
 
-    wire [RECORD_BITS-1:0] prep_record = record[prep_ptr_q];
-    wire [191:0] prep_gradient = gradient[prep_ptr_q];
-    wire [1:0]   prep_fallback = fallback[prep_ptr_q];
-    wire [2:0]   prep_type = prep_record[F_TYPE +: 3];
-    wire         prep_affine = sbm_affine(prep_record[F_TYPE +: 3], prep_record[F_CAND +: 3]);
-    wire         prep_waiting = entry_valid_q[prep_ptr_q] && !entry_prepped_q[prep_ptr_q];
-    wire         prep_subblock = (prep_type == TYPE_SUBBLOCK) || (prep_type == TYPE_AMVP);
-    wire [2:0]   prep_log2w = prep_record[F_LOG2W +: 3];
-    wire [2:0]   prep_log2h = prep_record[F_LOG2H +: 3];
-    wire         prep_six = prep_record[F_SIX];
-    wire [1:0]   prep_pred = prep_record[F_PRED +: 2];
-    wire [1:0]   prep_keep = prep_pred & {2{prep_affine}};
-
-    wire prep_finish = ((prep_state_q == PREP_IDLE) && prep_waiting && !prep_subblock && (prep_type != TYPE_GPM))
-                    || (prep_state_q == PREP_BASE)
-                    || (prep_state_q == PREP_LINE);
+    wire setup_finish = ((setup_state_q == SETUP_IDLE) && setup_waiting && !setup_expands && (setup_type != TYPE_GPM))
+                    || (setup_state_q == SETUP_BASE)
+                    || (setup_state_q == SETUP_LINE);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            prep_state_q <= PREP_IDLE;
-            prep_ptr_q <= 1'b0;
+            setup_state_q <= SETUP_IDLE;
+            setup_ptr_q <= 1'b0;
         end else begin
-            case (prep_state_q)
-                PREP_IDLE: begin
-                    if (prep_waiting && prep_subblock)
-                        prep_state_q <= PREP_GRADIENT;
-                    else if (prep_waiting && (prep_type == TYPE_GPM))
-                        prep_state_q <= PREP_LINE;
+            case (setup_state_q)
+                SETUP_IDLE: begin
+                    if (setup_waiting && setup_expands)
+                        setup_state_q <= SETUP_DIFFERENCE;
+                    else if (setup_waiting && (setup_type == TYPE_GPM))
+                        setup_state_q <= SETUP_LINE;
                 end
-                PREP_GRADIENT: prep_state_q <= PREP_MAGNITUDE;
-                PREP_MAGNITUDE: prep_state_q <= PREP_SUM;
-                PREP_SUM: prep_state_q <= PREP_DECIDE;
-                PREP_DECIDE: prep_state_q <= PREP_BASE;
-                default: prep_state_q <= PREP_IDLE;
+                SETUP_DIFFERENCE: setup_state_q <= SETUP_GRADIENT;
+                SETUP_GRADIENT: setup_state_q <= SETUP_OFFSET;
+                SETUP_OFFSET: setup_state_q <= SETUP_MAGNITUDE;
+                SETUP_MAGNITUDE: setup_state_q <= SETUP_SUM;
+                SETUP_SUM: setup_state_q <= SETUP_DECIDE;
+                SETUP_DECIDE: setup_state_q <= SETUP_TERMS;
+                SETUP_TERMS: setup_state_q <= SETUP_BASE;
+                default: setup_state_q <= SETUP_IDLE;
             endcase
-            if (prep_finish)
-                prep_ptr_q <= !prep_ptr_q;
+            if (setup_finish)
+                setup_ptr_q <= !setup_ptr_q;
         end
     end
 
-    assign prep_done = {prep_finish && prep_ptr_q, prep_finish && !prep_ptr_q};
+    assign setup_done = {setup_finish && setup_ptr_q, setup_finish && !setup_ptr_q};
 
     // Hold the GPM line inputs for one cycle before the line is computed
-    reg [5:0] prep_partition_q;
-    reg [2:0] prep_line_log2w_q;
-    reg [2:0] prep_line_log2h_q;
+    reg [5:0] setup_partition_q;
+    reg [2:0] setup_line_log2w_q;
+    reg [2:0] setup_line_log2h_q;
 
     always @(posedge clk) begin
-        if (prep_state_q == PREP_IDLE) begin
-            prep_partition_q <= prep_record[F_CP0 + 82 +: 6];
-            prep_line_log2w_q <= prep_log2w;
-            prep_line_log2h_q <= prep_log2h;
+        if (setup_state_q == SETUP_IDLE) begin
+            setup_partition_q <= setup_record[F_CP0 + 82 +: 6];
+            setup_line_log2w_q <= setup_log2w;
+            setup_line_log2h_q <= setup_log2h;
         end
     end
 
     // Work registers of the set-up
-    reg [1:0]   prep_equal_q;
-    reg [111:0] prep_magnitude_q;
-    reg [59:0]  prep_sum_q;
+    reg [1:0]   setup_equal_q;
+    reg [111:0] setup_magnitude_q;
+    reg [59:0]  setup_sum_q;
 
     wire [1:0]   cps_equal;
     wire [111:0] magnitude_value;
     wire [59:0]  sum_value;
     wire [50:0]  gpm_line;
 
+    wire [191:0] difference_value;
+    wire [191:0] scaled_value;
+    wire [127:0] offset_value;
+    wire [127:0] terms_value;
+
     genvar x;
     generate
         for (x = 0; x < 2; x = x + 1) begin : g_list
-            wire [107:0] cps = prep_record[(x == 0 ? F_CP0 : F_CP1) +: 108];
-            wire [95:0]  stored = prep_gradient[96 * x +: 96];
-            wire         fallback_list = prep_fallback[x];
+            wire [107:0] cps = setup_record[(x == 0 ? F_CP0 : F_CP1) +: 108];
+            wire [95:0]  stored = setup_gradient[96 * x +: 96];
+            wire [63:0]  partial = setup_base[64 * x +: 64];
+            wire         fallback_list = setup_fallback[x];
 
             // Take differences of the control points
-            wire signed [18:0] right_x = sbm_difference(cps[53:36], cps[17:0]);
-            wire signed [18:0] right_y = sbm_difference(cps[71:54], cps[35:18]);
-            wire signed [18:0] rotated = sbm_difference(cps[35:18], cps[71:54]);
-            wire signed [18:0] lower_x = sbm_difference(cps[89:72], cps[17:0]);
-            wire signed [18:0] lower_y = sbm_difference(cps[107:90], cps[35:18]);
+            wire [18:0] right_x = sbm_difference(cps[53:36], cps[17:0]);
+            wire [18:0] right_y = sbm_difference(cps[71:54], cps[35:18]);
+            wire [18:0] rotated = sbm_difference(cps[35:18], cps[71:54]);
+            wire [18:0] lower_x = sbm_difference(cps[89:72], cps[17:0]);
+            wire [18:0] lower_y = sbm_difference(cps[107:90], cps[35:18]);
+
+            assign difference_value[96 * x +: 96] = {1'b0, lower_y, lower_x, rotated, right_y, right_x};
+            assign cps_equal[x] = (cps[35:0] == cps[71:36]) && (!setup_six || (cps[35:0] == cps[107:72]));
 
             // Scale them to gradients
-            wire [2:0]         width_shift = 3'd7 - prep_log2w;
-            wire [2:0]         height_shift = 3'd7 - prep_log2h;
-            wire signed [23:0] hor_x = sbm_widen(right_x) <<< width_shift;
-            wire signed [23:0] ver_x = sbm_widen(right_y) <<< width_shift;
-            wire signed [23:0] hor_y = prep_six ? sbm_widen(lower_x) <<< height_shift : sbm_widen(rotated) <<< width_shift;
-            wire signed [23:0] ver_y = prep_six ? sbm_widen(lower_y) <<< height_shift : hor_x;
+            wire [2:0]         width_shift = 3'd7 - setup_log2w;
+            wire [2:0]         height_shift = 3'd7 - setup_log2h;
+            wire signed [23:0] hor_x = sbm_widen(stored[18:0]) <<< width_shift;
+            wire signed [23:0] ver_x = sbm_widen(stored[37:19]) <<< width_shift;
+            wire signed [23:0] hor_y = setup_six ? sbm_widen(stored[75:57]) <<< height_shift : sbm_widen(stored[56:38]) <<< width_shift;
+            wire signed [23:0] ver_y = setup_six ? sbm_widen(stored[94:76]) <<< height_shift : sbm_widen(stored[18:0]) <<< width_shift;
 
-            assign gradient_value[96 * x +: 96] = prep_keep[x] ? {ver_y, hor_y, ver_x, hor_x} : 96'd0;
-            assign cps_equal[x] = (cps[35:0] == cps[71:36]) && (!prep_six || (cps[35:0] == cps[107:72]));
+            assign scaled_value[96 * x +: 96] = setup_keep[x] ? {ver_y, hor_y, ver_x, hor_x} : 96'd0;
 
             // Measure the reference block spread
             wire signed [23:0] stored_hor_x = stored[23:0];
@@ -335,14 +347,15 @@ module sbm_eval_array #(
             wire signed [24:0] spread_a = sbm_widen25(stored_hor_x) + 25'sd2048;
             wire signed [24:0] spread_e = sbm_widen25(stored_ver_y) + 25'sd2048;
 
-            assign magnitude_value[56 * x +: 56] = {sbm_magnitude(spread_e), sbm_magnitude(sbm_widen25(stored_ver_x)),
-                                                    sbm_magnitude(sbm_widen25(stored_hor_y)), sbm_magnitude(spread_a)};
+            assign offset_value[64 * x +: 64] = {14'd0, spread_e, spread_a};
+            assign magnitude_value[56 * x +: 56] = {sbm_magnitude(partial[49:25]), sbm_magnitude(sbm_widen25(stored_ver_x)),
+                                                    sbm_magnitude(sbm_widen25(stored_hor_y)), sbm_magnitude(partial[24:0])};
 
             // Reduce the spreads to block sizes in 8-sample units
-            wire [13:0] magnitude_a = prep_magnitude_q[56 * x +: 14];
-            wire [13:0] magnitude_b = prep_magnitude_q[56 * x + 14 +: 14];
-            wire [13:0] magnitude_c = prep_magnitude_q[56 * x + 28 +: 14];
-            wire [13:0] magnitude_e = prep_magnitude_q[56 * x + 42 +: 14];
+            wire [13:0] magnitude_a = setup_magnitude_q[56 * x +: 14];
+            wire [13:0] magnitude_b = setup_magnitude_q[56 * x + 14 +: 14];
+            wire [13:0] magnitude_c = setup_magnitude_q[56 * x + 28 +: 14];
+            wire [13:0] magnitude_e = setup_magnitude_q[56 * x + 42 +: 14];
             wire [14:0] spread_width = {1'b0, magnitude_a} + {1'b0, magnitude_b};
             wire [14:0] spread_height = {1'b0, magnitude_c} + {1'b0, magnitude_e};
             wire [17:0] fraction_unused = {spread_height[8:0], spread_width[8:0]};
@@ -354,52 +367,58 @@ module sbm_eval_array #(
             // Decide the fallback
             // Sizes were limited to the first value that fails, so the
             // products below stay small.
-            wire [4:0] width_both = prep_sum_q[30 * x +: 5];
-            wire [4:0] height_both = prep_sum_q[30 * x + 5 +: 5];
-            wire [4:0] width_hor = prep_sum_q[30 * x + 10 +: 5];
-            wire [4:0] height_hor = prep_sum_q[30 * x + 15 +: 5];
-            wire [4:0] width_ver = prep_sum_q[30 * x + 20 +: 5];
-            wire [4:0] height_ver = prep_sum_q[30 * x + 25 +: 5];
+            wire [4:0] width_both = setup_sum_q[30 * x +: 5];
+            wire [4:0] height_both = setup_sum_q[30 * x + 5 +: 5];
+            wire [4:0] width_hor = setup_sum_q[30 * x + 10 +: 5];
+            wire [4:0] height_hor = setup_sum_q[30 * x + 15 +: 5];
+            wire [4:0] width_ver = setup_sum_q[30 * x + 20 +: 5];
+            wire [4:0] height_ver = setup_sum_q[30 * x + 25 +: 5];
             wire [9:0] area_both = ({5'd0, width_both} + 10'd9) * ({5'd0, height_both} + 10'd9);
             wire [9:0] area_hor = ({5'd0, width_hor} + 10'd9) * ({5'd0, height_hor} + 10'd9);
             wire [9:0] area_ver = ({5'd0, width_ver} + 10'd9) * ({5'd0, height_ver} + 10'd9);
-            wire       spread_over = (prep_pred == 2'b11) ? (area_both > 10'd225) : ((area_hor > 10'd165) || (area_ver > 10'd165));
-            wire       fallback_now = prep_keep[x] && spread_over;
+            wire       spread_over = (setup_pred == 2'b11) ? (area_both > 10'd225) : ((area_hor > 10'd165) || (area_ver > 10'd165));
+            wire       fallback_now = setup_keep[x] && spread_over;
 
             assign decide_value[x] = fallback_now;
-            assign decide_value[2 + x] = prep_keep[x] && !prep_record[F_PROF_OFF] && !fallback_now && !prep_equal_q[x];
+            assign decide_value[2 + x] = setup_keep[x] && !setup_record[F_PROF_OFF] && !fallback_now && !setup_equal_q[x];
 
-            // Base of the first 4x4, or of the centre in fallback
-            // The +64 of the rounding rides in the base.
-            wire signed [31:0] column_term_x = fallback_list ? sbm_widen32(stored_hor_x) <<< (prep_log2w - 3'd1) : sbm_widen32(stored_hor_x) <<< 1;
-            wire signed [31:0] row_term_x = fallback_list ? sbm_widen32(stored_hor_y) <<< (prep_log2h - 3'd1) : sbm_widen32(stored_hor_y) <<< 1;
-            wire signed [31:0] column_term_y = fallback_list ? sbm_widen32(stored_ver_x) <<< (prep_log2w - 3'd1) : sbm_widen32(stored_ver_x) <<< 1;
-            wire signed [31:0] row_term_y = fallback_list ? sbm_widen32(stored_ver_y) <<< (prep_log2h - 3'd1) : sbm_widen32(stored_ver_y) <<< 1;
-            wire signed [31:0] base_x = sbm_scaled(cps[17:0]) + column_term_x + row_term_x;
-            wire signed [31:0] base_y = sbm_scaled(cps[35:18]) + column_term_y + row_term_y;
+            // Gradient terms of the base of the first 4x4, or of the centre in fallback
+            wire signed [31:0] column_term_x = fallback_list ? sbm_widen32(stored_hor_x) <<< (setup_log2w - 3'd1) : sbm_widen32(stored_hor_x) <<< 1;
+            wire signed [31:0] row_term_x = fallback_list ? sbm_widen32(stored_hor_y) <<< (setup_log2h - 3'd1) : sbm_widen32(stored_hor_y) <<< 1;
+            wire signed [31:0] column_term_y = fallback_list ? sbm_widen32(stored_ver_x) <<< (setup_log2w - 3'd1) : sbm_widen32(stored_ver_x) <<< 1;
+            wire signed [31:0] row_term_y = fallback_list ? sbm_widen32(stored_ver_y) <<< (setup_log2h - 3'd1) : sbm_widen32(stored_ver_y) <<< 1;
+
+            assign terms_value[64 * x +: 64] = {column_term_y + row_term_y, column_term_x + row_term_x};
+
+            // Add the control point, with the +64 of the rounding
+            wire signed [31:0] base_x = sbm_scaled(cps[17:0]) + $signed(partial[31:0]);
+            wire signed [31:0] base_y = sbm_scaled(cps[35:18]) + $signed(partial[63:32]);
 
             assign base_value[64 * x +: 64] = {base_y, base_x};
         end
     endgenerate
 
-    assign gradient_load = {2{(prep_state_q == PREP_GRADIENT) || (prep_state_q == PREP_LINE)}} & {prep_ptr_q, !prep_ptr_q};
-    assign decide_load = {2{prep_state_q == PREP_DECIDE}} & {prep_ptr_q, !prep_ptr_q};
-    assign base_load = {2{prep_state_q == PREP_BASE}} & {prep_ptr_q, !prep_ptr_q};
+    assign gradient_load = {2{(setup_state_q == SETUP_DIFFERENCE) || (setup_state_q == SETUP_GRADIENT) || (setup_state_q == SETUP_LINE)}}
+                         & {setup_ptr_q, !setup_ptr_q};
+    assign decide_load = {2{setup_state_q == SETUP_DECIDE}} & {setup_ptr_q, !setup_ptr_q};
+    assign base_load = {2{(setup_state_q == SETUP_OFFSET) || (setup_state_q == SETUP_TERMS) || (setup_state_q == SETUP_BASE)}}
+                     & {setup_ptr_q, !setup_ptr_q};
 
-    assign gradient_write = (prep_state_q == PREP_LINE) ? {141'd0, gpm_line} : gradient_value;
+    assign gradient_write = (setup_state_q == SETUP_LINE) ? {141'd0, gpm_line}
+                          : (setup_state_q == SETUP_DIFFERENCE) ? difference_value : scaled_value;
+    assign base_write = (setup_state_q == SETUP_OFFSET) ? offset_value
+                      : (setup_state_q == SETUP_TERMS) ? terms_value : base_value;
 
     always @(posedge clk) begin
-        if (prep_state_q == PREP_GRADIENT)
-            prep_equal_q <= cps_equal;
-        if (prep_state_q == PREP_MAGNITUDE)
-            prep_magnitude_q <= magnitude_value;
-        if (prep_state_q == PREP_SUM)
-            prep_sum_q <= sum_value;
+        if (setup_state_q == SETUP_DIFFERENCE)
+            setup_equal_q <= cps_equal;
+        if (setup_state_q == SETUP_MAGNITUDE)
+            setup_magnitude_q <= magnitude_value;
+        if (setup_state_q == SETUP_SUM)
+            setup_sum_q <= sum_value;
     end
 
-    // ------------------------------------------------------------------
     // Sequencer
-    // ------------------------------------------------------------------
 
     // A CU is walked in steps: windows of up to four 4x4s inside one 8x8
     // block for subblock merge and affine AMVP CUs, one picture-aligned 8x8
@@ -414,7 +433,7 @@ module sbm_eval_array #(
     wire        issue_sb = (issue_type == TYPE_SUBBLOCK) || (issue_type == TYPE_AMVP);
     wire        issue_sbt = issue_sb && !issue_affine;
     wire        issue_gpm = (issue_type == TYPE_GPM);
-    wire        cu_ready = entry_valid_q[issue_ptr_q] && entry_prepped_q[issue_ptr_q] && !entry_issued_q[issue_ptr_q];
+    wire        cu_ready = entry_valid_q[issue_ptr_q] && entry_set_up_q[issue_ptr_q] && !entry_issued_q[issue_ptr_q];
 
     // Size of the CU in 8x8 blocks
     wire [2:0]  column_log = (issue_log2w > 3'd2) ? issue_log2w - 3'd3 : 3'd0;
@@ -438,6 +457,21 @@ module sbm_eval_array #(
     wire        block_ends = ({1'b0, seq_index_q[1:0]} + window_count) == 3'd4;
     wire        window_last = issue_sb ? (block_ends && (window_start[9:2] == last_block))
                                        : (!has_points || (seq_index_q[7:0] == last_block));
+
+    // Column and row of the window's block, in 8x8 blocks
+    wire [7:0]  window_block = window_start[9:2];
+    wire [3:0]  window_column = window_block[3:0] & ~(4'hf << column_log);
+    reg  [3:0]  window_row;
+
+    always @(*) begin
+        case (column_log)
+            3'd0:    window_row = window_block[3:0];
+            3'd1:    window_row = window_block[4:1];
+            3'd2:    window_row = window_block[5:2];
+            3'd3:    window_row = window_block[6:3];
+            default: window_row = window_block[7:4];
+        endcase
+    end
 
     // Take an SbTMVP beat with the window that ends its block
     wire        needs_beat = issue_sbt && (window_count != 3'd0);
@@ -465,9 +499,7 @@ module sbm_eval_array #(
         end
     end
 
-    // ------------------------------------------------------------------
     // Step pipeline
-    // ------------------------------------------------------------------
 
     wire pipe_clk;
 
@@ -489,12 +521,14 @@ module sbm_eval_array #(
     reg        p0_last_q;
     reg [9:0]  p0_start_q;
     reg [2:0]  p0_count_q;
-    reg [2:0]  p0_column_log_q;
     reg [7:0]  p0_last_block_q;
     reg        p0_points_q;
     reg [1:0]  p0_point_quadrant_q;
     reg [1:0]  p0_beat_pred_q;
     reg [71:0] p0_beat_mv_q;
+    reg [3:0]  p0_column_q;
+    reg [3:0]  p0_row_q;
+    reg [50:0] p0_line_q;
 
     always @(posedge pipe_clk) begin
         p0_valid_q <= rst_n && fire;
@@ -507,37 +541,47 @@ module sbm_eval_array #(
         p0_last_q <= window_last;
         p0_start_q <= window_start;
         p0_count_q <= window_count;
-        p0_column_log_q <= column_log;
         p0_last_block_q <= last_block;
         p0_points_q <= has_points;
         p0_point_quadrant_q <= point_quadrant;
         p0_beat_pred_q <= sbt_pred;
         p0_beat_mv_q <= {sbt_pred[1] ? sbt_mv1 : 36'd0, sbt_pred[0] ? sbt_mv0 : 36'd0};
+        p0_column_q <= window_column;
+        p0_row_q <= window_row;
+        p0_line_q <= gradient[issue_ptr_q][50:0];
     end
 
     // Place the step in its block
-    wire [RECORD_BITS-1:0] p0_record = record[p0_tag_q];
+    wire [81:0] p0_gpm_beat = record[p0_tag_q][F_CP0 +: 82];
+    wire [1:0]  p0_cu_pred = record[p0_tag_q][F_PRED +: 2];
+    wire [35:0] p0_vector0 = record[p0_tag_q][F_CP0 +: 36];
+    wire [35:0] p0_vector1 = record[p0_tag_q][F_CP1 +: 36];
     wire [7:0]  p0_block = p0_start_q[9:2];
-    wire [3:0]  p0_column = p0_block[3:0] & ~(4'hf << p0_column_log_q);
-    reg  [3:0]  p0_row;
-
-    always @(*) begin
-        case (p0_column_log_q)
-            3'd0:    p0_row = p0_block[3:0];
-            3'd1:    p0_row = p0_block[4:1];
-            3'd2:    p0_row = p0_block[5:2];
-            3'd3:    p0_row = p0_block[6:3];
-            default: p0_row = p0_block[7:4];
-        endcase
-    end
     wire [1:0]  p0_point_lane = p0_point_quadrant_q - p0_start_q[1:0];
     wire        p0_has_point = p0_points_q && ({1'b0, p0_point_lane} < p0_count_q);
     wire        p0_point_last = p0_sb_q ? (p0_block == p0_last_block_q) : p0_last_q;
     wire        p0_new_block = (p0_start_q[1:0] == 2'd0) && (p0_block != 8'd0);
+    wire        p0_row_start = (p0_column_q == 4'd0);
+
+    // Pick the increment to the step's block: a block right, or a row down
+    wire [191:0] p0_gradient = gradient[p0_tag_q];
+    wire [1:0]   p0_fallback = fallback[p0_tag_q];
+    wire [95:0]  p0_increment;
+
+    genvar c;
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_increment
+            wire moving = p0_affine_q && !p0_fallback[c / 2];
+            wire [23:0] right = p0_gradient[96 * (c / 2) + 24 * (c % 2) +: 24];
+            wire [23:0] down = p0_gradient[96 * (c / 2) + 48 + 24 * (c % 2) +: 24];
+            assign p0_increment[24 * c +: 24] = !moving ? 24'd0 : (p0_row_start ? down : right);
+        end
+    endgenerate
 
     // Look up the GPM motion of the point
-    // The line of the split was set up from the record and is registered
-    // in the entry, so only the per-4x4 half of the lookup is on this path.
+    // The line of the split was set up from the record, so only the per-4x4
+    // half of the lookup is on this path, from P0 registers to its own P1
+    // register.
     wire [1:0]  gpm_pred;
     wire [7:0]  gpm_refs_unused;
     wire [35:0] gpm_mv0;
@@ -546,12 +590,12 @@ module sbm_eval_array #(
     wire        gpm_second1;
 
     sbm_gpm_motion u_gpm_motion (
-        .log2w   (prep_line_log2w_q),
-        .log2h   (prep_line_log2h_q),
-        .sub_x   ({p0_column, p0_record[F_X4]}),
-        .sub_y   ({p0_row, p0_record[F_Y4]}),
-        .gpm     ({prep_partition_q, p0_record[F_CP0 +: 82]}),
-        .line_in (gradient[p0_tag_q][50:0]),
+        .log2w   (setup_line_log2w_q),
+        .log2h   (setup_line_log2h_q),
+        .sub_x   ({p0_column_q, p0_point_quadrant_q[0]}),
+        .sub_y   ({p0_row_q, p0_point_quadrant_q[1]}),
+        .gpm     ({setup_partition_q, p0_gpm_beat}),
+        .line_in (p0_line_q),
         .pred    (gpm_pred),
         .mv0     (gpm_mv0),
         .mv1     (gpm_mv1),
@@ -581,8 +625,12 @@ module sbm_eval_array #(
     reg [3:0]  p1_row_q;
     reg        p1_point_last_q;
     reg [1:0]  p1_pred_q;
-    reg [1:0]  p1_from_second_q;
     reg [71:0] p1_motion_q;
+    reg [95:0] p1_increment_q;
+    reg        p1_gpm_q;
+    reg [1:0]  p1_gpm_pred_q;
+    reg [1:0]  p1_gpm_second_q;
+    reg [71:0] p1_gpm_motion_q;
 
     always @(posedge pipe_clk) begin
         p1_valid_q <= rst_n && p0_valid_q;
@@ -596,24 +644,23 @@ module sbm_eval_array #(
         p1_count_q <= p0_count_q;
         p1_quadrant_q <= p0_start_q[1:0];
         p1_new_block_q <= p0_new_block;
-        p1_row_start_q <= (p0_column == 4'd0);
+        p1_row_start_q <= p0_row_start;
+        p1_increment_q <= p0_increment;
         p1_has_point_q <= p0_has_point;
         p1_point_lane_q <= p0_point_lane;
-        p1_column_q <= p0_column;
-        p1_row_q <= p0_row;
+        p1_column_q <= p0_column_q;
+        p1_row_q <= p0_row_q;
         p1_point_last_q <= p0_point_last;
+        p1_gpm_q <= p0_gpm_q;
+        p1_gpm_pred_q <= gpm_pred;
+        p1_gpm_second_q <= {gpm_second1, gpm_second0};
+        p1_gpm_motion_q <= {gpm_mv1, gpm_mv0};
         if (p0_sbt_q) begin
             p1_pred_q <= p0_beat_pred_q;
-            p1_from_second_q <= 2'b10;
             p1_motion_q <= p0_beat_mv_q;
-        end else if (p0_gpm_q) begin
-            p1_pred_q <= gpm_pred;
-            p1_from_second_q <= {gpm_second1, gpm_second0};
-            p1_motion_q <= {gpm_mv1, gpm_mv0};
         end else begin
-            p1_pred_q <= p0_record[F_PRED +: 2];
-            p1_from_second_q <= 2'b10;
-            p1_motion_q <= {p0_record[F_CP1 +: 36], p0_record[F_CP0 +: 36]};
+            p1_pred_q <= p0_cu_pred;
+            p1_motion_q <= {p0_vector1, p0_vector0};
         end
     end
 
@@ -622,22 +669,19 @@ module sbm_eval_array #(
     // block and row_q the one at the first block of its row, both with the
     // +64 of the rounding. A block to the right adds 8 * dHorX, a new row
     // 8 * dHorY (and likewise for y). Any other CU loads its motion here.
-    wire [191:0] p1_gradient = gradient[p1_tag_q];
-    wire [1:0]   p1_fallback = fallback[p1_tag_q];
+    // Both sums are formed and the row choice is made last, because that
+    // select has a large fanout.
     wire [127:0] p1_base = base[p1_tag_q];
     reg  [127:0] top_q;
     reg  [127:0] row_q;
 
-    genvar c;
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_corner
-            wire               moving = p1_affine_q && !p1_fallback[c / 2];
-            wire signed [23:0] step_column = moving ? p1_gradient[96 * (c / 2) + 24 * (c % 2) +: 24] : 24'sd0;
-            wire signed [23:0] step_row = moving ? p1_gradient[96 * (c / 2) + 48 + 24 * (c % 2) +: 24] : 24'sd0;
-            wire signed [31:0] from = p1_row_start_q ? row_q[32 * c +: 32] : top_q[32 * c +: 32];
-            wire signed [23:0] step = p1_row_start_q ? step_row : step_column;
-            wire signed [31:0] next = from + $signed({{5{step[23]}}, step, 3'd0});
-            wire        [17:0] motion = p1_motion_q[18 * c +: 18];
+            wire signed [23:0] increment = p1_increment_q[24 * c +: 24];
+            wire signed [31:0] increment_wide = {{5{increment[23]}}, increment, 3'd0};
+            wire signed [31:0] right = top_q[32 * c +: 32] + increment_wide;
+            wire signed [31:0] down = row_q[32 * c +: 32] + increment_wide;
+            wire        [17:0] motion = p1_gpm_q ? p1_gpm_motion_q[18 * c +: 18] : p1_motion_q[18 * c +: 18];
 
             always @(posedge pipe_clk) begin
                 if (p1_valid_q) begin
@@ -647,9 +691,9 @@ module sbm_eval_array #(
                         top_q[32 * c +: 32] <= p1_base[32 * c +: 32];
                         row_q[32 * c +: 32] <= p1_base[32 * c +: 32];
                     end else if (p1_new_block_q) begin
-                        top_q[32 * c +: 32] <= next;
+                        top_q[32 * c +: 32] <= p1_row_start_q ? down : right;
                         if (p1_row_start_q)
-                            row_q[32 * c +: 32] <= next;
+                            row_q[32 * c +: 32] <= down;
                     end
                 end
             end
@@ -659,7 +703,6 @@ module sbm_eval_array #(
     // Step in the lanes
     reg        s1_valid_q;
     reg        s1_tag_q;
-    reg        s1_affine_q;
     reg        s1_sb_q;
     reg        s1_sbt_q;
     reg        s1_first_q;
@@ -678,7 +721,6 @@ module sbm_eval_array #(
     always @(posedge pipe_clk) begin
         s1_valid_q <= rst_n && p1_valid_q;
         s1_tag_q <= p1_tag_q;
-        s1_affine_q <= p1_affine_q;
         s1_sb_q <= p1_sb_q;
         s1_sbt_q <= p1_sbt_q;
         s1_first_q <= p1_first_q;
@@ -691,23 +733,41 @@ module sbm_eval_array #(
         s1_column_q <= p1_column_q;
         s1_row_q <= p1_row_q;
         s1_point_last_q <= p1_point_last_q;
-        s1_pred_q <= p1_pred_q;
-        s1_from_second_q <= p1_from_second_q;
+        s1_pred_q <= p1_gpm_q ? p1_gpm_pred_q : p1_pred_q;
+        s1_from_second_q <= p1_gpm_q ? p1_gpm_second_q : 2'b10;
     end
 
     // Steps inside the block for each lane
-    wire [191:0] s1_gradient = gradient[s1_tag_q];
-    wire [1:0]   s1_fallback = fallback[s1_tag_q];
+    // They are constant over a CU, so they are loaded with its first step.
+    wire [191:0] p1_gradient = gradient[p1_tag_q];
+    wire [1:0]   p1_fallback = fallback[p1_tag_q];
     wire [95:0]  lane_column_step;
     wire [95:0]  lane_row_step;
+    wire [191:0] lane_step_value;
+    reg  [191:0] lane_step_q;
+    wire         lane_step_clk;
 
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_lane_step
-            wire moving = s1_affine_q && !s1_fallback[c / 2];
-            assign lane_column_step[24 * c +: 24] = moving ? s1_gradient[96 * (c / 2) + 24 * (c % 2) +: 24] : 24'd0;
-            assign lane_row_step[24 * c +: 24] = moving ? s1_gradient[96 * (c / 2) + 48 + 24 * (c % 2) +: 24] : 24'd0;
+            wire moving = p1_affine_q && !p1_fallback[c / 2];
+            assign lane_step_value[24 * c +: 24] = moving ? p1_gradient[96 * (c / 2) + 24 * (c % 2) +: 24] : 24'd0;
+            assign lane_step_value[96 + 24 * c +: 24] = moving ? p1_gradient[96 * (c / 2) + 48 + 24 * (c % 2) +: 24] : 24'd0;
         end
     endgenerate
+
+    sbm_clock_gate u_lane_step_gate (
+        .clk         (clk),
+        .enable      ((advance && p1_valid_q && p1_first_q) || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (lane_step_clk)
+    );
+
+    always @(posedge lane_step_clk) begin
+        lane_step_q <= lane_step_value;
+    end
+
+    assign lane_column_step = lane_step_q[95:0];
+    assign lane_row_step = lane_step_q[191:96];
 
     // Lanes
     wire [LANE_COUNT*36-1:0] lane_mv0;
@@ -801,9 +861,7 @@ module sbm_eval_array #(
         s3_from_second_q <= s2_from_second_q;
     end
 
-    // ------------------------------------------------------------------
     // Outputs
-    // ------------------------------------------------------------------
 
     wire [RECORD_BITS-1:0] s3_record = record[s3_tag_q];
     wire [191:0] s3_gradient = gradient[s3_tag_q];
@@ -902,9 +960,7 @@ module sbm_eval_array #(
         .tmv_tlast      (tmv_tlast)
     );
 
-    // ------------------------------------------------------------------
     // Arithmetic helpers
-    // ------------------------------------------------------------------
 
     // Affine expansion: affine AMVP, or subblock merge other than SbTMVP
     function sbm_affine;
@@ -930,7 +986,7 @@ module sbm_eval_array #(
         end
     endfunction
 
-    function signed [18:0] sbm_difference;
+    function [18:0] sbm_difference;
         input [17:0] minuend;
         input [17:0] subtrahend;
         begin

@@ -127,7 +127,6 @@ module sbm_extrap (
     // Stage 2: partial products reduced to carry-save form
     wire [131:0] sum_next;
     wire [131:0] carry_next;
-    wire [3:0]   late_neg_next;
 
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_product
@@ -138,7 +137,7 @@ module sbm_extrap (
             wire [17:0] base = s1_base[18 * c + 17 : 18 * c];
             wire [32:0] grad_a = {{8{grad_a_short[24]}}, grad_a_short};
             wire [32:0] grad_b = {{8{grad_b_short[24]}}, grad_b_short};
-            wire [32:0] row [0:8];
+            wire [32:0] row [0:9];
             wire [32:0] signed_a [0:3];
             wire [32:0] signed_b [0:3];
 
@@ -159,9 +158,10 @@ module sbm_extrap (
             assign row[5] = signed_b[1] | {32'd0, digits_b[2]};
             assign row[6] = signed_b[2] | {30'd0, digits_b[5], 2'd0};
             assign row[7] = signed_b[3] | {28'd0, digits_b[8], 4'd0};
-            assign row[8] = {{8{base[17]}}, base, digits_a[11], 6'd0};
+            assign row[8] = {{8{base[17]}}, base, digits_a[11], 6'b111111};
+            assign row[9] = {26'd0, digits_b[11], 6'd0};
 
-            // Reduce nine rows to two
+            // Reduce ten rows to two; the tenth holds a single bit
             wire [32:0] a_s = row[0] ^ row[1] ^ row[2];
             wire [32:0] a_c = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
             wire [32:0] b_s = row[3] ^ row[4] ^ row[5];
@@ -174,36 +174,38 @@ module sbm_extrap (
             wire [32:0] e_c = ((b_c & c_s) | (b_c & c_c) | (c_s & c_c)) << 1;
             wire [32:0] f_s = d_s ^ d_c ^ e_s;
             wire [32:0] f_c = ((d_s & d_c) | (d_s & e_s) | (d_c & e_s)) << 1;
+            wire [32:0] g_s = f_s ^ f_c ^ e_c;
+            wire [32:0] g_c = ((f_s & f_c) | (f_s & e_c) | (f_c & e_c)) << 1;
 
-            assign sum_next[33 * c + 32 : 33 * c] = f_s ^ f_c ^ e_c;
-            assign carry_next[33 * c + 32 : 33 * c] = ((f_s & f_c) | (f_s & e_c) | (f_c & e_c)) << 1;
-            assign late_neg_next[c] = digits_b[11];
+            assign sum_next[33 * c + 32 : 33 * c] = g_s ^ g_c ^ row[9];
+            assign carry_next[33 * c + 32 : 33 * c] = ((g_s & g_c) | (g_s & row[9]) | (g_c & row[9])) << 1;
         end
     endgenerate
 
     reg [3:0]   s2_tag;
     reg [131:0] s2_sum;
     reg [131:0] s2_carry;
-    reg [3:0]   s2_late_neg;
 
     always @(posedge gated_clk) begin
         s2_tag <= s1_tag;
         s2_sum <= sum_next;
         s2_carry <= carry_next;
-        s2_late_neg <= late_neg_next;
     end
 
-    // Stage 3: add the last negation bit and the rounding offset, round half toward zero, clip
+    // Stage 3: resolve, round half toward zero and clip
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_resolve
-            wire [32:0] offset = {26'd0, s2_late_neg[c], 6'h3f};
-            wire [32:0] total = s2_sum[33 * c + 32 : 33 * c] + s2_carry[33 * c + 32 : 33 * c] + offset;
+            wire [32:0] total = s2_sum[33 * c + 32 : 33 * c] + s2_carry[33 * c + 32 : 33 * c];
             wire [25:0] high = total[32:7];
+
+            // The offset of 63 rounds positive halves down; a negative half needs one more
             wire        bump = high[25] & (&total[6:0]);
-            wire [25:0] rounded = high + {25'd0, bump};
-            wire        above = ~rounded[25] & (rounded[24:17] != 8'd0);
-            wire        below = rounded[25] & (rounded[24:17] != 8'hff);
-            wire [17:0] clipped = above ? 18'h1ffff : (below ? 18'h20000 : rounded[17:0]);
+            wire [17:0] bumped = high[17:0] + 18'd1;
+
+            // The bump never moves a value across a clip limit, so the limits use the unbumped value
+            wire        above = ~high[25] & (high[24:17] != 8'd0);
+            wire        below = high[25] & (high[24:17] != 8'hff);
+            wire [17:0] clipped = above ? 18'h1ffff : (below ? 18'h20000 : (bump ? bumped : high[17:0]));
 
             if (c < 2) begin : g_l0
                 assign result_l0[18 * c + 17 : 18 * c] = clipped;

@@ -127,8 +127,8 @@ module sbm_gpm_motion (
 
     assign line = {flip, weight_x, weight_y, near_high, near_low, above_low};
 
-    // Weigh the point
-    // The line arrives back on line_in, either wired straight from line or
+    // Read the line back
+    // The line arrives on line_in, either wired straight from line or
     // through a register, because the whole path does not fit one cycle.
     wire               used_flip = line_in[50];
     wire [3:0]         used_weight_x = line_in[49:46];
@@ -136,13 +136,21 @@ module sbm_gpm_motion (
     wire signed [13:0] used_near_high = line_in[41:28];
     wire signed [13:0] used_near_low = line_in[27:14];
     wire signed [13:0] used_above_low = line_in[13:0];
-    wire signed [13:0] term_x = sbm_scale({6'd0, sub_x}, used_weight_x);
-    wire signed [13:0] term_y = sbm_scale({6'd0, sub_y}, used_weight_y);
-    wire signed [13:0] displacement = (term_x + term_y) <<< 3;
+
+    // Form minus eight times each term as an inverted value and a carry
+    wire [13:0] lower_x = sbm_lower(sub_x, used_weight_x);
+    wire [13:0] lower_y = sbm_lower(sub_y, used_weight_y);
+    wire [13:0] carry_xy = {13'd0, sbm_lower_carry(used_weight_x)} + {13'd0, sbm_lower_carry(used_weight_y)};
+
+    // Compare the point with the three bounds, one sum each
+    wire [13:0] high_margin = used_near_high + lower_x + lower_y + carry_xy;
+    wire [13:0] low_margin = used_near_low + lower_x + lower_y + carry_xy - 14'd1;
+    wire [13:0] above_margin = used_above_low + lower_x + lower_y + carry_xy - 14'd1;
+    wire [38:0] margin_unused = {high_margin[12:0], low_margin[12:0], above_margin[12:0]};
 
     // Classify the 4x4
-    wire near_line = (displacement <= used_near_high) && (displacement >= used_near_low);
-    wire on_second = (displacement >= used_above_low) ? used_flip : !used_flip;
+    wire near_line = !high_margin[13] && low_margin[13];
+    wire on_second = !above_margin[13] ? !used_flip : used_flip;
     wire use_both = near_line && (first_list != second_list);
     wire use_first = !near_line && !on_second;
 
@@ -159,6 +167,29 @@ module sbm_gpm_motion (
     assign ref1 = first_l1 ? first_ref : (second_l1 ? second_ref : 4'd15);
     assign second0 = second_l0;
     assign second1 = second_l1;
+
+    // Minus eight times a 4x4 index times a displacement, less its carry
+    function [13:0] sbm_lower;
+        input [4:0] index;
+        input [3:0] weight;
+        reg   [13:0] scaled;
+        begin
+            scaled = {6'd0, index, 3'd0} << (weight[2:0] - 3'd1);
+            if (weight[2:0] == 3'd0)
+                sbm_lower = 14'd0;
+            else if (weight[3])
+                sbm_lower = scaled;
+            else
+                sbm_lower = ~scaled;
+        end
+    endfunction
+
+    function sbm_lower_carry;
+        input [3:0] weight;
+        begin
+            sbm_lower_carry = (weight[2:0] != 3'd0) && !weight[3];
+        end
+    endfunction
 
     // Displacement as a sign and a shift code: 0 for zero, k for 1 << (k - 1)
     function [3:0] sbm_displacement;

@@ -331,11 +331,12 @@ module sbm_list_builder (
     reg        pending_cp2;
     reg        pending_cp3;
 
-    // A beat always owns the engine; held A0 and B0 jobs use the idle cycles
-    wire       vector_from_beat = nb_valid;
+    // Beats that can carry a job own the engine; held A0 and B0 jobs use the other cycles
+    wire       quiet_beat = (nb_sel == SEL_A0) | (nb_sel == SEL_B0) | (nb_sel == SEL_BL) | (nb_sel == SEL_BR);
+    wire       vector_from_beat = nb_valid & ~quiet_beat;
     wire       vector_use_left = pending_cp3;
     wire       vector_issue_beat = job_cp1 | job_cp2 | job_cp3;
-    wire       vector_issue_held = ~nb_valid & (pending_cp2 | pending_cp3);
+    wire       vector_issue_held = ~vector_from_beat & (pending_cp2 | pending_cp3);
     wire       vector_issue = vector_from_beat ? vector_issue_beat : vector_issue_held;
     wire [1:0] vector_target = vector_from_beat ? (job_cp3 ? 2'd3 : (job_cp2 ? 2'd2 : 2'd1)) : (vector_use_left ? 2'd3 : 2'd2);
     wire [3:0] vector_tag = {generation, 1'b0, vector_target};
@@ -404,24 +405,25 @@ module sbm_list_builder (
     reg        inherit_above;
     reg  [1:0] inherit_corner;
 
-    // Pick the next corner, left owner first
-    wire [5:0] pick = pending_corner & ~(pending_corner - 6'd1);
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            inherit_issue <= 1'b0;
-        end else begin
-            inherit_issue <= (pending_corner != 6'd0) & ~cu_start;
-        end
-    end
-
     // Queue corners 0 and 1, and corner 2 for a six-parameter owner
     wire [5:0] queue_corner = {3'd0, {3{load_left & pic_affine}} & {nb_six, 2'b11}} |
                               {{3{load_above & ~nb_above & pic_affine}} & {nb_six, 2'b11}, 3'd0} |
                               {{3{load_bottom_right & pic_affine}} & {above_six, 2'b11}, 3'd0};
 
+    // Pick the next corner, left owner first, a corner queued this cycle included
+    wire [5:0] waiting = pending_corner | queue_corner;
+    wire [5:0] pick = waiting & ~(waiting - 6'd1);
+
     always @(posedge clk) begin
-        if (pending_corner != 6'd0) begin
+        if (!rst_n) begin
+            inherit_issue <= 1'b0;
+        end else begin
+            inherit_issue <= (waiting != 6'd0) & ~cu_start;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (waiting != 6'd0) begin
             inherit_above <= (pick[5:3] != 3'd0);
             inherit_corner <= (pick[1] | pick[4]) ? 2'd1 : ((pick[2] | pick[5]) ? 2'd2 : 2'd0);
         end
@@ -498,8 +500,10 @@ module sbm_list_builder (
         end
     endgenerate
 
-    wire left_ready = done_corner[0] & done_corner[1] & (done_corner[2] | ~left_six);
-    wire above_ready = done_corner[3] & done_corner[4] & (done_corner[5] | ~above_six);
+    // A corner arriving now is in its register when the record reads it a cycle later
+    wire [5:0] done_now = done_corner | ({6{inherit_current}} & done_bit);
+    wire left_ready = done_now[0] & done_now[1] & (done_now[2] | ~left_six);
+    wire above_ready = done_now[3] & done_now[4] & (done_now[5] | ~above_six);
 
     //------------------------------------------------------------------
     // Corner registers
@@ -709,7 +713,7 @@ module sbm_list_builder (
             end
 
             // Queue the inherited corners once the owner's points are in
-            pending_corner <= (pending_corner & ~pick) | queue_corner;
+            pending_corner <= waiting & ~pick;
             if (inherit_current) begin
                 done_corner <= done_corner | done_bit;
             end
@@ -781,8 +785,12 @@ module sbm_list_builder (
     //------------------------------------------------------------------
 
     // Each corner's lists and reference indices; CP4 uses reference index 0
-    wire [1:0] cp4_use = cp4_pred;
-    wire       cp4_avail = (cp4_pred != 2'd0);
+    // The temporal unit's pulses come from flops and settle their entries in the same cycle
+    wire [1:0] cp4_use = corner_valid ? corner_pred : cp4_pred;
+    wire       cp4_avail = (cp4_use != 2'd0);
+    wire       cp4_known = cp4_done | corner_valid;
+    wire       sbt_known = sbt_done | centre_valid;
+    wire       sbt_found = centre_valid ? (centre_pred != 2'd0) : sbt_avail;
 
     // A list is used when every corner uses it with one reference index
     wire [1:0] use_c1 = cp1_pred & cp2_pred & cp3_pred &
@@ -800,28 +808,28 @@ module sbm_list_builder (
     wire gone1 = cp1_done & ~cp1_avail;
     wire gone2 = cp2_done & ~cp2_avail;
     wire gone3 = cp3_done & ~cp3_avail;
-    wire gone4 = cp4_done & ~cp4_avail;
+    wire gone4 = cp4_known & ~cp4_avail;
     wire six_on = pic_affine & pic_six;
 
     wire [8:0] entry_known;
     wire [8:0] entry_avail;
 
-    assign entry_known[0] = ~sbt_enabled | sbt_done;
+    assign entry_known[0] = ~sbt_enabled | sbt_known;
     assign entry_known[1] = ~pic_affine | left_done;
     assign entry_known[2] = ~pic_affine | above_done;
     assign entry_known[3] = ~six_on | (cp1_done & cp2_done & cp3_done) | gone1 | gone2 | gone3;
-    assign entry_known[4] = ~six_on | (cp1_done & cp2_done & cp4_done) | gone1 | gone2 | gone4;
-    assign entry_known[5] = ~six_on | (cp1_done & cp3_done & cp4_done) | gone1 | gone3 | gone4;
-    assign entry_known[6] = ~six_on | (cp2_done & cp3_done & cp4_done) | gone2 | gone3 | gone4;
+    assign entry_known[4] = ~six_on | (cp1_done & cp2_done & cp4_known) | gone1 | gone2 | gone4;
+    assign entry_known[5] = ~six_on | (cp1_done & cp3_done & cp4_known) | gone1 | gone3 | gone4;
+    assign entry_known[6] = ~six_on | (cp2_done & cp3_done & cp4_known) | gone2 | gone3 | gone4;
     assign entry_known[7] = ~pic_affine | (cp1_done & cp2_done) | gone1 | gone2;
     assign entry_known[8] = ~pic_affine | (cp1_done & cp3_done) | gone1 | gone3;
 
     wire all1 = cp1_done & cp1_avail;
     wire all2 = cp2_done & cp2_avail;
     wire all3 = cp3_done & cp3_avail;
-    wire all4 = cp4_done & cp4_avail;
+    wire all4 = cp4_known & cp4_avail;
 
-    assign entry_avail[0] = sbt_enabled & sbt_done & sbt_avail;
+    assign entry_avail[0] = sbt_enabled & sbt_known & sbt_found;
     assign entry_avail[1] = pic_affine & left_found;
     assign entry_avail[2] = pic_affine & above_found;
     assign entry_avail[3] = six_on & all1 & all2 & all3 & (use_c1 != 2'd0);
@@ -866,9 +874,8 @@ module sbm_list_builder (
     reg         rotate_started;
     reg         rotate_mid;
     reg         rotate_ready;
-    reg  [3:0]  rotate_shift;
     reg  [71:0] rotate_base;
-    reg  [75:0] rotate_diff;
+    reg  [127:0] rotate_diff;
     reg  [71:0] rotate_mv;
 
     wire rotate_go = busy & pic_affine & all1 & all3 & cp1_ready & cp3_ready & ~rotate_started;
@@ -893,9 +900,10 @@ module sbm_list_builder (
         end
     end
 
-    // First stage: differences CP3.y - CP1.y for x and CP1.x - CP3.x for y, per list
-    wire [75:0] rotate_diff_next;
-    wire [71:0] rotate_next;
+    // First stage: differences CP3.y - CP1.y for x and CP1.x - CP3.x for y, per list, shifted by 7 + log2w - log2h
+    wire [3:0]   rotate_amount = 4'd7 + {1'b0, cu_log2w} - {1'b0, cu_log2h};
+    wire [127:0] rotate_diff_next;
+    wire [71:0]  rotate_next;
 
     generate
         for (k = 0; k < 2; k = k + 1) begin : g_rotate_diff
@@ -903,9 +911,11 @@ module sbm_list_builder (
             wire [17:0] p1_y = cp1_mv[36 * k + 35 : 36 * k + 18];
             wire [17:0] p3_x = cp3_mv[36 * k + 17 : 36 * k];
             wire [17:0] p3_y = cp3_mv[36 * k + 35 : 36 * k + 18];
+            wire [18:0] diff_x = {p3_y[17], p3_y} - {p1_y[17], p1_y};
+            wire [18:0] diff_y = {p1_x[17], p1_x} - {p3_x[17], p3_x};
 
-            assign rotate_diff_next[38 * k + 18 : 38 * k] = {p3_y[17], p3_y} - {p1_y[17], p1_y};
-            assign rotate_diff_next[38 * k + 37 : 38 * k + 19] = {p1_x[17], p1_x} - {p3_x[17], p3_x};
+            assign rotate_diff_next[64 * k + 31 : 64 * k] = {{13{diff_x[18]}}, diff_x} << rotate_amount;
+            assign rotate_diff_next[64 * k + 63 : 64 * k + 32] = {{13{diff_y[18]}}, diff_y} << rotate_amount;
         end
     endgenerate
 
@@ -913,27 +923,24 @@ module sbm_list_builder (
         if (rotate_go) begin
             rotate_diff <= rotate_diff_next;
             rotate_base <= cp1_mv;
-            rotate_shift <= 4'd7 + {1'b0, cu_log2w} - {1'b0, cu_log2h};
         end
         if (rotate_mid) begin
             rotate_mv <= rotate_next;
         end
     end
 
-    // Second stage: (CP1 << 7) + (difference << (7 + log2w - log2h)), rounded half toward zero, clipped
+    // Second stage: (CP1 << 7) + shifted difference, rounded half toward zero, clipped
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_rotate_sum
             wire [17:0] base = rotate_base[18 * k + 17 : 18 * k];
-            wire [18:0] diff = rotate_diff[19 * k + 18 : 19 * k];
-            wire [31:0] diff_wide = {{13{diff[18]}}, diff};
-            wire [31:0] total = {{7{base[17]}}, base, 7'd63} + (diff_wide << rotate_shift);
+            wire [31:0] total = {{7{base[17]}}, base, 7'd63} + rotate_diff[32 * k + 31 : 32 * k];
             wire [24:0] high = total[31:7];
             wire        bump = high[24] & (&total[6:0]);
-            wire [24:0] rounded = high + {24'd0, bump};
-            wire        above = ~rounded[24] & (rounded[23:17] != 7'd0);
-            wire        below = rounded[24] & (rounded[23:17] != 7'h7f);
+            wire [17:0] bumped = high[17:0] + 18'd1;
+            wire        above = ~high[24] & (high[23:17] != 7'd0);
+            wire        below = high[24] & (high[23:17] != 7'h7f);
 
-            assign rotate_next[18 * k + 17 : 18 * k] = above ? 18'h1ffff : (below ? 18'h20000 : rounded[17:0]);
+            assign rotate_next[18 * k + 17 : 18 * k] = above ? 18'h1ffff : (below ? 18'h20000 : (bump ? bumped : high[17:0]));
         end
     endgenerate
 
@@ -958,7 +965,7 @@ module sbm_list_builder (
                         (chosen[5] & cp1_ready & cp3_ready & cp4_done) |
                         (chosen[6] & cp2_ready & cp3_ready & cp4_done) |
                         (chosen[7] & cp1_ready & cp2_ready) |
-                        (chosen[8] & rotate_ready);
+                        (chosen[8] & (rotate_mid | rotate_ready));
 
     wire finish_go = busy & decided & ~finish_started & (~merge_cu | chosen_ready);
 
@@ -1119,27 +1126,32 @@ module sbm_list_builder (
         endcase
     end
 
-    // Derived control point of combinations 2, 3 and 4: clip18(P + Q - R)
-    wire [71:0] derive_p = chosen[6] ? cp2_mv : cp4_mv;
-    wire [71:0] derive_q = chosen[6] ? cp3_mv : cp1_mv;
-    wire [71:0] derive_r = chosen[4] ? cp2_mv : (chosen[5] ? cp3_mv : cp4_mv);
-    wire [71:0] derive_next;
+    // Derived control points of combinations 2, 3 and 4, all three from the corner registers
+    wire [79:0] derive2;
+    wire [79:0] derive3;
+    wire [79:0] derive4;
 
     generate
-        for (k = 0; k < 4; k = k + 1) begin : g_derive
-            wire [17:0] p = derive_p[18 * k + 17 : 18 * k];
-            wire [17:0] q = derive_q[18 * k + 17 : 18 * k];
-            wire [17:0] r = derive_r[18 * k + 17 : 18 * k];
+        for (k = 0; k < 12; k = k + 1) begin : g_derive
+            wire [17:0] p = (k < 8) ? cp4_mv[18 * (k % 4) + 17 : 18 * (k % 4)] : cp2_mv[18 * (k % 4) + 17 : 18 * (k % 4)];
+            wire [17:0] q = (k < 8) ? cp1_mv[18 * (k % 4) + 17 : 18 * (k % 4)] : cp3_mv[18 * (k % 4) + 17 : 18 * (k % 4)];
+            wire [17:0] r = (k < 4) ? cp2_mv[18 * (k % 4) + 17 : 18 * (k % 4)] : ((k < 8) ? cp3_mv[18 * (k % 4) + 17 : 18 * (k % 4)] : cp4_mv[18 * (k % 4) + 17 : 18 * (k % 4)]);
             wire [19:0] total = {{2{p[17]}}, p} + {{2{q[17]}}, q} - {{2{r[17]}}, r};
-            wire        above = ~total[19] & (total[18:17] != 2'd0);
-            wire        below = total[19] & (total[18:17] != 2'b11);
 
-            assign derive_next[18 * k + 17 : 18 * k] = above ? 18'h1ffff : (below ? 18'h20000 : total[17:0]);
+            if (k < 4) begin : g_two
+                assign derive2[20 * k + 19 : 20 * k] = total;
+            end else if (k < 8) begin : g_three
+                assign derive3[20 * (k - 4) + 19 : 20 * (k - 4)] = total;
+            end else begin : g_four
+                assign derive4[20 * (k - 8) + 19 : 20 * (k - 8)] = total;
+            end
         end
     endgenerate
 
+    wire [79:0] derive_next = chosen[4] ? derive2 : (chosen[5] ? derive3 : derive4);
+
     // First step: record fields, the derived point and the POCs of the two references
-    reg [71:0] derived;
+    reg [79:0] derived;
     reg [15:0] poc_a;
     reg [15:0] poc_b;
     reg        lt_a;
@@ -1182,10 +1194,23 @@ module sbm_list_builder (
     wire [107:0] above_l0 = {above_six ? g_inherit[2].above_cp[35:0] : 36'd0, g_inherit[1].above_cp[35:0], g_inherit[0].above_cp[35:0]};
     wire [107:0] above_l1 = {above_six ? g_inherit[2].above_cp[71:36] : 36'd0, g_inherit[1].above_cp[71:36], g_inherit[0].above_cp[71:36]};
 
+    // Clip the derived point to 18 bits
+    wire [71:0] derived_clipped;
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_derive_clip
+            wire [19:0] total = derived[20 * k + 19 : 20 * k];
+            wire        above = ~total[19] & (total[18:17] != 2'd0);
+            wire        below = total[19] & (total[18:17] != 2'b11);
+
+            assign derived_clipped[18 * k + 17 : 18 * k] = above ? 18'h1ffff : (below ? 18'h20000 : total[17:0]);
+        end
+    endgenerate
+
     // Place the corners: combination 4 derives cp0, 3 and 6 replace cp1, 2 derives cp2
-    wire [71:0]  built_cp0 = chosen[6] ? derived : cp1_mv;
-    wire [71:0]  built_cp1 = chosen[5] ? derived : (chosen[8] ? rotate_mv : cp2_mv);
-    wire [71:0]  built_cp2 = chosen[4] ? derived : ((chosen[3] | chosen[5] | chosen[6]) ? cp3_mv : 72'd0);
+    wire [71:0]  built_cp0 = chosen[6] ? derived_clipped : cp1_mv;
+    wire [71:0]  built_cp1 = chosen[5] ? derived_clipped : (chosen[8] ? rotate_mv : cp2_mv);
+    wire [71:0]  built_cp2 = chosen[4] ? derived_clipped : ((chosen[3] | chosen[5] | chosen[6]) ? cp3_mv : 72'd0);
     wire [107:0] built_l0 = {built_cp2[35:0], built_cp1[35:0], built_cp0[35:0]};
     wire [107:0] built_l1 = {built_cp2[71:36], built_cp1[71:36], built_cp0[71:36]};
 

@@ -34,12 +34,19 @@ module sbm_out_packer #(
     wire [7:0]   written;
     wire [663:0] records;
 
+    // With four lanes every step is a whole 8x8 block, so each position
+    // always takes the same lane.
     genvar p;
     generate
         for (p = 0; p < 8; p = p + 1) begin : g_position
-            wire [3:0] lane = {1'b0, p[2:0]} - {1'b0, slot};
-            assign written[p] = !lane[3] && (lane[2:0] < count);
-            assign records[83 * p +: 83] = written[p] ? {record_tail, sbm_pick(lane_mv1, lane[2:0]), sbm_pick(lane_mv0, lane[2:0])} : 83'd0;
+            if (LANES == 4) begin : g_block
+                assign written[p] = (slot[2] == p[2]) && (count != 3'd0);
+                assign records[83 * p +: 83] = written[p] ? {record_tail, lane_mv1[36 * (p % 4) +: 36], lane_mv0[36 * (p % 4) +: 36]} : 83'd0;
+            end else begin : g_window
+                wire [3:0] lane = {1'b0, p[2:0]} - {1'b0, slot};
+                assign written[p] = !lane[3] && (lane[2:0] < count);
+                assign records[83 * p +: 83] = written[p] ? {record_tail, sbm_pick(lane_mv1, lane[2:0]), sbm_pick(lane_mv0, lane[2:0])} : 83'd0;
+            end
         end
     endgenerate
 

@@ -19,7 +19,6 @@ module sbm_tb;
   // run limits
   localparam int AXIL_TIMEOUT = 2000;
   localparam int MAX_REPORTED = 40;
-  localparam int MAX_ERRORS = 200;
 
   // register map
   localparam logic [11:0] ADDR_CONTROL = 12'h000;
@@ -142,6 +141,7 @@ module sbm_tb;
   string case_name = "";
   int seed = 1;
   longint max_cycles = 64'd3000000;
+  int max_errors = 200;
   int stall_limit = 20000;
   int gap_percent = 0;
   int ready_percent = 100;
@@ -149,6 +149,7 @@ module sbm_tb;
   bit base_backpressure = 1'b0;
   int register_resets = 0;
   bit axil_random = 1'b0;
+  bit skip_flags = 1'b0;
 
   // clocks
   real period_ns = 1.111;
@@ -179,10 +180,8 @@ module sbm_tb;
   end
 
   longint cycle = 0;
-  longint reg_cycle = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
-  always @(posedge reg_clk) reg_cycle <= reg_cycle + 1;
 
   // reference synchronizers
   logic core_sync1 = 1'b1;
@@ -211,20 +210,40 @@ module sbm_tb;
   int errors = 0;
   bit finishing = 1'b0;
 
+  int other_errors = 0;
+  int mismatches = 0;
+
   function automatic void fail(input string message);
     errors++;
-    if (errors <= MAX_REPORTED) begin
+    other_errors++;
+    if (other_errors <= MAX_REPORTED) begin
       $display("ERROR cycle %0d: %s", cycle, message);
     end
-    if (errors == MAX_REPORTED + 1) begin
-      $display("ERROR further errors are counted, not printed");
+    if (other_errors == MAX_REPORTED + 1) begin
+      $display("ERROR further errors of this kind are counted, not printed");
     end
+  endfunction
+
+  // Count a beat mismatch apart, so that it cannot hide the other errors.
+  int pic_mismatches [0:MAX_PICTURES];
+
+  function automatic bit mismatch(input int p, input string message);
+    errors++;
+    mismatches++;
+    pic_mismatches[p]++;
+    if (mismatches <= MAX_REPORTED || pic_mismatches[p] <= 4) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+    if (mismatches == MAX_REPORTED + 1) begin
+      $display("ERROR further beat mismatches are counted, and printed only for the first four of a picture");
+    end
+    return pic_mismatches[p] <= 4;
   endfunction
 
   task automatic end_run();
     if (finishing) return;
     finishing = 1'b1;
-    $display("run %s: %0d core cycles, %0d errors", test_name, cycle, errors);
+    $display("run %s: %0d core cycles, %0d beat mismatches, %0d other errors", test_name, cycle, mismatches, other_errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -280,7 +299,8 @@ module sbm_tb;
   bit watch_stall = 1'b0;
 
   // output holds and limits
-  bit hold_outputs = 1'b0;
+  bit hold_sb = 1'b0;
+  bit hold_tmv = 1'b0;
   int hold_command = -1;
   bit hold_release = 1'b0;
   int sb_barrier = -1;
@@ -299,8 +319,6 @@ module sbm_tb;
   longint latency_first = -1;
   longint latency_min = -1;
   longint latency_max = -1;
-  int sb_reported = 0;
-  int tmv_reported = 0;
 
   // register shadow, indexed by word address
   logic [31:0] shadow [0:1023];
@@ -352,7 +370,7 @@ module sbm_tb;
     exponent = code[3:0];
     m = longint'($signed(mantissa));
     if (exponent == 0) return m;
-    return longint'($signed(mantissa ^ 6'd32)) <<< (exponent - 1);
+    return (m ^ 64'sd32) <<< (exponent - 1);
   endfunction
 
   function automatic int compare_temporal_vector(input string prefix, input string name, input int lsb,
@@ -453,13 +471,9 @@ module sbm_tb;
     return n;
   endfunction
 
-  function automatic int picture_of(input int index, input int kind);
+  function automatic int picture_of(input int index, input bit temporal);
     for (int p = 0; p < pictures; p++) begin
-      case (kind)
-        0: if (index < sb0[p + 1]) return p;
-        1: if (index < tmv0[p + 1]) return p;
-        default: if (index < cmd0[p + 1]) return p;
-      endcase
+      if (index < (temporal ? tmv0[p + 1] : sb0[p + 1])) return p;
     end
     return pictures;
   endfunction
@@ -501,7 +515,7 @@ module sbm_tb;
                          sb0[pictures], sb_tuser, sb_tlast, sb_tdata[10:0], sb_tdata[21:11]));
         end else begin
           expected = sb_mem[sb_got];
-          p = picture_of(sb_got, 0);
+          p = picture_of(sb_got, 1'b0);
           if (expected[665]) sb_cu++;
 
           // Record the figures of this beat.
@@ -531,10 +545,8 @@ module sbm_tb;
 
           // Compare the beat bit for bit.
           if (beat != expected) begin
-            sb_reported++;
-            fail($sformatf("sb_ beat %0d of picture %0d (CU %0d of the run, %s) differs from the expected beat",
-                           sb_got - sb0[p], p + 1, sb_cu, beat_kind(expected[665])));
-            if (sb_reported <= 6) begin
+            if (mismatch(p, $sformatf("sb_ beat %0d of picture %0d (CU %0d of the run, %s) differs from the expected beat",
+                                   sb_got - sb0[p], p + 1, sb_cu, beat_kind(expected[665])))) begin
               differences = compare_field("", "tuser", 665, 1, 0, expected, beat);
               differences += compare_field("", "tlast", 664, 1, 0, expected, beat);
               if (expected[665]) differences += compare_header(expected, beat);
@@ -581,12 +593,10 @@ module sbm_tb;
                          tmv0[pictures], tmv_tdata[73:64], tmv_tdata[83:74], tmv_tlast));
         end else begin
           expected = tmv_mem[tmv_got];
-          p = picture_of(tmv_got, 1);
+          p = picture_of(tmv_got, 1'b1);
           if (beat != expected) begin
-            tmv_reported++;
-            fail($sformatf("tmv_ beat %0d of picture %0d (x8 %0d, y8 %0d expected) differs from the expected beat",
-                           tmv_got - tmv0[p], p + 1, expected[73:64], expected[83:74]));
-            if (tmv_reported <= 6) begin
+            if (mismatch(p, $sformatf("tmv_ beat %0d of picture %0d (x8 %0d, y8 %0d expected) differs from the expected beat",
+                                   tmv_got - tmv0[p], p + 1, expected[73:64], expected[83:74]))) begin
               differences = compare_temporal({537'd0, expected}, {537'd0, beat});
               close_fields();
             end
@@ -690,7 +700,7 @@ module sbm_tb;
       report_state();
       end_run();
     end
-    if (!finishing && errors > MAX_ERRORS) begin
+    if (!finishing && errors > max_errors) begin
       $display("stopping after %0d errors", errors);
       end_run();
     end
@@ -727,9 +737,9 @@ module sbm_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (hold_outputs) begin
-      sb_tready <= 1'b0;
-      tmv_tready <= 1'b0;
+    if (hold_sb || hold_tmv) begin
+      sb_tready <= !hold_sb;
+      tmv_tready <= !hold_tmv;
     end else if (backpressure) begin
       if (sb_phase_left == 0) begin
         sb_phase = $urandom_range(0, 2);
@@ -1032,6 +1042,9 @@ module sbm_tb;
       if (offset == 12'h000) return 32'h0000_7FFF;
       if (offset == 12'h004) return 32'h0000_0001;
       if (offset == 12'h008) return 32'h7FFF_7FFF;
+
+      // Word 7 of each POC list has no entry 15.
+      if (offset == 12'h02C || offset == 12'h04C) return 32'h0000_FFFF;
       return 32'hFFFF_FFFF;
     end
     return 32'd0;
@@ -1200,7 +1213,7 @@ module sbm_tb;
       n_tmv[p] = int'(entry[79:64]);
       n_loads[p] = int'(entry[95:80]);
       n_regs[p] = int'(entry[111:96]);
-      pic_flags[p] = int'(entry[127:112]);
+      pic_flags[p] = skip_flags ? 0 : int'(entry[127:112]);
       cmd0[p + 1] = cmd0[p] + n_cmd[p];
       mv0[p + 1] = mv0[p] + n_mv[p];
       col0[p + 1] = col0[p] + n_col[p];
@@ -1296,6 +1309,7 @@ module sbm_tb;
       pic_started[p] = 1'b0;
       pic_reset[p] = 1'b0;
       pic_lost[p] = 1'b0;
+      pic_mismatches[p] = 0;
       pic_headers[p] = 0;
       pic_first_header[p] = 0;
       pic_last_header[p] = 0;
@@ -1450,8 +1464,8 @@ module sbm_tb;
     if (error_value != 0) write_checked(ADDR_ERROR, error_value, 4'hF, RESP_OKAY, "ERROR clear");
     if (pic_lost[p]) recover_core_reset();
 
-    // Check CU_COUNT when no CU was dropped.
-    if (!pic_reset[p] && !err_mem[p][2]) begin
+    // Check CU_COUNT, which counts dropped CUs too.
+    if (!pic_reset[p]) begin
       cus = 0;
       for (int i = cmd0[p]; i < cmd0[p + 1]; i++) begin
         if (cmd_mem[i][3:0] >= 4'd2 && cmd_mem[i][3:0] <= 4'd6) cus++;
@@ -1493,7 +1507,6 @@ module sbm_tb;
   task automatic core_reset_in_picture(input int p);
     int middle;
     int waited;
-    int tmv_waited;
     logic [31:0] status;
     logic [1:0] resp;
     bit offered;
@@ -1504,15 +1517,21 @@ module sbm_tb;
     end
     wait (cmd_sent >= middle);
 
-    // Hold both outputs so that a beat waits at the reset.
-    hold_outputs = 1'b1;
+    // Hold sb_ until a beat waits there, then tmv_ as well.
+    hold_sb = 1'b1;
     waited = 0;
-    tmv_waited = 0;
     do begin
       @(posedge clk);
       waited++;
-      if (tmv_tvalid) tmv_waited++;
-    end while (!sb_tvalid && tmv_waited < 200 && waited < 4000);
+    end while (!sb_tvalid && waited < 2000);
+    #(skew_ns);
+    hold_tmv = 1'b1;
+    waited = 0;
+    while (!sb_tvalid && !tmv_tvalid && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+      #(skew_ns);
+    end
     if (!sb_tvalid && !tmv_tvalid) begin
       fail($sformatf("picture %0d: no output beat to hold at the core reset", p + 1));
     end
@@ -1545,7 +1564,8 @@ module sbm_tb;
     @(posedge clk);
     $display("core reset released at cycle %0d, command offered in the first cycle: %0d, taken: %0d", cycle, offered, cmd_ready);
     if (!offered) fail("no command offered in the first cycle after the core reset");
-    hold_outputs = 1'b0;
+    hold_sb = 1'b0;
+    hold_tmv = 1'b0;
     wait_core_cycles(16);
     axil_read(ADDR_STATUS, status, resp);
     if (status[3] || status[0]) fail($sformatf("STATUS 0x%01h after the core reset, expected no picture open and the core running", status));
@@ -2052,6 +2072,8 @@ module sbm_tb;
     if (!$value$plusargs("case_dir=%s", case_dir)) case_dir = "tests/cases";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 64'd3000000;
+    if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 200;
+    skip_flags = $test$plusargs("skip_flags");
 
     // Choose the traffic of the run.
     case (test_name)
@@ -2091,7 +2113,7 @@ module sbm_tb;
       run_axil();
     end else begin
       position = 0;
-      while (position < case_list.len() && errors <= MAX_ERRORS) begin
+      while (position < case_list.len() && errors <= max_errors) begin
         position = next_case(position, case_name);
         $display("case %s: start at cycle %0d", case_name, cycle);
         run_case();
