@@ -55,7 +55,7 @@ module sbm_extrap (
     wire [2:0] shift_h = 3'd0 - model_log2h + {2'd0, point_unit};
     wire [2:0] shift_b = model_six ? shift_h : shift_w;
 
-    // Stage 1: gradients and point digits
+    // Gradients and point digits
     wire [99:0] grad_a_next;
     wire [99:0] grad_b_next;
     wire [71:0] base_next;
@@ -90,7 +90,7 @@ module sbm_extrap (
             assign grad_b_next[50 * k + 49 : 50 * k + 25] = {{6{diff_by[18]}}, diff_by} << shift_b;
             assign base_next[36 * k + 35 : 36 * k] = {cp0_y, cp0_x};
 
-            // Encode both point coordinates as radix-4 digits: one, two, negative
+            // Encode the points as radix-4 digits
             for (j = 0; j < 4; j = j + 1) begin : g_digit
                 wire high_x = point_x[2 * j + 1];
                 wire mid_x = point_x[2 * j];
@@ -124,7 +124,7 @@ module sbm_extrap (
         s1_digits_y <= digits_y_next;
     end
 
-    // Stage 2: partial products reduced to carry-save form
+    // Partial products in carry-save form
     wire [131:0] sum_next;
     wire [131:0] carry_next;
 
@@ -161,7 +161,7 @@ module sbm_extrap (
             assign row[8] = {{8{base[17]}}, base, digits_a[11], 6'b111111};
             assign row[9] = {26'd0, digits_b[11], 6'd0};
 
-            // Reduce ten rows to two; the tenth holds a single bit
+            // Reduce ten rows to two, the last a single bit
             wire [32:0] a_s = row[0] ^ row[1] ^ row[2];
             wire [32:0] a_c = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
             wire [32:0] b_s = row[3] ^ row[4] ^ row[5];
@@ -192,13 +192,13 @@ module sbm_extrap (
         s2_carry <= carry_next;
     end
 
-    // Stage 3: resolve, round half toward zero and clip
+    // Resolve, round half toward zero and clip
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_resolve
             wire [32:0] total = s2_sum[33 * c + 32 : 33 * c] + s2_carry[33 * c + 32 : 33 * c];
             wire [25:0] high = total[32:7];
 
-            // The offset of 63 rounds positive halves down; a negative half needs one more
+            // Add one more to a negative half, since the offset of 63 rounds halves down
             wire        bump = high[25] & (&total[6:0]);
             wire [17:0] bumped = high[17:0] + 18'd1;
 

@@ -108,9 +108,7 @@ module sbm_list_builder (
 
     genvar k;
 
-    //------------------------------------------------------------------
     // CU in flight
-    //------------------------------------------------------------------
 
     reg  busy;
     reg  rec_pending;
@@ -133,14 +131,33 @@ module sbm_list_builder (
     reg [7:0] rel_y;
 
     always @(*) begin
+        rel_x = 8'd0;
+        rel_y = 8'hff;
         case (nb_sel)
-            SEL_A0: begin rel_x = 8'hff; rel_y = h4; end
-            SEL_A1: begin rel_x = 8'hff; rel_y = h4 - 8'd1; end
-            SEL_A2: begin rel_x = 8'hff; rel_y = 8'd0; end
-            SEL_B0: begin rel_x = w4; rel_y = 8'hff; end
-            SEL_B1: begin rel_x = w4 - 8'd1; rel_y = 8'hff; end
-            SEL_B2: begin rel_x = 8'hff; rel_y = 8'hff; end
-            default: begin rel_x = 8'd0; rel_y = 8'hff; end
+            SEL_A0: begin
+                rel_x = 8'hff;
+                rel_y = h4;
+            end
+            SEL_A1: begin
+                rel_x = 8'hff;
+                rel_y = h4 - 8'd1;
+            end
+            SEL_A2: begin
+                rel_x = 8'hff;
+                rel_y = 8'd0;
+            end
+            SEL_B0: begin
+                rel_x = w4;
+            end
+            SEL_B1: begin
+                rel_x = w4 - 8'd1;
+            end
+            SEL_B2: begin
+                rel_x = 8'hff;
+            end
+            default: begin
+                rel_x = 8'd0;
+            end
         endcase
     end
 
@@ -157,9 +174,7 @@ module sbm_list_builder (
     wire nb_affine = nb_avail & (nb_type == 3'd2);
     wire nb_affine_here = nb_affine & ~nb_above;
 
-    //------------------------------------------------------------------
     // Affine owners of the inherited candidates
-    //------------------------------------------------------------------
 
     reg         left_done;
     reg         left_found;
@@ -198,7 +213,7 @@ module sbm_list_builder (
     reg [3:0]   above_ref1;
     reg [2:0]   above_bcw;
 
-    // Gate the owner registers; the above owner's first two points also come from its bottom 4x4s
+    // Gate the owner registers, whose first two above points may also come from the bottom 4x4s
     wire left_clk;
     wire above_clk;
     wire above_left_clk;
@@ -278,9 +293,7 @@ module sbm_list_builder (
     wire [107:0] above_model_l0 = {above_cp2[35:0], above_cp1[35:0], above_cp0[35:0]};
     wire [107:0] above_model_l1 = {above_cp2[71:36], above_cp1[71:36], above_cp0[71:36]};
 
-    //------------------------------------------------------------------
-    // Constructed corners: CP1 from B2, B3, A2; CP2 from B1, B0; CP3 from A1, A0
-    //------------------------------------------------------------------
+    // Constructed corners, each from the first available neighbour of its group
 
     reg        cp1_done;
     reg        cp1_avail;
@@ -324,42 +337,19 @@ module sbm_list_builder (
     wire defer_cp2 = is_b1 & ~nb_avail & cp2_avail & ~cp2_ready;
     wire defer_cp3 = is_a1 & ~nb_avail & cp3_avail & ~cp3_ready;
 
-    //------------------------------------------------------------------
-    // Vector engine: a neighbour's stored 4x4 vector, both lists
-    //------------------------------------------------------------------
+    // Vector engine on neighbour beats
 
-    reg        pending_cp2;
-    reg        pending_cp3;
+    wire       vector_issue = job_cp1 | job_cp2 | job_cp3;
+    wire [1:0] vector_target = job_cp3 ? 2'd3 : (job_cp2 ? 2'd2 : 2'd1);
 
-    // Beats that can carry a job own the engine; held A0 and B0 jobs use the other cycles
-    wire       quiet_beat = (nb_sel == SEL_A0) | (nb_sel == SEL_B0) | (nb_sel == SEL_BL) | (nb_sel == SEL_BR);
-    wire       vector_from_beat = nb_valid & ~quiet_beat;
-    wire       vector_use_left = pending_cp3;
-    wire       vector_issue_beat = job_cp1 | job_cp2 | job_cp3;
-    wire       vector_issue_held = ~vector_from_beat & (pending_cp2 | pending_cp3);
-    wire       vector_issue = vector_from_beat ? vector_issue_beat : vector_issue_held;
-    wire [1:0] vector_target = vector_from_beat ? (job_cp3 ? 2'd3 : (job_cp2 ? 2'd2 : 2'd1)) : (vector_use_left ? 2'd3 : 2'd2);
-    wire [3:0] vector_tag = {generation, 1'b0, vector_target};
-
-    // Point of the 4x4 within its owner, in two-sample units: 2i + 1, or the centre when the list fell back
-    wire [7:0] held_rel_x = vector_use_left ? 8'hff : w4;
-    wire [7:0] held_rel_y = vector_use_left ? h4 : 8'hff;
-    wire [7:0] owner_dx = vector_from_beat ? nb_dx : (vector_use_left ? left_dx : above_dx);
-    wire [7:0] owner_dy = vector_from_beat ? nb_dy : (vector_use_left ? left_dy : above_dy);
-    wire [2:0] owner_log2w = vector_from_beat ? nb_log2w : (vector_use_left ? left_log2w : above_log2w);
-    wire [2:0] owner_log2h = vector_from_beat ? nb_log2h : (vector_use_left ? left_log2h : above_log2h);
-    wire       owner_six = vector_from_beat ? nb_six : (vector_use_left ? left_six : above_six);
-    wire [1:0] owner_fb = vector_from_beat ? nb_fb : (vector_use_left ? left_fb : above_fb);
-    wire [7:0] inner_x = (vector_from_beat ? rel_x : held_rel_x) - owner_dx;
-    wire [7:0] inner_y = (vector_from_beat ? rel_y : held_rel_y) - owner_dy;
-    wire [7:0] odd_x = {inner_x[6:0], 1'b1};
-    wire [7:0] odd_y = {inner_y[6:0], 1'b1};
-    wire [7:0] centre_x = 8'd1 << (owner_log2w - 3'd2);
-    wire [7:0] centre_y = 8'd1 << (owner_log2h - 3'd2);
-    wire [7:0] inner_unused = {inner_x[7], inner_y[7], 6'd0};
-
-    wire [107:0] vector_model_l0 = vector_from_beat ? nb_cp0 : (vector_use_left ? left_model_l0 : above_model_l0);
-    wire [107:0] vector_model_l1 = vector_from_beat ? nb_cp1 : (vector_use_left ? left_model_l1 : above_model_l1);
+    // Point the 4x4 within its owner in two-sample units, at its centre when the list fell back
+    wire [7:0] beat_inner_x = rel_x - nb_dx;
+    wire [7:0] beat_inner_y = rel_y - nb_dy;
+    wire [7:0] beat_odd_x = {beat_inner_x[6:0], 1'b1};
+    wire [7:0] beat_odd_y = {beat_inner_y[6:0], 1'b1};
+    wire [7:0] beat_centre_x = 8'd1 << (nb_log2w - 3'd2);
+    wire [7:0] beat_centre_y = 8'd1 << (nb_log2h - 3'd2);
+    wire [1:0] beat_inner_unused = {beat_inner_x[7], beat_inner_y[7]};
 
     wire        vector_valid;
     wire [3:0]  vector_result_tag;
@@ -371,69 +361,93 @@ module sbm_list_builder (
         .rst_n        (rst_n),
         .scan_en      (scan_en),
         .issue        (vector_issue),
-        .issue_tag    (vector_tag),
-        .model_l0     (vector_model_l0),
-        .model_l1     (vector_model_l1),
-        .model_log2w  (owner_log2w),
-        .model_log2h  (owner_log2h),
-        .model_six    (owner_six),
+        .issue_tag    ({generation, 1'b0, vector_target}),
+        .model_l0     (nb_cp0),
+        .model_l1     (nb_cp1),
+        .model_log2w  (nb_log2w),
+        .model_log2h  (nb_log2h),
+        .model_six    (nb_six),
         .point_unit   (1'b0),
-        .point_x0     (owner_fb[0] ? centre_x : odd_x),
-        .point_y0     (owner_fb[0] ? centre_y : odd_y),
-        .point_x1     (owner_fb[1] ? centre_x : odd_x),
-        .point_y1     (owner_fb[1] ? centre_y : odd_y),
+        .point_x0     (nb_fb[0] ? beat_centre_x : beat_odd_x),
+        .point_y0     (nb_fb[0] ? beat_centre_y : beat_odd_y),
+        .point_x1     (nb_fb[1] ? beat_centre_x : beat_odd_x),
+        .point_y1     (nb_fb[1] ? beat_centre_y : beat_odd_y),
         .result_valid (vector_valid),
         .result_tag   (vector_result_tag),
         .result_l0    (vector_l0),
         .result_l1    (vector_l1)
     );
 
-    // Results of an earlier CU still in the engine carry the other generation and are dropped
-    wire vector_current = vector_valid & (vector_result_tag[3] == generation);
-    wire vector_cp1 = vector_current & (vector_result_tag[1:0] == 2'd1);
-    wire vector_cp2 = vector_current & (vector_result_tag[1:0] == 2'd2);
-    wire vector_cp3 = vector_current & (vector_result_tag[1:0] == 2'd3);
-    wire vector_tag_unused = vector_result_tag[2];
+    // Inherit engine on the owner registers
 
-    //------------------------------------------------------------------
-    // Inherit engine: an owner's model at the CU's corners, one corner a job
-    //------------------------------------------------------------------
-
-    reg  [5:0] pending_corner;
+    // Order jobs by A0 and B0 vectors, then left and above corners
+    reg  [7:0] pending_job;
     reg  [5:0] done_corner;
-    reg        inherit_issue;
-    reg        inherit_above;
-    reg  [1:0] inherit_corner;
+    reg        job_issue;
+    reg  [3:0] job_tag;
+    reg  [107:0] job_model_l0;
+    reg  [107:0] job_model_l1;
+    reg  [2:0] job_log2w;
+    reg  [2:0] job_log2h;
+    reg        job_six;
+    reg        job_unit;
+    reg  [7:0] job_x0;
+    reg  [7:0] job_y0;
+    reg  [7:0] job_x1;
+    reg  [7:0] job_y1;
 
     // Queue corners 0 and 1, and corner 2 for a six-parameter owner
-    wire [5:0] queue_corner = {3'd0, {3{load_left & pic_affine}} & {nb_six, 2'b11}} |
-                              {{3{load_above & ~nb_above & pic_affine}} & {nb_six, 2'b11}, 3'd0} |
-                              {{3{load_bottom_right & pic_affine}} & {above_six, 2'b11}, 3'd0};
+    wire [7:0] queue_job = {{3{load_above & ~nb_above & pic_affine}} & {nb_six, 2'b11}, 5'd0} |
+                           {{3{load_bottom_right & pic_affine}} & {above_six, 2'b11}, 5'd0} |
+                           {3'd0, {3{load_left & pic_affine}} & {nb_six, 2'b11}, 2'd0} |
+                           {6'd0, defer_cp2, defer_cp3};
+    wire [7:0] pick = pending_job & ~(pending_job - 8'd1);
+    wire       pick_above = pick[1] | (pick[7:5] != 3'd0);
+    wire       pick_vector = pick[0] | pick[1];
+    wire [1:0] pick_corner = pick_vector ? 2'd3 : ((pick[3] | pick[6]) ? 2'd1 : ((pick[4] | pick[7]) ? 2'd2 : 2'd0));
 
-    // Pick the next corner, left owner first, a corner queued this cycle included
-    wire [5:0] waiting = pending_corner | queue_corner;
-    wire [5:0] pick = waiting & ~(waiting - 6'd1);
+    // Point the corners in four-sample units
+    // An owner above the CTU row is referred to the CU's top edge, as its bottom 4x4s define the model.
+    wire [7:0] pick_dx = pick_above ? above_dx : left_dx;
+    wire [7:0] pick_dy = pick_above ? (above_row ? 8'd0 : above_dy) : left_dy;
+    wire [7:0] corner_x = (pick_corner == 2'd1) ? (w4 - pick_dx) : (8'd0 - pick_dx);
+    wire [7:0] corner_y = (pick_corner == 2'd2) ? (h4 - pick_dy) : (8'd0 - pick_dy);
+
+    // Point held vectors at A0 or B0 in two-sample units
+    wire [7:0] held_inner_x = (pick_above ? w4 : 8'hff) - pick_dx;
+    wire [7:0] held_inner_y = (pick_above ? 8'hff : h4) - (pick_above ? above_dy : left_dy);
+    wire [7:0] held_odd_x = {held_inner_x[6:0], 1'b1};
+    wire [7:0] held_odd_y = {held_inner_y[6:0], 1'b1};
+    wire [2:0] pick_log2w = pick_above ? above_log2w : left_log2w;
+    wire [2:0] pick_log2h = pick_above ? above_log2h : left_log2h;
+    wire [1:0] pick_fb = pick_above ? above_fb : left_fb;
+    wire [7:0] held_centre_x = 8'd1 << (pick_log2w - 3'd2);
+    wire [7:0] held_centre_y = 8'd1 << (pick_log2h - 3'd2);
+    wire [1:0] held_inner_unused = {held_inner_x[7], held_inner_y[7]};
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            inherit_issue <= 1'b0;
+            job_issue <= 1'b0;
         end else begin
-            inherit_issue <= (waiting != 6'd0) & ~cu_start;
+            job_issue <= (pending_job != 8'd0) & ~cu_start;
         end
     end
 
     always @(posedge clk) begin
-        if (waiting != 6'd0) begin
-            inherit_above <= (pick[5:3] != 3'd0);
-            inherit_corner <= (pick[1] | pick[4]) ? 2'd1 : ((pick[2] | pick[5]) ? 2'd2 : 2'd0);
+        if (pending_job != 8'd0) begin
+            job_tag <= {generation, pick_above, pick_corner};
+            job_model_l0 <= pick_above ? above_model_l0 : left_model_l0;
+            job_model_l1 <= pick_above ? above_model_l1 : left_model_l1;
+            job_log2w <= pick_log2w;
+            job_log2h <= pick_log2h;
+            job_six <= pick_above ? (above_six & (pick_vector | ~above_row)) : left_six;
+            job_unit <= ~pick_vector;
+            job_x0 <= pick_vector ? (pick_fb[0] ? held_centre_x : held_odd_x) : corner_x;
+            job_y0 <= pick_vector ? (pick_fb[0] ? held_centre_y : held_odd_y) : corner_y;
+            job_x1 <= pick_vector ? (pick_fb[1] ? held_centre_x : held_odd_x) : corner_x;
+            job_y1 <= pick_vector ? (pick_fb[1] ? held_centre_y : held_odd_y) : corner_y;
         end
     end
-
-    // Corner points in four-sample units; an owner above the CTU row is referred to the CU's top edge
-    wire [7:0] inherit_dx = inherit_above ? above_dx : left_dx;
-    wire [7:0] inherit_dy = inherit_above ? (above_row ? 8'd0 : above_dy) : left_dy;
-    wire [7:0] inherit_x = (inherit_corner == 2'd1) ? (w4 - inherit_dx) : (8'd0 - inherit_dx);
-    wire [7:0] inherit_y = (inherit_corner == 2'd2) ? (h4 - inherit_dy) : (8'd0 - inherit_dy);
 
     wire        inherit_valid;
     wire [3:0]  inherit_tag;
@@ -444,25 +458,39 @@ module sbm_list_builder (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
-        .issue        (inherit_issue),
-        .issue_tag    ({generation, inherit_above, inherit_corner}),
-        .model_l0     (inherit_above ? above_model_l0 : left_model_l0),
-        .model_l1     (inherit_above ? above_model_l1 : left_model_l1),
-        .model_log2w  (inherit_above ? above_log2w : left_log2w),
-        .model_log2h  (inherit_above ? above_log2h : left_log2h),
-        .model_six    (inherit_above ? (above_six & ~above_row) : left_six),
-        .point_unit   (1'b1),
-        .point_x0     (inherit_x),
-        .point_y0     (inherit_y),
-        .point_x1     (inherit_x),
-        .point_y1     (inherit_y),
+        .issue        (job_issue),
+        .issue_tag    (job_tag),
+        .model_l0     (job_model_l0),
+        .model_l1     (job_model_l1),
+        .model_log2w  (job_log2w),
+        .model_log2h  (job_log2h),
+        .model_six    (job_six),
+        .point_unit   (job_unit),
+        .point_x0     (job_x0),
+        .point_y0     (job_y0),
+        .point_x1     (job_x1),
+        .point_y1     (job_y1),
         .result_valid (inherit_valid),
         .result_tag   (inherit_tag),
         .result_l0    (inherit_l0),
         .result_l1    (inherit_l1)
     );
 
-    wire       inherit_current = inherit_valid & (inherit_tag[3] == generation);
+    // Results of an earlier CU still in an engine carry the other generation and are dropped
+    wire inherit_current = inherit_valid & (inherit_tag[3] == generation);
+    wire inherit_corner_result = inherit_current & (inherit_tag[1:0] != 2'd3);
+    wire held_cp2 = inherit_current & (inherit_tag[2:0] == 3'b111);
+    wire held_cp3 = inherit_current & (inherit_tag[2:0] == 3'b011);
+    wire vector_current = vector_valid & (vector_result_tag[3] == generation);
+    wire vector_cp1 = vector_current & (vector_result_tag[1:0] == 2'd1);
+    wire vector_cp2 = (vector_current & (vector_result_tag[1:0] == 2'd2)) | held_cp2;
+    wire vector_cp3 = (vector_current & (vector_result_tag[1:0] == 2'd3)) | held_cp3;
+    wire vector_tag_unused = vector_result_tag[2];
+
+    // Vector of a corner, from whichever engine computed it
+    wire [71:0] cp2_result = held_cp2 ? {inherit_l1, inherit_l0} : {vector_l1, vector_l0};
+    wire [71:0] cp3_result = held_cp3 ? {inherit_l1, inherit_l0} : {vector_l1, vector_l0};
+
     wire [2:0] done_index = inherit_tag[2] ? (3'd3 + {1'b0, inherit_tag[1:0]}) : {1'b0, inherit_tag[1:0]};
     wire [5:0] done_bit = 6'd1 << done_index;
 
@@ -473,8 +501,8 @@ module sbm_list_builder (
             reg  [71:0] above_cp;
             wire        left_corner_clk;
             wire        above_corner_clk;
-            wire        left_corner_load = inherit_current & ~inherit_tag[2] & (inherit_tag[1:0] == k);
-            wire        above_corner_load = inherit_current & inherit_tag[2] & (inherit_tag[1:0] == k);
+            wire        left_corner_load = inherit_corner_result & ~inherit_tag[2] & (inherit_tag[1:0] == k);
+            wire        above_corner_load = inherit_corner_result & inherit_tag[2] & (inherit_tag[1:0] == k);
 
             sbm_clock_gate u_left_corner_gate (
                 .clk         (clk),
@@ -501,13 +529,11 @@ module sbm_list_builder (
     endgenerate
 
     // A corner arriving now is in its register when the record reads it a cycle later
-    wire [5:0] done_now = done_corner | ({6{inherit_current}} & done_bit);
+    wire [5:0] done_now = done_corner | ({6{inherit_corner_result}} & done_bit);
     wire left_ready = done_now[0] & done_now[1] & (done_now[2] | ~left_six);
     wire above_ready = done_now[3] & done_now[4] & (done_now[5] | ~above_six);
 
-    //------------------------------------------------------------------
     // Corner registers
-    //------------------------------------------------------------------
 
     wire load_cp1_vector = (take_cp1 & ~nb_affine_here) | vector_cp1;
     wire load_cp2_vector = (take_cp2 & ~nb_affine_here) | vector_cp2;
@@ -550,11 +576,11 @@ module sbm_list_builder (
     end
 
     always @(posedge cp2_vector_clk) begin
-        cp2_mv <= vector_cp2 ? {vector_l1, vector_l0} : {nb_mv1, nb_mv0};
+        cp2_mv <= vector_cp2 ? cp2_result : {nb_mv1, nb_mv0};
     end
 
     always @(posedge cp3_vector_clk) begin
-        cp3_mv <= vector_cp3 ? {vector_l1, vector_l0} : {nb_mv1, nb_mv0};
+        cp3_mv <= vector_cp3 ? cp3_result : {nb_mv1, nb_mv0};
     end
 
     always @(posedge cp4_vector_clk) begin
@@ -584,9 +610,7 @@ module sbm_list_builder (
         end
     end
 
-    //------------------------------------------------------------------
-    // tempMv from A1, for the SbTMVP centre
-    //------------------------------------------------------------------
+    // SbTMVP tempMv from A1
 
     wire sbt_enabled = pic_sbtmvp & pic_temporal;
 
@@ -637,9 +661,7 @@ module sbm_list_builder (
         end
     end
 
-    //------------------------------------------------------------------
     // Per-CU progress
-    //------------------------------------------------------------------
 
     reg        sbt_done;
     reg        sbt_avail;
@@ -665,9 +687,7 @@ module sbm_list_builder (
             cp3_avail <= 1'b0;
             cp3_ready <= 1'b0;
             cp4_done <= 1'b0;
-            pending_cp2 <= 1'b0;
-            pending_cp3 <= 1'b0;
-            pending_corner <= 6'd0;
+            pending_job <= 8'd0;
             done_corner <= 6'd0;
             sbt_done <= 1'b0;
             sbt_avail <= 1'b0;
@@ -687,9 +707,7 @@ module sbm_list_builder (
             cp3_avail <= 1'b0;
             cp3_ready <= 1'b0;
             cp4_done <= 1'b0;
-            pending_cp2 <= 1'b0;
-            pending_cp3 <= 1'b0;
-            pending_corner <= 6'd0;
+            pending_job <= 8'd0;
             done_corner <= 6'd0;
             sbt_done <= 1'b0;
             sbt_avail <= 1'b0;
@@ -712,9 +730,9 @@ module sbm_list_builder (
                 above_done <= 1'b1;
             end
 
-            // Queue the inherited corners once the owner's points are in
-            pending_corner <= waiting & ~pick;
-            if (inherit_current) begin
+            // Queue engine jobs once their owner is in its registers
+            pending_job <= (pending_job & ~pick) | queue_job;
+            if (inherit_corner_result) begin
                 done_corner <= done_corner | done_bit;
             end
 
@@ -748,18 +766,6 @@ module sbm_list_builder (
                 cp4_done <= 1'b1;
             end
 
-            // Held A0 and B0 vector jobs
-            if (defer_cp3) begin
-                pending_cp3 <= 1'b1;
-            end else if (vector_issue_held & vector_use_left) begin
-                pending_cp3 <= 1'b0;
-            end
-            if (defer_cp2) begin
-                pending_cp2 <= 1'b1;
-            end else if (vector_issue_held & ~vector_use_left) begin
-                pending_cp2 <= 1'b0;
-            end
-
             // SbTMVP centre
             if (centre_valid) begin
                 sbt_done <= 1'b1;
@@ -780,12 +786,9 @@ module sbm_list_builder (
         end
     end
 
-    //------------------------------------------------------------------
-    // List entries: SbTMVP, left, above, combinations 1 to 6
-    //------------------------------------------------------------------
+    // List entries
 
-    // Each corner's lists and reference indices; CP4 uses reference index 0
-    // The temporal unit's pulses come from flops and settle their entries in the same cycle
+    // Settle entries on the temporal unit's pulses, which come from flops
     wire [1:0] cp4_use = corner_valid ? corner_pred : cp4_pred;
     wire       cp4_avail = (cp4_use != 2'd0);
     wire       cp4_known = cp4_done | corner_valid;
@@ -843,7 +846,7 @@ module sbm_list_builder (
     wire       bad_index = (cu_merge_idx >= pic_max_cand);
     wire [2:0] target = bad_index ? (pic_max_cand - 3'd1) : cu_merge_idx;
 
-    // Find the target-th available entry; it counts once every entry before it is settled
+    // Find the target-th available entry once every entry before it is settled
     reg [9:0] pick_entry;
     reg [3:0] count;
     reg       settled;
@@ -867,9 +870,7 @@ module sbm_list_builder (
 
     wire decide = busy & merge_cu & ~decided & (pick_entry != 10'd0);
 
-    //------------------------------------------------------------------
-    // Combination 6: CP1 rotated by CP3, computed as soon as both are in
-    //------------------------------------------------------------------
+    // Rotation for combination 6
 
     reg         rotate_started;
     reg         rotate_mid;
@@ -900,7 +901,7 @@ module sbm_list_builder (
         end
     end
 
-    // First stage: differences CP3.y - CP1.y for x and CP1.x - CP3.x for y, per list, shifted by 7 + log2w - log2h
+    // Shift the corner differences by 7 + log2w - log2h
     wire [3:0]   rotate_amount = 4'd7 + {1'b0, cu_log2w} - {1'b0, cu_log2h};
     wire [127:0] rotate_diff_next;
     wire [71:0]  rotate_next;
@@ -929,7 +930,7 @@ module sbm_list_builder (
         end
     end
 
-    // Second stage: (CP1 << 7) + shifted difference, rounded half toward zero, clipped
+    // Add CP1, round half toward zero and clip
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_rotate_sum
             wire [17:0] base = rotate_base[18 * k + 17 : 18 * k];
@@ -944,9 +945,7 @@ module sbm_list_builder (
         end
     endgenerate
 
-    //------------------------------------------------------------------
-    // Decision, then the record in two steps
-    //------------------------------------------------------------------
+    // Decision and record
 
     reg  [1:0] sbt_pred;
 
@@ -1136,7 +1135,13 @@ module sbm_list_builder (
             wire [17:0] p = (k < 8) ? cp4_mv[18 * (k % 4) + 17 : 18 * (k % 4)] : cp2_mv[18 * (k % 4) + 17 : 18 * (k % 4)];
             wire [17:0] q = (k < 8) ? cp1_mv[18 * (k % 4) + 17 : 18 * (k % 4)] : cp3_mv[18 * (k % 4) + 17 : 18 * (k % 4)];
             wire [17:0] r = (k < 4) ? cp2_mv[18 * (k % 4) + 17 : 18 * (k % 4)] : ((k < 8) ? cp3_mv[18 * (k % 4) + 17 : 18 * (k % 4)] : cp4_mv[18 * (k % 4) + 17 : 18 * (k % 4)]);
-            wire [19:0] total = {{2{p[17]}}, p} + {{2{q[17]}}, q} - {{2{r[17]}}, r};
+            // Add P + Q - R through one carry-save row, with the +1 of -R in the free carry bit
+            wire [19:0] p_wide = {{2{p[17]}}, p};
+            wire [19:0] q_wide = {{2{q[17]}}, q};
+            wire [19:0] r_inverse = ~{{2{r[17]}}, r};
+            wire [19:0] save_sum = p_wide ^ q_wide ^ r_inverse;
+            wire [18:0] save_carry = (p_wide[18:0] & q_wide[18:0]) | (p_wide[18:0] & r_inverse[18:0]) | (q_wide[18:0] & r_inverse[18:0]);
+            wire [19:0] total = save_sum + {save_carry, 1'b1};
 
             if (k < 4) begin : g_two
                 assign derive2[20 * k + 19 : 20 * k] = total;
@@ -1150,12 +1155,12 @@ module sbm_list_builder (
 
     wire [79:0] derive_next = chosen[4] ? derive2 : (chosen[5] ? derive3 : derive4);
 
-    // First step: record fields, the derived point and the POCs of the two references
+    // Record fields, derived point and references
     reg [79:0] derived;
-    reg [15:0] poc_a;
-    reg [15:0] poc_b;
-    reg        lt_a;
-    reg        lt_b;
+    reg        list_a;
+    reg        list_b;
+    reg [3:0]  ref_a;
+    reg [3:0]  ref_b;
     reg        use_a;
     reg        use_b;
     reg        rec_bad;
@@ -1179,16 +1184,16 @@ module sbm_list_builder (
             rec_dmvr <= (cu_type == 3'd4) & cu_dmvr;
             rec_bad <= merge_cu & bad_index;
             derived <= derive_next;
-            poc_a <= next_list_a ? poc_table_l1[16 * next_ref_a +: 16] : poc_table_l0[16 * next_ref_a +: 16];
-            poc_b <= next_list_b ? poc_table_l1[16 * next_ref_b +: 16] : poc_table_l0[16 * next_ref_b +: 16];
-            lt_a <= next_list_a ? lt_table_l1[next_ref_a] : lt_table_l0[next_ref_a];
-            lt_b <= next_list_b ? lt_table_l1[next_ref_b] : lt_table_l0[next_ref_b];
+            list_a <= next_list_a;
+            list_b <= next_list_b;
+            ref_a <= next_ref_a;
+            ref_b <= next_ref_b;
             use_a <= next_use_a;
             use_b <= next_use_b;
         end
     end
 
-    // Second step: control points of the chosen entry
+    // Control points of the chosen entry
     wire [107:0] left_l0 = {left_six ? g_inherit[2].left_cp[35:0] : 36'd0, g_inherit[1].left_cp[35:0], g_inherit[0].left_cp[35:0]};
     wire [107:0] left_l1 = {left_six ? g_inherit[2].left_cp[71:36] : 36'd0, g_inherit[1].left_cp[71:36], g_inherit[0].left_cp[71:36]};
     wire [107:0] above_l0 = {above_six ? g_inherit[2].above_cp[35:0] : 36'd0, g_inherit[1].above_cp[35:0], g_inherit[0].above_cp[35:0]};
@@ -1207,7 +1212,7 @@ module sbm_list_builder (
         end
     endgenerate
 
-    // Place the corners: combination 4 derives cp0, 3 and 6 replace cp1, 2 derives cp2
+    // Place the corners of the combination
     wire [71:0]  built_cp0 = chosen[6] ? derived_clipped : cp1_mv;
     wire [71:0]  built_cp1 = chosen[5] ? derived_clipped : (chosen[8] ? rotate_mv : cp2_mv);
     wire [71:0]  built_cp2 = chosen[4] ? derived_clipped : ((chosen[3] | chosen[5] | chosen[6]) ? cp3_mv : 72'd0);
@@ -1271,7 +1276,11 @@ module sbm_list_builder (
     assign rec_cp0 = cand_cp0_q;
     assign rec_cp1 = cand_cp1_q;
 
-    // POC distances, clipped to eight bits
+    // POC distances of the two references, clipped to eight bits
+    wire [15:0] poc_a = list_a ? poc_table_l1[16 * ref_a +: 16] : poc_table_l0[16 * ref_a +: 16];
+    wire [15:0] poc_b = list_b ? poc_table_l1[16 * ref_b +: 16] : poc_table_l0[16 * ref_b +: 16];
+    wire        lt_a = list_a ? lt_table_l1[ref_a] : lt_table_l0[ref_a];
+    wire        lt_b = list_b ? lt_table_l1[ref_b] : lt_table_l0[ref_b];
     wire [15:0] distance_a = pic_poc - poc_a;
     wire [15:0] distance_b = pic_poc - poc_b;
     wire        a_above = ~distance_a[15] & (distance_a[14:7] != 8'd0);

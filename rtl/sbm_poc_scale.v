@@ -44,7 +44,7 @@ module sbm_poc_scale (
     wire [7:0] tb = cur_above ? 8'h7f : (cur_below ? 8'h80 : cur_distance[7:0]);
     wire       equal = (cur_distance == {{8{col_distance[7]}}, col_distance});
 
-    // Encode tb as radix-4 digits: one, two, negative
+    // Encode tb as radix-4 digits
     wire [11:0] tb_digits;
 
     generate

@@ -79,9 +79,7 @@ module sbm_temporal (
     // Only the entry, its position and its parity are read from a col_ beat
     wire [42:0]  col_beat_unused = {col_tdata[127:86], col_tdata[84]};
 
-    //------------------------------------------------------------------
-    // Context of the CU in the front end, derived from the held context
-    //------------------------------------------------------------------
+    // Context of the CU in the front end
 
     reg [12:0] lk_x_cb;
     reg [12:0] lk_y_cb;
@@ -142,7 +140,8 @@ module sbm_temporal (
         lk_lt1 <= sl_lt_l1[0];
     end
 
-    // Clip bounds: the right limit reaches three samples into the right CTU when it is in the same subpicture
+    // Clip bounds
+    // The right limit reaches three samples into the right CTU when it is in the same subpicture.
     wire [13:0] x_limit = lk_right_same ? (lk_x_right + 14'd3) : (lk_x_right - 14'd1);
     wire [13:0] y_limit = lk_y_end - 14'd1;
     wire [13:0] pic_w_last = lk_pic_w - 14'd1;
@@ -153,9 +152,7 @@ module sbm_temporal (
         lk_y_max <= (y_limit < pic_h_last) ? y_limit : pic_h_last;
     end
 
-    //------------------------------------------------------------------
-    // Collocated banks: what each one holds
-    //------------------------------------------------------------------
+    // Bank contents
 
     reg       bank_valid [0:1];
     reg       bank_loaded [0:1];
@@ -195,7 +192,7 @@ module sbm_temporal (
         end
     endgenerate
 
-    // Register the read hits; a bank can change only when no one needs it
+    // Register the read hits, since a bank changes only when no one needs it
     reg [1:0] hit_cur;
     reg [1:0] hit_right;
     reg [1:0] hit_st_cur;
@@ -208,9 +205,7 @@ module sbm_temporal (
         hit_st_right <= holds_st_right & {bank_loaded[1], bank_loaded[0]};
     end
 
-    //------------------------------------------------------------------
-    // Fields expected on col_, pushed at each CTU start
-    //------------------------------------------------------------------
+    // Fields expected on col_
 
     reg [18:0] expect_entry [0:3];
     reg [1:0]  expect_read;
@@ -264,9 +259,7 @@ module sbm_temporal (
         end
     end
 
-    //------------------------------------------------------------------
     // col_ skid buffer
-    //------------------------------------------------------------------
 
     reg [85:0] skid_entry [0:1];
     reg        skid_read;
@@ -298,9 +291,7 @@ module sbm_temporal (
         end
     end
 
-    //------------------------------------------------------------------
-    // Field intake: check the head entry against the expected field
-    //------------------------------------------------------------------
+    // Field intake
 
     wire [85:0] head = skid_entry[skid_read];
     wire        head_valid = (skid_count != 2'd0);
@@ -406,9 +397,7 @@ module sbm_temporal (
         end
     endgenerate
 
-    //------------------------------------------------------------------
     // Lookup pipeline control
-    //------------------------------------------------------------------
 
     reg        r1_valid;
     reg [1:0]  r1_kind;
@@ -441,9 +430,7 @@ module sbm_temporal (
 
     assign reading_now = {r1_valid & r1_bank, r1_valid & ~r1_bank};
 
-    //------------------------------------------------------------------
-    // Requests: stream subblocks, the bottom-right corner, the centre
-    //------------------------------------------------------------------
+    // Lookup requests
 
     // Corner request, prepared the cycle after the CU starts
     reg        corner_prep;
@@ -459,7 +446,7 @@ module sbm_temporal (
     wire [7:0] corner_addr = (lk_code == 2'd2) ? {corner_y8[3:0], corner_x8[3:0]} :
                              ((lk_code == 2'd1) ? {2'd0, corner_y8[2:0], corner_x8[2:0]} : {4'd0, corner_y8[1:0], corner_x8[1:0]});
 
-    // Centre: round tempMv to full samples while adding it to the centre and subblock base points
+    // Round tempMv into the centre and subblock base points
     reg        centre_a_valid;
     reg [15:0] centre_a_x;
     reg [15:0] centre_a_y;
@@ -507,7 +494,7 @@ module sbm_temporal (
 
     wire stream_start = rec_valid & (rec_cu_type == 3'd2) & (rec_cand == 3'd0);
 
-    // Stream positions: one subblock centre per cycle, raster order
+    // Stream positions
     reg        gen_active;
     reg [3:0]  gen_i;
     reg [3:0]  gen_j;
@@ -523,7 +510,7 @@ module sbm_temporal (
     reg        centre_req_right;
     reg [7:0]  centre_req_addr;
 
-    // Clip a point to the collocated area and address its 8x8 entry; the stream and the centre take turns
+    // Clip a point and address its 8x8 entry, shared by stream and centre
     wire [15:0] clip_x = stream_active ? sa_x : centre_a_x;
     wire [15:0] clip_y = stream_active ? sa_y : centre_a_y;
     wire [13:0] clip_x_low = stream_active ? st_x_ctb : lk_x_ctb;
@@ -545,7 +532,7 @@ module sbm_temporal (
     wire [7:0]  clip_addr = (clip_code == 2'd2) ? {clip_y8[3:0], clip_x8[3:0]} :
                             ((clip_code == 2'd1) ? {2'd0, clip_y8[2:0], clip_x8[2:0]} : {4'd0, clip_y8[1:0], clip_x8[1:0]});
 
-    // Choose one request a cycle: stream first, then the corner, then the centre
+    // Grant one request a cycle, stream first, then corner, then centre
     wire [1:0] stream_hits = stream_req_right ? hit_st_right : hit_st_cur;
     wire [1:0] corner_hits = corner_req_right ? hit_right : hit_cur;
     wire [1:0] centre_hits = centre_req_right ? hit_right : hit_cur;
@@ -659,7 +646,8 @@ module sbm_temporal (
         end
     end
 
-    // Copy the CU context for its stream; a 128-wide CU has 16 blocks, which wraps to 0 here
+    // Copy the CU context for its stream
+    // The block count of a 128-wide CU wraps to 0 in four bits, so only the count minus one is kept.
     wire [3:0] blocks_w = 4'd1 << (lk_log2w - 3'd3);
     wire [3:0] blocks_h = 4'd1 << (lk_log2h - 3'd3);
     wire       stream_clk;
@@ -694,43 +682,36 @@ module sbm_temporal (
         st_parity <= pic_parity;
     end
 
-    //------------------------------------------------------------------
     // Collocated banks
-    //------------------------------------------------------------------
 
     wire [63:0] bank_rdata [0:1];
+    wire [1:0]  bank_write;
+    wire [1:0]  bank_read;
+    wire [7:0]  read_addr = advance ? grant_addr : r1_addr;
 
-    generate
-        for (b = 0; b < 2; b = b + 1) begin : g_bank
-            wire       writing = wr_valid & (wr_bank == b);
-            wire       reading = advance ? (grant & (grant_bank == b)) : (r1_valid & (r1_bank == b));
-            wire [7:0] read_addr = advance ? grant_addr : r1_addr;
+    // Write the bank being loaded, and repeat a held read while the pipeline stalls
+    assign bank_write = {wr_valid & wr_bank, wr_valid & ~wr_bank};
+    assign bank_read = advance ? {grant & grant_bank, grant & ~grant_bank} : {r1_valid & r1_bank, r1_valid & ~r1_bank};
 
-            if (b == 0) begin : g_bank0
-                sbm_sram_colbank u_colbank0 (
-                    .clk   (clk),
-                    .ce    (writing | reading),
-                    .we    (writing),
-                    .addr  (writing ? wr_addr : read_addr),
-                    .wdata (wr_data),
-                    .rdata (bank_rdata[0])
-                );
-            end else begin : g_bank1
-                sbm_sram_colbank u_colbank1 (
-                    .clk   (clk),
-                    .ce    (writing | reading),
-                    .we    (writing),
-                    .addr  (writing ? wr_addr : read_addr),
-                    .wdata (wr_data),
-                    .rdata (bank_rdata[1])
-                );
-            end
-        end
-    endgenerate
+    sbm_sram_colbank u_colbank0 (
+        .clk   (clk),
+        .ce    (bank_write[0] | bank_read[0]),
+        .we    (bank_write[0]),
+        .addr  (bank_write[0] ? wr_addr : read_addr),
+        .wdata (wr_data),
+        .rdata (bank_rdata[0])
+    );
 
-    //------------------------------------------------------------------
+    sbm_sram_colbank u_colbank1 (
+        .clk   (clk),
+        .ce    (bank_write[1] | bank_read[1]),
+        .we    (bank_write[1]),
+        .addr  (bank_write[1] ? wr_addr : read_addr),
+        .wdata (wr_data),
+        .rdata (bank_rdata[1])
+    );
+
     // Lookup pipeline
-    //------------------------------------------------------------------
 
     wire pipe_busy = grant | r1_valid | r2_valid | r3_valid | r4_valid | r5_valid | r6_valid;
     wire pipe_enable = advance & pipe_busy;
@@ -759,7 +740,7 @@ module sbm_temporal (
     wire        ctx_lt0 = is_stream ? st_lt0 : lk_lt0;
     wire        ctx_lt1 = is_stream ? st_lt1 : lk_lt1;
 
-    // Pick the source list per target: SbTMVP keeps the target list, the corner follows the collocated rule
+    // Pick the source list per target list
     wire src0_l1 = sb_flag ? ~use0 : (~use0 | (use1 & ~ctx_no_backward & ctx_col_from_l0));
     wire src1_l1 = sb_flag ? use1 : (~use0 | (use1 & (ctx_no_backward | ctx_col_from_l0)));
     wire has0 = sb_flag ? (use0 | (ctx_no_backward & use1)) : (use0 | use1);
@@ -860,9 +841,7 @@ module sbm_temporal (
         r6_found <= r5_found;
     end
 
-    //------------------------------------------------------------------
     // Results
-    //------------------------------------------------------------------
 
     wire [35:0] result0 = r6_found[0] ? scaled0 : 36'd0;
     wire [35:0] result1 = r6_found[1] ? scaled1 : 36'd0;
