@@ -128,6 +128,7 @@ module sbm_linebuf (
     wire [255:0] bank_rdata [0:3];
 
     genvar b;
+    genvar c;
 
     // CTU size of the picture
     wire [5:0]  ctu_size4 = (pic_ctu_code == 2'd0) ? 6'd8 : ((pic_ctu_code == 2'd1) ? 6'd16 : 6'd32);
@@ -449,14 +450,21 @@ module sbm_linebuf (
     wire [17:0] clipped = clip_high ? 18'h1ffff : (clip_low ? 18'h20000 : rounded[17:0]);
     wire [17:0] component = pass3_used_q ? clipped : 18'd0;
 
-    always @(posedge clk) begin
-        if (pass3_valid_q & ~pass3_parity_q) begin
-            result_even_q[18 * pass3_comp_q +: 18] <= component;
+    // Write each component slot with a constant index
+    // A part-select write with a variable index becomes a shift with a negative
+    // amount in the Yosys netlist, which Verilator simulates wrongly.
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_component
+            always @(posedge clk) begin
+                if (pass3_valid_q & ~pass3_parity_q & (pass3_comp_q == c)) begin
+                    result_even_q[18 * c +: 18] <= component;
+                end
+                if (pass3_valid_q & pass3_parity_q & (pass3_comp_q == c)) begin
+                    result_odd_q[18 * c +: 18] <= component;
+                end
+            end
         end
-        if (pass3_valid_q & pass3_parity_q) begin
-            result_odd_q[18 * pass3_comp_q +: 18] <= component;
-        end
-    end
+    endgenerate
 
     always @(posedge clk) begin
         if (issue_load & ~buffer_index_q[0]) begin
