@@ -95,6 +95,9 @@ module sbm #(
     wire [11:0] bypass_x_end;
     wire [10:0] bypass_y4;
     wire [11:0] bypass_y_end;
+    wire centre_idle;
+    wire [35:0] centre_mv0;
+    wire [35:0] centre_mv1;
     wire [1:0] centre_pred;
     wire centre_valid;
     wire col_room;
@@ -125,7 +128,7 @@ module sbm #(
     wire ctu_start;
     wire [15:0] cu_count;
     wire [6:0] cu_diag;
-    wire [7:0] cu_diag_a0;
+    wire [7:0] cu_diag_a1;
     wire cu_dmvr;
     wire [7:0] cu_edges;
     wire [2:0] cu_log2h;
@@ -308,6 +311,8 @@ module sbm #(
         .rec_room(rec_room),
         .rec_cu_type(rec_cu_type),
         .rec_cand(rec_cand),
+        .rec_log2w(rec_log2w),
+        .rec_log2h(rec_log2h),
         .fetch_idle(fetch_idle),
         .commit_idle(commit_idle),
         .commit_older_done(commit_older_done),
@@ -355,7 +360,7 @@ module sbm #(
         .cu_mv0(cu_mv0),
         .cu_mv1(cu_mv1),
         .cu_diag(cu_diag),
-        .cu_diag_a0(cu_diag_a0),
+        .cu_diag_a1(cu_diag_a1),
         .cu_edges(cu_edges)
     );
 
@@ -369,7 +374,7 @@ module sbm #(
         .cu_log2w(cu_log2w),
         .cu_log2h(cu_log2h),
         .cu_diag(cu_diag),
-        .cu_diag_a0(cu_diag_a0),
+        .cu_diag_a1(cu_diag_a1),
         .cu_edges(cu_edges),
         .pic_ctu_code(pic_ctu_code),
         .ctu_avail_left(ctu_avail_left),
@@ -492,6 +497,8 @@ module sbm #(
         .rec_cp0(rec_cp0),
         .rec_cp1(rec_cp1),
         .rec_gpm(rec_gpm),
+        .centre_mv0(centre_mv0),
+        .centre_mv1(centre_mv1),
         .sbt_valid(sbt_valid),
         .sbt_ready(sbt_ready),
         .sbt_last(sbt_last),
@@ -577,6 +584,7 @@ module sbm #(
         .corner_pred(corner_pred),
         .corner_mv0(corner_mv0),
         .corner_mv1(corner_mv1),
+        .centre_idle(centre_idle),
         .col_room(col_room),
         .rec_room(rec_room),
         .rec_valid(rec_valid),
@@ -617,6 +625,7 @@ module sbm #(
         .pic_six(pic_six),
         .pic_temporal(pic_temporal),
         .pic_poc(pic_poc),
+        .pic_start(pic_start),
         .ctu_start(ctu_start),
         .ctu_col(ctu_col),
         .ctu_row(ctu_row),
@@ -642,6 +651,9 @@ module sbm #(
         .corner_pred(corner_pred),
         .corner_mv0(corner_mv0),
         .corner_mv1(corner_mv1),
+        .centre_idle(centre_idle),
+        .centre_mv0(centre_mv0),
+        .centre_mv1(centre_mv1),
         .col_room(col_room),
         .rec_valid(rec_valid),
         .rec_cu_type(rec_cu_type),

@@ -25,6 +25,10 @@ module sbm_commit (
     input  wire [107:0] rec_cp1,
     input  wire [87:0]  rec_gpm,
 
+    // Centre motion of an 8x8 SbTMVP CU, valid with its record
+    input  wire [35:0]  centre_mv0,
+    input  wire [35:0]  centre_mv1,
+
     // SbTMVP subblock motion
     input  wire         sbt_valid,
     input  wire         sbt_ready,
@@ -75,6 +79,7 @@ module sbm_commit (
     reg         bypass_untaken_q;
     reg         bypass_hit_q;
     reg         bypass_special_q;
+    reg         bypass_stream_q;
     reg [254:0] bypass_record_q;
     reg [10:0]  bypass_x4_q;
     reg [10:0]  bypass_y4_q;
@@ -85,11 +90,10 @@ module sbm_commit (
     reg [5:0]   bypass_w4_q;
     reg [5:0]   bypass_h4_q;
     reg [5:0]   bypass_base_q;
-    reg         bypass_epoch_q;
+    reg         bypass_current_q;
     reg [1:0]   bypass_seq_q;
     reg [1:0]   bypass_fallback_q;
     reg         bypass_fallback_valid_q;
-    reg         epoch_q;
 
     // Fallback pipeline
     reg         stage_a_valid_q;
@@ -119,12 +123,13 @@ module sbm_commit (
     reg         writer_busy_q;
     reg [254:0] writer_record_q;
     reg [2:0]   writer_owner_q;
+    reg         writer_stream_q;
     reg [4:0]   writer_x_rel_q;
     reg [4:0]   writer_y_rel_q;
     reg [5:0]   writer_w4_q;
     reg [5:0]   writer_h4_q;
     reg [5:0]   writer_base_q;
-    reg         writer_epoch_q;
+    reg         writer_current_q;
     reg [1:0]   writer_seq_q;
     reg [1:0]   writer_fallback_q;
     reg         writer_fallback_valid_q;
@@ -137,6 +142,7 @@ module sbm_commit (
     reg [3:0]   sbt_col_q;
     reg [3:0]   sbt_row_q;
     reg         sbt_done_q;
+    reg  [1:0]  sbt_pass_q;
     reg         hold_valid_q;
     reg [1:0]   hold_kind_q;
     reg [1:0]   hold_index_q;
@@ -180,6 +186,7 @@ module sbm_commit (
     wire         rec_regular = rec_owner == OWNER_REGULAR;
     wire         rec_gpm_owner = rec_owner == OWNER_GPM;
     wire         rec_sbtmvp = rec_owner == OWNER_SBTMVP;
+    wire         rec_single = rec_sbtmvp & (rec_log2w == 3'd3) & (rec_log2h == 3'd3);
     wire [1:0]   rec_used = (rec_affine | rec_regular | rec_sbtmvp) ? rec_pred : 2'b00;
     wire [107:0] rec_list0 = rec_used[0] ? rec_cp0 : 108'd0;
     wire [107:0] rec_list1 = rec_used[1] ? rec_cp1 : 108'd0;
@@ -190,6 +197,8 @@ module sbm_commit (
             rec_payload = {rec_list1, rec_list0};
         end else if (rec_regular) begin
             rec_payload = {144'd0, rec_list1[35:0], rec_list0[35:0]};
+        end else if (rec_single) begin
+            rec_payload = {144'd0, rec_used[1] ? centre_mv1 : 36'd0, rec_used[0] ? centre_mv0 : 36'd0};
         end else if (rec_gpm_owner) begin
             rec_payload = {128'd0, rec_gpm};
         end else begin
@@ -210,7 +219,6 @@ module sbm_commit (
             bypass_valid_q <= 1'b0;
             bypass_untaken_q <= 1'b0;
             bypass_seq_q <= 2'd0;
-            epoch_q <= 1'b0;
         end else begin
             if (pic_start) begin
                 bypass_valid_q <= 1'b0;
@@ -223,16 +231,14 @@ module sbm_commit (
             end else if (~writer_busy_q) begin
                 bypass_untaken_q <= 1'b0;
             end
-            if (ctu_start) begin
-                epoch_q <= ~epoch_q;
-            end
         end
     end
 
     always @(posedge clk) begin
         if (rec_valid) begin
-            bypass_hit_q <= rec_regular | rec_affine | (rec_owner == OWNER_INTRA);
-            bypass_special_q <= rec_sbtmvp | rec_gpm_owner;
+            bypass_hit_q <= rec_regular | rec_affine | rec_single | (rec_owner == OWNER_INTRA);
+            bypass_special_q <= (rec_sbtmvp & ~rec_single) | rec_gpm_owner;
+            bypass_stream_q <= rec_sbtmvp & ~rec_single;
             bypass_record_q <= rec_record;
             bypass_x4_q <= rec_x4;
             bypass_y4_q <= rec_y4;
@@ -243,7 +249,6 @@ module sbm_commit (
             bypass_w4_q <= rec_w4;
             bypass_h4_q <= rec_h4;
             bypass_base_q <= horizon_base;
-            bypass_epoch_q <= epoch_q;
         end
     end
 
@@ -453,19 +458,40 @@ module sbm_commit (
     // The sequencer issues a CU only when the writer holds nothing older than the
     // bypass CU, so the next record never overwrites an untaken bypass CU.
     wire writer_load = bypass_untaken_q & ~writer_busy_q;
-    wire writer_sbtmvp = writer_owner_q == OWNER_SBTMVP;
+    wire writer_sbtmvp = writer_stream_q;
     wire writer_gpm = writer_owner_q == OWNER_GPM;
+
+    // Mark the held CUs that belong to the current CTU
+    // A flag cleared at each CTU start cannot alias, unlike an epoch bit, when the
+    // writer is still on a CU from two CTUs back.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            bypass_current_q <= 1'b0;
+            writer_current_q <= 1'b0;
+        end else begin
+            if (ctu_start) begin
+                bypass_current_q <= 1'b0;
+            end else if (rec_valid) begin
+                bypass_current_q <= 1'b1;
+            end
+            if (writer_load) begin
+                writer_current_q <= bypass_current_q & ~ctu_start;
+            end else if (ctu_start) begin
+                writer_current_q <= 1'b0;
+            end
+        end
+    end
 
     always @(posedge clk) begin
         if (writer_load) begin
             writer_record_q <= bypass_record_q;
             writer_owner_q <= bypass_record_q[2:0];
+            writer_stream_q <= bypass_stream_q;
             writer_x_rel_q <= bypass_x_rel_q;
             writer_y_rel_q <= bypass_y_rel_q;
             writer_w4_q <= bypass_w4_q;
             writer_h4_q <= bypass_h4_q;
             writer_base_q <= bypass_base_q;
-            writer_epoch_q <= bypass_epoch_q;
             writer_seq_q <= bypass_seq_q;
         end
     end
@@ -485,9 +511,23 @@ module sbm_commit (
     wire       sbt_at_row = sbt_row_q == sbt_last_row;
     wire       sbt_edge = sbt_at_col | sbt_at_row;
     wire       sbt_active = writer_busy_q & writer_sbtmvp & ~sbt_done_q;
-    wire       sbt_take = sbt_valid & sbt_ready & sbt_active;
+    wire       sbt_passing = sbt_pass_q != 2'd0;
+    wire       sbt_take = sbt_valid & sbt_ready & sbt_active & ~sbt_passing;
 
-    assign sbt_ready_commit = sbt_active & (~hold_valid_q | ~sbt_edge);
+    // Let the streams of 8x8 SbTMVP CUs pass to the evaluation side
+    // Their records carried the motion already. Streams come in record order, and
+    // such a record only follows once its centre lookup has left the temporal
+    // pipeline, so at most two of these streams are outstanding: one held at the
+    // pipeline's output and one behind it.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            sbt_pass_q <= 2'd0;
+        end else begin
+            sbt_pass_q <= sbt_pass_q + {1'b0, rec_valid & rec_single} - {1'b0, sbt_valid & sbt_ready & sbt_last & sbt_passing};
+        end
+    end
+
+    assign sbt_ready_commit = sbt_passing | (sbt_active & (~hold_valid_q | ~sbt_edge));
 
     // Next job: bottom row left to right, then the right column upwards
     wire [4:0] last_x = writer_w4_q[4:0] - 5'd1;
@@ -680,7 +720,7 @@ module sbm_commit (
     // to free, as the copy pointer only advances within a CTU.
     wire [5:0] blocked_word = job_to_write ? (job_diag_q[5:0] + writer_base_q) : store_word_q;
     wire [5:0] copy_offset = blocked_word - copy_first_word;
-    wire       blocked = (writer_epoch_q == epoch_q) & copy_pending & (copy_offset >= copy_ptr) & (copy_offset < copy_count);
+    wire       blocked = writer_current_q & copy_pending & (copy_offset >= copy_ptr) & (copy_offset < copy_count);
 
     always @(posedge clk) begin
         store_blocked_q <= blocked;
@@ -689,7 +729,7 @@ module sbm_commit (
     assign write_valid = store_valid_q & ~store_blocked_q;
     assign write_word = store_word_q;
     assign write_data = store_data_q;
-    assign write_current = writer_epoch_q == epoch_q;
+    assign write_current = writer_current_q;
     assign write_row_index = store_row_index_q;
     assign write_row_value = store_row_value_q;
 
@@ -707,6 +747,6 @@ module sbm_commit (
     assign commit_idle = ~bypass_untaken_q & ~writer_busy_q;
     assign commit_older_done = ~writer_busy_q | writer_on_bypass;
     assign commit_lookup_ok = ~(bypass_valid_q & bypass_special_q & (bypass_untaken_q | writer_on_bypass));
-    assign commit_old_pending = (bypass_untaken_q & (bypass_epoch_q != epoch_q)) | (writer_busy_q & (writer_epoch_q != epoch_q));
+    assign commit_old_pending = (bypass_untaken_q & ~bypass_current_q) | (writer_busy_q & ~writer_current_q);
 
 endmodule

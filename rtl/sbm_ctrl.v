@@ -38,6 +38,8 @@ module sbm_ctrl (
     input  wire         rec_room,
     input  wire [2:0]   rec_cu_type,
     input  wire [2:0]   rec_cand,
+    input  wire [2:0]   rec_log2w,
+    input  wire [2:0]   rec_log2h,
     input  wire         fetch_idle,
     input  wire         commit_idle,
     input  wire         commit_older_done,
@@ -93,7 +95,7 @@ module sbm_ctrl (
     output wire [127:0] cu_mv0,
     output wire [127:0] cu_mv1,
     output wire [6:0]   cu_diag,
-    output wire [7:0]   cu_diag_a0,
+    output wire [7:0]   cu_diag_a1,
     output wire [7:0]   cu_edges
 );
 
@@ -171,7 +173,7 @@ module sbm_ctrl (
     reg [7:0]   slot_col_q;
     reg [7:0]   slot_row_q;
     reg         slot_size_ok_q;
-    reg [7:0]   slot_diag_a0_q;
+    reg [7:0]   slot_diag_a1_q;
     reg [7:0]   slot_edges_q;
 
     // Issued CU
@@ -187,7 +189,7 @@ module sbm_ctrl (
     reg [127:0] cu_mv0_q;
     reg [127:0] cu_mv1_q;
     reg [6:0]   cu_diag_q;
-    reg [7:0]   cu_diag_a0_q;
+    reg [7:0]   cu_diag_a1_q;
     reg [7:0]   cu_edges_q;
 
     // Waits, events and counters
@@ -248,7 +250,7 @@ module sbm_ctrl (
     wire slot_in_picture = (slot_x_end_q <= pic_w4_q) & (slot_y_end_q <= pic_h4_q);
     wire slot_in_ctu = latest_valid_q & (slot_col_q == latest_col_q) & (slot_row_q == latest_row_q) & (slot_xr_end_q <= {1'b0, ctu_size4}) & (slot_yr_end_q <= {1'b0, ctu_size4});
     wire slot_good = slot_size_ok_q & slot_in_picture & slot_in_ctu;
-    wire [7:0] slot_diag_a0 = {slot_diag_q[6], slot_diag_q} - {2'b00, slot_h4_q} - 8'd1;
+    wire [7:0] slot_diag_a1 = {slot_diag_q[6], slot_diag_q} - {2'b00, slot_h4_q};
     wire [7:0] slot_edges;
 
     assign slot_edges[0] = slot_x4_q != 11'd0;
@@ -279,8 +281,10 @@ module sbm_ctrl (
     // Issue the slot CU
     // A record in the issue cycle reloads the bypass register at once, so the
     // writer must already be idle. After an SbTMVP or GPM CU, lookups wait until
-    // its entries are written, because the bypass holds no per-4x4 motion.
-    wire rec_special = rec_valid & (((rec_cu_type == TYPE_SUBBLOCK) & (rec_cand == 3'd0)) | (rec_cu_type == TYPE_GPM));
+    // its entries are written, because the bypass holds no per-4x4 motion. An
+    // 8x8 SbTMVP CU has one motion, which its record carries, so it is exempt.
+    wire rec_single = (rec_log2w == 3'd3) & (rec_log2h == 3'd3);
+    wire rec_special = rec_valid & (((rec_cu_type == TYPE_SUBBLOCK) & (rec_cand == 3'd0) & ~rec_single) | (rec_cu_type == TYPE_GPM));
     wire commit_ok = rec_valid ? commit_idle : commit_older_done;
     wire slot_at_top = slot_edges_q[5];
     wire slot_at_corner = slot_edges_q[5] & slot_edges_q[6];
@@ -477,7 +481,7 @@ module sbm_ctrl (
     always @(posedge clk) begin
         if (slot_valid_q & ~slot_checked_q) begin
             slot_good_q <= slot_good;
-            slot_diag_a0_q <= slot_diag_a0;
+            slot_diag_a1_q <= slot_diag_a1;
             slot_edges_q <= slot_edges;
         end
     end
@@ -523,7 +527,7 @@ module sbm_ctrl (
             cu_mv0_q <= slot_mv0_q;
             cu_mv1_q <= slot_mv1_q;
             cu_diag_q <= slot_diag_q;
-            cu_diag_a0_q <= slot_diag_a0_q;
+            cu_diag_a1_q <= slot_diag_a1_q;
             cu_edges_q <= slot_edges_q;
         end
     end
@@ -611,7 +615,7 @@ module sbm_ctrl (
     assign cu_mv0 = cu_mv0_q;
     assign cu_mv1 = cu_mv1_q;
     assign cu_diag = cu_diag_q;
-    assign cu_diag_a0 = cu_diag_a0_q;
+    assign cu_diag_a1 = cu_diag_a1_q;
     assign cu_edges = cu_edges_q;
 
 endmodule

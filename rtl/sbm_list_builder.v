@@ -59,6 +59,7 @@ module sbm_list_builder (
     input  wire [1:0]   corner_pred,
     input  wire [35:0]  corner_mv0,
     input  wire [35:0]  corner_mv1,
+    input  wire         centre_idle,
     input  wire         col_room,
 
     input  wire         rec_room,
@@ -120,7 +121,12 @@ module sbm_list_builder (
     // Hold the record until the CU's last beat, so that no beat of it is left for the next CU
     reg  beats_done;
 
-    assign rec_valid = rec_pending & beats_done & rec_room & col_room;
+    // An 8x8 SbTMVP record also waits for the centre vectors, which commit stores as its motion
+    reg  centre_asked;
+    reg  rec_single;
+    wire single_ready = ~rec_single | (centre_asked & centre_idle);
+
+    assign rec_valid = rec_pending & beats_done & rec_room & col_room & single_ready;
 
     // CU size in 4x4 units
     wire [7:0] w4 = 8'd1 << (cu_log2w - 3'd2);
@@ -182,7 +188,10 @@ module sbm_list_builder (
     reg         above_found;
 
     // Take the first affine owner of A0, A1 and of B0, B1, B2
-    wire        load_left = (is_a0 | (is_a1 & ~left_found)) & nb_affine;
+    // A1 arrives before A0, so an affine A0 replaces an A1 owner already loaded.
+    wire        load_left = (is_a0 | is_a1) & nb_affine;
+    wire        left_final = is_a0 & (nb_affine | left_found);
+    wire        left_final_six = nb_affine ? nb_six : left_six;
     wire        load_above = (is_b0 | ((is_b1 | is_b2) & ~above_found)) & nb_affine;
 
     reg [107:0] left_cp0;
@@ -192,7 +201,6 @@ module sbm_list_builder (
     reg [2:0]   left_log2w;
     reg [2:0]   left_log2h;
     reg         left_six;
-    reg [1:0]   left_fb;
     reg [1:0]   left_pred;
     reg [3:0]   left_ref0;
     reg [3:0]   left_ref1;
@@ -257,7 +265,6 @@ module sbm_list_builder (
         left_log2w <= nb_log2w;
         left_log2h <= nb_log2h;
         left_six <= nb_six;
-        left_fb <= nb_fb;
         left_pred <= nb_pred;
         left_ref0 <= nb_ref0;
         left_ref1 <= nb_ref1;
@@ -325,17 +332,16 @@ module sbm_list_builder (
     reg [1:0]  cp4_pred;
     reg [71:0] cp4_mv;
 
-    // A0 and B0 are held until A1 and B1 show whether they are used
+    // B0 is held until B1 shows whether it is used, and A0 is taken only when A1 is missing
     wire take_cp1 = ((is_b2 | is_b3) & nb_avail & ~cp1_done) | (is_a2 & ~cp1_done);
     wire take_cp2 = is_b0 | (is_b1 & nb_avail);
-    wire take_cp3 = is_a0 | (is_a1 & nb_avail);
+    wire take_cp3 = is_a1 | (is_a0 & ~cp3_avail);
 
     // Affine owners in the horizon need their 4x4 vector computed
     wire job_cp1 = take_cp1 & nb_affine_here;
     wire job_cp2 = is_b1 & nb_affine_here;
-    wire job_cp3 = is_a1 & nb_affine_here;
+    wire job_cp3 = take_cp3 & nb_affine_here;
     wire defer_cp2 = is_b1 & ~nb_avail & cp2_avail & ~cp2_ready;
-    wire defer_cp3 = is_a1 & ~nb_avail & cp3_avail & ~cp3_ready;
 
     // Vector engine on neighbour beats
 
@@ -380,8 +386,8 @@ module sbm_list_builder (
 
     // Inherit engine on the owner registers
 
-    // Order jobs by A0 and B0 vectors, then left and above corners
-    reg  [7:0] pending_job;
+    // Order jobs by the B0 vector, then left and above corners
+    reg  [6:0] pending_job;
     reg  [5:0] done_corner;
     reg        job_issue;
     reg  [3:0] job_tag;
@@ -397,14 +403,14 @@ module sbm_list_builder (
     reg  [7:0] job_y1;
 
     // Queue corners 0 and 1, and corner 2 for a six-parameter owner
-    wire [7:0] queue_job = {{3{load_above & ~nb_above & pic_affine}} & {nb_six, 2'b11}, 5'd0} |
-                           {{3{load_bottom_right & pic_affine}} & {above_six, 2'b11}, 5'd0} |
-                           {3'd0, {3{load_left & pic_affine}} & {nb_six, 2'b11}, 2'd0} |
-                           {6'd0, defer_cp2, defer_cp3};
-    wire [7:0] pick = pending_job & ~(pending_job - 8'd1);
-    wire       pick_above = pick[1] | (pick[7:5] != 3'd0);
-    wire       pick_vector = pick[0] | pick[1];
-    wire [1:0] pick_corner = pick_vector ? 2'd3 : ((pick[3] | pick[6]) ? 2'd1 : ((pick[4] | pick[7]) ? 2'd2 : 2'd0));
+    wire [6:0] queue_job = {{3{load_above & ~nb_above & pic_affine}} & {nb_six, 2'b11}, 4'd0} |
+                           {{3{load_bottom_right & pic_affine}} & {above_six, 2'b11}, 4'd0} |
+                           {3'd0, {3{left_final & pic_affine}} & {left_final_six, 2'b11}, 1'b0} |
+                           {6'd0, defer_cp2};
+    wire [6:0] pick = pending_job & ~(pending_job - 7'd1);
+    wire       pick_above = pick[0] | (pick[6:4] != 3'd0);
+    wire       pick_vector = pick[0];
+    wire [1:0] pick_corner = pick_vector ? 2'd3 : ((pick[2] | pick[5]) ? 2'd1 : ((pick[3] | pick[6]) ? 2'd2 : 2'd0));
 
     // Point the corners in four-sample units
     // An owner above the CTU row is referred to the CU's top edge, as its bottom 4x4s define the model.
@@ -413,14 +419,14 @@ module sbm_list_builder (
     wire [7:0] corner_x = (pick_corner == 2'd1) ? (w4 - pick_dx) : (8'd0 - pick_dx);
     wire [7:0] corner_y = (pick_corner == 2'd2) ? (h4 - pick_dy) : (8'd0 - pick_dy);
 
-    // Point held vectors at A0 or B0 in two-sample units
-    wire [7:0] held_inner_x = (pick_above ? w4 : 8'hff) - pick_dx;
-    wire [7:0] held_inner_y = (pick_above ? 8'hff : h4) - (pick_above ? above_dy : left_dy);
+    // Point the held vector at B0 in two-sample units
+    wire [7:0] held_inner_x = w4 - above_dx;
+    wire [7:0] held_inner_y = 8'hff - above_dy;
     wire [7:0] held_odd_x = {held_inner_x[6:0], 1'b1};
     wire [7:0] held_odd_y = {held_inner_y[6:0], 1'b1};
     wire [2:0] pick_log2w = pick_above ? above_log2w : left_log2w;
     wire [2:0] pick_log2h = pick_above ? above_log2h : left_log2h;
-    wire [1:0] pick_fb = pick_above ? above_fb : left_fb;
+    wire [1:0] pick_fb = above_fb;
     wire [7:0] held_centre_x = 8'd1 << (pick_log2w - 3'd2);
     wire [7:0] held_centre_y = 8'd1 << (pick_log2h - 3'd2);
     wire [1:0] held_inner_unused = {held_inner_x[7], held_inner_y[7]};
@@ -429,12 +435,12 @@ module sbm_list_builder (
         if (!rst_n) begin
             job_issue <= 1'b0;
         end else begin
-            job_issue <= (pending_job != 8'd0) & ~cu_start;
+            job_issue <= (pending_job != 7'd0) & ~cu_start;
         end
     end
 
     always @(posedge clk) begin
-        if (pending_job != 8'd0) begin
+        if (pending_job != 7'd0) begin
             job_tag <= {generation, pick_above, pick_corner};
             job_model_l0 <= pick_above ? above_model_l0 : left_model_l0;
             job_model_l1 <= pick_above ? above_model_l1 : left_model_l1;
@@ -480,16 +486,15 @@ module sbm_list_builder (
     wire inherit_current = inherit_valid & (inherit_tag[3] == generation);
     wire inherit_corner_result = inherit_current & (inherit_tag[1:0] != 2'd3);
     wire held_cp2 = inherit_current & (inherit_tag[2:0] == 3'b111);
-    wire held_cp3 = inherit_current & (inherit_tag[2:0] == 3'b011);
     wire vector_current = vector_valid & (vector_result_tag[3] == generation);
     wire vector_cp1 = vector_current & (vector_result_tag[1:0] == 2'd1);
     wire vector_cp2 = (vector_current & (vector_result_tag[1:0] == 2'd2)) | held_cp2;
-    wire vector_cp3 = (vector_current & (vector_result_tag[1:0] == 2'd3)) | held_cp3;
+    wire vector_cp3 = vector_current & (vector_result_tag[1:0] == 2'd3);
     wire vector_tag_unused = vector_result_tag[2];
 
     // Vector of a corner, from whichever engine computed it
     wire [71:0] cp2_result = held_cp2 ? {inherit_l1, inherit_l0} : {vector_l1, vector_l0};
-    wire [71:0] cp3_result = held_cp3 ? {inherit_l1, inherit_l0} : {vector_l1, vector_l0};
+    wire [71:0] cp3_result = {vector_l1, vector_l0};
 
     wire [2:0] done_index = inherit_tag[2] ? (3'd3 + {1'b0, inherit_tag[1:0]}) : {1'b0, inherit_tag[1:0]};
     wire [5:0] done_bit = 6'd1 << done_index;
@@ -638,6 +643,16 @@ module sbm_list_builder (
 
     always @(posedge clk) begin
         if (!rst_n) begin
+            centre_asked <= 1'b0;
+        end else if (cu_start) begin
+            centre_asked <= 1'b0;
+        end else if (temp_mv_valid) begin
+            centre_asked <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
             temp_mv_valid <= 1'b0;
             temp_wait <= 1'b0;
         end else begin
@@ -687,7 +702,7 @@ module sbm_list_builder (
             cp3_avail <= 1'b0;
             cp3_ready <= 1'b0;
             cp4_done <= 1'b0;
-            pending_job <= 8'd0;
+            pending_job <= 7'd0;
             done_corner <= 6'd0;
             sbt_done <= 1'b0;
             sbt_avail <= 1'b0;
@@ -707,7 +722,7 @@ module sbm_list_builder (
             cp3_avail <= 1'b0;
             cp3_ready <= 1'b0;
             cp4_done <= 1'b0;
-            pending_job <= 8'd0;
+            pending_job <= 7'd0;
             done_corner <= 6'd0;
             sbt_done <= 1'b0;
             sbt_avail <= 1'b0;
@@ -720,7 +735,7 @@ module sbm_list_builder (
             if (load_left) begin
                 left_found <= 1'b1;
             end
-            if (load_left | is_a1) begin
+            if (is_a0) begin
                 left_done <= 1'b1;
             end
             if (load_above) begin
@@ -759,7 +774,7 @@ module sbm_list_builder (
             end else if (vector_cp3) begin
                 cp3_ready <= 1'b1;
             end
-            if (is_a1) begin
+            if (is_a0) begin
                 cp3_done <= 1'b1;
             end
             if (corner_valid) begin
@@ -966,7 +981,9 @@ module sbm_list_builder (
                         (chosen[7] & cp1_ready & cp2_ready) |
                         (chosen[8] & (rotate_mid | rotate_ready));
 
-    wire finish_go = busy & decided & ~finish_started & (~merge_cu | chosen_ready);
+    // Wait for the CU's own corner lookup even when the list is settled without it, so that
+    // a late result is never taken for the next CU
+    wire finish_go = busy & decided & ~finish_started & (~merge_cu | (chosen_ready & cp4_known));
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -1183,6 +1200,7 @@ module sbm_list_builder (
             rec_gpm <= (cu_type == 3'd5) ? cu_mv0[87:0] : 88'd0;
             rec_dmvr <= (cu_type == 3'd4) & cu_dmvr;
             rec_bad <= merge_cu & bad_index;
+            rec_single <= merge_cu & chosen[0] & (cu_log2w == 3'd3) & (cu_log2h == 3'd3);
             derived <= derive_next;
             list_a <= next_list_a;
             list_b <= next_list_b;

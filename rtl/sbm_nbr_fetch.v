@@ -12,7 +12,7 @@ module sbm_nbr_fetch (
     input  wire [2:0]   cu_log2w,
     input  wire [2:0]   cu_log2h,
     input  wire [6:0]   cu_diag,
-    input  wire [7:0]   cu_diag_a0,
+    input  wire [7:0]   cu_diag_a1,
     input  wire [7:0]   cu_edges,
 
     // CTU context
@@ -77,12 +77,13 @@ module sbm_nbr_fetch (
     localparam SOURCE_SAVED0 = 3'd3;
     localparam SOURCE_SAVED1 = 3'd4;
 
-    // Neighbour select codes in beat order A0, A1, B0, B1, B2, B3, A2
-    localparam [27:0] BEAT_SEL = {4'd2, 4'd6, 4'd5, 4'd4, 4'd3, 4'd1, 4'd0};
+    // Neighbour select codes in beat order A1, A0, B0, B1, B2, B3, A2
+    // A1 leads, so that the SbTMVP lookup, which needs its vector, starts a cycle earlier.
+    localparam [27:0] BEAT_SEL = {4'd2, 4'd6, 4'd5, 4'd4, 4'd3, 4'd0, 4'd1};
 
     // Column (left, first, last, right) and row (below, bottom, top, above) of each neighbour
     localparam [13:0] BEAT_COLUMN = {2'd0, 2'd1, 2'd0, 2'd2, 2'd3, 2'd0, 2'd0};
-    localparam [13:0] BEAT_ROW = {2'd2, 2'd3, 2'd3, 2'd3, 2'd3, 2'd1, 2'd0};
+    localparam [13:0] BEAT_ROW = {2'd2, 2'd3, 2'd3, 2'd3, 2'd3, 2'd0, 2'd1};
 
     // Per-neighbour state, captured when the CU starts
     reg [6:0]   diag_q [0:6];
@@ -162,8 +163,8 @@ module sbm_nbr_fetch (
     wire [7:0] diag = {cu_diag[6], cu_diag};
     wire [7:0] start_diag [0:6];
 
-    assign start_diag[0] = cu_diag_a0;
-    assign start_diag[1] = diag - {2'b00, height4};
+    assign start_diag[0] = cu_diag_a1;
+    assign start_diag[1] = diag - {2'b00, height4} - 8'd1;
     assign start_diag[2] = diag + {2'b00, width4} + 8'd1;
     assign start_diag[3] = diag + {2'b00, width4};
     assign start_diag[4] = diag;
@@ -173,8 +174,8 @@ module sbm_nbr_fetch (
     // Corner row that holds each neighbour, one above its own row
     wire [5:0] start_row [0:6];
 
-    assign start_row[0] = {1'b0, y_rel} + height4 + 6'd1;
-    assign start_row[1] = {1'b0, y_rel} + height4;
+    assign start_row[0] = {1'b0, y_rel} + height4;
+    assign start_row[1] = {1'b0, y_rel} + height4 + 6'd1;
     assign start_row[2] = {1'b0, y_rel};
     assign start_row[3] = {1'b0, y_rel};
     assign start_row[4] = {1'b0, y_rel};
@@ -186,8 +187,8 @@ module sbm_nbr_fetch (
     wire left_ctu_ok = ~at_left | ctu_avail_left;
     wire above_ctu_ok = ~at_top | ctu_avail_above;
 
-    assign start_ok[0] = left_in & bottom_in & ~at_bottom & left_ctu_ok;
-    assign start_ok[1] = left_in & left_ctu_ok;
+    assign start_ok[0] = left_in & left_ctu_ok;
+    assign start_ok[1] = left_in & bottom_in & ~at_bottom & left_ctu_ok;
     assign start_ok[2] = top_in & right_in & (at_top ? (at_right ? ctu_avail_above_right : ctu_avail_above) : ~at_right);
     assign start_ok[3] = top_in & above_ctu_ok;
     assign start_ok[4] = left_in & top_in & (at_left ? (at_top ? ctu_avail_above_left : ctu_avail_left) : above_ctu_ok);
@@ -228,7 +229,7 @@ module sbm_nbr_fetch (
     end
 
     // Issue one read a cycle
-    // The A0 address goes to the SRAM in the start cycle, so its data is on the
+    // The A1 address goes to the SRAM in the start cycle, so its data is on the
     // macro outputs in the next cycle and its beat leaves two cycles later.
     wire        read_neighbour = read_active_q & (read_beat_q <= 4'd6);
     wire        read_extra = read_active_q & (read_beat_q >= 4'd7) & extra_q;
@@ -236,7 +237,7 @@ module sbm_nbr_fetch (
     wire [10:0] extra_column = (read_beat_q == 4'd7) ? extra_left_q : extra_right_q;
 
     assign lookup_read = start | read_neighbour;
-    assign lookup_word = start ? (cu_diag_a0[5:0] + horizon_base_lookup) : (diag_q[read_index][5:0] + base_q);
+    assign lookup_word = start ? (cu_diag_a1[5:0] + horizon_base_lookup) : (diag_q[read_index][5:0] + base_q);
     assign lookup_lb_read = (read_neighbour & lb_q[read_index]) | (read_extra & ~extra_saved_q);
     assign lookup_lb_entry = read_extra ? extra_column : xpos_q[BEAT_COLUMN[2 * read_index +: 2]][10:0];
 

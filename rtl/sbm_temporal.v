@@ -14,6 +14,7 @@ module sbm_temporal (
     input  wire         pic_six,
     input  wire         pic_temporal,
     input  wire [15:0]  pic_poc,
+    input  wire         pic_start,
 
     input  wire         ctu_start,
     input  wire [7:0]   ctu_col,
@@ -43,6 +44,9 @@ module sbm_temporal (
     output reg  [1:0]   corner_pred,
     output reg  [35:0]  corner_mv0,
     output reg  [35:0]  corner_mv1,
+    output wire         centre_idle,
+    output wire [35:0]  centre_mv0,
+    output wire [35:0]  centre_mv1,
     output wire         col_room,
 
     input  wire         rec_valid,
@@ -156,6 +160,7 @@ module sbm_temporal (
 
     reg       bank_valid [0:1];
     reg       bank_loaded [0:1];
+    reg       bank_old [0:1];
     reg [7:0] bank_col [0:1];
     reg [7:0] bank_row [0:1];
     reg       bank_parity [0:1];
@@ -182,7 +187,7 @@ module sbm_temporal (
 
     generate
         for (b = 0; b < 2; b = b + 1) begin : g_match
-            wire same_row_now = bank_valid[b] & (bank_row[b] == ctu_row) & (bank_parity[b] == pic_parity);
+            wire same_row_now = bank_valid[b] & ~bank_old[b] & (bank_row[b] == ctu_row) & (bank_parity[b] == pic_parity);
             wire same_row_stream = bank_valid[b] & (bank_row[b] == st_row) & (bank_parity[b] == st_parity);
             assign holds_cur[b] = same_row_now & (bank_col[b] == ctu_col);
             assign holds_right[b] = same_row_now & (bank_col[b] == ctu_col_next);
@@ -250,7 +255,9 @@ module sbm_temporal (
                 expect_read <= expect_read + 2'd1;
             end
             expect_count <= expect_count + {2'd0, push_cur} + {2'd0, push_right} - {2'd0, expect_pop};
-            if (ctu_start & pic_temporal) begin
+            if (pic_start) begin
+                held_valid <= 1'b0;
+            end else if (ctu_start & pic_temporal) begin
                 held_valid <= 1'b1;
                 held_col <= ctu_col_next;
                 held_row <= ctu_row;
@@ -378,20 +385,38 @@ module sbm_temporal (
     end
 
     // Track bank contents
+    // A picture start retires both banks, because parity alone cannot tell a
+    // field of this picture from one of two pictures back. A retired bank serves
+    // only the stream of the previous picture's last CU and is dropped after it.
     generate
         for (b = 0; b < 2; b = b + 1) begin : g_content
             always @(posedge clk) begin
                 if (!rst_n) begin
                     bank_valid[b] <= 1'b0;
                     bank_loaded[b] <= 1'b0;
-                end else if (start_load & (free_bank == b)) begin
-                    bank_valid[b] <= 1'b1;
-                    bank_loaded[b] <= 1'b0;
+                    bank_old[b] <= 1'b0;
+                end else begin
+                    if (pic_start) begin
+                        bank_old[b] <= 1'b1;
+                    end else if (start_load & (free_bank == b)) begin
+                        bank_old[b] <= 1'b0;
+                    end
+                    if (start_load & (free_bank == b)) begin
+                        bank_valid[b] <= 1'b1;
+                        bank_loaded[b] <= 1'b0;
+                    end else if (bank_old[b] & ~stream_active & ~reading_now[b]) begin
+                        bank_valid[b] <= 1'b0;
+                    end else if (wr_valid & wr_last & (wr_bank == b)) begin
+                        bank_loaded[b] <= 1'b1;
+                    end
+                end
+            end
+
+            always @(posedge clk) begin
+                if (start_load & (free_bank == b)) begin
                     bank_col[b] <= field_col;
                     bank_row[b] <= field_row;
                     bank_parity[b] <= field_parity;
-                end else if (wr_valid & wr_last & (wr_bank == b)) begin
-                    bank_loaded[b] <= 1'b1;
                 end
             end
         end
@@ -425,8 +450,10 @@ module sbm_temporal (
     reg [1:0]  r6_found;
     reg        out_valid;
 
-    // Stall everything while a stream beat waits on sbt_ready
-    wire advance = ~(out_valid & ~sbt_ready);
+    // Stall the pipeline only when a stream beat in the last stage finds the output still held
+    // A waiting beat of an 8x8 SbTMVP CU then holds up none of the next CU's lookups.
+    wire out_held = out_valid & ~sbt_ready;
+    wire advance = ~(out_held & r6_valid & (r6_kind == KIND_STREAM));
 
     assign reading_now = {r1_valid & r1_bank, r1_valid & ~r1_bank};
 
@@ -814,7 +841,7 @@ module sbm_temporal (
             r4_valid <= r3_valid;
             r5_valid <= r4_valid;
             r6_valid <= r5_valid;
-            out_valid <= r6_valid & (r6_kind == KIND_STREAM);
+            out_valid <= out_held | (r6_valid & (r6_kind == KIND_STREAM));
         end
     end
 
@@ -871,6 +898,15 @@ module sbm_temporal (
             centre_hold_mv1 <= result1;
         end
     end
+
+    // Give the centre vectors of the latest lookup once no centre lookup is in flight
+    wire centre_in_pipe = (r1_valid & (r1_kind == KIND_CENTRE)) | (r2_valid & (r2_kind == KIND_CENTRE)) |
+                          (r3_valid & (r3_kind == KIND_CENTRE)) | (r4_valid & (r4_kind == KIND_CENTRE)) |
+                          (r5_valid & (r5_kind == KIND_CENTRE)) | r6_centre;
+
+    assign centre_idle = ~(centre_a_valid | centre_req_valid | centre_in_pipe);
+    assign centre_mv0 = centre_hold_mv0;
+    assign centre_mv1 = centre_hold_mv1;
 
     assign sbt_valid = out_valid;
     assign sbt_last = out_last;
