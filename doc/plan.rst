@@ -64,7 +64,10 @@ compressed vectors and POC distances. When the CTU start says that the right
 CTU is in another subpicture, SbTMVP positions are clipped at the current CTU's
 right edge and CP4 is unavailable where it would reach into the right CTU.
 POC distances are held in 8 bits, so a picture and each of its references must
-be within 127 pictures of each other in POC. Temporal entries leave on ``tmv_``
+be within 127 pictures of each other in POC. A picture start retires both
+collocated banks, so a lookup never uses a field of an earlier picture. A CTU
+whose own field is not held yet (the first CTU of a picture or of a CTU row)
+waits for its field, about 70 cycles for a 64x64 CTU. Temporal entries leave on ``tmv_``
 for the picture-aligned 8x8 grid, as the interface document describes. A DMVR
 CU's entries carry the refined mark, and the vectors in them are the
 unrefined ones, which motion compensation replaces.
@@ -258,7 +261,10 @@ cycles:
 
 A lookup reads the bypass before the horizon. Horizon writes of a committed CU
 drain behind it. A lookup of an entry that is still pending (the edge of an
-SbTMVP CU whose subblock motion is not expanded yet) waits on a scoreboard. CTU
+SbTMVP CU larger than 8x8 whose subblock motion is not expanded yet, or of a
+GPM CU) waits on a scoreboard. The single subblock of an 8x8 SbTMVP CU looks up
+the same collocated entry as its centre, so such a CU is committed from the
+centre motion like a regular CU. CTU
 and picture starts are decoded while the previous CU is in the pipeline, so
 they cost no cycle in steady state.
 
@@ -375,11 +381,13 @@ subblock a beat, in raster order within the CU (``sbt_valid``, ``sbt_ready``,
 the evaluation side both take each beat, so ``sbt_ready`` is the AND of their
 readies. Reference indices are 0 for a used list and BcwIdx is 0.
 
-Neighbour fetch gives the list builder one neighbour a beat (``nb_valid``,
-``nb_sel[3:0]``: 0 A0, 1 A1, 2 A2, 3 B0, 4 B1, 5 B2, 6 B3, 7 and 8 the bottom-left
-and bottom-right 4x4 of an owner above the CTU row), with its availability, the
-owner record, the owner's position relative to the CU, and ``nb_above`` when it
-came from the line buffer.
+Neighbour fetch gives the list builder one neighbour a beat in the order A1,
+A0, B0, B1, B2, B3, A2 (``nb_valid``, ``nb_sel[3:0]``: 0 A0, 1 A1, 2 A2, 3 B0,
+4 B1, 5 B2, 6 B3, then 7 and 8 for the bottom-left and bottom-right 4x4 of an
+owner above the CTU row), with its availability, the owner record, the owner's
+position relative to the CU, and ``nb_above`` when it came from the line buffer.
+A1 comes first because the SbTMVP centre lookup needs its vector. A record
+leaves only after the CU's own CP4 lookup has answered.
 
 Sizing
 ~~~~~~
