@@ -1,0 +1,171 @@
+# Shared flow settings
+
+set flow_dir build/flow
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set library_dir $platform_dir/lib/NLDM
+set macro_masters {fakeram7_256x256 fakeram7_64x256 fakeram_256x64}
+set flavours {L R SL}
+
+# Read Liberty at the slow and the fast corner
+# The macros have a typical view only, which serves both corners.
+proc read_libraries {} {
+    global library_dir flavours macro_masters
+    suppress_message STA 1212
+    define_corners slow fast
+    foreach {corner tag} {slow SS fast FF} {
+        foreach flavour $flavours {
+            set vt ${flavour}VT
+            read_liberty -corner $corner $library_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $library_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+            read_liberty -corner $corner $library_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $library_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $library_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        }
+        foreach master $macro_masters {
+            read_liberty -corner $corner $library_dir/$master.lib
+        }
+    }
+}
+
+# Restrict the cells that repair may use
+# The x1p and xp cells crowd pin access, DFFHQx4 has no scan twin, and clock
+# gates and negative-edge scan flops are only placed by the RTL.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
+
+# Read a stage's database and its constraints
+proc load_stage {odb sdc} {
+    global dont_use_cells
+    read_libraries
+    read_db $odb
+    read_constraints $sdc
+    set_dont_use $dont_use_cells
+    set_wire_parasitics
+}
+
+# Read an SDC, and stop on any warning, such as an object that does not exist
+proc read_constraints {sdc} {
+    tee -quiet -variable ::sdc_log [list read_sdc $sdc]
+    puts -nonewline $::sdc_log
+    set warnings [regexp -all -line {^\[WARNING STA-[0-9]+\]} $::sdc_log]
+    if {$warnings > 0} {
+        error "$sdc gives $warnings warnings"
+    }
+    puts "constraints: read $sdc"
+}
+
+# Set wire parasitics for estimates
+# M8 and M9 get the extraction rules' resistance, which the platform leaves
+# out, and clock wires the resistance of M5, where the tree is routed.
+proc set_wire_parasitics {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_wire_rc -clock -layer M5
+}
+
+# Save a stage's database, its netlist and a picture
+proc save_stage {name} {
+    global flow_dir
+    write_db $flow_dir/$name.odb
+    write_verilog $flow_dir/$name.v
+    puts "saved $flow_dir/$name.odb"
+}
+
+# Stop on an unconstrained endpoint or another gap in the constraints
+# A port or endpoint that only a set_max_delay bounds, such as a reset pin
+# and its synchronizer's first stage, has no clocked check and is counted
+# as constrained.
+proc check_constraints {} {
+    tee -quiet -variable ::setup_log {check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay -loops}
+    set unchecked {}
+    foreach line [split $::setup_log "\n"] {
+        if {![regexp {^  (\S+)$} $line -> name]} continue
+        set pattern [string map {[ \\[ ] \\]} $name]
+        set object [get_pins -quiet $pattern]
+        if {$object eq ""} { set object [get_ports -quiet $pattern] }
+        if {$object eq "" || ![llength [concat [find_timing_paths -from $object] [find_timing_paths -to $object]]]} {
+            lappend unchecked $name
+        }
+    }
+    if {[llength $unchecked]} {
+        puts $::setup_log
+        error "the constraints leave [llength $unchecked] ports or endpoints unchecked"
+    }
+    puts "constraints: every port and endpoint is constrained"
+}
+
+# Report timing and area at both corners
+proc report_stage {name} {
+    global flow_dir
+    file mkdir $flow_dir/reports
+    set report $flow_dir/reports/$name.rpt
+    report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $report
+    report_checks -path_delay min -group_path_count 10 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    tee -quiet -append -file $report {report_design_area}
+    tee -quiet -append -file $report {report_cell_usage}
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $name $corner \
+            [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+    }
+    report_design_area
+
+    # Count the cells of each threshold voltage
+    set flavours {L 0 R 0 SL 0}
+    set total 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+            dict incr flavours $flavour
+            incr total
+        }
+    }
+    puts [format "%s: %d cells, LVT %.1f%%, RVT %.1f%%, SLVT %.1f%%" $name $total \
+        [expr {100.0 * [dict get $flavours L] / $total}] [expr {100.0 * [dict get $flavours R] / $total}] \
+        [expr {100.0 * [dict get $flavours SL] / $total}]]
+    puts "report: $report"
+}
+
+# Slice columns from west to east
+# Each entry gives the column, a register, its first bit (-1 for a one-bit
+# register), the bit count and the slice index of that first bit. Slice
+# index i sits in slice row i / 2, the row of the subblock pin with that
+# index, even indices on the west. Every register bit sits in the row of
+# the output bit that it becomes: control points in the header's, the
+# lanes' results in the second 8x8 block's records, the held first block
+# in the first's.
+set slice_band 6.048
+set slice_pitch 8.64
+set slice_columns {
+    {0 u_list_builder/cand_cp0_q 0 108 56}
+    {0 u_list_builder/cand_cp1_q 0 108 164}
+    {1 u_eval_array/g_lane[0].u_lane/result_q 0 72 332}
+    {1 u_eval_array/g_lane[1].u_lane/result_q 0 72 415}
+    {1 u_eval_array/g_lane[2].u_lane/result_q 0 72 498}
+    {1 u_eval_array/g_lane[3].u_lane/result_q 0 72 581}
+    {2 u_eval_array/u_out_packer/held_q 0 332 0}
+    {3 u_eval_array/u_out_packer/skid_data_q 0 664 0}
+    {3 u_eval_array/u_out_packer/skid_user_q -1 1 664}
+    {3 u_eval_array/u_out_packer/skid_last_q -1 1 665}
+    {3 u_eval_array/u_out_packer/skid_valid_q -1 1 666}
+    {4 u_eval_array/u_out_packer/out_data_q 0 664 0}
+    {4 u_eval_array/u_out_packer/out_user_q -1 1 664}
+    {4 u_eval_array/u_out_packer/out_last_q -1 1 665}
+    {4 u_eval_array/u_out_packer/out_valid_q -1 1 666}
+}
+
+# Split a flop's instance name into its register and bit, -1 for one bit
+proc slice_register_bit {name register_name bit_name} {
+    upvar $register_name register $bit_name bit
+    set name [string map {\\ {}} $name]
+    regsub {\$_.*$} $name {} name
+    if {[regexp {^(.*)\[([0-9]+)\]$} $name -> register bit]} {
+        return 1
+    }
+    set register $name
+    set bit -1
+    return 1
+}
