@@ -88,11 +88,20 @@ following:
 #. It waits until every expected output of the previous picture has arrived,
    reads ``ERROR``, compares it with the previous picture's line of
    ``err.hex`` and clears it by writing back what it read.
-#. It writes the picture's registers from ``regs.hex``.
+#. It writes the picture's registers from ``regs.hex``, unless they were
+   written while the previous picture ran (see below).
 #. It sends the picture's commands, and sends the picture's ``mv_`` and
    ``col_`` beats only after the picture start has transferred.
 #. It issues each bank load of ``banks.hex`` in file order, once the bank's
    ``loaded`` bit in ``STATUS`` reads 0.
+
+The interface lets software write the next picture's registers while a
+picture is open, because they are copied at the picture start. The bench
+therefore writes them as soon as the current picture start has been taken,
+which it knows once three later commands have transferred, since the intake
+holds two. A picture that follows one with fewer than three commands after its
+start, or that is next to a picture flagged for a reset, gets its registers
+in the order above.
 
 A picture's flags ask for a core reset (bit 0), a register reset (bit 1) or the
 traffic of the ``backpressure`` run (bit 2) in that picture. Inputs are sent as
@@ -133,7 +142,9 @@ These checks apply to every run.
        ``axil_bvalid``, ``axil_arready``, ``axil_rvalid``)
    * - AXI4-Lite responses
      - ``bvalid`` and ``rvalid`` hold with the same response until taken, and
-       come only after an address (and data) was taken
+       come only after an address (and data) was taken. At the end of a run,
+       every address taken since the last register reset has had its
+       response.
 
 No output is judged before the first reset has acted, so the bench can run on a
 netlist that starts from random or all-ones state.
@@ -160,13 +171,20 @@ Runs
      - ``affine128_cycles``
      - R13
    * - ``+test=directed``
-     - ``directed``: eleven pictures, 10% input gaps, outputs ready 75% of
+     - ``directed``: sixteen pictures, 10% input gaps, outputs ready 75% of
        cycles
      - B2 and staircase corners at CTU edges and across CTU rows (pictures 1,
        8 and 10), BcwIdx and PROF off by fallback (2), the DMVR mark (3), GPM
        neighbours and temporal entries (4), the subpicture right edge set and
        clear (5, 6), fallback in one list only (7), temporal entries on the
-       8x8 grid (9), every ``ERROR`` bit (11)
+       8x8 grid (9), every ``ERROR`` bit (11), CP2 from the 4x4 vector of a
+       16x32 and a 32x16 six-parameter B0 owner behind an intra B1 (12), B2
+       as the first affine owner above, in the CTU above and in the CTU
+       above-left (13), the last horizon writes of a 128x128 CTU's first CU
+       held back by the line-buffer copy while the next record waits, then
+       read as A2 (14), a slice that starts mid-row, so that its first CTU
+       has neither a left nor an above CTU (15), every GPM partition index
+       at five CU shapes (16)
      - R1, R2, R3, R4, R5, R9, R12
    * - ``+test=random32``, ``random64``, ``random128``
      - random multi-type-tree partitions and CU types at each CTU size, three
@@ -280,7 +298,9 @@ delays of up to three cycles. In order, it checks:
 
 #. the reset value (zero) of every register;
 #. a full write and a read-back of every read-write register, then a write with
-   random byte strobes and random address bits ``[1:0]``;
+   random byte strobes and random address bits ``[1:0]``, then two writes of
+   the inverted value under strobes ``0101`` and ``1010``, so that every byte
+   lane is left out once;
 #. writes to ``STATUS`` and ``CU_COUNT``, which answer OKAY and change nothing;
 #. reads and writes of twelve unmapped addresses, which answer SLVERR, read
    zero and change no register;
@@ -288,6 +308,10 @@ delays of up to three cycles. In order, it checks:
    read must return the new value;
 #. writes with the address three cycles ahead of the data and the other way
    round;
+#. a read or a write of ``PIC_SIZE`` offered while the response to a read or a
+   write of ``PIC_POC`` is held back for six cycles, in all four pairings.
+   Both must be answered OKAY, in order on each channel, and reads must
+   return the values written before them;
 #. ``SLICE_LOADED`` with and without its strobe, writes to a loaded bank
    (SLVERR, no change), a write to the other bank, and the clear of
    ``loaded``;
@@ -310,3 +334,13 @@ write of it fall in the same cycle, because it cannot see the core's clear
 coming. It does not compare ``ERROR`` after a picture lost to a core reset,
 because the specification does not say whether commands dropped after a core
 reset set error bits. The scan ports are held low in every run.
+
+Latency is measured but never checked, because the specification gives no
+exact cycle counts. A change that only lets a CU's record leave before its
+last neighbour beat, and so moves its output beats earlier, is not seen.
+
+The line-buffer copy keeps separate result registers for even and odd entries.
+An even entry could only take the next odd entry's results if the previous
+word waited six cycles in a row for its line-buffer write. Once the saved
+above-left entries are read, lookups hold the line-buffer port for at most
+four cycles in a row, so no run reaches that case.

@@ -768,6 +768,108 @@ def directed_errors(case):
     return picture
 
 
+def directed_held_b0(case):
+    # CP2 from a six-parameter B0 owner, 16x32 and 32x16, with B1 intra
+    slices = [(0, 0, random_slice(case.rng, 44, True, long_term_chance=0.0))]
+    picture = case.picture(128, 64, 64, slices=slices, poc=44)
+    bi = {"type": "regular", "pred": 3, "refs": [0, 0]}
+    tall = {"type": "amvp", "pred": 3, "six": 1, "refs": [0, 0],
+            "cps": [[(24, -16), (40, -8), (12, 20)], [(-30, 6), (-22, 14), (-44, 40)]]}
+    wide = {"type": "amvp", "pred": 3, "six": 1, "refs": [0, 0],
+            "cps": [[(-8, 30), (10, 22), (-2, 46)], [(16, 0), (300, -20), (12, 290)]]}
+    with_cp2 = {"type": "sbm", "pick": is_combination(1, 2, 4, 5)}
+    ctu0 = ("Q", [("Q", [bi, bi, bi, bi]), ("BV", ["intra", tall]), ("Q", [bi, bi, bi, bi]),
+                  ("Q", [with_cp2, "auto", "auto", "auto"])])
+    ctu1 = ("Q", [("Q", [bi, bi, bi, "intra"]), ("BH", [bi, wide]),
+                  ("Q", [bi, with_cp2, "auto", "auto"]), "auto"])
+    picture.run_ctu(0, 0, list(tree_leaves(ctu0, 0, 0, 64, 64)))
+    picture.run_ctu(1, 0, list(tree_leaves(ctu1, 64, 0, 64, 64)))
+    picture.finish()
+    return picture
+
+
+def directed_b2_above_row(case):
+    # B2 as the first affine owner above, in the CTU above and in the CTU above-left
+    slices = [(0, 0, random_slice(case.rng, 52, True, long_term_chance=0.0))]
+    picture = case.picture(192, 128, 64, slices=slices, poc=52)
+    six = {"type": "amvp", "pred": 3, "six": 1, "refs": [0, 0],
+           "cps": [[(36, 12), (52, 4), (28, 30)], [(-18, -6), (-6, 2), (-26, 18)]]}
+    four = {"type": "amvp", "pred": 3, "six": 0, "refs": [0, 0],
+            "cps": [[(-20, 30), (-4, 22), (0, 0)], [(10, -14), (22, -2), (0, 0)]]}
+    bi = {"type": "regular", "pred": 3, "refs": [0, 0]}
+    above = {"type": "sbm", "pick": is_kind(CAND_ABOVE)}
+    top = ("BH", [("BV", [bi, bi]), ("BV", [bi, bi])])
+    ctu0 = ("BH", [top, ("BV", [("BH", [bi, six]), ("BH", [bi, bi])])])
+    ctu1 = ("BH", [top, ("BV", [("BH", [bi, bi]), ("BH", [bi, four])])])
+    picture.run_ctu(0, 0, list(tree_leaves(ctu0, 0, 0, 64, 64)))
+    picture.run_ctu(1, 0, list(tree_leaves(ctu1, 64, 0, 64, 64)))
+    picture.run_ctu(2, 0, list(tree_leaves(("BH", [top, top]), 128, 0, 64, 64)))
+    picture.run_ctu(0, 1, list(tree_leaves(("Q", ["auto", above, "auto", "auto"]), 0, 64, 64, 64)))
+    picture.run_ctu(1, 1, list(tree_leaves(("Q", ["auto"] * 4), 64, 64, 64, 64)))
+    picture.run_ctu(2, 1, list(tree_leaves(("Q", [above, "auto", "auto", "auto"]), 128, 64, 64, 64)))
+    picture.finish()
+    return picture
+
+
+def directed_copy_hold(case):
+    # A 64x16 first CU whose last horizon writes wait for the line-buffer copy, read through A2
+    slices = [(0, 0, random_slice(case.rng, 66, True, long_term_chance=0.0))]
+    picture = case.picture(384, 256, 128, slices=slices, poc=66)
+    first = {"type": "regular", "pred": 1, "refs": [0, UNUSED], "mvs": [(44, -20), (0, 0)]}
+    second = {"type": "regular", "pred": 3, "refs": [0, 0], "mvs": [(-36, 28), (12, 8)]}
+    with_cp1 = {"type": "sbm", "pick": is_combination(1, 2, 3, 5, 6)}
+    coarse = ("Q", ["regular"] * 4)
+    left = ("BH", [("BH", [first, second]), "auto"])
+    right = ("Q", [("Q", [with_cp1, "auto", "auto", "auto"]), "auto", "auto", "auto"])
+    picture.run_ctu(0, 0, list(tree_leaves(("Q", [coarse] * 4), 0, 0, 128, 128)))
+    for col in (1, 2):
+        picture.run_ctu(col, 0, list(tree_leaves(("Q", [left, right, coarse, coarse]), 128 * col, 0, 128, 128)))
+    for col in range(3):
+        picture.run_ctu(col, 1, list(tree_leaves(("Q", [coarse] * 4), 128 * col, 128, 128, 128)))
+    picture.finish()
+    return picture
+
+
+def directed_slice_edge(case):
+    # A slice that starts mid-row, so that its first CTU has no left or above CTU
+    slices = [(0, 0, random_slice(case.rng, 78, True, long_term_chance=0.0)),
+              (4, 1, random_slice(case.rng, 78, True, long_term_chance=0.0))]
+    picture = case.picture(96, 64, 32, slices=slices, poc=78)
+    owner = {"type": "amvp", "pred": 3, "six": 0, "refs": [0, 0],
+             "cps": [[(12, 8), (30, 2), (0, 0)], [(-6, 14), (4, 20), (0, 0)]]}
+    bi = {"type": "regular", "pred": 3, "refs": [0, 0]}
+    for col in range(3):
+        picture.run_ctu(col, 0, list(tree_leaves(("Q", [bi, owner, bi, owner]), 32 * col, 0, 32, 32)))
+    picture.run_ctu(0, 1, list(tree_leaves(("Q", [bi, owner, bi, owner]), 0, 32, 32, 32)))
+    edge = ("Q", [("Q", ["sbm", bi, "sbm", bi]), bi, ("Q", ["sbm", bi, "sbm", bi]), "sbm"])
+    picture.run_ctu(1, 1, list(tree_leaves(edge, 32, 32, 32, 32)))
+    picture.run_ctu(2, 1, list(tree_leaves(edge, 64, 32, 32, 32)))
+    picture.finish()
+    return picture
+
+
+def directed_gpm_sweep(case):
+    # Every GPM partition index at square, tall and wide sizes, for the temporal entries
+    slices = [(0, 0, random_slice(case.rng, 76, True, long_term_chance=0.0))]
+    picture = case.picture(128, 128, 64, slices=slices, poc=76)
+    count = [0]
+
+    def gpm():
+        index = count[0] % 64
+        count[0] += 1
+        return {"type": "gpm", "partition": index, "lists": [index & 1, index >> 1 & 1]}
+
+    for row in range(2):
+        for col in range(2):
+            shapes = [("Q", [gpm() for _ in range(4)]),
+                      ("BV", [("BV", [gpm(), gpm()]), ("BV", [gpm(), gpm()])]),
+                      ("BH", [("BH", [gpm(), gpm()]), ("BH", [gpm(), gpm()])]),
+                      ("Q", [("BV", [gpm(), gpm()]), ("BH", [gpm(), gpm()]), gpm(), gpm()])]
+            picture.run_ctu(col, row, list(tree_leaves(("Q", shapes), 64 * col, 64 * row, 64, 64)))
+    picture.finish()
+    return picture
+
+
 def case_directed():
     case = Case("directed", 1003)
     case.global_motion = (-20, 12)
@@ -784,6 +886,11 @@ def case_directed():
     directed_ternary(case)
     directed_above_row(case)
     directed_errors(case)
+    directed_held_b0(case)
+    directed_b2_above_row(case)
+    directed_copy_hold(case)
+    directed_slice_edge(case)
+    directed_gpm_sweep(case)
     return case
 
 

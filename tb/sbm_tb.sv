@@ -295,6 +295,8 @@ module sbm_tb;
   bit pic_started [0:MAX_PICTURES-1];
   bit pic_reset [0:MAX_PICTURES-1];
   bit pic_lost [0:MAX_PICTURES-1];
+  bit regs_written [0:MAX_PICTURES-1];
+  bit regs_done [0:MAX_PICTURES-1];
   longint last_progress = 0;
   bit watch_stall = 1'b0;
 
@@ -989,6 +991,132 @@ module sbm_tb;
     axil_rready = 1'b0;
   endtask
 
+  // Hold the first request's response for a few cycles and offer the second request meanwhile.
+  task automatic axil_overlap(input bit first_write, input logic [11:0] first_addr, input logic [31:0] first_value,
+                              input bit second_write, input logic [11:0] second_addr, input logic [31:0] second_value,
+                              output logic [31:0] first_data, output logic [1:0] first_resp,
+                              output logic [31:0] second_data, output logic [1:0] second_resp);
+    bit aw_fire;
+    bit w_fire;
+    bit ar_fire;
+    bit b_fire;
+    bit r_fire;
+    bit b_seen;
+    bit r_seen;
+    bit first_done;
+    bit second_done;
+    bit second_offered;
+    logic [1:0] b_resp;
+    logic [33:0] r_beat;
+    int held;
+    int waited;
+    first_done = 1'b0;
+    second_done = 1'b0;
+    second_offered = 1'b0;
+    first_data = 32'd0;
+    second_data = 32'd0;
+    first_resp = 2'b11;
+    second_resp = 2'b11;
+    held = 0;
+    waited = 0;
+    axil_bready = 1'b0;
+    axil_rready = 1'b0;
+    if (first_write) begin
+      axil_awaddr = first_addr;
+      axil_awvalid = 1'b1;
+      axil_wdata = first_value;
+      axil_wstrb = 4'hF;
+      axil_wvalid = 1'b1;
+    end else begin
+      axil_araddr = first_addr;
+      axil_arvalid = 1'b1;
+    end
+    while (!(first_done && second_done) && waited < AXIL_TIMEOUT) begin
+      @(posedge reg_clk);
+      aw_fire = axil_awvalid && axil_awready;
+      w_fire = axil_wvalid && axil_wready;
+      ar_fire = axil_arvalid && axil_arready;
+      b_fire = axil_bvalid && axil_bready;
+      r_fire = axil_rvalid && axil_rready;
+      b_seen = axil_bvalid;
+      r_seen = axil_rvalid;
+      b_resp = axil_bresp;
+      r_beat = {axil_rresp, axil_rdata};
+      #(skew_ns);
+      waited++;
+      if (aw_fire) axil_awvalid = 1'b0;
+      if (w_fire) axil_wvalid = 1'b0;
+      if (ar_fire) axil_arvalid = 1'b0;
+
+      // Match each response to its request, in order on each channel
+      if (b_fire) begin
+        if (first_write && !first_done) begin
+          first_done = 1'b1;
+          first_resp = b_resp;
+        end else begin
+          second_done = 1'b1;
+          second_resp = b_resp;
+        end
+        axil_bready = 1'b0;
+      end
+      if (r_fire) begin
+        if (!first_write && !first_done) begin
+          first_done = 1'b1;
+          first_data = r_beat[31:0];
+          first_resp = r_beat[33:32];
+        end else begin
+          second_done = 1'b1;
+          second_data = r_beat[31:0];
+          second_resp = r_beat[33:32];
+        end
+        axil_rready = 1'b0;
+      end
+
+      // Offer the second request once the first response waits, and take that response six cycles later.
+      if (!first_done && (first_write ? b_seen : r_seen)) begin
+        if (!second_offered) begin
+          second_offered = 1'b1;
+          if (second_write) begin
+            axil_awaddr = second_addr;
+            axil_awvalid = 1'b1;
+            axil_wdata = second_value;
+            axil_wstrb = 4'hF;
+            axil_wvalid = 1'b1;
+          end else begin
+            axil_araddr = second_addr;
+            axil_arvalid = 1'b1;
+          end
+        end
+        held++;
+        if (held >= 6) begin
+          if (first_write) axil_bready = 1'b1;
+          else axil_rready = 1'b1;
+        end
+      end
+      if (first_done && !second_done) begin
+        if (second_write) axil_bready = 1'b1;
+        else axil_rready = 1'b1;
+      end
+    end
+    if (!(first_done && second_done)) begin
+      string missing;
+      missing = first_done ? "second" : "first";
+      fail($sformatf("%s of 0x%03h offered while the %s response of 0x%03h waited: no response to the %s request",
+                     access_kind(second_write), second_addr, access_kind(first_write), first_addr, missing));
+    end
+    axil_awvalid = 1'b0;
+    axil_wvalid = 1'b0;
+    axil_arvalid = 1'b0;
+    axil_bready = 1'b0;
+    axil_rready = 1'b0;
+  endtask
+
+  function automatic string access_kind(input bit write);
+    string kind;
+    kind = write ? "write" : "read";
+    return kind;
+  endfunction
+
   task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb, output logic [1:0] resp);
     bit ok;
     axil_lock();
@@ -1309,6 +1437,8 @@ module sbm_tb;
       pic_started[p] = 1'b0;
       pic_reset[p] = 1'b0;
       pic_lost[p] = 1'b0;
+      regs_written[p] = 1'b0;
+      regs_done[p] = 1'b0;
       pic_mismatches[p] = 0;
       pic_headers[p] = 0;
       pic_first_header[p] = 0;
@@ -1707,7 +1837,12 @@ module sbm_tb;
     for (int l = 0; l < MAX_LOADS; l++) written[l] = 1'b0;
     for (int p = 0; p < pictures; p++) begin
       if (p > 0) finish_picture(p - 1);
-      write_picture_registers(reg0[p], reg0[p + 1]);
+      if (!regs_written[p]) begin
+        regs_written[p] = 1'b1;
+        write_picture_registers(reg0[p], reg0[p + 1]);
+        regs_done[p] = 1'b1;
+      end
+      wait (regs_done[p]);
 
       // Hold the first first-of-slice CTU start of the second half, if any.
       if (pic_flags[p][1]) begin
@@ -1754,6 +1889,29 @@ module sbm_tb;
     end
   endtask
 
+  // Write the next picture's registers while this one runs, once its start has been taken.
+  // The intake holds two commands, so a start is taken once three later commands have
+  // transferred. Pictures with a reset keep the registers written after the picture.
+  task automatic write_next_registers();
+    int start;
+    for (int p = 0; p + 1 < pictures; p++) begin
+      start = -1;
+      for (int i = cmd0[p]; i < cmd0[p + 1]; i++) begin
+        if (cmd_mem[i][3:0] == 4'd0) begin
+          start = i;
+          break;
+        end
+      end
+      if (start < 0 || start + 4 > cmd0[p + 1] || pic_flags[p][1:0] != 0 || pic_flags[p + 1][1:0] != 0) continue;
+      wait (cmd_sent >= start + 4);
+      if (regs_written[p + 1]) continue;
+      regs_written[p + 1] = 1'b1;
+      write_picture_registers(reg0[p + 1], reg0[p + 2]);
+      regs_done[p + 1] = 1'b1;
+      $display("picture %0d: registers written at cycle %0d, while picture %0d runs", p + 2, cycle, p + 1);
+    end
+  endtask
+
   // Undo what a core reset left in the register file.
   task automatic recover_core_reset();
     logic [31:0] status;
@@ -1794,6 +1952,7 @@ module sbm_tb;
       send_col();
       drive_registers();
       run_core_resets();
+      write_next_registers();
     join
     watch_stall = 1'b0;
 
@@ -1902,6 +2061,12 @@ module sbm_tb;
         addr = a[11:0] | 12'($urandom_range(0, 3));
         expect_write(addr, value, strb, RESP_OKAY, "strobed write");
         check_shadow(a[11:0] | 12'($urandom_range(0, 3)), "strobed write read-back");
+
+        // Invert every byte under alternate strobes, so that each lane is left out once.
+        expect_write(a[11:0], ~shadow[a / 4], 4'b0101, RESP_OKAY, "write of bytes 0 and 2");
+        check_shadow(a[11:0], "bytes 1 and 3 kept");
+        expect_write(a[11:0], ~shadow[a / 4], 4'b1010, RESP_OKAY, "write of bytes 1 and 3");
+        check_shadow(a[11:0], "bytes 0 and 2 kept");
       end
     end
 
@@ -1961,6 +2126,35 @@ module sbm_tb;
       if (resp != RESP_OKAY) fail($sformatf("write with address and data apart answered %b", resp));
       shadow_write(addr, value, 4'hF);
       check_shadow(addr, "address and data apart");
+    end
+
+    // Offer a read or write while the response of another waits, in all four pairings.
+    $display("axil: a second request while a response waits");
+    for (int i = 0; i < 4; i++) begin
+      logic [31:0] first_value;
+      logic [31:0] second_value;
+      logic [31:0] first_data;
+      logic [31:0] second_data;
+      logic [1:0] first_resp;
+      logic [1:0] second_resp;
+      first_value = $urandom;
+      second_value = $urandom;
+      axil_lock();
+      axil_overlap(i[1], ADDR_PIC_POC, first_value, i[0], ADDR_PIC_SIZE, second_value,
+                   first_data, first_resp, second_data, second_resp);
+      axil_unlock();
+      if (first_resp != RESP_OKAY || (!i[1] && first_data != shadow[ADDR_PIC_POC / 4])) begin
+        fail($sformatf("PIC_POC %s with its response held: 0x%08h (%b), expected 0x%08h (OKAY)",
+                       access_kind(i[1]), first_data, first_resp, i[1] ? 32'd0 : shadow[ADDR_PIC_POC / 4]));
+      end
+      if (second_resp != RESP_OKAY || (!i[0] && second_data != shadow[ADDR_PIC_SIZE / 4])) begin
+        fail($sformatf("PIC_SIZE %s offered during a held response: 0x%08h (%b), expected 0x%08h (OKAY)",
+                       access_kind(i[0]), second_data, second_resp, i[0] ? 32'd0 : shadow[ADDR_PIC_SIZE / 4]));
+      end
+      if (i[1]) shadow_write(ADDR_PIC_POC, first_value, 4'hF);
+      if (i[0]) shadow_write(ADDR_PIC_SIZE, second_value, 4'hF);
+      check_shadow(ADDR_PIC_POC, "PIC_POC after a held response");
+      check_shadow(ADDR_PIC_SIZE, "PIC_SIZE after a held response");
     end
 
     // Load bank 0 and check that its registers then refuse writes.
@@ -2119,6 +2313,12 @@ module sbm_tb;
         run_case();
         print_figures();
       end
+    end
+
+    // Check that every AXI4-Lite request taken since the last register reset was answered.
+    if (aw_count != b_count || w_count != b_count || ar_count != r_count) begin
+      fail($sformatf("AXI4-Lite requests without a response: %0d write addresses, %0d write data, %0d write responses, %0d read addresses, %0d read responses",
+                     aw_count, w_count, b_count, ar_count, r_count));
     end
     end_run();
   end
