@@ -5,7 +5,7 @@ BUILD ?= build
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/sbm.toml
 
-.PHONY: all test cases model-check lint bench signoff early handoff clean
+.PHONY: all test cases model-check lint bench ci-flow early signoff clean
 
 all: test
 
@@ -28,6 +28,24 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
 
 include flow/flow.mk
+
+# Flow through global placement, as CI runs it
+ci-flow: $(FLOW_DIR)/4_1_global.odb
+	DB=$(FLOW_DIR)/4_1_global.odb $(OPENROAD_BATCH) scripts/check_floorplan.tcl
+	DB=$(FLOW_DIR)/4_1_global.odb $(OPENROAD_BATCH) scripts/check_slices.tcl
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_1_global.odb -j $(THREADS) --out $(BUILD)/signoff/early
+
+# Early sign-off on the repaired placement
+early: $(FLOW_DIR)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.odb -j $(THREADS) --out $(BUILD)/signoff/early_place
+
+# Every stage that exists, then the whole sign-off run
+# The clock tree, routing and GDS stages are not written yet, so the run
+# fails on the missing routed database; signoff/pending lists each item.
+signoff: $(FLOW_DIR)/4_place.odb
+	DB=$(FLOW_DIR)/4_place.odb $(OPENROAD_BATCH) scripts/check_floorplan.tcl
+	DB=$(FLOW_DIR)/4_place.odb $(OPENROAD_BATCH) scripts/check_slices.tcl
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/sbm
 
 clean:
 	rm -rf $(BUILD)/*

@@ -28,8 +28,8 @@ proc read_libraries {} {
 }
 
 # Restrict the cells that repair may use
-# The x1p and xp cells crowd pin access, DFFHQx4 has no scan twin, and clock
-# gates and negative-edge scan flops are only placed by the RTL.
+# The x1p and xp cells crowd pin access, DFFHQx4 has no scan twin, clock
+# gates come from the RTL alone, and no flop is clocked on the falling edge.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
 
 # Read a stage's database and its constraints
@@ -64,7 +64,7 @@ proc set_wire_parasitics {} {
     set_wire_rc -clock -layer M5
 }
 
-# Save a stage's database, its netlist and a picture
+# Save a stage's database and its netlist
 proc save_stage {name} {
     global flow_dir
     write_db $flow_dir/$name.odb

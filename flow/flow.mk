@@ -26,17 +26,21 @@ $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/scan.
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl flow/common.tcl
 	$(FLOW_RUN) '$(OPENROAD_BATCH) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/3_pdn.log'
 
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/slices.tcl flow/scan.tcl flow/common.tcl flow/sbm_func.sdc
+$(FLOW_DIR)/4_1_global.odb: $(FLOW_DIR)/3_pdn.odb flow/place_global.tcl flow/slices.tcl flow/scan.tcl flow/common.tcl flow/sbm_func.sdc
+	$(FLOW_RUN) '$(OPENROAD_BATCH) flow/place_global.tcl 2>&1 | tee $(FLOW_DIR)/4_1_global.log'
+
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_1_global.odb flow/place.tcl flow/common.tcl flow/sbm_func.sdc
 	$(FLOW_RUN) '$(OPENROAD_BATCH) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/4_place.log'
 
 # Picture of the placed block
 $(FLOW_DIR)/4_place.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_BATCH) flow/picture.tcl
 
-.PHONY: flow-synth flow-floorplan flow-pdn flow-place flow-picture flow-check flow-modes
+.PHONY: flow-synth flow-floorplan flow-pdn flow-global flow-place flow-picture flow-check flow-modes
 flow-synth: $(FLOW_DIR)/1_synth.v
 flow-floorplan: $(FLOW_DIR)/2_floorplan.odb
 flow-pdn: $(FLOW_DIR)/3_pdn.odb
+flow-global: $(FLOW_DIR)/4_1_global.odb
 flow-place: $(FLOW_DIR)/4_place.odb
 flow-picture: $(FLOW_DIR)/4_place.png
 

@@ -1,39 +1,20 @@
-# Placement
+# Placement repair
 
 source flow/common.tcl
-source flow/scan.tcl
-load_stage $flow_dir/3_pdn.odb flow/sbm_func.sdc
+load_stage $flow_dir/4_1_global.odb flow/sbm_func.sdc
 
-# Insert taps and end caps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x 1.08 -halo_width_y 1.08
-global_connect
+# Repair slew, capacitance and fanout at both corners
+# The test inputs are freed for this repair alone, because their case
+# analysis would hide the scan enable tree and the reset bypass from it.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-# Place the bit slices
-source flow/slices.tcl
-
-# Buffer the ports
-# buffer_ports leaves out inputs under case analysis, so the test inputs
-# get their buffers one by one.
-buffer_ports
-foreach port {scan_en test_mode} {
-    insert_buffer -net $port -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${port}_input_buffer -net_name ${port}_buffered
-}
-
-# Place globally
-global_placement -density 0.60 -routability_driven
-
-# Stitch the scan chains and buffer the scan enable by location
-scan_stitch
-scan_enable_tree
-write_db $flow_dir/4_1_global.odb
-
-# Repair slew, capacitance and fanout, then setup, at both corners
+# Repair setup at both corners
 # Setup repair works on the worst fifth of the failing endpoints with a
 # bounded number of iterations, so that the stage keeps its run time while
 # paths that only the RTL can fix remain.
-estimate_parasitics -placement
-repair_design
 repair_timing -setup -setup_margin 20 -repair_tns 20 -max_iterations 100
 
 # Legalize

@@ -207,12 +207,12 @@ proc scan_stitch {} {
 
 # Buffer the scan enable as a tree by location
 # Repair stalls on a net of some 18,000 loads, so the scan enable gets its
-# own tree: groups of at most 24 nearby loads behind a buffer, and the
-# buffers grouped again until one net's fanout is left.
+# own tree: groups of at most 24 nearby loads behind a BUFx4f, and groups of
+# at most 8 of those behind a BUFx12f, level by level, until the input
+# buffer drives 8 or fewer.
 proc scan_enable_tree {} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
-    set fanout 24
+    set db [ord::get_db]
     set root [[$block findBTerm scan_en] getNet]
     set port_loads [$root getITerms]
     if {[llength $port_loads] == 1 && [regexp {^BUF} [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
@@ -228,7 +228,9 @@ proc scan_enable_tree {} {
 
     set level 0
     set created 0
-    while {[llength $loads] > $fanout} {
+    set fanout 24
+    set master [$db findMaster BUFx4f_ASAP7_75t_L]
+    while {[llength $loads] > 8} {
         # Cut the loads into columns, then each column into groups
         set groups [expr {([llength $loads] + $fanout - 1) / $fanout}]
         set columns [expr {max(1, int(sqrt($groups)))}]
@@ -261,6 +263,8 @@ proc scan_enable_tree {} {
             }
         }
         set loads $next
+        set fanout 8
+        set master [$db findMaster BUFx12f_ASAP7_75t_L]
         incr level
     }
 

@@ -32,3 +32,24 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the flow after synthesis"
+
+# scan ports in functional mode, chain 15 on reg_clk
+[[timing.port]]
+name = ["scan_in[15]", "scan_out[15]"]
+modes = ["func"]
+input_ns = [0.0, 1.111]
+output_ns = [0.0, 1.111]
+
+# scan ports in functional mode, chains 0 to 14 on clk
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+# every port in scan mode: the tester takes 3 ns of the 10 ns shift cycle
+[[timing.port]]
+name = ["*"]
+modes = ["scan"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]

@@ -1,0 +1,38 @@
+# Global placement
+
+source flow/common.tcl
+source flow/scan.tcl
+load_stage $flow_dir/3_pdn.odb flow/sbm_func.sdc
+
+# Insert taps and end caps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 1.08 -halo_width_y 1.08
+global_connect
+
+# Place the bit slices
+source flow/slices.tcl
+
+# Buffer the ports
+# buffer_ports leaves out inputs under case analysis, so the test inputs
+# get their buffers one by one.
+buffer_ports
+foreach port {scan_en test_mode} {
+    insert_buffer -net $port -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${port}_input_buffer -net_name ${port}_buffered
+}
+
+# Place globally
+global_placement -density 0.60 -routability_driven
+
+# Stitch the scan chains and buffer the scan enable by location
+scan_stitch
+scan_enable_tree
+
+# Check the placed block before repair
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+estimate_parasitics -placement
+check_constraints
+report_stage 4_1_global
+save_stage 4_1_global

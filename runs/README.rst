@@ -1,0 +1,46 @@
+Runs
+====
+
+Each flow run that decided something has a short record in this folder. The
+table lists them in order. Slack is at the SS corner with 5% derates and the
+specification's uncertainty, on estimated parasitics before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - 1
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17,900 (145,562 cells)
+     - ``001-trial-synthesis.rst``
+   * - 2
+     - placement, after repair_design
+     - -788
+     - -72.6
+     - not run
+     - 0.099 (placer estimate)
+     - not run
+     - 19,988 before buffering
+     - ``002-first-placement.rst``
+   * - 3
+     - placement, after repair_timing
+     - -238
+     - -39.1
+     - not run
+     - 0.099 (placer estimate)
+     - not run
+     - 20,700
+     - ``002-first-placement.rst``
