@@ -396,6 +396,46 @@ Sizing
 accepted. A 128x128 CU takes 1,024/``LANES`` cycles. With four lanes the array
 expands one 8x8 block a cycle, so the temporal output keeps pace with it.
 
+Sizes and margins
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - time inside the block on ``cmd_``
+     - 1,111 - 720 (outside) - 35 (uncertainty)
+     - 356 ps, so ``cmd_ready`` comes from a flop
+   * - time inside on ``mv_``, ``sb_``, ``col_`` and ``tmv_``
+     - 1,111 - budget - 35
+     - 576, 631, 466 and 466 ps
+   * - time inside on ``axil_``
+     - 2,222 - 1,000 - 35
+     - 1,187 ps
+   * - cycles a 128x128 CTU may take at 8K and 60 pictures a second
+     - 900 MHz / (60 x 60 x 33.75 CTUs)
+     - about 7,400
+   * - cycles a 128x128 CTU of 8x8 subblock merge CUs takes
+     - 256 CUs x 16 cycles
+     - 4,096
+   * - line-buffer entries
+     - 8,192 samples / 4
+     - 2,048 of 128 bits in four 256x256 macros
+   * - horizon entries
+     - diagonals -32 to 32 of a 128x128 CTU, less d = 32
+     - 64 of 256 bits in the 64x256 macro
+   * - collocated entries
+     - (128 / 8)^2 for each of two CTUs
+     - 256 of 64 bits in each 256x64 macro
+   * - core area
+     - (cells after the scan swap + 14,130 um2 of macros) / 0.53
+     - 203.1 x 305.6 um (first placement run)
+   * - east output slices
+     - 668 ``sb_`` pins, two bits a 0.27 um row
+     - 334 rows, about 90 um above the line-buffer row
+
 Implementation
 --------------
 
