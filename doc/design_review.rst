@@ -42,7 +42,7 @@ and the flow runs recorded under ``runs/``.
      - serious
      - The header and edge beats on ``sb_`` carry them. The integration notes
        give the command-to-header latency.
-     - bench ``workload`` reports the latency
+     - bench ``workload`` reports it: 56 cycles from command to header beat
    * - R4
      - A DMVR-refined CU would write its unrefined vectors on ``tmv_``.
      - serious
@@ -81,19 +81,20 @@ and the flow runs recorded under ``runs/``.
      - serious
      - The CTU start carries whether the right CTU is in the same
        subpicture, and the clip and CP4 follow it.
-     - bench ``directed`` (flag set and clear)
+     - bench ``directed`` pictures 5 and 6 (flag clear and set)
    * - R10
      - The east output slices barely fit above the line buffer.
      - serious
      - Two bits a slice row, pins at about 0.135 um pitch, the core sized
        after the scan swap.
-     - placement run, slice check and rows report under ``runs/``
+     - placement run 3: 334 slice rows, slice check PASS after placement
+       (not yet after routing)
    * - R11
      - SRAM input hold would need about 7,400 buffers.
      - serious
      - The SRAMs hang on an early branch of the clock tree, about 60 ps ahead
        of the registers.
-     - clock-tree run (not yet reached)
+     - clock-tree run, not yet reached: open
    * - R12
      - The bandwidth fallback is per list.
      - minor
@@ -151,4 +152,4 @@ and the flow runs recorded under ``runs/``.
      - The bottom row is copied in horizon cycles that the next CTU leaves
        idle, a commit waits only for an entry not yet copied, and CTU starts
        are decoded while the previous CU is in the pipeline.
-     - bench ``workload`` (crosses CTUs), figure ``cu8x8_cycles``
+     - bench ``workload`` (crosses CTUs): 14.73 cycles a CU
