@@ -23,11 +23,18 @@ foreach port {scan_en test_mode} {
 # Place globally
 global_placement -density 0.60 -routability_driven
 
+# Give each constant input a tie cell of its own beside it
+# Synthesis leaves one tie cell a module, which drives up to some 200 pins
+# across the die, and repair does not buffer constant nets.
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+
 # Stitch the scan chains and buffer the scan enable by location
 scan_stitch
 scan_enable_tree
 
-# Check the placed block before repair
+# Legalize and check the placed block before repair
+detailed_placement
 check_placement -verbose
 global_connect
 check_power_grid -net VDD
