@@ -478,9 +478,62 @@ after the scan swap.
 Signals use M1 to M7. The power grid has M1 and M2 rails, straps that reach the
 macros' M4 pins, and the main mesh on M8 and M9, which carries the supply pins.
 
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - layer and pitch
+     - order
+   * - west, centred at mid-height
+     - M4, 0.192 um
+     - ``cmd_*``, then ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, then
+       ``mv_*``, north to south
+   * - north, centred
+     - M5, 0.144 um
+     - ``col_*``, then ``tmv_*``, west to east
+   * - south, in the gap between the line-buffer pairs
+     - M5, 0.192 um
+     - ``reg_clk``, ``reg_rst_n``, ``axil_*``, ``scan_in[15]``,
+       ``scan_out[15]``
+   * - east, above the line buffer
+     - M4, two pins a 0.27 um row
+     - ``sb_tdata[0]`` to ``[663]``, ``sb_tuser``, ``sb_tlast``,
+       ``sb_tvalid``, ``sb_tready``, south to north
+   * - north, over their strips
+     - M7
+     - ``scan_in`` and ``scan_out`` of chains 0 to 14
+
+Each sliced register bit sits in the row of the output bit that it becomes,
+in five columns 8.64 um apart with the even bit to the west. The collocated
+banks are a mirrored pair (MY, R0) across a 24 um channel under the north pins.
+The grid steps from M6 to M8 through M7 straps.
+
 Scan
 ~~~~
 
-Sixteen chains are stitched by location: fifteen on ``clk`` and one on
-``reg_clk``, so no chain crosses a clock. Reset synchronizers stay out of the
-chains. Scan mode shifts at 100 MHz on both clocks.
+Sixteen chains are stitched by location: fifteen on ``clk``, each over one of
+fifteen strips with an equal count of flops, running down one half of its
+strip and back up the other, and one on ``reg_clk``, so no chain crosses a
+clock. Chains invert at every flop, because the kit's scan flop has only QN.
+Reset synchronizers stay out of the chains. Scan mode shifts at 100 MHz on both
+clocks, with ``test_mode`` held at 1 and ``scan_en`` free, so shift and capture
+are both timed at 10 ns.
+
+.. list-table:: Port budgets outside the specification's functional ones
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - budget outside the block
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - functional, against ``clk``
+     - 555 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - functional, against ``reg_clk``
+     - 1,111 ps
+   * - every port
+     - scan
+     - 3,000 ps of the 10 ns cycle

@@ -51,9 +51,26 @@ the clock tree and was not repaired in this stage.
 Fix
 ---
 
-The selects are replicated in the RTL, one copy for each group of loads, the
-cross-unit handshake into the sequencer is registered, and the GPM cone is
-split. The next placement run records the result.
+Run 4 gave each constant input a tie cell of its own by location (one tie
+cell had driven 218 pins with an 862 ps slew) and legalized before the checks.
+
+.. code-block:: none
+
+   4_place slow: setup WNS -221.8 ps, TNS -47.2 ns, hold WNS 9.6 ps
+   4_place fast: setup WNS 143.5 ps, hold WNS -13.2 ps
+   4_place: 150330 cells, LVT 23.1%, RVT 54.6%, SLVT 22.3%
+   check_floorplan: PASS, 22285 checks
+   check_slices: PASS
+
+The remaining misses need the RTL: the selects are to be replicated, one copy
+for each group of loads, the cross-unit handshake into the sequencer
+registered, and the GPM cone split. That change had passed the bench but had
+not been measured in placement when this record was written, so it is not in
+the repository yet.
+
+Synthesis merged 44 equal bits of the output and skid registers, so those
+bits share a flop with another bit. The slice check accepts bits that were
+already shared at the floorplan.
 
 Not checked in this run: the clock tree, routing, and parasitics from
 extraction.

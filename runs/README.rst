@@ -44,3 +44,12 @@ specification's uncertainty, on estimated parasitics before routing.
      - not run
      - 20,700
      - ``002-first-placement.rst``
+   * - 4
+     - placement, after repair_timing, with tie cells by location
+     - -222
+     - -47.2
+     - -13.2 at FF
+     - 0.099 (placer estimate)
+     - not run
+     - 34,538 with macros (150,330 cells)
+     - ``002-first-placement.rst``

@@ -16,16 +16,16 @@ open. The table gives each target against the latest measurement.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, WNS >= 0 | WNS -243 ps, TNS -76.2 ns after placement | runs 3, `runs/002-first-placement.rst` |
-| hold at FF | >= 0 | -13.1 ps after placement, before the clock tree | run 3 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, WNS >= 0 | WNS -222 ps, TNS -47.2 ns after placement | run 4, `runs/002-first-placement.rst` |
+| hold at FF | >= 0 | -13.2 ps after placement, before the clock tree | run 4 |
 | sustained 8x8 subblock merge CUs | at most 16.0 cycles a CU | 14.73 | bench `workload` |
 | 128x128 affine CU | 1,024/`LANES` = 256 cycles | 255 | bench `affine128` |
-| SLVT share | at most 35% of cells | 22.3% | run 3 |
-| outline | 1.5 times as tall as wide | 205.3 x 307.8 um (1.4996) | run 3, floorplan check |
-| starting utilization | 53% after the scan swap | 53.0% | run 3, floorplan check |
-| signal layers | M1 to M7, supply on M8 and M9 | held by the floorplan check | run 3 |
-| slice check | every sliced flop in its column, east pins in slice order | PASS after placement, not yet after routing | run 3 |
-| cells | about 50,000 (limit file ceiling 100,000) | 148,421 after synthesis | run 1, `runs/001-trial-synthesis.rst` |
+| SLVT share | at most 35% of cells | 22.3% | run 4 |
+| outline | 1.5 times as tall as wide | 205.3 x 307.8 um (1.4996) | run 4, floorplan check |
+| starting utilization | 53% after the scan swap | 53.0% | run 4, floorplan check |
+| signal layers | M1 to M7, supply on M8 and M9 | held by the floorplan check | run 4 |
+| slice check | every sliced flop in its column, east pins in slice order | PASS after placement, not yet after routing | run 4 |
+| cells | about 50,000 (limit file ceiling 100,000) | 148,421 after synthesis, 150,330 after placement | runs 1 and 4 |
 | static IR drop | within 3% per rail | not run (no routed block) | none |
 | DRC, LVS, antennas | clean | not run | none |
 | testbench | passes | 10 of 10 runs | bench |
