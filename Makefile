@@ -18,7 +18,10 @@ cases:
 
 # RTL lint
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Iviews --top-module sbm rtl/*.v views/fakeram7_64x256.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -Wno-PINCONNECTEMPTY \
+		--top-module sbm flow/lint.vlt rtl/*.v views/fakeram7_64x256.v \
+		$(FLOW_HOME)/platforms/asap7/verilog/fakeram7_256x256.v $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x64.v \
+		$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # Testbench, mutants and the locked limits
 test:
