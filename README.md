@@ -32,8 +32,12 @@ open. The table gives each target against the latest measurement.
 | coverage | 90% lines and branches | 99.6% lines, 98.7% branches | coverage |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | mutants |
 
-Every figure that rests on the SRAMs is an estimate, because the fakeram
-views have typical timing only and `fakeram7_64x256` ships no model.
+The bench, mutant and lock figures come from `.ci/run` on a clean clone of
+commit b9671d4. Coverage comes from a `signoff --only mutants,coverage` run on
+the RTL of commit fa657b5 with the bench of commit fe38ae0, and the placement
+figures (run 4) from the RTL of commit fa657b5. Every figure that rests on the
+SRAMs is an estimate, because the fakeram views have typical timing only and
+`fakeram7_64x256` ships no model.
 
 ## What is closed and what is open
 
@@ -65,7 +69,8 @@ on `PATH`.
 | `make signoff` | every stage, then the whole sign-off run |
 
 `.ci/run` runs `make model-check`, `make test` and `make ci-flow` from an empty
-build folder.
+build folder. It takes about 42 minutes, of which synthesis is 10, against an
+aim of 20.
 
 ## Layout of the repository
 
