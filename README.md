@@ -33,7 +33,7 @@ open. The table gives each target against the latest measurement.
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | mutants |
 
 The bench, mutant and lock figures come from `.ci/run` on a clean clone of
-commit b9671d4. Coverage comes from a `signoff --only mutants,coverage` run on
+commit 3e0109c, whose flow part was run again on commit b9671d4. Coverage comes from a `signoff --only mutants,coverage` run on
 the RTL of commit fa657b5 with the bench of commit fe38ae0, and the placement
 figures (run 4) from the RTL of commit fa657b5. Every figure that rests on the
 SRAMs is an estimate, because the fakeram views have typical timing only and
