@@ -137,6 +137,7 @@ module sbm #(
     wire [127:0] cu_mv0;
     wire [127:0] cu_mv1;
     wire cu_start;
+    wire cu_start_merge;
     wire [2:0] cu_type;
     wire [10:0] cu_x4;
     wire [10:0] cu_y4;
@@ -183,6 +184,7 @@ module sbm #(
     wire nb_six;
     wire [2:0] nb_type;
     wire nb_valid;
+    wire [6:0] next_row_index;
     wire pic_affine;
     wire [1:0] pic_ctu_code;
     wire [11:0] pic_h4;
@@ -228,7 +230,6 @@ module sbm #(
     wire regfile_bvalid_q;
     wire regfile_rvalid_q;
     wire regfile_wready_q;
-    wire [6:0] row_index;
     wire [5:0] row_value;
     wire [100:0] saved0;
     wire [100:0] saved1;
@@ -282,6 +283,7 @@ module sbm #(
     sbm_ctrl u_ctrl (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .intake_cmd_valid(intake_cmd_valid),
         .intake_cmd_ready(intake_cmd_ready),
         .intake_cmd_data(intake_cmd_data),
@@ -350,6 +352,7 @@ module sbm #(
         .sl_poc_l0(sl_poc_l0),
         .sl_poc_l1(sl_poc_l1),
         .cu_start(cu_start),
+        .cu_start_merge(cu_start_merge),
         .cu_type(cu_type),
         .cu_x4(cu_x4),
         .cu_y4(cu_y4),
@@ -367,8 +370,7 @@ module sbm #(
     sbm_nbr_fetch u_fetch (
         .clk(clk),
         .rst_n(core_rst_n),
-        .cu_start(cu_start),
-        .cu_type(cu_type),
+        .cu_start_merge(cu_start_merge),
         .cu_x4(cu_x4),
         .cu_y4(cu_y4),
         .cu_log2w(cu_log2w),
@@ -385,7 +387,7 @@ module sbm #(
         .lookup_read(lookup_read),
         .lookup_word(lookup_word),
         .horizon_rdata(horizon_rdata),
-        .row_index(row_index),
+        .next_row_index(next_row_index),
         .row_value(row_value),
         .lookup_lb_read(lookup_lb_read),
         .lookup_lb_entry(lookup_lb_entry),
@@ -431,7 +433,7 @@ module sbm #(
         .horizon_base_lookup(horizon_base_lookup),
         .lookup_read(lookup_read),
         .lookup_word(lookup_word),
-        .row_index(row_index),
+        .next_row_index(next_row_index),
         .row_value(row_value),
         .write_valid(write_valid),
         .write_word(write_word),
@@ -449,6 +451,7 @@ module sbm #(
     sbm_linebuf u_linebuf (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .pic_ctu_code(pic_ctu_code),
         .pic_start(pic_start),
         .ctu_start(ctu_start),
@@ -478,6 +481,7 @@ module sbm #(
     sbm_commit u_commit (
         .clk(clk),
         .rst_n(core_rst_n),
+        .scan_en(scan_en),
         .pic_ctu_code(pic_ctu_code),
         .pic_start(pic_start),
         .ctu_start(ctu_start),

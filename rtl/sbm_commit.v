@@ -3,6 +3,7 @@
 module sbm_commit (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire [1:0]   pic_ctu_code,
     input  wire         pic_start,
     input  wire         ctu_start,
@@ -134,6 +135,8 @@ module sbm_commit (
     reg [1:0]   writer_fallback_q;
     reg         writer_fallback_valid_q;
     reg         writer_jobs_done_q;
+    reg         line_ready_q;
+    reg         gpm_ready_q;
     reg [4:0]   enum_x_q;
     reg [4:0]   enum_y_q;
     reg [7:0]   enum_diag_q;
@@ -154,7 +157,6 @@ module sbm_commit (
 
     // Job and write stages
     reg         job_valid_q;
-    reg [4:0]   job_x_q;
     reg [4:0]   job_y_q;
     reg [1:0]   job_pred_q;
     reg [35:0]  job_mv0_q;
@@ -234,22 +236,32 @@ module sbm_commit (
         end
     end
 
-    always @(posedge clk) begin
-        if (rec_valid) begin
-            bypass_hit_q <= rec_regular | rec_affine | rec_single | (rec_owner == OWNER_INTRA);
-            bypass_special_q <= (rec_sbtmvp & ~rec_single) | rec_gpm_owner;
-            bypass_stream_q <= rec_sbtmvp & ~rec_single;
-            bypass_record_q <= rec_record;
-            bypass_x4_q <= rec_x4;
-            bypass_y4_q <= rec_y4;
-            bypass_x_end_q <= {1'b0, rec_x4} + {6'd0, rec_w4};
-            bypass_y_end_q <= {1'b0, rec_y4} + {6'd0, rec_h4};
-            bypass_x_rel_q <= rec_x4[4:0] & ctu_mask;
-            bypass_y_rel_q <= rec_y4[4:0] & ctu_mask;
-            bypass_w4_q <= rec_w4;
-            bypass_h4_q <= rec_h4;
-            bypass_base_q <= horizon_base;
-        end
+    // Gate the registers that take the record
+    // The record's valid comes late from the list builder and reaches some
+    // 470 bits here and in fallback stage A.
+    wire record_clk;
+
+    sbm_clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (rec_valid | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (record_clk)
+    );
+
+    always @(posedge record_clk) begin
+        bypass_hit_q <= rec_regular | rec_affine | rec_single | (rec_owner == OWNER_INTRA);
+        bypass_special_q <= (rec_sbtmvp & ~rec_single) | rec_gpm_owner;
+        bypass_stream_q <= rec_sbtmvp & ~rec_single;
+        bypass_record_q <= rec_record;
+        bypass_x4_q <= rec_x4;
+        bypass_y4_q <= rec_y4;
+        bypass_x_end_q <= {1'b0, rec_x4} + {6'd0, rec_w4};
+        bypass_y_end_q <= {1'b0, rec_y4} + {6'd0, rec_h4};
+        bypass_x_rel_q <= rec_x4[4:0] & ctu_mask;
+        bypass_y_rel_q <= rec_y4[4:0] & ctu_mask;
+        bypass_w4_q <= rec_w4;
+        bypass_h4_q <= rec_h4;
+        bypass_base_q <= horizon_base;
     end
 
     // Control-point differences of one list, in the record cycle
@@ -394,17 +406,15 @@ module sbm_commit (
         end
     end
 
-    always @(posedge clk) begin
-        if (rec_valid) begin
-            stage_a_seq_q <= bypass_seq_q + 2'd1;
-            stage_a_affine_q <= rec_affine;
-            stage_a_six_q <= rec_six;
-            stage_a_pred_q <= rec_pred;
-            stage_a_shift_w_q <= 3'd7 - rec_log2w;
-            stage_a_shift_h_q <= 3'd7 - rec_log2h;
-            stage_a_grad0_q <= differences(rec_cp0);
-            stage_a_grad1_q <= differences(rec_cp1);
-        end
+    always @(posedge record_clk) begin
+        stage_a_seq_q <= bypass_seq_q + 2'd1;
+        stage_a_affine_q <= rec_affine;
+        stage_a_six_q <= rec_six;
+        stage_a_pred_q <= rec_pred;
+        stage_a_shift_w_q <= 3'd7 - rec_log2w;
+        stage_a_shift_h_q <= 3'd7 - rec_log2h;
+        stage_a_grad0_q <= differences(rec_cp0);
+        stage_a_grad1_q <= differences(rec_cp1);
     end
 
     // Fallback stage B: shifted gradients
@@ -517,8 +527,8 @@ module sbm_commit (
     // Let the streams of 8x8 SbTMVP CUs pass to the evaluation side
     // Their records carried the motion already. Streams come in record order, and
     // such a record only follows once its centre lookup has left the temporal
-    // pipeline, so at most two of these streams are outstanding: one held at the
-    // pipeline's output and one behind it.
+    // pipeline, so at most three of these streams are outstanding: one in each
+    // of the pipeline's two output entries and one behind them.
     always @(posedge clk) begin
         if (!rst_n) begin
             sbt_pass_q <= 2'd0;
@@ -553,9 +563,18 @@ module sbm_commit (
     end
 
     wire hold_last_job = (hold_kind_q == 2'd2) ? (hold_index_q == 2'd2) : (hold_index_q == 2'd1);
-    wire job_available = writer_busy_q & (writer_sbtmvp ? hold_valid_q : ~writer_jobs_done_q);
-    wire job_to_write = job_valid_q & writer_fallback_valid_q & (~store_valid_q | write_grant);
+    wire job_available = writer_busy_q & (writer_sbtmvp ? hold_valid_q : ~writer_jobs_done_q) & (~writer_gpm | line_ready_q);
+    wire job_to_write = job_valid_q & writer_fallback_valid_q & (~writer_gpm | gpm_ready_q) & (~store_valid_q | write_grant);
     wire job_load = job_available & (~job_valid_q | job_to_write);
+
+    // Hold the first job of a GPM CU until its split line is in its register
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            line_ready_q <= 1'b0;
+        end else begin
+            line_ready_q <= ~writer_load;
+        end
+    end
 
     // Writer state
     always @(posedge clk) begin
@@ -637,30 +656,50 @@ module sbm_commit (
 
     always @(posedge clk) begin
         if (sbt_take & sbt_edge) begin
-            hold_kind_q <= (sbt_at_col & sbt_at_row) ? 2'd2 : (sbt_at_col ? 2'd0 : 2'd1);
             hold_index_q <= 2'd0;
-            hold_col_q <= sbt_col_q;
-            hold_row_q <= sbt_row_q;
-            hold_pred_q <= sbt_pred;
-            hold_mv0_q <= sbt_mv0;
-            hold_mv1_q <= sbt_mv1;
         end else if (job_load & writer_sbtmvp) begin
             hold_index_q <= hold_index_q + 2'd1;
         end
     end
 
+    // Gate the held beat, whose load comes late from the stream handshake
+    wire hold_clk;
+
+    sbm_clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      ((sbt_take & sbt_edge) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+    );
+
+    always @(posedge hold_clk) begin
+        hold_kind_q <= (sbt_at_col & sbt_at_row) ? 2'd2 : (sbt_at_col ? 2'd0 : 2'd1);
+        hold_col_q <= sbt_col_q;
+        hold_row_q <= sbt_row_q;
+        hold_pred_q <= sbt_pred;
+        hold_mv0_q <= sbt_mv0;
+        hold_mv1_q <= sbt_mv1;
+    end
+
     // Job stage
     wire [7:0] hold_diag = {3'd0, writer_x_rel_q} - {3'd0, writer_y_rel_q} + {3'd0, hold_x} - {3'd0, hold_y};
 
-    always @(posedge clk) begin
-        if (job_load) begin
-            job_x_q <= writer_sbtmvp ? hold_x : enum_x_q;
-            job_y_q <= writer_sbtmvp ? hold_y : enum_y_q;
-            job_diag_q <= writer_sbtmvp ? hold_diag : enum_diag_q;
-            job_pred_q <= hold_pred_q;
-            job_mv0_q <= hold_mv0_q;
-            job_mv1_q <= hold_mv1_q;
-        end
+    // Gate the job stage, whose load also follows the horizon grant
+    wire job_clk;
+
+    sbm_clock_gate u_job_gate (
+        .clk         (clk),
+        .enable      (job_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (job_clk)
+    );
+
+    always @(posedge job_clk) begin
+        job_y_q <= writer_sbtmvp ? hold_y : enum_y_q;
+        job_diag_q <= writer_sbtmvp ? hold_diag : enum_diag_q;
+        job_pred_q <= hold_pred_q;
+        job_mv0_q <= hold_mv0_q;
+        job_mv1_q <= hold_mv1_q;
     end
 
     // Stored motion of one 4x4 of a GPM CU
@@ -671,22 +710,29 @@ module sbm_commit (
     wire [3:0]  gpm_ref1;
     wire [50:0] gpm_line;
     reg  [50:0] gpm_line_q;
+    wire [27:0] gpm_offset;
+    reg  [27:0] gpm_offset_q;
 
-    sbm_gpm_motion u_gpm_motion (
-        .log2w   (writer_record_q[19:17]),
-        .log2h   (writer_record_q[22:20]),
-        .sub_x   (job_x_q),
-        .sub_y   (job_y_q),
-        .gpm     (writer_record_q[126:39]),
-        .line_in (gpm_line_q),
-        .pred    (gpm_pred),
-        .mv0     (gpm_mv0),
-        .mv1     (gpm_mv1),
-        .ref0    (gpm_ref0),
-        .ref1    (gpm_ref1),
-        .second0 (),
-        .second1 (),
-        .line    (gpm_line)
+    sbm_gpm_motion #(
+        .OFFSET_REGISTERED (1)
+    ) u_gpm_motion (
+        .log2w      (writer_record_q[19:17]),
+        .log2h      (writer_record_q[22:20]),
+        .sub_x      (enum_x_q),
+        .sub_y      (enum_y_q),
+        .gpm        (writer_record_q[126:39]),
+        .weights_in (gpm_line_q[49:42]),
+        .offset_in  (gpm_offset_q),
+        .bounds_in  ({gpm_line_q[50], gpm_line_q[41:0]}),
+        .pred       (gpm_pred),
+        .mv0        (gpm_mv0),
+        .mv1        (gpm_mv1),
+        .ref0       (gpm_ref0),
+        .ref1       (gpm_ref1),
+        .second0    (),
+        .second1    (),
+        .line       (gpm_line),
+        .offset     (gpm_offset)
     );
 
     // The split line is fixed for the CU, so register it once
@@ -694,25 +740,68 @@ module sbm_commit (
         gpm_line_q <= gpm_line;
     end
 
+    // Add the point's terms while the job loads, from the enumeration position
+    // The whole lookup does not fit the job's cycle, so its first sum is
+    // registered with the job.
+    always @(posedge job_clk) begin
+        gpm_offset_q <= gpm_offset;
+    end
+
+    // Register the GPM motion of the job
+    // The rest of the lookup fills the job's cycle, so a GPM job waits a
+    // cycle in the job stage for these registers.
+    reg [1:0]  gpm_pred_q;
+    reg [35:0] gpm_mv0_q;
+    reg [35:0] gpm_mv1_q;
+    reg [3:0]  gpm_ref0_q;
+    reg [3:0]  gpm_ref1_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            gpm_ready_q <= 1'b0;
+        end else begin
+            gpm_ready_q <= job_valid_q & ~job_load;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (job_valid_q & writer_gpm) begin
+            gpm_pred_q <= gpm_pred;
+            gpm_mv0_q <= gpm_mv0;
+            gpm_mv1_q <= gpm_mv1;
+            gpm_ref0_q <= gpm_ref0;
+            gpm_ref1_q <= gpm_ref1;
+        end
+    end
+
     // Entry of the job: word, corner row and record
-    wire [1:0]   job_motion_pred = writer_gpm ? gpm_pred : job_pred_q;
-    wire [35:0]  job_motion_mv0 = writer_gpm ? gpm_mv0 : job_mv0_q;
-    wire [35:0]  job_motion_mv1 = writer_gpm ? gpm_mv1 : job_mv1_q;
-    wire [3:0]   job_ref0 = ~job_motion_pred[0] ? 4'd15 : (writer_gpm ? gpm_ref0 : 4'd0);
-    wire [3:0]   job_ref1 = ~job_motion_pred[1] ? 4'd15 : (writer_gpm ? gpm_ref1 : 4'd0);
+    wire [1:0]   job_motion_pred = writer_gpm ? gpm_pred_q : job_pred_q;
+    wire [35:0]  job_motion_mv0 = writer_gpm ? gpm_mv0_q : job_mv0_q;
+    wire [35:0]  job_motion_mv1 = writer_gpm ? gpm_mv1_q : job_mv1_q;
+    wire [3:0]   job_ref0 = ~job_motion_pred[0] ? 4'd15 : (writer_gpm ? gpm_ref0_q : 4'd0);
+    wire [3:0]   job_ref1 = ~job_motion_pred[1] ? 4'd15 : (writer_gpm ? gpm_ref1_q : 4'd0);
     wire [35:0]  job_vector0 = job_motion_pred[0] ? job_motion_mv0 : 36'd0;
     wire [35:0]  job_vector1 = job_motion_pred[1] ? job_motion_mv1 : 36'd0;
     wire [254:0] job_record_motion = {144'd0, job_vector1, job_vector0, 6'd0, job_ref1, job_ref0, job_motion_pred, writer_record_q[22:0]};
     wire [254:0] job_record_whole = {writer_record_q[254:38], writer_fallback_q, writer_record_q[35:0]};
 
     // Write stage
-    always @(posedge clk) begin
-        if (job_to_write) begin
-            store_word_q <= job_diag_q[5:0] + writer_base_q;
-            store_row_index_q <= job_diag_q[6:0] + 7'd32;
-            store_row_value_q <= {1'b0, writer_y_rel_q} + {1'b0, job_y_q} + 6'd1;
-            store_data_q <= (writer_gpm | writer_sbtmvp) ? job_record_motion : job_record_whole;
-        end
+    // Its load follows the horizon grant, which comes late from the lookups,
+    // so the stage is clock gated rather than enabled bit by bit.
+    wire store_clk;
+
+    sbm_clock_gate u_store_gate (
+        .clk         (clk),
+        .enable      (job_to_write | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (store_clk)
+    );
+
+    always @(posedge store_clk) begin
+        store_word_q <= job_diag_q[5:0] + writer_base_q;
+        store_row_index_q <= job_diag_q[6:0] + 7'd32;
+        store_row_value_q <= {1'b0, writer_y_rel_q} + {1'b0, job_y_q} + 6'd1;
+        store_data_q <= (writer_gpm | writer_sbtmvp) ? job_record_motion : job_record_whole;
     end
 
     // Hold back a write over a word that the copy has not read yet

@@ -3,6 +3,7 @@
 module sbm_ctrl (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
 
     // Intake
     input  wire         intake_cmd_valid,
@@ -85,6 +86,7 @@ module sbm_ctrl (
 
     // CU issue
     output wire         cu_start,
+    output wire         cu_start_merge,
     output wire [2:0]   cu_type,
     output wire [10:0]  cu_x4,
     output wire [10:0]  cu_y4,
@@ -179,6 +181,7 @@ module sbm_ctrl (
     // Issued CU
     reg         busy_q;
     reg         cu_start_q;
+    reg         cu_start_merge_q;
     reg [2:0]   cu_type_q;
     reg [10:0]  cu_x4_q;
     reg [10:0]  cu_y4_q;
@@ -403,13 +406,49 @@ module sbm_ctrl (
     end
 
     // Copy the slice bank at the first CTU of a slice
-    always @(posedge clk) begin
-        if (apply_ctu & pending_first_q) begin
-            sl_config_q <= pending_bank_q ? bank1_config : bank0_config;
-            sl_long_term_q <= pending_bank_q ? bank1_long_term : bank0_long_term;
-            sl_poc_l0_q <= pending_bank_q ? bank1_poc_l0 : bank0_poc_l0;
-            sl_poc_l1_q <= pending_bank_q ? bank1_poc_l1 : bank0_poc_l1;
+    // The bank select reaches all 525 bits of the slice context, so each group
+    // of 32 bits gets its own copy, taken with the CTU command and kept apart
+    // in synthesis. The load follows the late record valid through apply_ctu,
+    // so the context is clock gated.
+    genvar g;
+
+    wire [524:0] bank0_slice = {bank0_poc_l1, bank0_poc_l0, bank0_long_term, bank0_config};
+    wire [524:0] bank1_slice = {bank1_poc_l1, bank1_poc_l0, bank1_long_term, bank1_config};
+    wire [524:0] slice_next;
+    wire [16:0]  slice_select;
+    wire         slice_clk;
+
+    generate
+        for (g = 0; g < 17; g = g + 1) begin : g_slice_select
+            reg select_q;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (take_ctu) begin
+                    select_q <= intake_cmd_data[25];
+                end
+            end
+
+            assign slice_select[g] = select_q;
         end
+
+        for (g = 0; g < 525; g = g + 1) begin : g_slice_bit
+            assign slice_next[g] = slice_select[g / 32] ? bank1_slice[g] : bank0_slice[g];
+        end
+    endgenerate
+
+    sbm_clock_gate u_slice_gate (
+        .clk         (clk),
+        .enable      ((apply_ctu & pending_first_q) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (slice_clk)
+    );
+
+    always @(posedge slice_clk) begin
+        sl_config_q <= slice_next[14:0];
+        sl_long_term_q <= slice_next[44:15];
+        sl_poc_l0_q <= slice_next[284:45];
+        sl_poc_l1_q <= slice_next[524:285];
     end
 
     // Hold lookups of line-buffer columns that the copy still has to write
@@ -501,12 +540,17 @@ module sbm_ctrl (
     end
 
     // Issued CU
+    // cu_start_q is kept apart from the beat load copies below, which have the
+    // same input.
+    (* keep *)
     always @(posedge clk) begin
         if (!rst_n) begin
             busy_q <= 1'b0;
             cu_start_q <= 1'b0;
+            cu_start_merge_q <= 1'b0;
         end else begin
             cu_start_q <= issue;
+            cu_start_merge_q <= issue & (slot_type_q == TYPE_SUBBLOCK);
             if (issue) begin
                 busy_q <= 1'b1;
             end else if (rec_valid) begin
@@ -524,13 +568,45 @@ module sbm_ctrl (
             cu_log2h_q <= slot_log2h_q;
             cu_merge_q <= slot_merge_q;
             cu_dmvr_q <= slot_dmvr_q & (slot_type_q == TYPE_REGULAR);
-            cu_mv0_q <= slot_mv0_q;
-            cu_mv1_q <= slot_mv1_q;
             cu_diag_q <= slot_diag_q;
             cu_diag_a1_q <= slot_diag_a1_q;
             cu_edges_q <= slot_edges_q;
         end
     end
+
+    // Load the motion beats a cycle after the issue
+    // The slot keeps them until then, and the list builder reads them no
+    // earlier than the cycle after cu_start. The issue decision comes late, so
+    // it reaches the 256 beat bits through registered copies, one per group of
+    // 32 bits, kept apart in synthesis.
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : g_beat_load
+            reg load_q;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    load_q <= 1'b0;
+                end else begin
+                    load_q <= issue;
+                end
+            end
+
+            if (g < 4) begin : g_first
+                always @(posedge clk) begin
+                    if (load_q) begin
+                        cu_mv0_q[32 * g +: 32] <= slot_mv0_q[32 * g +: 32];
+                    end
+                end
+            end else begin : g_second
+                always @(posedge clk) begin
+                    if (load_q) begin
+                        cu_mv1_q[32 * (g - 4) +: 32] <= slot_mv1_q[32 * (g - 4) +: 32];
+                    end
+                end
+            end
+        end
+    endgenerate
 
     // CUs taken since the picture start
     always @(posedge clk) begin
@@ -605,6 +681,7 @@ module sbm_ctrl (
     assign sl_poc_l1 = sl_poc_l1_q;
 
     assign cu_start = cu_start_q;
+    assign cu_start_merge = cu_start_merge_q;
     assign cu_type = cu_type_q;
     assign cu_x4 = cu_x4_q;
     assign cu_y4 = cu_y4_q;

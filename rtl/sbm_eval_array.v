@@ -118,6 +118,8 @@ module sbm_eval_array #(
     wire [127:0] base [0:1];
     wire [1:0]   fallback [0:1];
     wire [1:0]   prof [0:1];
+    wire [1:0]   entry_sbt;
+    wire [1:0]   entry_single;
 
     wire [1:0] setup_done;
     wire [1:0] retire;
@@ -163,6 +165,8 @@ module sbm_eval_array #(
             reg  [127:0] base_q;
             reg  [1:0]   fallback_q;
             reg  [1:0]   prof_q;
+            reg          sbt_q;
+            reg          single_q;
 
             sbm_clock_gate u_record_gate (
                 .clk         (clk),
@@ -185,8 +189,11 @@ module sbm_eval_array #(
                 .gated_clk   (base_clk)
             );
 
+            // Keep the record, and the flags that decide a step's beat
             always @(posedge record_clk) begin
                 record_q <= rec_word;
+                sbt_q <= rec_sbtmvp;
+                single_q <= (rec_log2w <= 3'd3) && (rec_log2h <= 3'd3);
             end
 
             always @(posedge gradient_clk) begin
@@ -209,6 +216,8 @@ module sbm_eval_array #(
             assign base[e] = base_q;
             assign fallback[e] = fallback_q;
             assign prof[e] = prof_q;
+            assign entry_sbt[e] = sbt_q;
+            assign entry_single[e] = single_q;
         end
     endgenerate
 
@@ -237,9 +246,9 @@ module sbm_eval_array #(
 
     reg  [3:0] setup_state_q;
 
-    wire [RECORD_BITS-1:0] setup_record = record[setup_ptr_q];
-    wire [191:0] setup_gradient = gradient[setup_ptr_q];
-    wire [127:0] setup_base = base[setup_ptr_q];
+    wire [RECORD_BITS-1:0] setup_record;
+    wire [191:0] setup_gradient;
+    wire [127:0] setup_base;
     wire [1:0]   setup_fallback = fallback[setup_ptr_q];
     wire [2:0]   setup_type = setup_record[F_TYPE +: 3];
     wire         setup_affine = sbm_affine(setup_record[F_TYPE +: 3], setup_record[F_CAND +: 3]);
@@ -280,6 +289,42 @@ module sbm_eval_array #(
                 setup_ptr_q <= !setup_ptr_q;
         end
     end
+
+    // Copy the set-up pointer for the entry selects
+    // It selects some 600 bits of record, gradient and base, most of which
+    // feed several set-up steps, so each group of 24 bits gets its own copy,
+    // kept apart in synthesis.
+    localparam SETUP_BITS = RECORD_BITS + 192 + 128;
+    localparam SETUP_COPIES = (SETUP_BITS + 23) / 24;
+
+    wire [SETUP_COPIES-1:0] setup_select;
+    wire [SETUP_BITS-1:0]   entry_word0 = {base[0], gradient[0], record[0]};
+    wire [SETUP_BITS-1:0]   entry_word1 = {base[1], gradient[1], record[1]};
+    wire [SETUP_BITS-1:0]   setup_word;
+
+    generate
+        for (e = 0; e < SETUP_COPIES; e = e + 1) begin : g_setup_select
+            reg select_q;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (!rst_n)
+                    select_q <= 1'b0;
+                else if (setup_finish)
+                    select_q <= !select_q;
+            end
+
+            assign setup_select[e] = select_q;
+        end
+
+        for (e = 0; e < SETUP_BITS; e = e + 1) begin : g_setup_bit
+            assign setup_word[e] = setup_select[e / 24] ? entry_word1[e] : entry_word0[e];
+        end
+    endgenerate
+
+    assign setup_record = setup_word[RECORD_BITS-1:0];
+    assign setup_gradient = setup_word[RECORD_BITS +: 192];
+    assign setup_base = setup_word[RECORD_BITS + 192 +: 128];
 
     assign setup_done = {setup_finish && setup_ptr_q, setup_finish && !setup_ptr_q};
 
@@ -423,7 +468,8 @@ module sbm_eval_array #(
     // A CU is walked in steps: windows of up to four 4x4s inside one 8x8
     // block for subblock merge and affine AMVP CUs, one picture-aligned 8x8
     // point for every other CU.
-    wire [RECORD_BITS-1:0] issue_record = record[issue_ptr_q];
+    reg                    issue_select_q;
+    wire [RECORD_BITS-1:0] issue_record = record[issue_select_q];
     wire [2:0]  issue_type = issue_record[F_TYPE +: 3];
     wire [2:0]  issue_log2w = issue_record[F_LOG2W +: 3];
     wire [2:0]  issue_log2h = issue_record[F_LOG2H +: 3];
@@ -433,7 +479,7 @@ module sbm_eval_array #(
     wire        issue_sb = (issue_type == TYPE_SUBBLOCK) || (issue_type == TYPE_AMVP);
     wire        issue_sbt = issue_sb && !issue_affine;
     wire        issue_gpm = (issue_type == TYPE_GPM);
-    wire        cu_ready = entry_valid_q[issue_ptr_q] && entry_set_up_q[issue_ptr_q] && !entry_issued_q[issue_ptr_q];
+    wire        cu_ready = entry_valid_q[issue_select_q] && entry_set_up_q[issue_select_q] && !entry_issued_q[issue_select_q];
 
     // Size of the CU in 8x8 blocks
     wire [2:0]  column_log = (issue_log2w > 3'd2) ? issue_log2w - 3'd3 : 3'd0;
@@ -475,7 +521,14 @@ module sbm_eval_array #(
 
     // Take an SbTMVP beat with the window that ends its block
     wire        needs_beat = issue_sbt && (window_count != 3'd0);
-    wire        consume = needs_beat && block_ends;
+
+    // Decide whether the step takes the beat, from flags kept per entry
+    // This is needs_beat && block_ends written out: an SbTMVP step other than
+    // the header step takes the beat when its window reaches the end of the
+    // block. The decision leaves on sbt_ready for the temporal unit and
+    // commit, so it is kept off the record decode.
+    wire        issue_header = entry_single[issue_select_q] && (LANE_COUNT == 4) && !seq_started_q;
+    wire        consume = entry_sbt[issue_select_q] && !issue_header && (window_room <= WINDOW_MAX);
     wire        fire = advance && cu_ready && (!needs_beat || (sbt_valid && (!consume || sbt_ready)));
 
     assign sbt_ready_eval = advance && cu_ready && consume;
@@ -497,6 +550,18 @@ module sbm_eval_array #(
             if (window_last)
                 issue_ptr_q <= !issue_ptr_q;
         end
+    end
+
+    // Copy the issue pointer for the issue decision
+    // The decision reaches the temporal unit and commit through sbt_ready, so
+    // the record fields that it reads have a pointer of their own, kept apart
+    // in synthesis from the one that selects the step's data.
+    (* keep *)
+    always @(posedge clk) begin
+        if (!rst_n)
+            issue_select_q <= 1'b0;
+        else if (fire && window_last)
+            issue_select_q <= !issue_select_q;
     end
 
     // Step pipeline
@@ -551,11 +616,36 @@ module sbm_eval_array #(
         p0_line_q <= gradient[issue_ptr_q][50:0];
     end
 
+    // Copy the step's tag for the record fields that it reads
+    // Together with the gradient selects below, the tag reaches some 300 bits,
+    // so each group of 40 bits gets its own copy, kept apart in synthesis.
+    wire [119:0] p0_fields0 = {record[0][F_CP1 +: 36], record[0][F_CP0 +: 82], record[0][F_PRED +: 2]};
+    wire [119:0] p0_fields1 = {record[1][F_CP1 +: 36], record[1][F_CP0 +: 82], record[1][F_PRED +: 2]};
+    wire [119:0] p0_fields;
+    wire [2:0]   p0_fields_select;
+
+    generate
+        for (e = 0; e < 3; e = e + 1) begin : g_p0_fields_select
+            reg select_q;
+
+            (* keep *)
+            always @(posedge pipe_clk) begin
+                select_q <= issue_ptr_q;
+            end
+
+            assign p0_fields_select[e] = select_q;
+        end
+
+        for (e = 0; e < 120; e = e + 1) begin : g_p0_field_bit
+            assign p0_fields[e] = p0_fields_select[e / 40] ? p0_fields1[e] : p0_fields0[e];
+        end
+    endgenerate
+
     // Place the step in its block
-    wire [81:0] p0_gpm_beat = record[p0_tag_q][F_CP0 +: 82];
-    wire [1:0]  p0_cu_pred = record[p0_tag_q][F_PRED +: 2];
-    wire [35:0] p0_vector0 = record[p0_tag_q][F_CP0 +: 36];
-    wire [35:0] p0_vector1 = record[p0_tag_q][F_CP1 +: 36];
+    wire [1:0]  p0_cu_pred = p0_fields[1:0];
+    wire [81:0] p0_gpm_beat = p0_fields[2 +: 82];
+    wire [35:0] p0_vector0 = p0_fields[2 +: 36];
+    wire [35:0] p0_vector1 = p0_fields[84 +: 36];
     wire [7:0]  p0_block = p0_start_q[9:2];
     wire [1:0]  p0_point_lane = p0_point_quadrant_q - p0_start_q[1:0];
     wire        p0_has_point = p0_points_q && ({1'b0, p0_point_lane} < p0_count_q);
@@ -564,17 +654,29 @@ module sbm_eval_array #(
     wire        p0_row_start = (p0_column_q == 4'd0);
 
     // Pick the increment to the step's block: a block right, or a row down
-    wire [191:0] p0_gradient = gradient[p0_tag_q];
-    wire [1:0]   p0_fallback = fallback[p0_tag_q];
+    // Each component has its own registered copies of the tag and of the step
+    // flags that select its 48 gradient bits, kept apart in synthesis.
     wire [95:0]  p0_increment;
 
     genvar c;
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_increment
-            wire moving = p0_affine_q && !p0_fallback[c / 2];
-            wire [23:0] right = p0_gradient[96 * (c / 2) + 24 * (c % 2) +: 24];
-            wire [23:0] down = p0_gradient[96 * (c / 2) + 48 + 24 * (c % 2) +: 24];
-            assign p0_increment[24 * c +: 24] = !moving ? 24'd0 : (p0_row_start ? down : right);
+            reg tag_q;
+            reg affine_q;
+            reg row_start_q;
+
+            (* keep *)
+            always @(posedge pipe_clk) begin
+                tag_q <= issue_ptr_q;
+                affine_q <= issue_affine;
+                row_start_q <= window_column == 4'd0;
+            end
+
+            wire        moving = affine_q && !fallback[tag_q][c / 2];
+            wire [23:0] right = tag_q ? gradient[1][96 * (c / 2) + 24 * (c % 2) +: 24] : gradient[0][96 * (c / 2) + 24 * (c % 2) +: 24];
+            wire [23:0] down = tag_q ? gradient[1][96 * (c / 2) + 48 + 24 * (c % 2) +: 24] : gradient[0][96 * (c / 2) + 48 + 24 * (c % 2) +: 24];
+
+            assign p0_increment[24 * c +: 24] = !moving ? 24'd0 : (row_start_q ? down : right);
         end
     endgenerate
 
@@ -588,28 +690,31 @@ module sbm_eval_array #(
     wire [35:0] gpm_mv1;
     wire        gpm_second0;
     wire        gpm_second1;
+    wire [27:0] gpm_offset_unused;
 
     sbm_gpm_motion u_gpm_motion (
-        .log2w   (setup_line_log2w_q),
-        .log2h   (setup_line_log2h_q),
-        .sub_x   ({p0_column_q, p0_point_quadrant_q[0]}),
-        .sub_y   ({p0_row_q, p0_point_quadrant_q[1]}),
-        .gpm     ({setup_partition_q, p0_gpm_beat}),
-        .line_in (p0_line_q),
-        .pred    (gpm_pred),
-        .mv0     (gpm_mv0),
-        .mv1     (gpm_mv1),
-        .ref0    (gpm_refs_unused[3:0]),
-        .ref1    (gpm_refs_unused[7:4]),
-        .second0 (gpm_second0),
-        .second1 (gpm_second1),
-        .line    (gpm_line)
+        .log2w      (setup_line_log2w_q),
+        .log2h      (setup_line_log2h_q),
+        .sub_x      ({p0_column_q, p0_point_quadrant_q[0]}),
+        .sub_y      ({p0_row_q, p0_point_quadrant_q[1]}),
+        .gpm        ({setup_partition_q, p0_gpm_beat}),
+        .weights_in (p0_line_q[49:42]),
+        .offset_in  (28'd0),
+        .bounds_in  ({p0_line_q[50], p0_line_q[41:0]}),
+        .pred       (gpm_pred),
+        .mv0        (gpm_mv0),
+        .mv1        (gpm_mv1),
+        .ref0       (gpm_refs_unused[3:0]),
+        .ref1       (gpm_refs_unused[7:4]),
+        .second0    (gpm_second0),
+        .second1    (gpm_second1),
+        .line       (gpm_line),
+        .offset     (gpm_offset_unused)
     );
 
     // Step with its motion
     reg        p1_valid_q;
     reg        p1_tag_q;
-    reg        p1_affine_q;
     reg        p1_sb_q;
     reg        p1_sbt_q;
     reg        p1_first_q;
@@ -617,8 +722,6 @@ module sbm_eval_array #(
     reg [2:0]  p1_slot_q;
     reg [2:0]  p1_count_q;
     reg [1:0]  p1_quadrant_q;
-    reg        p1_new_block_q;
-    reg        p1_row_start_q;
     reg        p1_has_point_q;
     reg [1:0]  p1_point_lane_q;
     reg [3:0]  p1_column_q;
@@ -635,7 +738,6 @@ module sbm_eval_array #(
     always @(posedge pipe_clk) begin
         p1_valid_q <= rst_n && p0_valid_q;
         p1_tag_q <= p0_tag_q;
-        p1_affine_q <= p0_affine_q;
         p1_sb_q <= p0_sb_q;
         p1_sbt_q <= p0_sbt_q;
         p1_first_q <= p0_first_q;
@@ -643,8 +745,6 @@ module sbm_eval_array #(
         p1_slot_q <= p0_start_q[2:0];
         p1_count_q <= p0_count_q;
         p1_quadrant_q <= p0_start_q[1:0];
-        p1_new_block_q <= p0_new_block;
-        p1_row_start_q <= p0_row_start;
         p1_increment_q <= p0_increment;
         p1_has_point_q <= p0_has_point;
         p1_point_lane_q <= p0_point_lane;
@@ -671,28 +771,52 @@ module sbm_eval_array #(
     // 8 * dHorY (and likewise for y). Any other CU loads its motion here.
     // Both sums are formed and the row choice is made last, because that
     // select has a large fanout.
-    wire [127:0] p1_base = base[p1_tag_q];
+    // Each component has its own registered copies of the tag and of the step
+    // flags that steer its 64 corner bits, kept apart in synthesis.
     reg  [127:0] top_q;
     reg  [127:0] row_q;
+    wire [3:0]   corner_tag;
+    wire [3:0]   corner_affine;
 
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_corner
+            reg valid_q;
+            reg tag_q;
+            reg affine_q;
+            reg first_q;
+            reg new_block_q;
+            reg row_start_q;
+
+            (* keep *)
+            always @(posedge pipe_clk) begin
+                valid_q <= rst_n && p0_valid_q;
+                tag_q <= p0_tag_q;
+                affine_q <= p0_affine_q;
+                first_q <= p0_first_q;
+                new_block_q <= p0_new_block;
+                row_start_q <= p0_row_start;
+            end
+
             wire signed [23:0] increment = p1_increment_q[24 * c +: 24];
             wire signed [31:0] increment_wide = {{5{increment[23]}}, increment, 3'd0};
             wire signed [31:0] right = top_q[32 * c +: 32] + increment_wide;
             wire signed [31:0] down = row_q[32 * c +: 32] + increment_wide;
             wire        [17:0] motion = p1_gpm_q ? p1_gpm_motion_q[18 * c +: 18] : p1_motion_q[18 * c +: 18];
+            wire        [31:0] corner_base = tag_q ? base[1][32 * c +: 32] : base[0][32 * c +: 32];
+
+            assign corner_tag[c] = tag_q;
+            assign corner_affine[c] = affine_q;
 
             always @(posedge pipe_clk) begin
-                if (p1_valid_q) begin
-                    if (!p1_affine_q) begin
+                if (valid_q) begin
+                    if (!affine_q) begin
                         top_q[32 * c +: 32] <= {{7{motion[17]}}, motion, 7'd64};
-                    end else if (p1_first_q) begin
-                        top_q[32 * c +: 32] <= p1_base[32 * c +: 32];
-                        row_q[32 * c +: 32] <= p1_base[32 * c +: 32];
-                    end else if (p1_new_block_q) begin
-                        top_q[32 * c +: 32] <= p1_row_start_q ? down : right;
-                        if (p1_row_start_q)
+                    end else if (first_q) begin
+                        top_q[32 * c +: 32] <= corner_base;
+                        row_q[32 * c +: 32] <= corner_base;
+                    end else if (new_block_q) begin
+                        top_q[32 * c +: 32] <= row_start_q ? down : right;
+                        if (row_start_q)
                             row_q[32 * c +: 32] <= down;
                     end
                 end
@@ -739,8 +863,6 @@ module sbm_eval_array #(
 
     // Steps inside the block for each lane
     // They are constant over a CU, so they are loaded with its first step.
-    wire [191:0] p1_gradient = gradient[p1_tag_q];
-    wire [1:0]   p1_fallback = fallback[p1_tag_q];
     wire [95:0]  lane_column_step;
     wire [95:0]  lane_row_step;
     wire [191:0] lane_step_value;
@@ -749,9 +871,12 @@ module sbm_eval_array #(
 
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_lane_step
-            wire moving = p1_affine_q && !p1_fallback[c / 2];
-            assign lane_step_value[24 * c +: 24] = moving ? p1_gradient[96 * (c / 2) + 24 * (c % 2) +: 24] : 24'd0;
-            assign lane_step_value[96 + 24 * c +: 24] = moving ? p1_gradient[96 * (c / 2) + 48 + 24 * (c % 2) +: 24] : 24'd0;
+            wire        moving = corner_affine[c] && !fallback[corner_tag[c]][c / 2];
+            wire [23:0] column = corner_tag[c] ? gradient[1][96 * (c / 2) + 24 * (c % 2) +: 24] : gradient[0][96 * (c / 2) + 24 * (c % 2) +: 24];
+            wire [23:0] row = corner_tag[c] ? gradient[1][96 * (c / 2) + 48 + 24 * (c % 2) +: 24] : gradient[0][96 * (c / 2) + 48 + 24 * (c % 2) +: 24];
+
+            assign lane_step_value[24 * c +: 24] = moving ? column : 24'd0;
+            assign lane_step_value[96 + 24 * c +: 24] = moving ? row : 24'd0;
         end
     endgenerate
 
@@ -863,8 +988,34 @@ module sbm_eval_array #(
 
     // Outputs
 
-    wire [RECORD_BITS-1:0] s3_record = record[s3_tag_q];
-    wire [191:0] s3_gradient = gradient[s3_tag_q];
+    // Copy the output tag for the record and gradient that leave
+    // The tag selects some 480 bits, so each group of 48 bits gets its own
+    // copy, kept apart in synthesis.
+    localparam OUT_BITS = RECORD_BITS + 192;
+    localparam OUT_COPIES = (OUT_BITS + 47) / 48;
+
+    wire [OUT_COPIES-1:0] out_select;
+    wire [OUT_BITS-1:0]   out_word;
+
+    generate
+        for (c = 0; c < OUT_COPIES; c = c + 1) begin : g_out_select
+            reg select_q;
+
+            (* keep *)
+            always @(posedge pipe_clk) begin
+                select_q <= s2_tag_q;
+            end
+
+            assign out_select[c] = select_q;
+        end
+
+        for (c = 0; c < OUT_BITS; c = c + 1) begin : g_out_bit
+            assign out_word[c] = out_select[c / 48] ? entry_word1[c] : entry_word0[c];
+        end
+    endgenerate
+
+    wire [RECORD_BITS-1:0] s3_record = out_word[RECORD_BITS-1:0];
+    wire [191:0] s3_gradient = out_word[RECORD_BITS +: 192];
     wire [1:0]   s3_fallback = fallback[s3_tag_q];
     wire [1:0]   s3_prof = prof[s3_tag_q];
     wire [1:0]   s3_cu_pred = s3_record[F_PRED +: 2];

@@ -1,12 +1,16 @@
 // GPM stored motion of one 4x4
 
-module sbm_gpm_motion (
+module sbm_gpm_motion #(
+    parameter OFFSET_REGISTERED = 0
+) (
     input  wire [2:0]  log2w,
     input  wire [2:0]  log2h,
     input  wire [4:0]  sub_x,
     input  wire [4:0]  sub_y,
     input  wire [87:0] gpm,
-    input  wire [50:0] line_in,
+    input  wire [7:0]  weights_in,
+    input  wire [27:0] offset_in,
+    input  wire [42:0] bounds_in,
     output wire [1:0]  pred,
     output wire [35:0] mv0,
     output wire [35:0] mv1,
@@ -14,7 +18,8 @@ module sbm_gpm_motion (
     output wire [3:0]  ref1,
     output wire        second0,
     output wire        second1,
-    output wire [50:0] line
+    output wire [50:0] line,
+    output wire [27:0] offset
 );
 
     // Beat fields
@@ -121,21 +126,24 @@ module sbm_gpm_motion (
     // Turn the line into bounds on eight times the point's displacement
     // A point with displacement v has motionIdx = 8 * v + line_offset, so the
     // three comparisons become bounds on 8 * v and each 4x4 needs one addition.
+    // The two lower bounds are kept one lower, in place of the one that their
+    // comparisons would subtract.
     wire signed [13:0] near_high = 14'sd31 - line_offset;
-    wire signed [13:0] near_low = -14'sd31 - line_offset;
-    wire signed [13:0] above_low = 14'sd1 - line_offset;
+    wire signed [13:0] near_low = -14'sd32 - line_offset;
+    wire signed [13:0] above_low = 14'sd0 - line_offset;
 
     assign line = {flip, weight_x, weight_y, near_high, near_low, above_low};
 
     // Read the line back
-    // The line arrives on line_in, either wired straight from line or
-    // through a register, because the whole path does not fit one cycle.
-    wire               used_flip = line_in[50];
-    wire [3:0]         used_weight_x = line_in[49:46];
-    wire [3:0]         used_weight_y = line_in[45:42];
-    wire signed [13:0] used_near_high = line_in[41:28];
-    wire signed [13:0] used_near_low = line_in[27:14];
-    wire signed [13:0] used_above_low = line_in[13:0];
+    // The whole lookup does not fit one cycle, so the caller registers the
+    // line: its weights (line bits 49:42) arrive on weights_in, its flip and
+    // bounds (line bits 50 and 41:0) on bounds_in.
+    wire [3:0]         used_weight_x = weights_in[7:4];
+    wire [3:0]         used_weight_y = weights_in[3:0];
+    wire               used_flip = bounds_in[42];
+    wire signed [13:0] used_near_high = bounds_in[41:28];
+    wire signed [13:0] used_near_low = bounds_in[27:14];
+    wire signed [13:0] used_above_low = bounds_in[13:0];
 
     // Form minus eight times each term as an inverted value and a carry
     wire [13:0] lower_x = sbm_lower(sub_x, used_weight_x);
@@ -143,9 +151,33 @@ module sbm_gpm_motion (
     wire [13:0] carry_xy = {13'd0, sbm_lower_carry(used_weight_x)} + {13'd0, sbm_lower_carry(used_weight_y)};
 
     // Compare the point with the three bounds, one sum each
-    wire [13:0] high_margin = used_near_high + lower_x + lower_y + carry_xy;
-    wire [13:0] low_margin = used_near_low + lower_x + lower_y + carry_xy - 14'd1;
-    wire [13:0] above_margin = used_above_low + lower_x + lower_y + carry_xy - 14'd1;
+    // With OFFSET_REGISTERED, a caller that cannot fit the lookup in one cycle
+    // takes the point's terms on offset, in carry-save form, and gives them
+    // back a cycle later on offset_in. Otherwise each bound takes the terms
+    // in one sum.
+    wire [13:0] high_margin;
+    wire [13:0] low_margin;
+    wire [13:0] above_margin;
+
+    generate
+        if (OFFSET_REGISTERED) begin : g_registered
+            wire [27:0] high_terms = sbm_carry_save(used_near_high, offset_in[13:0], offset_in[27:14]);
+            wire [27:0] low_terms = sbm_carry_save(used_near_low, offset_in[13:0], offset_in[27:14]);
+            wire [27:0] above_terms = sbm_carry_save(used_above_low, offset_in[13:0], offset_in[27:14]);
+
+            assign offset = sbm_carry_save(lower_x, lower_y, carry_xy);
+            assign high_margin = high_terms[13:0] + high_terms[27:14];
+            assign low_margin = low_terms[13:0] + low_terms[27:14];
+            assign above_margin = above_terms[13:0] + above_terms[27:14];
+        end else begin : g_whole
+            wire [27:0] offset_in_unused = offset_in;
+
+            assign offset = 28'd0;
+            assign high_margin = used_near_high + lower_x + lower_y + carry_xy;
+            assign low_margin = used_near_low + lower_x + lower_y + carry_xy;
+            assign above_margin = used_above_low + lower_x + lower_y + carry_xy;
+        end
+    endgenerate
     wire [38:0] margin_unused = {high_margin[12:0], low_margin[12:0], above_margin[12:0]};
 
     // Classify the 4x4
@@ -167,6 +199,18 @@ module sbm_gpm_motion (
     assign ref1 = first_l1 ? first_ref : (second_l1 ? second_ref : 4'd15);
     assign second0 = second_l0;
     assign second1 = second_l1;
+
+    // Reduce three 14-bit addends to a sum and a carry word
+    function [27:0] sbm_carry_save;
+        input [13:0] a;
+        input [13:0] b;
+        input [13:0] c;
+        reg   [12:0] majority;
+        begin
+            majority = (a[12:0] & b[12:0]) | (a[12:0] & c[12:0]) | (b[12:0] & c[12:0]);
+            sbm_carry_save = {majority, 1'b0, a ^ b ^ c};
+        end
+    endfunction
 
     // Minus eight times a 4x4 index times a displacement, less its carry
     function [13:0] sbm_lower;

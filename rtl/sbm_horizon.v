@@ -14,7 +14,7 @@ module sbm_horizon (
     // Neighbour lookups
     input  wire         lookup_read,
     input  wire [5:0]   lookup_word,
-    input  wire [6:0]   row_index,
+    input  wire [6:0]   next_row_index,
     output wire [5:0]   row_value,
 
     // Commit writes
@@ -78,7 +78,21 @@ module sbm_horizon (
         end
     endgenerate
 
-    assign row_value = (row_index <= 7'd64) ? rows_q[6 * row_index +: 6] : 6'd0;
+    // Look up the row of the index given a cycle earlier
+    // The index selects among 65 rows, so each value bit gets its own copy of
+    // the registered index, kept apart in synthesis.
+    generate
+        for (i = 0; i < 6; i = i + 1) begin : g_row_value
+            reg [6:0] index_q;
+
+            (* keep *)
+            always @(posedge clk) begin
+                index_q <= next_row_index;
+            end
+
+            assign row_value[i] = (index_q <= 7'd64) ? rows_q[6 * index_q + i] : 1'b0;
+        end
+    endgenerate
 
     // Lookups first, then commit writes, then copy reads
     assign write_grant = write_valid & ~lookup_read;

@@ -3,6 +3,7 @@
 module sbm_linebuf (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire [1:0]   pic_ctu_code,
     input  wire         pic_start,
     input  wire         ctu_start,
@@ -43,8 +44,6 @@ module sbm_linebuf (
     reg  [1:0]   read_bank_d1_q;
     reg          read_half_d1_q;
     reg  [1:0]   read_tag_d1_q;
-    reg  [1:0]   read_bank_d2_q;
-    reg          read_half_d2_q;
     reg  [1:0]   read_tag_d2_q;
     reg  [201:0] bank_data_q [0:3];
 
@@ -183,14 +182,35 @@ module sbm_linebuf (
         read_bank_d1_q <= read_entry[2:1];
         read_half_d1_q <= read_entry[0];
         read_tag_d1_q <= lookup_lb_read ? TAG_NONE : (saved_read ? (saved_second_q ? TAG_SAVED1 : TAG_SAVED0) : TAG_NONE);
-        read_bank_d2_q <= read_bank_d1_q;
-        read_half_d2_q <= read_half_d1_q;
         read_tag_d2_q <= read_d1_q ? read_tag_d1_q : TAG_NONE;
     end
 
-    wire [201:0] selected_bank = bank_data_q[read_bank_d2_q];
+    // Select the entry with one-hot flags over bank and half
+    // The select reaches every entry bit of all four banks, so each group of
+    // entry bits gets its own copy of the flags, kept apart in synthesis.
+    wire [7:0]  read_select_next = 8'd1 << {read_bank_d1_q, read_half_d1_q};
+    wire [31:0] read_select;
 
-    assign lb_rdata = read_half_d2_q ? selected_bank[201:101] : selected_bank[100:0];
+    generate
+        for (c = 0; c < 4; c = c + 1) begin : g_read_select
+            reg [7:0] select_q;
+
+            (* keep *)
+            always @(posedge clk) begin
+                select_q <= read_select_next;
+            end
+
+            assign read_select[8 * c +: 8] = select_q;
+        end
+
+        for (c = 0; c < 101; c = c + 1) begin : g_entry_bit
+            wire [7:0] select = read_select[8 * (c / 26) +: 8];
+            wire [7:0] candidates = {bank_data_q[3][101 + c], bank_data_q[3][c], bank_data_q[2][101 + c], bank_data_q[2][c],
+                                     bank_data_q[1][101 + c], bank_data_q[1][c], bank_data_q[0][101 + c], bank_data_q[0][c]};
+
+            assign lb_rdata[c] = |(select & candidates);
+        end
+    endgenerate
 
     // Save the above-left entry and its owner's first column
     // The copy overwrites both, but the first CU of the new CTU can still read them
@@ -346,10 +366,21 @@ module sbm_linebuf (
             buffer_record_q <= horizon_rdata;
             buffer_index_q <= grant_index_d2_q;
         end
-        if (issue_load) begin
-            issue_record_q <= buffer_record_q;
-            issue_index_q <= buffer_index_q;
-        end
+    end
+
+    // Gate the issue stage, whose load waits on the collect stage
+    wire issue_clk;
+
+    sbm_clock_gate u_issue_gate (
+        .clk         (clk),
+        .enable      (issue_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (issue_clk)
+    );
+
+    always @(posedge issue_clk) begin
+        issue_record_q <= buffer_record_q;
+        issue_index_q <= buffer_index_q;
     end
 
     // Line-buffer entry fields of the issue stage

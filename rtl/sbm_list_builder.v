@@ -132,6 +132,19 @@ module sbm_list_builder (
     wire [7:0] w4 = 8'd1 << (cu_log2w - 3'd2);
     wire [7:0] h4 = 8'd1 << (cu_log2h - 3'd2);
 
+    // Register the CU size for the neighbour beats
+    // The first beat arrives three cycles after cu_start, and the size reaches
+    // the vector engine's point through the beat's offsets.
+    reg [7:0] beat_w4;
+    reg [7:0] beat_h4;
+
+    always @(posedge clk) begin
+        if (cu_start) begin
+            beat_w4 <= w4;
+            beat_h4 <= h4;
+        end
+    end
+
     // Position of each neighbour 4x4 relative to the CU, in 4x4 units
     reg [7:0] rel_x;
     reg [7:0] rel_y;
@@ -142,21 +155,21 @@ module sbm_list_builder (
         case (nb_sel)
             SEL_A0: begin
                 rel_x = 8'hff;
-                rel_y = h4;
+                rel_y = beat_h4;
             end
             SEL_A1: begin
                 rel_x = 8'hff;
-                rel_y = h4 - 8'd1;
+                rel_y = beat_h4 - 8'd1;
             end
             SEL_A2: begin
                 rel_x = 8'hff;
                 rel_y = 8'd0;
             end
             SEL_B0: begin
-                rel_x = w4;
+                rel_x = beat_w4;
             end
             SEL_B1: begin
-                rel_x = w4 - 8'd1;
+                rel_x = beat_w4 - 8'd1;
             end
             SEL_B2: begin
                 rel_x = 8'hff;
@@ -187,13 +200,6 @@ module sbm_list_builder (
     reg         above_done;
     reg         above_found;
 
-    // Take the first affine owner of A0, A1 and of B0, B1, B2
-    // A1 arrives before A0, so an affine A0 replaces an A1 owner already loaded.
-    wire        load_left = (is_a0 | is_a1) & nb_affine;
-    wire        left_final = is_a0 & (nb_affine | left_found);
-    wire        left_final_six = nb_affine ? nb_six : left_six;
-    wire        load_above = (is_b0 | ((is_b1 | is_b2) & ~above_found)) & nb_affine;
-
     reg [107:0] left_cp0;
     reg [107:0] left_cp1;
     reg [7:0]   left_dx;
@@ -220,6 +226,13 @@ module sbm_list_builder (
     reg [3:0]   above_ref0;
     reg [3:0]   above_ref1;
     reg [2:0]   above_bcw;
+
+    // Take the first affine owner of A0, A1 and of B0, B1, B2
+    // A1 arrives before A0, so an affine A0 replaces an A1 owner already loaded.
+    wire        load_left = (is_a0 | is_a1) & nb_affine;
+    wire        left_final = is_a0 & (nb_affine | left_found);
+    wire        left_final_six = nb_affine ? nb_six : left_six;
+    wire        load_above = (is_b0 | ((is_b1 | is_b2) & ~above_found)) & nb_affine;
 
     // Gate the owner registers, whose first two above points may also come from the bottom 4x4s
     wire left_clk;
@@ -439,11 +452,47 @@ module sbm_list_builder (
         end
     end
 
+    // Copy the owner choice and the load for the model registers
+    // Both reach all 216 model bits, so each group of 36 bits gets its own
+    // copy, loaded from the next pending jobs and kept apart in synthesis.
+    wire [6:0] pending_next = (pending_job & ~pick) | queue_job;
+    wire       next_pick_above = pending_next[0] | ((pending_next[3:0] == 4'd0) & (pending_next[6:4] != 3'd0));
+
+    generate
+        for (k = 0; k < 6; k = k + 1) begin : g_model_load
+            reg load_q;
+            reg above_q;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (!rst_n | cu_start) begin
+                    load_q <= 1'b0;
+                    above_q <= 1'b0;
+                end else begin
+                    load_q <= pending_next != 7'd0;
+                    above_q <= next_pick_above;
+                end
+            end
+
+            if (k < 3) begin : g_list0
+                always @(posedge clk) begin
+                    if (load_q) begin
+                        job_model_l0[36 * k +: 36] <= above_q ? above_model_l0[36 * k +: 36] : left_model_l0[36 * k +: 36];
+                    end
+                end
+            end else begin : g_list1
+                always @(posedge clk) begin
+                    if (load_q) begin
+                        job_model_l1[36 * (k - 3) +: 36] <= above_q ? above_model_l1[36 * (k - 3) +: 36] : left_model_l1[36 * (k - 3) +: 36];
+                    end
+                end
+            end
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (pending_job != 7'd0) begin
             job_tag <= {generation, pick_above, pick_corner};
-            job_model_l0 <= pick_above ? above_model_l0 : left_model_l0;
-            job_model_l1 <= pick_above ? above_model_l1 : left_model_l1;
             job_log2w <= pick_log2w;
             job_log2h <= pick_log2h;
             job_six <= pick_above ? (above_six & (pick_vector | ~above_row)) : left_six;
@@ -632,9 +681,25 @@ module sbm_list_builder (
         col_poc <= col_from_l1 ? poc_table_l1[16 * sl_col_ref_idx +: 16] : poc_table_l0[16 * sl_col_ref_idx +: 16];
     end
 
+    // Mark the reference indices that hold the collocated picture
+    // The marks are a cycle behind col_poc and two behind the slice context.
+    // That context changes only at a CTU start, at least three cycles before
+    // the next A1 beat.
+    reg [15:0] col_match_l0;
+    reg [15:0] col_match_l1;
+
+    generate
+        for (k = 0; k < 16; k = k + 1) begin : g_col_match
+            always @(posedge clk) begin
+                col_match_l0[k] <= poc_table_l0[16 * k +: 16] == col_poc;
+                col_match_l1[k] <= poc_table_l1[16 * k +: 16] == col_poc;
+            end
+        end
+    endgenerate
+
     // L0 is tried first, L1 only in B slices
-    wire a1_col_l0 = nb_avail & nb_pred[0] & (poc_table_l0[16 * nb_ref0 +: 16] == col_poc);
-    wire a1_col_l1 = nb_avail & nb_pred[1] & sl_b & (poc_table_l1[16 * nb_ref1 +: 16] == col_poc);
+    wire a1_col_l0 = nb_avail & nb_pred[0] & col_match_l0[nb_ref0];
+    wire a1_col_l1 = nb_avail & nb_pred[1] & sl_b & col_match_l1[nb_ref1];
     wire a1_wait = is_a1 & sbt_enabled & nb_affine_here & (a1_col_l0 | a1_col_l1);
     wire a1_send = is_a1 & sbt_enabled & ~a1_wait;
 
@@ -746,7 +811,7 @@ module sbm_list_builder (
             end
 
             // Queue engine jobs once their owner is in its registers
-            pending_job <= (pending_job & ~pick) | queue_job;
+            pending_job <= pending_next;
             if (inherit_corner_result) begin
                 done_corner <= done_corner | done_bit;
             end
@@ -1295,8 +1360,29 @@ module sbm_list_builder (
     assign rec_cp1 = cand_cp1_q;
 
     // POC distances of the two references, clipped to eight bits
-    wire [15:0] poc_a = list_a ? poc_table_l1[16 * ref_a +: 16] : poc_table_l0[16 * ref_a +: 16];
-    wire [15:0] poc_b = list_b ? poc_table_l1[16 * ref_b +: 16] : poc_table_l0[16 * ref_b +: 16];
+    // Copy the chosen references for the POC lookups
+    // Each index selects among 32 POCs, so each group of four POC bits gets
+    // its own copy of the list and index, kept apart in synthesis.
+    wire [15:0] poc_a;
+    wire [15:0] poc_b;
+
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_poc_select
+            reg [4:0] select_a_q;
+            reg [4:0] select_b_q;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (finish_go) begin
+                    select_a_q <= {next_list_a, next_ref_a};
+                    select_b_q <= {next_list_b, next_ref_b};
+                end
+            end
+
+            assign poc_a[4 * k +: 4] = select_a_q[4] ? poc_table_l1[16 * select_a_q[3:0] + 4 * k +: 4] : poc_table_l0[16 * select_a_q[3:0] + 4 * k +: 4];
+            assign poc_b[4 * k +: 4] = select_b_q[4] ? poc_table_l1[16 * select_b_q[3:0] + 4 * k +: 4] : poc_table_l0[16 * select_b_q[3:0] + 4 * k +: 4];
+        end
+    endgenerate
     wire        lt_a = list_a ? lt_table_l1[ref_a] : lt_table_l0[ref_a];
     wire        lt_b = list_b ? lt_table_l1[ref_b] : lt_table_l0[ref_b];
     wire [15:0] distance_a = pic_poc - poc_a;

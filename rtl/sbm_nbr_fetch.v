@@ -5,8 +5,7 @@ module sbm_nbr_fetch (
     input  wire         rst_n,
 
     // CU issue
-    input  wire         cu_start,
-    input  wire [2:0]   cu_type,
+    input  wire         cu_start_merge,
     input  wire [10:0]  cu_x4,
     input  wire [10:0]  cu_y4,
     input  wire [2:0]   cu_log2w,
@@ -27,7 +26,7 @@ module sbm_nbr_fetch (
     output wire         lookup_read,
     output wire [5:0]   lookup_word,
     input  wire [254:0] horizon_rdata,
-    output wire [6:0]   row_index,
+    output wire [6:0]   next_row_index,
     input  wire [5:0]   row_value,
 
     // Line buffer
@@ -140,8 +139,9 @@ module sbm_nbr_fetch (
     reg [107:0] nb_cp1_q;
 
     integer k;
+    genvar  g;
 
-    wire start = cu_start & (cu_type == 3'd2);
+    wire start = cu_start_merge;
 
     // CU geometry in 4-sample units
     wire [4:0] ctu_mask = (pic_ctu_code == 2'd0) ? 5'd7 : ((pic_ctu_code == 2'd1) ? 5'd15 : 5'd31);
@@ -269,7 +269,15 @@ module sbm_nbr_fetch (
     wire        decide_decoded = decide_inside | (row_value == row_q[decide_index]);
     reg  [2:0]  decide_source;
 
-    assign row_index = diag_q[decide_index] + 7'd32;
+    // Form the row lookup of the next decided neighbour
+    // The horizon registers the index, so it is formed a cycle ahead from the
+    // beat that the decide stage takes next. A CU start decides A1 next, from
+    // the diagonal that is captured in the same cycle.
+    wire [3:0]  next_decide_beat = start ? 4'd0 : read_beat_q;
+    wire [2:0]  next_decide_index = (next_decide_beat <= 4'd6) ? next_decide_beat[2:0] : 3'd0;
+    wire [6:0]  next_decide_diag = start ? cu_diag_a1[6:0] : diag_q[next_decide_index];
+
+    assign next_row_index = next_decide_diag + 7'd32;
 
     always @(*) begin
         if (~decide_neighbour) begin
@@ -300,20 +308,49 @@ module sbm_nbr_fetch (
     end
 
     always @(posedge clk) begin
-        if (start) begin
-            decide_beat_q <= 4'd0;
-        end else begin
-            decide_beat_q <= read_beat_q;
-        end
+        decide_beat_q <= next_decide_beat;
         select_beat_q <= decide_beat_q;
         select_source_q <= decide_source;
         select_pre_q <= ~decide_neighbour | (ok_q[decide_index] & decide_decoded);
     end
 
+    // Copy the source flags for the wide data selects
+    // The control points and vectors take several hundred bits through the
+    // source select, so each group of 36 bits gets its own copy of the flags,
+    // kept apart in synthesis.
+    wire [4:0]   source_flags_next = 5'd1 << decide_source;
+    wire [5:0]   point_bypass;
+    wire [9:0]   vector_flags;
+
+    generate
+        for (g = 0; g < 6; g = g + 1) begin : g_point_source
+            reg bypass_q;
+
+            (* keep *)
+            always @(posedge clk) begin
+                bypass_q <= source_flags_next[SOURCE_BYPASS];
+            end
+
+            assign point_bypass[g] = bypass_q;
+        end
+
+        for (g = 0; g < 2; g = g + 1) begin : g_vector_source
+            reg [4:0] flags_q;
+
+            (* keep *)
+            always @(posedge clk) begin
+                flags_q <= source_flags_next;
+            end
+
+            assign vector_flags[5 * g +: 5] = flags_q;
+        end
+    endgenerate
+
     // Select the data in horizon record or line-buffer entry form
     wire         select_record_form = (select_source_q == SOURCE_HORIZON) | (select_source_q == SOURCE_BYPASS);
-    wire [254:0] record = (select_source_q == SOURCE_BYPASS) ? bypass_record : horizon_rdata;
+    wire [38:0]  record = (select_source_q == SOURCE_BYPASS) ? bypass_record[38:0] : horizon_rdata[38:0];
     wire [100:0] entry = (select_source_q == SOURCE_SAVED0) ? saved0 : ((select_source_q == SOURCE_SAVED1) ? saved1 : lb_rdata);
+    wire [71:0]  entry_vectors_unused = entry[74:3];
     wire [2:0]   select_type = select_record_form ? record[2:0] : entry[2:0];
     wire         select_neighbour = select_beat_q <= 4'd6;
     wire         select_inter = (select_type >= 3'd1) & (select_type <= 3'd4);
@@ -324,6 +361,33 @@ module sbm_nbr_fetch (
     wire [7:0]   entry_dx = entry[93:86] - cu_x4[7:0];
     wire [3:0]   select_sel = select_neighbour ? BEAT_SEL[4 * select_beat_q[2:0] +: 4] : select_beat_q;
     wire         select_last = (select_beat_q == 4'd8) | ((select_beat_q == 4'd6) & ~extra_q);
+
+    // Take control points from the record and vectors from either form
+    wire [107:0] point0_next;
+    wire [107:0] point1_next;
+    wire [35:0]  vector0_next;
+    wire [35:0]  vector1_next;
+
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : g_point
+            assign point0_next[36 * g +: 36] = point_bypass[g] ? bypass_record[39 + 36 * g +: 36] : horizon_rdata[39 + 36 * g +: 36];
+            assign point1_next[36 * g +: 36] = point_bypass[3 + g] ? bypass_record[147 + 36 * g +: 36] : horizon_rdata[147 + 36 * g +: 36];
+        end
+
+        for (g = 0; g < 2; g = g + 1) begin : g_vector
+            wire [4:0]  flags = vector_flags[5 * g +: 5];
+            wire [35:0] from_record = flags[SOURCE_BYPASS] ? bypass_record[39 + 36 * g +: 36] : horizon_rdata[39 + 36 * g +: 36];
+            wire [35:0] from_saved = flags[SOURCE_SAVED0] ? saved0[3 + 36 * g +: 36] : saved1[3 + 36 * g +: 36];
+            wire [35:0] from_entry = (flags[SOURCE_SAVED0] | flags[SOURCE_SAVED1]) ? from_saved : lb_rdata[3 + 36 * g +: 36];
+            wire [35:0] vector = (flags[SOURCE_HORIZON] | flags[SOURCE_BYPASS]) ? from_record : from_entry;
+
+            if (g == 0) begin : g_list0
+                assign vector0_next = vector;
+            end else begin : g_list1
+                assign vector1_next = vector;
+            end
+        end
+    endgenerate
 
     // Note the first available affine neighbour above
     wire         above_candidate = select_valid_q & (select_beat_q >= 4'd2) & (select_beat_q <= 4'd4) & select_avail & (select_type == 3'd2) & ~found_q;
@@ -368,6 +432,38 @@ module sbm_nbr_fetch (
     end
 
     // Output beat, zero apart from the select when unavailable
+    // The control points and vectors are registered as selected and zeroed at
+    // the output by registered flags, because the availability comes late from
+    // the beat's own type and would otherwise reach all 288 bits.
+    wire point_keep_next = select_avail & select_record_form & record_affine;
+    wire vector_keep_next = select_avail & ~(select_record_form & record_affine);
+    wire [5:0] point_keep;
+    wire [1:0] vector_keep;
+
+    generate
+        for (g = 0; g < 6; g = g + 1) begin : g_point_keep
+            reg keep_q;
+
+            (* keep *)
+            always @(posedge clk) begin
+                keep_q <= point_keep_next;
+            end
+
+            assign point_keep[g] = keep_q;
+        end
+
+        for (g = 0; g < 2; g = g + 1) begin : g_vector_keep
+            reg keep_q;
+
+            (* keep *)
+            always @(posedge clk) begin
+                keep_q <= vector_keep_next;
+            end
+
+            assign vector_keep[g] = keep_q;
+        end
+    endgenerate
+
     always @(posedge clk) begin
         if (!rst_n) begin
             nb_valid_q <= 1'b0;
@@ -383,6 +479,10 @@ module sbm_nbr_fetch (
         nb_avail_q <= select_valid_q & select_avail;
         nb_above_q <= select_valid_q & select_avail & ~select_record_form;
         nb_type_q <= select_avail ? select_type : 3'd0;
+        nb_mv0_q <= vector0_next;
+        nb_mv1_q <= vector1_next;
+        nb_cp0_q <= point0_next;
+        nb_cp1_q <= point1_next;
         if (~select_avail) begin
             nb_dx_q <= 8'd0;
             nb_dy_q <= 8'd0;
@@ -394,10 +494,6 @@ module sbm_nbr_fetch (
             nb_bcw_q <= 3'd0;
             nb_fb_q <= 2'd0;
             nb_six_q <= 1'b0;
-            nb_mv0_q <= 36'd0;
-            nb_mv1_q <= 36'd0;
-            nb_cp0_q <= 108'd0;
-            nb_cp1_q <= 108'd0;
         end else if (select_record_form) begin
             nb_dx_q <= {record_dx[6], record_dx};
             nb_dy_q <= {record_dy[6], record_dy};
@@ -409,10 +505,6 @@ module sbm_nbr_fetch (
             nb_bcw_q <= record[35:33];
             nb_fb_q <= record[37:36];
             nb_six_q <= record[38];
-            nb_mv0_q <= record_affine ? 36'd0 : record[74:39];
-            nb_mv1_q <= record_affine ? 36'd0 : record[110:75];
-            nb_cp0_q <= record_affine ? record[146:39] : 108'd0;
-            nb_cp1_q <= record_affine ? record[254:147] : 108'd0;
         end else begin
             nb_dx_q <= entry_dx;
             nb_dy_q <= 8'd0;
@@ -424,10 +516,6 @@ module sbm_nbr_fetch (
             nb_bcw_q <= entry[85:83];
             nb_fb_q <= 2'd0;
             nb_six_q <= entry[100];
-            nb_mv0_q <= entry[38:3];
-            nb_mv1_q <= entry[74:39];
-            nb_cp0_q <= 108'd0;
-            nb_cp1_q <= 108'd0;
         end
     end
 
@@ -449,9 +537,9 @@ module sbm_nbr_fetch (
     assign nb_bcw = nb_bcw_q;
     assign nb_fb = nb_fb_q;
     assign nb_six = nb_six_q;
-    assign nb_mv0 = nb_mv0_q;
-    assign nb_mv1 = nb_mv1_q;
-    assign nb_cp0 = nb_cp0_q;
-    assign nb_cp1 = nb_cp1_q;
+    assign nb_mv0 = nb_mv0_q & {36{vector_keep[0]}};
+    assign nb_mv1 = nb_mv1_q & {36{vector_keep[1]}};
+    assign nb_cp0 = nb_cp0_q & {{36{point_keep[2]}}, {36{point_keep[1]}}, {36{point_keep[0]}}};
+    assign nb_cp1 = nb_cp1_q & {{36{point_keep[5]}}, {36{point_keep[4]}}, {36{point_keep[3]}}};
 
 endmodule

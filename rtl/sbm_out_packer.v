@@ -51,9 +51,12 @@ module sbm_out_packer #(
     endgenerate
 
     // Assemble the beat
+    // A step that ends its beat is known from the step alone, so the held
+    // records and the pushed word are selected without the late take.
     wire         header_push = take && first;
-    wire         beat_push = take && (count != 3'd0) && (last || ({1'b0, slot} + {1'b0, count} == 4'd8));
-    wire         hold_load = take && (count != 3'd0) && !beat_push;
+    wire         beat_ends = (count != 3'd0) && (last || ({1'b0, slot} + {1'b0, count} == 4'd8));
+    wire         beat_push = take && beat_ends;
+    wire         hold_load = take && (count != 3'd0) && !beat_ends;
     wire [663:0] beat;
     reg  [83*HOLD-1:0] held_q;
 
@@ -80,14 +83,14 @@ module sbm_out_packer #(
     );
 
     always @(posedge held_clk) begin
-        held_q <= beat_push ? {83*HOLD{1'b0}} : beat[83*HOLD-1:0];
+        held_q <= beat_ends ? {83*HOLD{1'b0}} : beat[83*HOLD-1:0];
     end
 
     // Two-entry output skid register
     // out_data_q drives the port. skid_data_q takes a beat only while the
     // port holds one, and room tells the lanes that one more beat fits.
     wire         push = header_push || beat_push;
-    wire [665:0] push_word = header_push ? {1'b1, 1'b0, 200'd0, header} : {1'b0, last, beat};
+    wire [665:0] push_word = first ? {1'b1, 1'b0, 200'd0, header} : {1'b0, last, beat};
 
     reg          out_valid_q;
     reg          skid_valid_q;
@@ -103,15 +106,42 @@ module sbm_out_packer #(
     wire out_from_skid = pop && skid_valid_q;
     wire skid_from_push = push && out_valid_q && !pop;
 
+    wire skid_valid_next = skid_from_push || (skid_valid_q && !pop);
+
+    // Keep skid_valid_q apart from its copies below, as a slice flop of its own
+    (* keep *)
     always @(posedge clk) begin
         if (!rst_n) begin
             out_valid_q <= 1'b0;
             skid_valid_q <= 1'b0;
         end else begin
             out_valid_q <= out_from_push || out_from_skid || (out_valid_q && !pop);
-            skid_valid_q <= skid_from_push || (skid_valid_q && !pop);
+            skid_valid_q <= skid_valid_next;
         end
     end
+
+    // Copy the skid state for the port data select
+    // While the skid register is full the port register can only load from it,
+    // so the skid state selects the data and sb_tready only enables the load.
+    // Each group of 32 data bits gets its own copy, kept apart in synthesis.
+    wire [20:0] skid_select;
+
+    generate
+        for (p = 0; p < 21; p = p + 1) begin : g_skid_select
+            reg select_q;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    select_q <= 1'b0;
+                end else begin
+                    select_q <= skid_valid_next;
+                end
+            end
+
+            assign skid_select[p] = select_q;
+        end
+    endgenerate
 
     wire out_clk;
     wire skid_clk;
@@ -131,16 +161,17 @@ module sbm_out_packer #(
     );
 
     always @(posedge out_clk) begin
-        if (out_from_skid) begin
-            out_data_q <= skid_data_q;
-            out_user_q <= skid_user_q;
-            out_last_q <= skid_last_q;
-        end else begin
-            out_data_q <= push_word[663:0];
-            out_user_q <= push_word[665];
-            out_last_q <= push_word[664];
-        end
+        out_user_q <= skid_valid_q ? skid_user_q : push_word[665];
+        out_last_q <= skid_valid_q ? skid_last_q : push_word[664];
     end
+
+    generate
+        for (p = 0; p < 664; p = p + 1) begin : g_out_bit
+            always @(posedge out_clk) begin
+                out_data_q[p] <= skid_select[p / 32] ? skid_data_q[p] : push_word[p];
+            end
+        end
+    endgenerate
 
     always @(posedge skid_clk) begin
         skid_data_q <= push_word[663:0];

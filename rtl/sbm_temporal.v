@@ -210,6 +210,23 @@ module sbm_temporal (
         hit_st_right <= holds_st_right & {bank_loaded[1], bank_loaded[0]};
     end
 
+    // Count the CTU columns of the picture for the right neighbour's check
+    // The picture context changes only at a picture start, at least two cycles
+    // before the next CTU start, so the count comes from registers. The sample
+    // position of a 128x128 CTU column wraps in 14 bits, so that column is
+    // compared modulo 128.
+    reg [9:0] column_limit;
+    reg       column_wrap;
+
+    always @(posedge clk) begin
+        case (pic_ctu_code)
+            2'd0: column_limit <= {1'b0, pic_w4[11:3]} + {9'd0, pic_w4[2:0] != 3'd0};
+            2'd1: column_limit <= {2'd0, pic_w4[11:4]} + {9'd0, pic_w4[3:0] != 4'd0};
+            default: column_limit <= {3'd0, pic_w4[11:5]} + {9'd0, pic_w4[4:0] != 5'd0};
+        endcase
+        column_wrap <= pic_ctu_code == 2'd2;
+    end
+
     // Fields expected on col_
 
     reg [18:0] expect_entry [0:3];
@@ -223,8 +240,8 @@ module sbm_temporal (
 
     // Skip the CTU's own field when the previous CTU start already asked for it as its right neighbour
     wire        already_held = held_valid & (held_col == ctu_col) & (held_row == ctu_row) & (held_parity == pic_parity);
-    wire [13:0] right_x = {6'd0, ctu_col_next} << ctu_shift;
-    wire        right_inside = right_x < {pic_w4, 2'd0};
+    wire [7:0]  right_column = column_wrap ? {1'b0, ctu_col_next[6:0]} : ctu_col_next;
+    wire        right_inside = {2'd0, right_column} < column_limit;
     wire        push_cur = ctu_start & pic_temporal & ~already_held;
     wire        push_right = ctu_start & pic_temporal & right_inside;
     wire [18:0] cur_field = {pic_parity, pic_ctu_code, ctu_row, ctu_col};
@@ -449,11 +466,13 @@ module sbm_temporal (
     reg        r6_last;
     reg [1:0]  r6_found;
     reg        out_valid;
+    reg        spare_valid;
 
-    // Stall the pipeline only when a stream beat in the last stage finds the output still held
+    // Stall the pipeline only when a stream beat in the last stage finds both output entries full
     // A waiting beat of an 8x8 SbTMVP CU then holds up none of the next CU's lookups.
-    wire out_held = out_valid & ~sbt_ready;
-    wire advance = ~(out_held & r6_valid & (r6_kind == KIND_STREAM));
+    // The stall comes from flops, so sbt_ready, which arrives late from commit
+    // and the evaluation side, steers only the two output entries.
+    wire advance = ~(spare_valid & r6_valid & (r6_kind == KIND_STREAM));
 
     assign reading_now = {r1_valid & r1_bank, r1_valid & ~r1_bank};
 
@@ -833,7 +852,6 @@ module sbm_temporal (
             r4_valid <= 1'b0;
             r5_valid <= 1'b0;
             r6_valid <= 1'b0;
-            out_valid <= 1'b0;
         end else if (advance) begin
             r1_valid <= grant;
             r2_valid <= r1_valid;
@@ -841,7 +859,6 @@ module sbm_temporal (
             r4_valid <= r3_valid;
             r5_valid <= r4_valid;
             r6_valid <= r5_valid;
-            out_valid <= out_held | (r6_valid & (r6_kind == KIND_STREAM));
         end
     end
 
@@ -880,18 +897,72 @@ module sbm_temporal (
     reg [1:0]  out_pred;
     reg [35:0] out_mv0;
     reg [35:0] out_mv1;
+    reg        spare_last;
+    reg [1:0]  spare_pred;
+    reg [35:0] spare_mv0;
+    reg [35:0] spare_mv1;
     reg [1:0]  centre_hold_pred;
     reg [35:0] centre_hold_mv0;
     reg [35:0] centre_hold_mv1;
 
     // A subblock with no motion of its own takes the centre's
-    always @(posedge pipe_clk) begin
-        if (r6_stream) begin
-            out_last <= r6_last;
-            out_pred <= (r6_found != 2'd0) ? r6_found : centre_hold_pred;
-            out_mv0 <= (r6_found != 2'd0) ? result0 : centre_hold_mv0;
-            out_mv1 <= (r6_found != 2'd0) ? result1 : centre_hold_mv1;
+    wire        beat_own = r6_found != 2'd0;
+    wire [1:0]  beat_pred = beat_own ? r6_found : centre_hold_pred;
+    wire [35:0] beat_mv0 = beat_own ? result0 : centre_hold_mv0;
+    wire [35:0] beat_mv1 = beat_own ? result1 : centre_hold_mv1;
+
+    // Two-entry stream output
+    // out_* drives the sbt stream, and the spare entry takes a beat that
+    // leaves the pipeline while the stream holds one. While the spare entry is
+    // full the output entry can only load from it, so its state selects the
+    // data.
+    wire push = advance & r6_stream;
+    wire pop = out_valid & sbt_ready;
+    wire out_load = (push & (~out_valid | pop)) | (pop & spare_valid);
+    wire spare_load = push & out_valid & ~pop;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            out_valid <= 1'b0;
+            spare_valid <= 1'b0;
+        end else begin
+            out_valid <= push | spare_valid | (out_valid & ~pop);
+            spare_valid <= spare_load | (spare_valid & ~pop);
         end
+    end
+
+    wire out_clk;
+    wire spare_clk;
+
+    sbm_clock_gate u_out_gate (
+        .clk         (clk),
+        .enable      (out_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (out_clk)
+    );
+
+    sbm_clock_gate u_spare_gate (
+        .clk         (clk),
+        .enable      (spare_load | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (spare_clk)
+    );
+
+    always @(posedge out_clk) begin
+        out_last <= spare_valid ? spare_last : r6_last;
+        out_pred <= spare_valid ? spare_pred : beat_pred;
+        out_mv0 <= spare_valid ? spare_mv0 : beat_mv0;
+        out_mv1 <= spare_valid ? spare_mv1 : beat_mv1;
+    end
+
+    always @(posedge spare_clk) begin
+        spare_last <= r6_last;
+        spare_pred <= beat_pred;
+        spare_mv0 <= beat_mv0;
+        spare_mv1 <= beat_mv1;
+    end
+
+    always @(posedge pipe_clk) begin
         if (r6_centre) begin
             centre_hold_pred <= r6_found;
             centre_hold_mv0 <= result0;
@@ -900,11 +971,25 @@ module sbm_temporal (
     end
 
     // Give the centre vectors of the latest lookup once no centre lookup is in flight
-    wire centre_in_pipe = (r1_valid & (r1_kind == KIND_CENTRE)) | (r2_valid & (r2_kind == KIND_CENTRE)) |
-                          (r3_valid & (r3_kind == KIND_CENTRE)) | (r4_valid & (r4_kind == KIND_CENTRE)) |
-                          (r5_valid & (r5_kind == KIND_CENTRE)) | r6_centre;
+    // The list builder's record waits on this, and the record reaches the issue
+    // and the bypass registers of other units, so the state is followed a
+    // cycle ahead and centre_idle comes from a flop.
+    wire centre_in_stages = (r1_valid & (r1_kind == KIND_CENTRE)) | (r2_valid & (r2_kind == KIND_CENTRE)) |
+                            (r3_valid & (r3_kind == KIND_CENTRE)) | (r4_valid & (r4_kind == KIND_CENTRE)) |
+                            (r5_valid & (r5_kind == KIND_CENTRE));
+    wire centre_in_pipe_next = advance ? (grant_centre | centre_in_stages) : (centre_in_stages | r6_centre);
+    wire centre_busy_next = temp_mv_valid | centre_clip | (centre_a_valid & ~centre_clip) | (centre_req_valid & ~grant_centre) | centre_in_pipe_next;
+    reg  centre_busy_q;
 
-    assign centre_idle = ~(centre_a_valid | centre_req_valid | centre_in_pipe);
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            centre_busy_q <= 1'b0;
+        end else begin
+            centre_busy_q <= centre_busy_next;
+        end
+    end
+
+    assign centre_idle = ~centre_busy_q;
     assign centre_mv0 = centre_hold_mv0;
     assign centre_mv1 = centre_hold_mv1;
 

@@ -106,15 +106,45 @@ module sbm_tmv_packer #(
     wire out_from_spare = pop && spare_valid_q;
     wire spare_from_push = push && out_valid_q && !pop;
 
+    wire spare_valid_next = spare_from_push || (spare_valid_q && !pop);
+
+    // Keep spare_valid_q apart from its copies below, as room comes from it
+    (* keep *)
     always @(posedge clk) begin
         if (!rst_n) begin
             out_valid_q <= 1'b0;
             spare_valid_q <= 1'b0;
         end else begin
             out_valid_q <= out_from_push || out_from_spare || (out_valid_q && !pop);
-            spare_valid_q <= spare_from_push || (spare_valid_q && !pop);
+            spare_valid_q <= spare_valid_next;
         end
     end
+
+    // Copy the spare state for the port data select
+    // While the spare register is full the port register can only load from
+    // it, so the spare state selects the data and tmv_tready only enables the
+    // load. Each group of 32 data bits gets its own copy, kept apart in
+    // synthesis.
+    wire [2:0] spare_select;
+
+    genvar g;
+
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : g_spare_select
+            reg select_q;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    select_q <= 1'b0;
+                end else begin
+                    select_q <= spare_valid_next;
+                end
+            end
+
+            assign spare_select[g] = select_q;
+        end
+    endgenerate
 
     wire out_clk;
     wire spare_clk;
@@ -134,8 +164,10 @@ module sbm_tmv_packer #(
     );
 
     always @(posedge out_clk) begin
-        tmv_data_q <= out_from_spare ? spare_data_q : entry_q;
-        tmv_last_q <= out_from_spare ? spare_last_q : entry_last_q;
+        tmv_data_q[31:0] <= spare_select[0] ? spare_data_q[31:0] : entry_q[31:0];
+        tmv_data_q[63:32] <= spare_select[1] ? spare_data_q[63:32] : entry_q[63:32];
+        tmv_data_q[85:64] <= spare_select[2] ? spare_data_q[85:64] : entry_q[85:64];
+        tmv_last_q <= spare_valid_q ? spare_last_q : entry_last_q;
     end
 
     always @(posedge spare_clk) begin

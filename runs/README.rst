@@ -53,3 +53,12 @@ specification's uncertainty, on estimated parasitics before routing.
      - not run
      - 34,538 with macros (150,330 cells)
      - ``002-first-placement.rst``
+   * - 5
+     - placement, after the RTL timing changes
+     - -11.8
+     - -0.057
+     - -13.0 at FF
+     - not run
+     - not run
+     - 34,238 with macros (147,269 cells)
+     - ``003-timing-rtl.rst``
