@@ -171,8 +171,8 @@ Runs
      - ``affine128_cycles``
      - R13
    * - ``+test=directed``
-     - ``directed``: sixteen pictures, 10% input gaps, outputs ready 75% of
-       cycles
+     - ``directed``: seventeen pictures, 10% input gaps, outputs ready 75%
+       of cycles
      - B2 and staircase corners at CTU edges and across CTU rows (pictures 1,
        8 and 10), BcwIdx and PROF off by fallback (2), the DMVR mark (3), GPM
        neighbours and temporal entries (4), the subpicture right edge set and
@@ -184,8 +184,10 @@ Runs
        held back by the line-buffer copy while the next record waits, then
        read as A2 (14), a slice that starts mid-row, so that its first CTU
        has neither a left nor an above CTU (15), every GPM partition index
-       at five CU shapes (16)
-     - R1, R2, R3, R4, R5, R9, R12
+       at five CU shapes (16), every reference index of both lists in both
+       slice banks, with POCs on both sides of zero so that consecutive CUs'
+       16-bit reference POCs differ in their upper bits (17)
+     - R1, R2, R3, R4, R5, R6, R9, R12
    * - ``+test=random32``, ``random64``, ``random128``
      - random multi-type-tree partitions and CU types at each CTU size, three
        slices on banks 0, 1 and 0, out-of-range merge indices, same traffic as
@@ -336,11 +338,39 @@ because the specification does not say whether commands dropped after a core
 reset set error bits. The scan ports are held low in every run.
 
 Latency is measured but never checked, because the specification gives no
-exact cycle counts. A change that only lets a CU's record leave before its
-last neighbour beat, and so moves its output beats earlier, is not seen.
+exact cycle counts. A change that only moves output beats in time is therefore
+not seen. The mutants check draws one such change, which lets a subblock merge
+CU's record leave before the CU's last neighbour beat has arrived. The
+record's fields are fixed when the list builder finishes the CU, and the next
+CU still issues only once neighbour fetch is idle. A beat that arrives after
+the record has left is ignored, and an engine result of the old CU carries the
+old generation tag and is dropped. Only the cycle in which the record leaves
+can change.
+
+It also draws three changes that no input can make visible at the ports. They
+are described here so that you do not try to write tests for them.
+
+The vector compression (``sbm_mv_compress``) searches for the leading bit of
+the magnitude only to choose between two forms of the code. A leading bit
+below position 5 selects the short form, and the rounded form is taken
+otherwise. Inverting the test of bit 4 in that search changes the result only
+when no bit above 4 is set, and then the result is below 5 either way, so the
+code never changes.
+
+The list builder registers a record's reference indices when it finishes a CU,
+and the record may leave some cycles later. Loading that register in every
+cycle instead gives the same record, because nothing behind it changes in
+between. The CU's command and motion beats change only when the next CU
+issues, which waits for the record. An entry is chosen only once it is
+settled, and no later beat or temporal answer of the CU writes its fields
+again. A slice copy takes effect only after the record has left.
 
 The line-buffer copy keeps separate result registers for even and odd entries.
-An even entry could only take the next odd entry's results if the previous
-word waited six cycles in a row for its line-buffer write. Once the saved
-above-left entries are read, lookups hold the line-buffer port for at most
-four cycles in a row, so no run reaches that case.
+An even entry could only take the next odd entry's results if the pair of
+entries before it waited five cycles in a row for its line-buffer write. A
+pair waits only for line-buffer reads and, after a CTU start, for the two reads
+of the saved above-left entries. Those two reads end within nine cycles of the
+CTU start, while the copy, which starts with it, needs at least twelve cycles
+for its first two horizon reads and their conversion. Lookups read at most
+four entries in a row (B0, B1, B2 and B3 of a CU at the top of its CTU) and
+then leave the port free for a cycle. No input reaches that case.

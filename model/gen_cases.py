@@ -870,6 +870,69 @@ def directed_gpm_sweep(case):
     return picture
 
 
+def full_slice(poc, poc_offsets, long_term, col_from_l0, col_ref_idx):
+    """A B slice of fifteen entries a list, given as offsets from the picture's POC."""
+    params = SliceParams()
+    params.b = 1
+    params.num_ref = [15, 15]
+    for lx in (0, 1):
+        for k, offset in enumerate(poc_offsets[lx]):
+            params.poc[lx][k] = (poc + offset) & 0xFFFF
+    for lx, k in long_term:
+        params.long_term[lx][k] = 1
+    params.no_backward = 0
+    params.col_from_l0 = col_from_l0
+    params.col_ref_idx = col_ref_idx
+    return params
+
+
+def directed_poc_wrap(case):
+    # Every reference index of both lists and both banks, with POCs on both sides of zero
+    # Neighbouring indices alternate between POCs above and below zero, so that the 16-bit
+    # POCs of consecutive CUs' references differ in their upper bits.
+    first = full_slice(
+        3,
+        [[-1, -4, -2, -5, -3, -6, 1, -7, 2, -8, 3, -9, 5, -11, 9],
+         [1, -4, 2, -5, 3, -6, 5, -7, 7, -9, 9, -11, 13, -15, 17]],
+        [(0, 11), (1, 13)], 0, 7)
+    second = full_slice(
+        3,
+        [[-4, -1, -5, -2, -6, -3, -7, 1, -8, 2, -9, 3, -10, 4, -11],
+         [2, -5, 1, -4, 3, -6, 4, -7, 6, -8, 8, -10, 10, -12, 12]],
+        [(0, 9), (1, 12)], 1, 12)
+    picture = case.picture(128, 32, 32, poc=3, slices=[(0, 0, first), (2, 1, second)])
+    count = [0]
+    used = set()
+
+    # Each bank's two CTUs take twenty reference pairs
+    def refs(lists):
+        n = count[0]
+        count[0] += 1
+        pair = [(14 - n) % 15, n % 15]
+        for lx, ref in zip(lists, pair):
+            used.add((n // 20, lx, ref))
+        return pair
+
+    def regular():
+        return {"type": "regular", "pred": 3, "refs": refs([0, 1])}
+
+    def gpm():
+        lists = [count[0] & 1, 1]
+        return {"type": "gpm", "lists": lists, "refs": refs(lists)}
+
+    def amvp():
+        return {"type": "amvp", "pred": 3, "refs": refs([0, 1])}
+
+    for col in range(4):
+        leaves = ("Q", [("Q", [regular(), regular(), gpm(), regular()]), amvp(),
+                        ("Q", ["sbm", regular(), regular(), "sbm"]),
+                        ("Q", [regular(), gpm(), "sbm", regular()])])
+        picture.run_ctu(col, 0, list(tree_leaves(leaves, 32 * col, 0, 32, 32)))
+    assert count[0] == 40 and len(used) == 60, "a reference index of the POC picture goes unused"
+    picture.finish()
+    return picture
+
+
 def case_directed():
     case = Case("directed", 1003)
     case.global_motion = (-20, 12)
@@ -891,6 +954,7 @@ def case_directed():
     directed_copy_hold(case)
     directed_slice_edge(case)
     directed_gpm_sweep(case)
+    directed_poc_wrap(case)
     return case
 
 
