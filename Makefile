@@ -42,13 +42,18 @@ ci-flow: $(FLOW_DIR)/4_1_global.odb
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.odb -j $(THREADS) --out $(BUILD)/signoff/early_place
 
-# Every stage that exists, then the whole sign-off run
-# The clock tree, routing and GDS stages are not written yet, so the run
-# fails on the missing routed database; signoff/pending lists each item.
-signoff: $(FLOW_DIR)/4_place.odb
-	DB=$(FLOW_DIR)/4_place.odb $(OPENROAD_BATCH) scripts/check_floorplan.tcl
-	DB=$(FLOW_DIR)/4_place.odb $(OPENROAD_BATCH) scripts/check_slices.tcl
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/sbm
+# Every stage to GDS, the own checks and the whole sign-off run
+# The own checks run first and each prints its verdict. The sign-off run
+# then gives the last word, and the target fails if any verdict failed.
+signoff: $(FLOW_DIR)/final.gds
+	status=0; \
+	DB=$(FLOW_DIR)/final.odb $(OPENROAD_BATCH) scripts/check_floorplan.tcl || status=1; \
+	DB=$(FLOW_DIR)/final.odb $(OPENROAD_BATCH) scripts/check_slices.tcl || status=1; \
+	DB=$(FLOW_DIR)/final.odb $(OPENROAD_BATCH) scripts/report_design.tcl || status=1; \
+	DB=$(FLOW_DIR)/final.odb SPEF_SLOW=$(FLOW_DIR)/final.spef SPEF_FAST=$(FLOW_DIR)/final.spef \
+		$(OPENROAD_BATCH) scripts/report_clock.tcl || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/sbm || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

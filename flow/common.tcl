@@ -1,6 +1,9 @@
 # Shared flow settings
 
 set flow_dir build/flow
+if {[info exists ::env(FLOW_DIR)]} {
+    set flow_dir $::env(FLOW_DIR)
+}
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set library_dir $platform_dir/lib/NLDM
 set macro_masters {fakeram7_256x256 fakeram7_64x256 fakeram_256x64}
@@ -33,11 +36,17 @@ proc read_libraries {} {
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
 
 # Read a stage's database and its constraints
-proc load_stage {odb sdc} {
+# Once the clock tree is built, clocks are propagated and the port budgets
+# count from the registers' mean clock arrival.
+proc load_stage {odb sdc {tree_built 0}} {
     global dont_use_cells
     read_libraries
     read_db $odb
+    set ::clock_tree_built $tree_built
     read_constraints $sdc
+    if {$tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     set_dont_use $dont_use_cells
     set_wire_parasitics
 }

@@ -2,8 +2,30 @@
 
 FLOW_DIR := build/flow
 FLOW_THREADS ?= 4
+ROUTE_THREADS ?= 12
 FLOW_RUN := bash -o pipefail -c
 OPENROAD_BATCH := openroad -threads $(FLOW_THREADS) -no_init -exit
+
+# Content stamps
+# Each stage depends on a stamp of its sources, which is rewritten only when
+# their content changes. A fresh checkout, with new file dates, then redoes
+# only the stages whose sources differ from the ones the build was made from.
+STAMP_DIR := $(FLOW_DIR)/stamps
+FORCE:
+$(STAMP_DIR)/%.stamp: FORCE
+	@scripts/stamp.sh $@ $(STAGE_SOURCES_$*)
+
+STAGE_SOURCES_synth := $(sort $(wildcard rtl/*.v)) flow/config.mk flow/sbm_func.sdc
+STAGE_SOURCES_floorplan := flow/floorplan.tcl flow/scan.tcl flow/common.tcl flow/sbm_func.sdc
+STAGE_SOURCES_pdn := flow/pdn.tcl flow/common.tcl
+STAGE_SOURCES_global := flow/place_global.tcl flow/slices.tcl flow/scan.tcl flow/common.tcl flow/sbm_func.sdc
+STAGE_SOURCES_place := flow/place.tcl flow/common.tcl flow/sbm_func.sdc
+STAGE_SOURCES_cts := flow/cts.tcl flow/common.tcl flow/sbm_func.sdc
+STAGE_SOURCES_branch := flow/cts_branch.tcl flow/common.tcl flow/sbm_func.sdc
+STAGE_SOURCES_grt := flow/global_route.tcl flow/common.tcl flow/sbm_func.sdc
+STAGE_SOURCES_route := flow/detail_route.tcl flow/common.tcl flow/sbm_func.sdc
+STAGE_SOURCES_final := flow/finish.tcl flow/common.tcl flow/sbm_func.sdc
+STAGE_SOURCES_gds := flow/gds.sh
 
 # Synthesis through ORFS
 # The platform overwrites DONT_USE_CELLS, so it is given on the command line.
@@ -12,7 +34,7 @@ ORFS_WORK := $(CURDIR)/$(FLOW_DIR)/orfs
 ORFS_NETLIST := $(ORFS_WORK)/results/asap7/sbm/base/1_2_yosys.v
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-$(FLOW_DIR)/1_synth.v: $(wildcard rtl/*.v) flow/config.mk flow/sbm_func.sdc
+$(FLOW_DIR)/1_synth.v: $(STAMP_DIR)/synth.stamp
 	@mkdir -p $(FLOW_DIR)
 	$(FLOW_RUN) '$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
 		NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(ORFS_NETLIST) 2>&1 | tee $(FLOW_DIR)/1_synth.log'
@@ -20,28 +42,52 @@ $(FLOW_DIR)/1_synth.v: $(wildcard rtl/*.v) flow/config.mk flow/sbm_func.sdc
 	grep -A4 "Chip area for top module" $(ORFS_WORK)/reports/asap7/sbm/base/synth_stat.txt
 
 # Floorplan, grid and placement, each saving its database
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/scan.tcl flow/common.tcl flow/sbm_func.sdc
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/1_synth.v $(STAMP_DIR)/floorplan.stamp
 	$(FLOW_RUN) '$(OPENROAD_BATCH) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/2_floorplan.log'
 
-$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl flow/common.tcl
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_floorplan.odb $(STAMP_DIR)/pdn.stamp
 	$(FLOW_RUN) '$(OPENROAD_BATCH) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/3_pdn.log'
 
-$(FLOW_DIR)/4_1_global.odb: $(FLOW_DIR)/3_pdn.odb flow/place_global.tcl flow/slices.tcl flow/scan.tcl flow/common.tcl flow/sbm_func.sdc
+$(FLOW_DIR)/4_1_global.odb: $(FLOW_DIR)/3_pdn.odb $(STAMP_DIR)/global.stamp
 	$(FLOW_RUN) '$(OPENROAD_BATCH) flow/place_global.tcl 2>&1 | tee $(FLOW_DIR)/4_1_global.log'
 
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_1_global.odb flow/place.tcl flow/common.tcl flow/sbm_func.sdc
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_1_global.odb $(STAMP_DIR)/place.stamp
 	$(FLOW_RUN) '$(OPENROAD_BATCH) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/4_place.log'
+
+# Clock trees, routing and the final database
+$(FLOW_DIR)/5_1_tree.odb: $(FLOW_DIR)/4_place.odb $(STAMP_DIR)/cts.stamp
+	$(FLOW_RUN) '$(OPENROAD_BATCH) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/5_1_tree.log'
+
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_1_tree.odb $(STAMP_DIR)/branch.stamp
+	$(FLOW_RUN) '$(OPENROAD_BATCH) flow/cts_branch.tcl 2>&1 | tee $(FLOW_DIR)/5_cts.log'
+
+$(FLOW_DIR)/6_1_global_route.odb: $(FLOW_DIR)/5_cts.odb $(STAMP_DIR)/grt.stamp
+	$(FLOW_RUN) '$(OPENROAD_BATCH) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/6_1_global_route.log'
+
+$(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_1_global_route.odb $(STAMP_DIR)/route.stamp
+	$(FLOW_RUN) 'openroad -threads $(ROUTE_THREADS) -no_init -exit flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/6_2_route.log'
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/6_2_route.odb $(STAMP_DIR)/final.stamp
+	$(FLOW_RUN) '$(OPENROAD_BATCH) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/final.log'
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(STAMP_DIR)/gds.stamp
+	$(FLOW_RUN) 'FLOW_DIR=$(FLOW_DIR) flow/gds.sh 2>&1 | tee $(FLOW_DIR)/gds.log'
 
 # Picture of the placed block
 $(FLOW_DIR)/4_place.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_BATCH) flow/picture.tcl
 
-.PHONY: flow-synth flow-floorplan flow-pdn flow-global flow-place flow-picture flow-check flow-modes
+.PHONY: FORCE flow-synth flow-floorplan flow-pdn flow-global flow-place flow-cts flow-grt flow-route flow-final flow-gds flow-picture flow-check flow-modes
 flow-synth: $(FLOW_DIR)/1_synth.v
 flow-floorplan: $(FLOW_DIR)/2_floorplan.odb
 flow-pdn: $(FLOW_DIR)/3_pdn.odb
 flow-global: $(FLOW_DIR)/4_1_global.odb
 flow-place: $(FLOW_DIR)/4_place.odb
+flow-cts: $(FLOW_DIR)/5_cts.odb
+flow-grt: $(FLOW_DIR)/6_1_global_route.odb
+flow-route: $(FLOW_DIR)/6_2_route.odb
+flow-final: $(FLOW_DIR)/final.odb
+flow-gds: $(FLOW_DIR)/final.gds
 flow-picture: $(FLOW_DIR)/4_place.png
 
 # Hold the placed block to the floorplan, scan and slice targets
@@ -53,3 +99,34 @@ flow-check: $(FLOW_DIR)/4_place.odb
 flow-modes: $(FLOW_DIR)/4_place.odb
 	SDC=flow/sbm_func.sdc $(OPENROAD_BATCH) flow/check_mode.tcl
 	SDC=flow/sbm_scan.sdc $(OPENROAD_BATCH) flow/check_mode.tcl
+
+# Hand-off views
+# Each timing view is written in an OpenROAD session of its own corner.
+VIEWS_DIR := build/views
+VIEW_SOURCES := $(FLOW_DIR)/final.odb flow/views.tcl flow/common.tcl
+VIEW_RUN = mkdir -p $(VIEWS_DIR) && $(FLOW_RUN) 'VIEW=$(1) CORNER=$(2) $(OPENROAD_BATCH) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$(1)$(if $(2),_$(2)).log'
+
+$(VIEWS_DIR)/sbm.gds: $(FLOW_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR) && cp $< $@
+$(VIEWS_DIR)/sbm.lef: $(VIEW_SOURCES)
+	$(call VIEW_RUN,lef,)
+$(VIEWS_DIR)/sbm.v: $(VIEW_SOURCES)
+	$(call VIEW_RUN,netlist,)
+$(VIEWS_DIR)/sbm_ss.spef: $(VIEW_SOURCES)
+	$(call VIEW_RUN,spef,slow)
+$(VIEWS_DIR)/sbm_tt.spef: $(VIEW_SOURCES)
+	$(call VIEW_RUN,spef,typical)
+$(VIEWS_DIR)/sbm_ff.spef: $(VIEW_SOURCES)
+	$(call VIEW_RUN,spef,fast)
+$(VIEWS_DIR)/sbm_ss.lib: $(VIEWS_DIR)/sbm_ss.spef $(VIEW_SOURCES) flow/sbm_func.sdc
+	$(call VIEW_RUN,lib,slow)
+$(VIEWS_DIR)/sbm_tt.lib: $(VIEWS_DIR)/sbm_tt.spef $(VIEW_SOURCES) flow/sbm_func.sdc
+	$(call VIEW_RUN,lib,typical)
+$(VIEWS_DIR)/sbm_ff.lib: $(VIEWS_DIR)/sbm_ff.spef $(VIEW_SOURCES) flow/sbm_func.sdc
+	$(call VIEW_RUN,lib,fast)
+$(VIEWS_DIR)/sbm.sdc: $(VIEWS_DIR)/sbm_ss.spef $(VIEWS_DIR)/sbm_ff.spef $(VIEW_SOURCES) flow/sbm_func.sdc
+	$(call VIEW_RUN,sdc,)
+
+.PHONY: views
+views: $(VIEWS_DIR)/sbm.gds $(VIEWS_DIR)/sbm.lef $(VIEWS_DIR)/sbm.v $(VIEWS_DIR)/sbm_ss.lib $(VIEWS_DIR)/sbm_tt.lib \
+	$(VIEWS_DIR)/sbm_ff.lib $(VIEWS_DIR)/sbm.sdc

@@ -62,3 +62,12 @@ specification's uncertainty, on estimated parasitics before routing.
      - not run
      - 34,238 with macros (147,269 cells)
      - ``003-timing-rtl.rst``
+   * - 6
+     - clock trees, after repair
+     - +3.6
+     - 0.0
+     - +4.8 at FF (9,558 hold buffers)
+     - not run
+     - not run
+     - 35,586 with macros (159,137 cells)
+     - ``004-clock-tree.rst``

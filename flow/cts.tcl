@@ -1,0 +1,29 @@
+# Clock trees
+
+source flow/common.tcl
+load_stage $flow_dir/4_place.odb flow/sbm_func.sdc
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the tree
+# The tree builder puts macros on a tree of their own that runs well ahead
+# of the registers. The SRAMs get a measured early branch instead, below.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] < 0} continue
+    [$inst findITerm clk] disconnect
+    lappend srams $inst
+}
+puts "cts: [llength $srams] SRAM clock pins taken off the tree"
+
+# Build both trees
+# Clock wires are estimated on M5. Leaf clusters stay small so that the
+# registers' clock slew stays near 40 ps at the typical corner.
+set_wire_rc -clock -layer M5
+repair_clock_inverters
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 40 \
+    -repair_clock_nets
+set_propagated_clock [all_clocks]
+detailed_placement
+save_stage 5_1_tree
+

@@ -1,0 +1,25 @@
+# Final database and views
+
+source flow/common.tcl
+load_stage $flow_dir/6_2_route.odb flow/sbm_func.sdc 1
+
+# Connect every supply pin
+global_connect
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Write the database, the DEF and the netlist
+write_db $flow_dir/final.odb
+write_def $flow_dir/final.def
+write_verilog -remove_cells [find_physical_only_masters] $flow_dir/final.v
+
+# Extract and report
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_dir/final.spef
+read_spef -corner slow $flow_dir/final.spef
+read_spef -corner fast $flow_dir/final.spef
+check_constraints
+report_clock_skew
+report_stage final
