@@ -5,7 +5,7 @@ BUILD ?= build
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/sbm.toml
 
-.PHONY: all test cases model-check lint bench ci-flow early signoff clean
+.PHONY: all test cases model-check lint bench ci-flow early signoff clean scan-sim four-state-sim sim-selftest
 
 all: test
 
@@ -42,6 +42,20 @@ ci-flow: $(FLOW_DIR)/4_1_global.odb
 early: $(FLOW_DIR)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/4_place.odb -j $(THREADS) --out $(BUILD)/signoff/early_place
 
+# Own gate-level checks on the final netlist
+NETLIST ?= $(FLOW_DIR)/final.v
+
+scan-sim: $(NETLIST)
+	python3 scripts/scan_shift_sim.py $(NETLIST)
+
+four-state-sim: $(NETLIST)
+	python3 scripts/four_state_sim.py $(NETLIST)
+
+# Broken copies of the netlist that each check must fail on
+sim-selftest: $(NETLIST)
+	python3 scripts/scan_shift_sim_selftest.py $(NETLIST)
+	python3 scripts/four_state_sim_selftest.py $(NETLIST)
+
 # Every stage to GDS, the own checks and the whole sign-off run
 # The own checks run first and each prints its verdict. The sign-off run
 # then gives the last word, and the target fails if any verdict failed.
@@ -52,6 +66,8 @@ signoff: $(FLOW_DIR)/final.gds
 	DB=$(FLOW_DIR)/final.odb $(OPENROAD_BATCH) scripts/report_design.tcl || status=1; \
 	DB=$(FLOW_DIR)/final.odb SPEF_SLOW=$(FLOW_DIR)/final.spef SPEF_FAST=$(FLOW_DIR)/final.spef \
 		$(OPENROAD_BATCH) scripts/report_clock.tcl || status=1; \
+	python3 scripts/four_state_sim.py $(FLOW_DIR)/final.v || status=1; \
+	python3 scripts/scan_shift_sim.py $(FLOW_DIR)/final.v || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/sbm || status=1; \
 	exit $$status
 

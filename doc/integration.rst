@@ -8,7 +8,7 @@ the floorplan and clocking in the specification.
 Views
 -----
 
-``make handoff`` writes the views from the routed block into ``build/handoff``.
+``make views`` writes the views from the routed block into ``build/views``.
 
 .. list-table::
    :header-rows: 1
@@ -24,9 +24,10 @@ Views
    * - final netlist
      - ``sbm.v``
    * - parasitics, one file a corner
-     - ``sbm_ss.spef``, ``sbm_ff.spef``
+     - ``sbm_ss.spef``, ``sbm_tt.spef``, ``sbm_ff.spef``
    * - constraints
-     - ``sbm_func.sdc``, ``sbm_scan.sdc``
+     - ``sbm.sdc`` (functional mode, written on the routed block),
+       ``flow/sbm_scan.sdc``
    * - slice placement script
      - ``flow/slices.tcl``
 
@@ -35,6 +36,14 @@ because with several corners loaded the fast view would carry the slow
 clock-to-output delays. The views are written from constraints without the
 driving cells of the block's ports, so that the top does not count a driver
 twice.
+
+The timing models carry neither the block's clock uncertainty nor its
+derates. Apply your own on-chip variation to the ``sbm`` cell. The kit's extraction rules have one process corner, so the
+three parasitics files hold the same resistance and capacitance.
+
+``sbm.sdc`` holds plain numbers in ps and fF. Its port budgets count from the
+mean clock arrival of the block's registers, which it names by a reference
+register of each clock.
 
 Clocks and resets
 -----------------

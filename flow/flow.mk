@@ -70,6 +70,8 @@ $(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_1_global_route.odb $(STAMP_DIR)/route.s
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/6_2_route.odb $(STAMP_DIR)/final.stamp
 	$(FLOW_RUN) '$(OPENROAD_BATCH) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/final.log'
 
+$(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
+
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(STAMP_DIR)/gds.stamp
 	$(FLOW_RUN) 'FLOW_DIR=$(FLOW_DIR) flow/gds.sh 2>&1 | tee $(FLOW_DIR)/gds.log'
 

@@ -10,17 +10,16 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_iterations 50 -congestion_report_file $flow_dir/reports/6_1_congestion.rpt -verbose
 
-# Repair timing on the routed estimates
-# Slew and setup come first, hold last at both corners, with the scan
-# enable and test mode freed as in the clock tree stage.
+# Repair slew and setup on the routed estimates
+# Hold is repaired in the clock tree stage on placement estimates. Hold
+# repair here routes every new buffer again and had not finished after
+# 30 minutes at this size, so the hold misses that routing adds are left to
+# the routed-database ECO.
 estimate_parasitics -global_routing
 report_stage 6_1_global_route_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 30 -max_iterations 100
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_timing -hold -hold_margin 8 -max_buffer_percent 10
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_dir/reports/6_1_congestion_after_repair.rpt
 
