@@ -135,8 +135,10 @@ foreach branch $branches {
 # The register file's tree is much shallower than the core's, and its
 # paths into the core are timed synchronously, so its root gets a chain of
 # delay buffers beside the port until its registers' mean arrival meets the
-# core's. The chain moves every register alike, so one register near the
-# mean serves as the gauge while buffers are added one at a time.
+# core's, less a lag of 15 ps. The lag holds the register file behind the
+# core at the fast corner too, where the core's longer tree gains on it.
+# The chain moves every register alike, so one register near the mean
+# serves as the gauge while buffers are added one at a time.
 set core_mean [mean_clock_arrival clk slow]
 set register_clock_mean [mean_clock_arrival reg_clk slow]
 set gauge [lindex [at_mean_arrival reg_clk] 3]
@@ -144,11 +146,12 @@ set gauge_offset [expr {$register_clock_mean - [slow_arrival $gauge reg_clk]}]
 puts [format "cts: reg_clk mean arrival %.1f ps against clk %.1f ps at SS" $register_clock_mean $core_mean]
 set port_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
 set delay_location [list [expr {[$port_box xMin] / 1000.0 + 2.0}] [expr {[$port_box yMin] / 1000.0}]]
+set register_clock_lag 15.0
 set delay_count 0
 set step 0.0
 while {$delay_count < 40} {
     set gap [expr {$core_mean - [slow_arrival $gauge reg_clk] - $gauge_offset}]
-    if {$gap < $step / 2.0} break
+    if {$gap + $register_clock_lag < $step / 2.0} break
     set root [[$block findBTerm reg_clk] getNet]
     insert_buffer -net [$root getName] -buffer_cell BUFx4_ASAP7_75t_L -location $delay_location \
         -buffer_name reg_clk_delay_$delay_count -net_name reg_clk_delayed_$delay_count
@@ -171,10 +174,12 @@ report_clock_skew
 # Hold repair frees the scan enable and test mode, so that the shift paths
 # and the reset bypass get their hold buffers too.
 repair_timing -setup -setup_margin 10 -repair_tns 30 -max_iterations 100
-# A repair that reaches its buffer cap is reported, and the stage goes on
-# so that the misses are measured after routing.
+# The margin covers what the routed clock wires take from hold: with 5 ps,
+# global routing left 2,100 endpoints up to 31 ps short within clk. A
+# repair that reaches its buffer cap is reported, and the stage goes on so
+# that the misses are measured after routing.
 unset_case_analysis [get_ports {scan_en test_mode}]
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
+if {[catch {repair_timing -hold -hold_margin 30 -max_buffer_percent 20} message]} {
     puts "cts: hold repair stopped: $message"
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -8,15 +8,21 @@ if {![grt::have_routes]} {
 
 # Fill the rows
 # Fill goes in before routing, since decap cells placed after it can break
-# the spacing to wires on M1.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# the spacing to wires on M1. Each threshold voltage's implant needs fill
+# cells of its own.
+set fill_masters {}
+foreach flavour {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_masters ${cell}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
 # Route on M2 to M7
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-    -output_drc $flow_dir/reports/6_2_route_drc.rpt -output_maze $flow_dir/6_2_maze.log \
+set_routing_layers -signal M2-M7 -clock M2-M7
+detailed_route -output_drc $flow_dir/reports/6_2_route_drc.rpt -output_maze $flow_dir/6_2_maze.log \
     -drc_report_iter_step 5 -verbose 1
 check_antennas -report_file $flow_dir/reports/6_2_antennas.rpt
 if {![design_is_routed]} {

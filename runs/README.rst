@@ -71,3 +71,12 @@ specification's uncertainty, on estimated parasitics before routing.
      - not run
      - 35,586 with macros (159,137 cells)
      - ``004-clock-tree.rst``
+   * - 7
+     - global routing, after slew and setup repair
+     - +5.0
+     - 0.0
+     - -46.4 at FF (routed estimates)
+     - 0
+     - not run
+     - 35,601 with macros (159,230 cells)
+     - ``005-global-route.rst``
