@@ -11,46 +11,56 @@ macro, `sbm`, with seven fakeram SRAMs, clocked at 900 MHz.
 ![placed block](runs/sbm_place.png)
 
 The block is **not signed off**. The RTL passes its bench bit-exactly against
-the reference model, and the layout has reached placement with timing still
-open. The table gives each target against the latest measurement.
+the reference model, and the layout has been through the clock trees and
+global routing with setup met and hold still open at FF. The table gives each
+target against the latest measurement.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, WNS >= 0 | WNS -222 ps, TNS -47.2 ns after placement | run 4, `runs/002-first-placement.rst` |
-| hold at FF | >= 0 | -13.2 ps after placement, before the clock tree | run 4 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, WNS >= 0 | WNS +5.0 ps, TNS 0 on routed estimates after global routing | run 7, `runs/005-global-route.rst` |
+| hold at FF | >= 0 | -46.4 ps on routed estimates (2,100 endpoints) | run 7 |
+| setup at placement | WNS no worse than about -55 ps | -11.8 ps | run 5, `runs/003-timing-rtl.rst` |
+| SRAM clocks ahead of the registers | about 60 ps | 47 to 83 ps at SS, 32 to 49 ps at FF; no hold buffer at an SRAM input | run 6, `runs/004-clock-tree.rst` |
+| `reg_clk` tree balanced against `clk` | balanced | mean 364.0 ps against 374.2 ps at SS, 219.0 against 238.0 ps at FF | run 6 |
 | sustained 8x8 subblock merge CUs | at most 16.0 cycles a CU | 14.73 | bench `workload` |
 | 128x128 affine CU | 1,024/`LANES` = 256 cycles | 255 | bench `affine128` |
-| SLVT share | at most 35% of cells | 22.3% | run 4 |
-| outline | 1.5 times as tall as wide | 205.3 x 307.8 um (1.4996) | run 4, floorplan check |
-| starting utilization | 53% after the scan swap | 53.0% | run 4, floorplan check |
-| signal layers | M1 to M7, supply on M8 and M9 | held by the floorplan check | run 4 |
-| slice check | every sliced flop in its column, east pins in slice order | PASS after placement, not yet after routing | run 4 |
-| cells | about 50,000 (limit file ceiling 100,000) | 148,421 after synthesis, 150,330 after placement | runs 1 and 4 |
+| SLVT share | at most 35% of cells | 20.8% of logic cells | run 6, `scripts/report_design.tcl` |
+| outline | 1.5 times as tall as wide | 204.9 x 307.3 um (1.4993) | run 5, floorplan check |
+| starting utilization | 53% after the scan swap | 53.0% | run 5, floorplan check |
+| signal layers | M1 to M7, supply on M8 and M9 | no overflow on M2 to M7 | run 7 |
+| slice check | every sliced flop in its column, east pins in slice order | PASS after placement, not yet after routing | run 5 |
+| scan chains | 16 chains stitched by location | shift simulation passes through all 16 on the clock-tree netlist | `scripts/scan_shift_sim.py` |
+| four-state reset | no control output unknown after reset | FAIL: `axil_bresp[1]` and `axil_rresp[1]` | `scripts/four_state_sim.py` |
+| cells | about 50,000 (size limit 150,000) | 145,384 after synthesis, 159,230 after global routing | runs 5 and 7 |
 | static IR drop | within 3% per rail | not run (no routed block) | none |
-| DRC, LVS, antennas | clean | not run | none |
+| DRC, LVS, antennas | clean | not run (no GDS) | none |
 | testbench | passes | 10 of 10 runs | bench |
 | coverage | 90% lines and branches | 99.6% lines, 98.7% branches | coverage |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 16 of 20 | mutants |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | mutants |
 
 The bench, mutant and lock figures come from `.ci/run` on a clean clone of
-commit 3e0109c, whose flow part was run again on commit b9671d4. Coverage comes from a `signoff --only mutants,coverage` run on
-the RTL of commit fa657b5 with the bench of commit fe38ae0, and the placement
-figures (run 4) from the RTL of commit fa657b5. Every figure that rests on the
-SRAMs is an estimate, because the fakeram views have typical timing only and
-`fakeram7_64x256` ships no model.
+commit e5ad87f (37 minutes), coverage from a `signoff --only coverage,size`
+run on the RTL of commit ac3df36, and the flow figures from runs 5 to 7 on
+that same RTL. Every figure that rests on the SRAMs is an estimate, because
+the fakeram views have typical timing only and `fakeram7_64x256` ships no
+model.
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model and its cases, the full-size
 RTL with every unit of the plan, the self-checking testbench, coverage and
 mutants, the constraints for both modes, the floorplan, power grid, scan
-stitching and bit-slice placement, and the floorplan and slice checks.
+stitching and bit-slice placement, placed timing, the clock trees with the
+SRAMs' early branch, global routing without overflow, and the own checks
+(floorplan, slices, design report, clock report, scan shift and four-state
+simulations).
 
-Open, each listed in `signoff/pending`: setup timing at placement (the
-target of about -55 ps is not reached), the clock tree, routing, GDS and the
-whole sign-off run, the IR drop, DRC and LVS, and the cell count, which is three
-times the customer's estimate because of the width of the stored motion
-records.
+Open, each listed in `signoff/pending`: hold at FF after routing, detailed
+routing, GDS and the whole sign-off run with the IR drop, DRC and LVS, the
+four-state result of the AXI4-Lite responses, and the cell count, which is
+three times the customer's estimate because of the width of the stored motion
+records. A second round of RTL timing changes and the response reset wait on
+the branch `rtl-timing-next` for the next full run.
 
 ## Using the repository
 
@@ -66,11 +76,16 @@ on `PATH`.
 | `make model-check` | the model's own hand-worked checks |
 | `make ci-flow` | synthesis, floorplan, grid and global placement, then the early sign-off run and the floorplan check |
 | `make flow-place` | placement with timing repair at SS and FF |
-| `make signoff` | every stage, then the whole sign-off run |
+| `make flow-cts`, `flow-grt`, `flow-route`, `flow-final`, `flow-gds` | the clock trees, global and detailed routing, the final database and the GDS |
+| `make views` | the hand-off views into `build/views`, each timing view in a session of its own corner |
+| `make scan-sim`, `make four-state-sim` | the scan shift and four-state simulations of the final netlist |
+| `make signoff` | every stage to GDS, the own checks, then the whole sign-off run |
 
 `.ci/run` runs `make model-check`, `make test` and `make ci-flow` from an empty
-build folder. It takes about 42 minutes, of which synthesis is 10, against an
-aim of 20.
+build folder. It takes about 37 minutes, of which synthesis is 10, against an
+aim of 20. Each flow stage depends on a content stamp of its sources, so a
+fresh checkout on an old build folder redoes only the stages whose sources
+changed.
 
 ## Layout of the repository
 
