@@ -87,14 +87,18 @@ and the flow runs recorded under ``runs/``.
      - serious
      - Two bits a slice row, pins at about 0.135 um pitch, the core sized
        after the scan swap.
-     - placement run 3: 334 slice rows, slice check PASS after placement
-       (not yet after routing)
+     - placement run 5 and clock-tree run 6: slice check PASS, and the rows
+       report of ``scripts/report_design.tcl`` gives 814 rows above the line
+       buffer for the 334 slice rows (``runs/004-clock-tree.rst``); not yet
+       checked after detailed routing
    * - R11
      - SRAM input hold would need about 7,400 buffers.
      - serious
      - The SRAMs hang on an early branch of the clock tree, about 60 ps ahead
        of the registers.
-     - clock-tree run, not yet reached: open
+     - clock-tree run 6 (``runs/004-clock-tree.rst``): SRAM clocks 47 to
+       83 ps ahead at SS, 32 to 49 ps at FF, and no hold buffer at any of
+       the 1,476 SRAM inputs
    * - R12
      - The bandwidth fallback is per list.
      - minor

@@ -81,3 +81,24 @@ inputs within ``clk`` (worst -25 ps), 602 data inputs from ``reg_clk`` into
 hold buffers therefore sit on scan shift paths between flops of different
 leaf clusters. Stitching the chains again by leaf cluster after the tree
 would remove most of them; that is not done yet.
+
+Rows and utilization
+--------------------
+
+``scripts/report_design.tcl`` on the saved database reports the rows that
+the output slices of finding R10 need, and the share of each region that the
+cells fill:
+
+.. code-block:: none
+
+   report_design: PASS starting utilization 53.02% (target 53% within 0.5 points)
+   report_design: PASS SLVT share 20.84% of logic cells (limit 35%)
+   report_design: utilization 57.18%, counting logic cells (buffers, clock tree and hold cells included) and macros over the core, without taps, end caps, fillers or decaps
+   report_design: PASS outline aspect 1.4993 (target 1.5 within 1%)
+   report_design: 814 rows above the line buffer (top at 85.104 um) cross the slice band 160.650 to 203.850 um, from y 86.400 to 305.910 um
+   report_design: 667 slice indices in 5 columns need 334 slice rows, two bits a row
+   report_design: PASS slice rows: 814 rows available for 334 needed, 480 spare
+   report_design: region south    202.8 x   84.0 um, macros  11172.0 um2, logic cells   2094.1 um2,  35.7% of the area outside macros
+   report_design: region east      43.2 x  221.1 um, macros      0.0 um2, logic cells   3917.7 um2,  41.0% of the area outside macros
+   report_design: region north    159.6 x   46.8 um, macros   2960.6 um2, logic cells   1768.4 um2,  39.2% of the area outside macros
+   report_design: region centre   159.6 x  174.2 um, macros      0.0 um2, logic cells  13464.0 um2,  48.4% of the area outside macros
