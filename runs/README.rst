@@ -80,3 +80,12 @@ specification's uncertainty, on estimated parasitics before routing.
      - not run
      - 35,601 with macros (159,230 cells)
      - ``005-global-route.rst``
+   * - 8
+     - detailed routing, first iteration (later iterations not finished)
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 43,482 router markers after iteration 0
+     - as run 7 plus fill
+     - ``006-detailed-route.rst``
