@@ -157,3 +157,23 @@ and the flow runs recorded under ``runs/``.
        idle, a commit waits only for an entry not yet copied, and CTU starts
        are decoded while the previous CU is in the pipeline.
      - bench ``workload`` (crosses CTUs): 14.73 cycles a CU
+   * - B1
+     - Found while building: the ``reg_clk`` tree came out 197 ps ahead of the
+       ``clk`` tree, and the register file's POC banks feed the slice
+       registers synchronously, so 7,767 endpoints failed hold and repair
+       stopped at its buffer cap.
+     - serious
+     - A delay chain at the ``reg_clk`` root brings its registers' mean to
+       the core's, and the next tree holds it 15 ps behind so that it stays
+       behind at FF.
+     - clock-tree run 6 (``runs/004-clock-tree.rst``); global routing run 7
+       still shows 563 such endpoints at FF: open
+   * - B2
+     - Found while building: ``axil_bresp`` and ``axil_rresp`` are unknown
+       after reset until the first response, because their registers have no
+       reset.
+     - minor
+     - Both registers reset to OKAY. The change waits on the branch
+       ``rtl-timing-next`` for the next full run.
+     - ``scripts/four_state_sim.py`` on the clock-tree netlist: fails on
+       main, open
