@@ -35,4 +35,7 @@ M2 markers. Stitching the scan chains again by clock leaf after the tree
 would take most hold buffers off the scan paths, which were 3,361 of the
 7,767 endpoints that failed hold before repair in run 6, and so free rows.
 
-The run had not finished its later iterations when this record was written.
+The second iteration reached 20% of the block in 14 minutes, with the
+router's memory partly in swap. At that pace the route would not have ended
+within the session, so it was stopped after 1 hour 45 minutes, and the time
+went into the clock-tree and global-routing changes above.

@@ -81,7 +81,7 @@ specification's uncertainty, on estimated parasitics before routing.
      - 35,601 with macros (159,230 cells)
      - ``005-global-route.rst``
    * - 8
-     - detailed routing, first iteration (later iterations not finished)
+     - detailed routing, stopped in its second iteration
      - not measured
      - not measured
      - not measured
