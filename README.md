@@ -12,7 +12,8 @@ macro, `sbm`, with seven fakeram SRAMs, clocked at 900 MHz.
 
 The block is **not signed off**. The RTL passes its bench bit-exactly against
 the reference model, and the layout has been through the clock trees and
-global routing with setup met and hold still open at FF. The table gives each
+global routing with setup met and hold still open at FF. The first detailed
+route did not finish. The table gives each
 target against the latest measurement.
 
 | target | specification | measured | run |
@@ -32,6 +33,8 @@ target against the latest measurement.
 | scan chains | 16 chains stitched by location | shift simulation passes through all 16 on the clock-tree netlist | `scripts/scan_shift_sim.py` |
 | four-state reset | no control output unknown after reset | FAIL: `axil_bresp[1]` and `axil_rresp[1]` | `scripts/four_state_sim.py` |
 | cells | about 50,000 (size limit 150,000) | 145,384 after synthesis, 159,230 after global routing | runs 5 and 7 |
+| detailed routing | no router markers | first route stopped in its second iteration: 43,482 markers after the first, 47.8 GB | run 8, `runs/006-detailed-route.rst` |
+| logic and gate simulation | equivalence, structure, crossings, gate simulation pass | all four pass on the clock-tree netlist, not yet on a final one | `runs/007-logic-on-clock-tree.rst` |
 | static IR drop | within 3% per rail | not run (no routed block) | none |
 | DRC, LVS, antennas | clean | not run (no GDS) | none |
 | testbench | passes | 10 of 10 runs | bench |
