@@ -174,12 +174,12 @@ report_clock_skew
 # Hold repair frees the scan enable and test mode, so that the shift paths
 # and the reset bypass get their hold buffers too.
 repair_timing -setup -setup_margin 10 -repair_tns 30 -max_iterations 100
-# The margin covers what the routed clock wires take from hold: with 5 ps,
-# global routing left 2,100 endpoints up to 31 ps short within clk. A
-# repair that reaches its buffer cap is reported, and the stage goes on so
-# that the misses are measured after routing.
+# A 30 ps margin, meant to cover what the routed clock wires take from
+# hold, left the repair unfinished with 16,000 more cells, so the margin
+# stays at 5 ps. A repair that reaches its buffer cap is reported, and the
+# stage goes on so that the misses are measured after routing.
 unset_case_analysis [get_ports {scan_en test_mode}]
-if {[catch {repair_timing -hold -hold_margin 30 -max_buffer_percent 20} message]} {
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
     puts "cts: hold repair stopped: $message"
 }
 set_case_analysis 0 [get_ports {scan_en test_mode}]

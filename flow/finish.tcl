@@ -10,9 +10,25 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Write the database, the DEF and the netlist
+# The netlist leaves out taps, fill and decap cells, which have supply pins
+# only.
 write_db $flow_dir/final.odb
 write_def $flow_dir/final.def
-write_verilog -remove_cells [find_physical_only_masters] $flow_dir/final.v
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        set signal_pins 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} {
+                incr signal_pins
+            }
+        }
+        if {!$signal_pins} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $flow_dir/final.v
 
 # Extract and report
 define_process_corner -ext_model_index 0 X

@@ -89,3 +89,12 @@ specification's uncertainty, on estimated parasitics before routing.
      - 43,482 router markers after iteration 0
      - as run 7 plus fill
      - ``006-detailed-route.rst``
+   * - 9
+     - clock trees with a 30 ps hold margin (own build folder)
+     - +1.1
+     - 0.0
+     - -28.4 at FF, repair unfinished
+     - not run
+     - not run
+     - 36,780 with macros (175,517 cells)
+     - ``008-hold-margin.rst``
