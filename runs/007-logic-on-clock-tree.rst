@@ -30,3 +30,21 @@ related and listed the resets, found 1,484 unlisted crossings, all between
 47 constant outputs and 47 unread inputs, all of them reserved bits of the
 temporal beats, the low bit of the AXI4-Lite responses and the byte offset of
 the AXI4-Lite addresses, now listed under ``[[allow]]`` with their reasons.
+
+The comparison with the RTL did not pass:
+
+.. code-block:: none
+
+   OPEN  rtl          4 of 6 items passed, 2376 s
+           fail registers: 3043 of 19220 registers' next states differ from the RTL: u_commit.bypass_base_q[0], u_commit.bypass_base_q[2], u_commit.hold_kind_q[0], u_commit.hold_kind_q[1], u_commit.hold_valid_q and 3038 more
+           fail macros: 46 of 1483 macro inputs differ from the RTL: u_horizon.u_horizon.u_ram/addr_in[0], ...
+           note: 193 registers of the RTL have no partner: u_temporal.expect_read[0], u_temporal.lk_x_sb[1], ...
+           note: 190 registers of the final netlist have no partner: u_commit.hold_kind_q[2], u_ctrl.clear_first_q[0], ...
+
+Of the 3,517 points that the check did not prove, 91 registers and 6 SRAM
+inputs differ, 45 registers are undecided, and 2,952 registers and 40 SRAM
+inputs are unmatched, most of them behind the registers that differ. The
+same netlist is equivalent to the synthesized one and passes the gate
+simulation of every bench run, so the differences lie between the RTL as
+the checker reads it and the RTL as synthesis read it. They have not been
+analysed yet.
