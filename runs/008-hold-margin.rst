@@ -24,3 +24,18 @@ not: the repair stopped with 28 ps still missing against its margin, and the
 block has 16,380 more cells than run 6. Most of the failing endpoints are scan
 inputs. The stage keeps the lag and goes back to a 5 ps margin; the scan
 chains need stitching by clock leaf before a wider margin can pay off.
+
+Global routing of this tree, with half of M2's tracks held back:
+
+.. code-block:: none
+
+   M2              810631        350211           43.20%             0 /  0 /  0
+   M3             1724917        713957           41.39%             0 /  0 /  0
+   Total          7466454       1793399           24.02%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1315618 um
+   6_1_global_route slow: setup WNS 5.6 ps, TNS 0.0 ps, hold WNS -36.4 ps
+   6_1_global_route fast: setup WNS 134.1 ps, TNS 0.0 ps, hold WNS -50.6 ps
+
+With 16,000 more cells and a third less room on M2 there is still no
+overflow, at 3% more wire than run 7. Whether the detailed router then
+leaves fewer markers on M2 is not yet measured.
