@@ -69,3 +69,11 @@ For the next run the clock-tree stage holds ``reg_clk`` 15 ps behind the
 core's mean at SS and repairs hold with a 30 ps margin (``flow/cts_branch.tcl``).
 Run 8, the first detailed route, was started from this database before that
 change, so its hold misses are expected.
+
+Picture
+-------
+
+``runs/sbm_global_route.png`` shows the block after this stage (cells,
+macros and pins, without the supply grid), written by ``flow/picture.tcl``
+with ``STAGE=6_1_global_route``. The logic gathers in the centre and thins
+out beside the SRAMs in the corners.

@@ -8,7 +8,7 @@ the chosen model into 4x4 subblock vectors with the standard's bandwidth
 fallback. Affine AMVP CUs use only the expansion. The block is one flat ASAP7
 macro, `sbm`, with seven fakeram SRAMs, clocked at 900 MHz.
 
-![placed block](runs/sbm_place.png)
+![block after global routing](runs/sbm_global_route.png)
 
 The block is **not signed off**. The RTL passes its bench bit-exactly against
 the reference model, and the layout has been through the clock trees and
