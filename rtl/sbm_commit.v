@@ -147,6 +147,10 @@ module sbm_commit (
     reg         sbt_done_q;
     reg  [1:0]  sbt_pass_q;
     reg         hold_valid_q;
+    // Kept in binary: synthesis must not re-encode it, so that the netlist's
+    // register bits keep the meaning of the RTL's (sign-off's RTL comparison
+    // pairs registers by name).
+    (* fsm_encoding = "none" *)
     reg [1:0]   hold_kind_q;
     reg [1:0]   hold_index_q;
     reg [3:0]   hold_col_q;

@@ -102,6 +102,10 @@ module sbm_nbr_fetch (
     reg [3:0]   decide_beat_q;
     reg         select_valid_q;
     reg [3:0]   select_beat_q;
+    // Kept in binary: synthesis must not re-encode it, so that the netlist's
+    // register bits keep the meaning of the RTL's (sign-off's RTL comparison
+    // pairs registers by name).
+    (* fsm_encoding = "none" *)
     reg [2:0]   select_source_q;
     reg         select_pre_q;
 

@@ -275,8 +275,12 @@ module sbm_regfile (
                      || (write_in_bank && bank_mapped[aw_addr_q[5]]);
     wire write_refused = !write_mapped || (write_in_bank && bank_locked[aw_addr_q[5]]);
 
+    // The responses are reset to OKAY, so that no response output is unknown
+    // after reset, even before the first transfer.
     always @(posedge reg_clk) begin
-        if (do_write)
+        if (!reg_rst_n)
+            bresp_q <= RESP_OKAY;
+        else if (do_write)
             bresp_q <= write_refused ? RESP_SLVERR : RESP_OKAY;
     end
 
@@ -301,8 +305,14 @@ module sbm_regfile (
     end
 
     always @(posedge reg_clk) begin
-        if (do_read) begin
+        if (!reg_rst_n)
+            rresp_q <= RESP_OKAY;
+        else if (do_read)
             rresp_q <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+    end
+
+    always @(posedge reg_clk) begin
+        if (do_read) begin
             if (!read_mapped)
                 rdata_q <= 32'd0;
             else if (read_in_bank)
