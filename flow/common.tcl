@@ -178,3 +178,15 @@ proc slice_register_bit {name register_name bit_name} {
     set bit -1
     return 1
 }
+
+# Route globally on M2 to M7
+# M1 carries the cell pins and rails only. Each layer keeps a quarter of its
+# tracks for the detailed router, and M2 half, since M2 also takes the pin
+# access next to the cells: with a quarter, the first detailed route left
+# most of its 43,482 markers on M2.
+proc route_globally {congestion_report} {
+    set_routing_layers -signal M2-M7 -clock M2-M7
+    set_global_routing_layer_adjustment M2-M7 0.25
+    set_global_routing_layer_adjustment M2 0.5
+    global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
+}

@@ -22,8 +22,16 @@ check_placement -verbose
 
 # Route on M2 to M7
 set_routing_layers -signal M2-M7 -clock M2-M7
+# At about 160,000 cells each of the router's first iterations takes 40 to
+# 50 minutes on this machine, so the stage stops after ROUTE_END_ITER of
+# them (5 unless given) and the markers left are counted in its report and
+# by sign-off's DRC.
+set end_iter 5
+if {[info exists ::env(ROUTE_END_ITER)]} {
+    set end_iter $::env(ROUTE_END_ITER)
+}
 detailed_route -output_drc $flow_dir/reports/6_2_route_drc.rpt -output_maze $flow_dir/6_2_maze.log \
-    -drc_report_iter_step 5 -verbose 1
+    -drc_report_iter_step 1 -droute_end_iter $end_iter -verbose 1
 check_antennas -report_file $flow_dir/reports/6_2_antennas.rpt
 if {![design_is_routed]} {
     error "the detailed router left unrouted nets"

@@ -2,7 +2,7 @@
 
 FLOW_DIR := build/flow
 FLOW_THREADS ?= 4
-ROUTE_THREADS ?= 12
+ROUTE_THREADS ?= 10
 FLOW_RUN := bash -o pipefail -c
 OPENROAD_BATCH := openroad -threads $(FLOW_THREADS) -no_init -exit
 
@@ -22,6 +22,7 @@ STAGE_SOURCES_global := flow/place_global.tcl flow/slices.tcl flow/scan.tcl flow
 STAGE_SOURCES_place := flow/place.tcl flow/common.tcl flow/sbm_func.sdc
 STAGE_SOURCES_cts := flow/cts.tcl flow/common.tcl flow/sbm_func.sdc
 STAGE_SOURCES_branch := flow/cts_branch.tcl flow/common.tcl flow/sbm_func.sdc
+STAGE_SOURCES_hold := flow/grt_hold.tcl flow/common.tcl flow/sbm_func.sdc
 STAGE_SOURCES_grt := flow/global_route.tcl flow/common.tcl flow/sbm_func.sdc
 STAGE_SOURCES_route := flow/detail_route.tcl flow/common.tcl flow/sbm_func.sdc
 STAGE_SOURCES_final := flow/finish.tcl flow/common.tcl flow/sbm_func.sdc
@@ -61,7 +62,10 @@ $(FLOW_DIR)/5_1_tree.odb: $(FLOW_DIR)/4_place.odb $(STAMP_DIR)/cts.stamp
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/5_1_tree.odb $(STAMP_DIR)/branch.stamp
 	$(FLOW_RUN) '$(OPENROAD_BATCH) flow/cts_branch.tcl 2>&1 | tee $(FLOW_DIR)/5_cts.log'
 
-$(FLOW_DIR)/6_1_global_route.odb: $(FLOW_DIR)/5_cts.odb $(STAMP_DIR)/grt.stamp
+$(FLOW_DIR)/6_0_hold.odb: $(FLOW_DIR)/5_cts.odb $(STAMP_DIR)/hold.stamp
+	$(FLOW_RUN) '$(OPENROAD_BATCH) flow/grt_hold.tcl 2>&1 | tee $(FLOW_DIR)/6_0_hold.log'
+
+$(FLOW_DIR)/6_1_global_route.odb: $(FLOW_DIR)/6_0_hold.odb $(STAMP_DIR)/grt.stamp
 	$(FLOW_RUN) '$(OPENROAD_BATCH) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/6_1_global_route.log'
 
 $(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_1_global_route.odb $(STAMP_DIR)/route.stamp

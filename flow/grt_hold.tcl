@@ -1,0 +1,34 @@
+# Hold repair on routed estimates
+#
+# The clock tree stage repairs hold on placement estimates, which take the
+# clock wires at M5's resistance. Routed on M2 to M7, the clock tree is
+# slower and its leaves spread further apart: in the first global route,
+# hold at FF fell from +4.8 ps to -46.4 ps. This stage routes globally only to
+# measure, repairs hold against those estimates at both corners, and saves
+# the legalized block without its routes. The next stage routes it again
+# from the start, since repairing hold in the router's incremental mode
+# re-routes each buffer and had not finished after 30 minutes at this size.
+
+source flow/common.tcl
+load_stage $flow_dir/5_cts.odb flow/sbm_func.sdc 1
+
+route_globally $flow_dir/reports/6_0_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 6_0_hold_before_repair
+
+# Repair hold with the scan enable and test mode free, as in the clock tree
+# stage, so that shift paths and the reset bypass get their buffers. A
+# repair that reaches its buffer cap is reported, and the misses left are
+# measured after routing.
+unset_case_analysis [get_ports {scan_en test_mode}]
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 5} message]} {
+    puts "grt_hold: hold repair stopped: $message"
+}
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -global_routing
+report_stage 6_0_hold
+save_stage 6_0_hold
