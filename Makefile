@@ -57,18 +57,29 @@ sim-selftest: $(NETLIST)
 	python3 scripts/four_state_sim_selftest.py $(NETLIST)
 
 # Every stage to GDS, the own checks and the whole sign-off run
-# The own checks run first and each prints its verdict. The sign-off run
-# then gives the last word, and the target fails if any verdict failed.
+# The own checks and the sign-off run go side by side, each with its log in
+# build/checks. Each check's verdict is printed at the end, and the target
+# fails if any failed. SIGNOFF_FLAGS passes options such as --record.
+CHECKS_DIR := $(BUILD)/checks
+SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= 8
 signoff: $(FLOW_DIR)/final.gds
-	status=0; \
-	DB=$(FLOW_DIR)/final.odb $(OPENROAD_BATCH) scripts/check_floorplan.tcl || status=1; \
-	DB=$(FLOW_DIR)/final.odb $(OPENROAD_BATCH) scripts/check_slices.tcl || status=1; \
-	DB=$(FLOW_DIR)/final.odb $(OPENROAD_BATCH) scripts/report_design.tcl || status=1; \
-	DB=$(FLOW_DIR)/final.odb SPEF_SLOW=$(FLOW_DIR)/final.spef SPEF_FAST=$(FLOW_DIR)/final.spef \
-		$(OPENROAD_BATCH) scripts/report_clock.tcl || status=1; \
-	python3 scripts/four_state_sim.py $(FLOW_DIR)/final.v || status=1; \
-	python3 scripts/scan_shift_sim.py $(FLOW_DIR)/final.v || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/sbm || status=1; \
+	@rm -rf $(CHECKS_DIR) && mkdir -p $(CHECKS_DIR); \
+	check() { name=$$1; shift; echo "started $$name"; "$$@" > $(CHECKS_DIR)/$$name.log 2>&1; echo $$? > $(CHECKS_DIR)/$$name.rc; }; \
+	check floorplan env DB=$(FLOW_DIR)/final.odb $(OPENROAD_BATCH) scripts/check_floorplan.tcl & \
+	check slices env DB=$(FLOW_DIR)/final.odb $(OPENROAD_BATCH) scripts/check_slices.tcl & \
+	check design_report env DB=$(FLOW_DIR)/final.odb $(OPENROAD_BATCH) scripts/report_design.tcl & \
+	check clock_report env DB=$(FLOW_DIR)/final.odb SPEF_SLOW=$(FLOW_DIR)/final.spef SPEF_FAST=$(FLOW_DIR)/final.spef \
+		$(OPENROAD_BATCH) scripts/report_clock.tcl & \
+	check four_state_sim python3 scripts/four_state_sim.py $(FLOW_DIR)/final.v & \
+	check scan_shift_sim python3 scripts/scan_shift_sim.py $(FLOW_DIR)/final.v & \
+	check signoff signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sbm & \
+	wait; status=0; \
+	for name in floorplan slices design_report clock_report four_state_sim scan_shift_sim signoff; do \
+		rc=$$(cat $(CHECKS_DIR)/$$name.rc 2>/dev/null || echo missing); \
+		if [ "$$rc" = 0 ]; then echo "PASS  $$name"; else echo "FAIL  $$name (exit $$rc, log $(CHECKS_DIR)/$$name.log)"; status=1; fi; \
+	done; \
+	tail -1 $(CHECKS_DIR)/signoff.log; \
 	exit $$status
 
 clean:

@@ -13,8 +13,32 @@ source flow/common.tcl
 load_stage $flow_dir/5_cts.odb flow/sbm_func.sdc 1
 
 route_globally $flow_dir/reports/6_0_congestion.rpt
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $flow_dir/6_0_hold_grt.spef
 report_stage 6_0_hold_before_repair
+
+# Keep the routed estimates, but let the resizer estimate the nets that it
+# changes from placement. With the router as the source of parasitics, the
+# resizer routes again after every buffer, which scans the whole routing
+# grid each time: a first try had not finished after 15 minutes. The
+# routed estimates are read back as SPEF over placement estimates, so that
+# only the nets that a buffer splits fall back to placement estimates.
+estimate_parasitics -placement
+set spef_files [lsort [glob -nocomplain $flow_dir/6_0_hold_grt*.spef]]
+puts "grt_hold: routed estimates in $spef_files"
+if {[llength $spef_files] == 1} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner [lindex $spef_files 0]
+    }
+} else {
+    foreach corner {slow fast} {
+        set file [lsearch -inline -glob $spef_files "*$corner*"]
+        if {$file eq ""} {
+            error "grt_hold: no routed-estimate SPEF for corner $corner in $spef_files"
+        }
+        read_spef -corner $corner $file
+    }
+}
+report_stage 6_0_hold_from_spef
 
 # Repair hold with the scan enable and test mode free, as in the clock tree
 # stage, so that shift paths and the reset bypass get their buffers. A

@@ -98,3 +98,12 @@ specification's uncertainty, on estimated parasitics before routing.
      - not run
      - 36,780 with macros (175,517 cells)
      - ``008-hold-margin.rst``
+   * - 10
+     - global routing, after hold repair on routed estimates and setup repair
+     - +1.9
+     - 0.0
+     - -19.5 at FF (routed estimates)
+     - 0
+     - not run
+     - 35,781 with macros (162,163 cells)
+     - ``009-hold-on-routed-estimates.rst``
