@@ -104,5 +104,6 @@ No overflow, with M2's demand down from 419,389 (run 7) to 338,917. Setup
 is met on routed estimates. Slew and setup repair then took hold at FF from
 -8.8 to -19.5 ps; the stage's report lists about ten failing endpoints in
 ``clk``, the worst ``u_list_builder/above_fb[0]`` to ``left_dy[5]``, and
-the next from -11.1 ps down (the count of failing endpoints was not taken).
-These are left to a hold ECO on the routed block (``flow/eco.tcl``).
+the next from -11.1 ps down. A separate session on the saved database, with
+the router's estimates, counted 50 endpoints failing hold at FF and 2 at SS.
+These are left to a hold ECO on the routed block.
