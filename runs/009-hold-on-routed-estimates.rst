@@ -107,3 +107,33 @@ is met on routed estimates. Slew and setup repair then took hold at FF from
 the next from -11.1 ps down. A separate session on the saved database, with
 the router's estimates, counted 50 endpoints failing hold at FF and 2 at SS.
 These are left to a hold ECO on the routed block.
+
+RTL comparison after global placement
+-------------------------------------
+
+``signoff``'s ``rtl`` check ran on this run's globally placed database
+(``4_1_global.odb``, scan chains stitched) through a scratch copy of
+``signoff/sbm.toml`` whose ``files.odb`` names it. This is not a sign-off
+result.
+
+.. code-block:: none
+
+   FAIL  rtl          4 of 6 items passed, 2220 s
+           fail registers: 2990 of 19233 registers' next states differ from the RTL: u_commit.bypass_base_q[0], u_commit.bypass_base_q[2], u_fetch.base_q[0], u_fetch.base_q[2], u_linebuf.copy_first_word_q[0] and 2985 more
+           fail macros: 46 of 1483 macro inputs differ from the RTL: u_horizon.u_horizon.u_ram/addr_in[0], ...
+           note: 169 registers of the RTL have no partner: u_temporal.lk_x_sb[1], ...
+           note: 166 registers of the final netlist have no partner: u_ctrl.clear_first_q[0], ...
+
+All 841 outputs, and every register's clock, edge, reset and set, are
+proved equal to the RTL. With ``select_source_q`` and ``hold_kind_q`` kept
+in binary, none of the points left names them. Of the 3,426 points not
+proved, 37 differ, 55 are undecided and 2,999 are unmatched. The 37 that
+differ are the horizon SRAM's address, the neighbour fetch's and the
+commit's copies of the horizon base, the line buffer's first copy word, and
+the temporal unit's stream CTU row (``st_y_ctb[4:0]``) and its two request
+addresses. Each reads low bits of the horizon base (a multiple of 8) or of
+a CTU position (a multiple of 32) that are registers in the RTL and
+constants or merged flops in the netlist. The undecided ones are mostly the
+GPM motion products (``p1_gpm_motion_q``, 27 bits); ``read_tag_d1_q`` of
+the line buffer differs for a reason not yet found (synthesis's state
+machine pass does not mark it).
