@@ -167,13 +167,18 @@ and the flow runs recorded under ``runs/``.
        the core's, and the next tree holds it 15 ps behind so that it stays
        behind at FF.
      - clock-tree run 6 (``runs/004-clock-tree.rst``); global routing run 7
-       still shows 563 such endpoints at FF: open
+       still showed 563 such endpoints at FF. In run 10 the routed
+       ``reg_clk`` mean is 16.5 ps behind ``clk``'s at SS and 6.1 ps ahead at
+       FF (``scripts/report_clock.tcl``, both within ``clk``'s spread); the
+       worst of the routed block's 26 hold misses at FF runs within ``clk``
+       (``u_list_builder`` to a ``u_ctrl`` scan input); how many of the 26
+       start in ``reg_clk`` was not counted (``runs/010-detailed-route.rst``):
+       open until hold passes
    * - B2
      - Found while building: ``axil_bresp`` and ``axil_rresp`` are unknown
        after reset until the first response, because their registers have no
        reset.
      - minor
-     - Both registers reset to OKAY. The change waits on the branch
-       ``rtl-timing-next`` for the next full run.
-     - ``scripts/four_state_sim.py`` on the clock-tree netlist: fails on
-       main, open
+     - Both registers reset to OKAY (commit aa358f7).
+     - ``scripts/four_state_sim.py`` passes on run 10's final netlist (12
+       control outputs, none unknown after reset): closed

@@ -3,7 +3,8 @@ Runs
 
 Each flow run that decided something has a short record in this folder. The
 table lists them in order. Slack is at the SS corner with 5% derates and the
-specification's uncertainty, on estimated parasitics before routing.
+specification's uncertainty, on estimated parasitics before routing and on
+extracted parasitics after it.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +108,12 @@ specification's uncertainty, on estimated parasitics before routing.
      - not run
      - 35,781 with macros (162,163 cells)
      - ``009-hold-on-routed-estimates.rst``
+   * - 11
+     - detailed routing, final database and GDS (run 10 continued), on extracted parasitics
+     - -40.8
+     - -0.273
+     - -12.9 at FF
+     - 0
+     - 0 router markers, 0 antenna violations
+     - 35,781 with macros (162,163 cells before fill)
+     - ``010-detailed-route.rst``

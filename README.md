@@ -8,36 +8,36 @@ the chosen model into 4x4 subblock vectors with the standard's bandwidth
 fallback. Affine AMVP CUs use only the expansion. The block is one flat ASAP7
 macro, `sbm`, with seven fakeram SRAMs, clocked at 900 MHz.
 
-![block after global routing](runs/sbm_global_route.png)
+![routed block, run 10](runs/sbm_routed.png)
 
 The block is **not signed off**. The RTL passes its bench bit-exactly against
-the reference model, and the layout of run 10 (RTL and flow of commit
-9c42334, with the hold stage of 8d47af1) has been through the clock trees and
-global routing with setup met and 50 endpoints short of hold at FF. Its
-detailed route is in progress. The table gives each target against the
-latest measurement.
+the reference model. Run 10 (RTL of aa358f7, flow of 8d47af1) went from an
+empty build folder through every stage to a routed database with no router
+marker, a GDS, the hand-off views and a whole sign-off run. On extracted
+parasitics setup misses by 40.8 ps at SS and hold by 12.9 ps at FF, and the
+timing ECO that answers them is written but not yet run. The table gives each
+target against the latest measurement.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, WNS >= 0 | WNS +1.9 ps, TNS 0 on routed estimates after global routing | run 10, `runs/009-hold-on-routed-estimates.rst` |
-| hold at FF | >= 0 | -19.5 ps on routed estimates (50 endpoints at FF, 2 at SS) | run 10 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, WNS >= 0 | WNS -40.8 ps, TNS -0.273 ns (26 endpoints) on extracted parasitics; +1.9 ps on routed estimates | run 10, `runs/010-detailed-route.rst`, sign-off `slack` |
+| hold at FF | >= 0 | -12.9 ps on extracted parasitics (26 endpoints); scan mode: reset synchronizer inputs -48 ps at SS | run 10, sign-off `slack` |
 | setup at placement | WNS no worse than about -55 ps | -26.6 ps (run 10), -11.8 ps (run 5) | runs 10 and 5, `runs/003-timing-rtl.rst` |
-| SRAM clocks ahead of the registers | about 60 ps | 51 to 67 ps at SS for six SRAMs, 89 ps for `u_colbank0` | run 10 |
-| `reg_clk` tree balanced against `clk` | balanced | `reg_clk` 14.5 ps behind the core's mean at SS, by design | run 10 |
+| SRAM clocks ahead of the registers | about 60 ps | routed: 59 to 68 ps at SS for six SRAMs, 92.7 ps for `u_colbank0`; at FF 31.5 to 56 ps; no hold buffer at an SRAM input | run 10, `scripts/report_clock.tcl` (2 of 14 SRAM checks fail) |
+| `reg_clk` tree balanced against `clk` | balanced | routed: `reg_clk` mean 381.0 ps against `clk` 364.5 ps at SS (held behind by design), 232.9 against 239.0 ps at FF | run 10, `scripts/report_clock.tcl` |
 | sustained 8x8 subblock merge CUs | at most 16.0 cycles a CU | 14.73 | bench `workload` |
 | 128x128 affine CU | 1,024/`LANES` = 256 cycles | 255 | bench `affine128` |
-| SLVT share | at most 35% of cells | 19.3% of logic cells after global routing (flow report) | run 10 |
-| outline | 1.5 times as tall as wide | 204.9 x 307.3 um (1.4993) | run 5, floorplan check |
+| SLVT share | at most 35% of cells | 20.2% of logic cells | run 10, `scripts/report_design.tcl` |
+| outline | 1.5 times as tall as wide | 204.8 x 307.3 um (1.5005) | run 10, floorplan check |
 | starting utilization | 53% after the scan swap | 53.0% | run 5, floorplan check |
 | signal layers | M1 to M7, supply on M8 and M9 | no overflow on M2 to M7 | run 10 |
-| slice check | every sliced flop in its column, east pins in slice order | PASS after placement, not yet after routing | run 5 |
+| slice check | every sliced flop in its column, east pins in slice order | PASS on the routed block (2,148 sliced flops) | run 10 |
 | scan chains | 16 chains stitched by location | shift simulation passes through all 16 on the clock-tree netlist | `scripts/scan_shift_sim.py` |
-| four-state reset | no control output unknown after reset | PASS on the global-routing netlist (12 control outputs) | run 10, `scripts/four_state_sim.py` |
+| four-state reset | no control output unknown after reset | PASS on the final netlist (12 control outputs) | run 10, `scripts/four_state_sim.py` |
 | cells | about 50,000 (size limit 150,000) | 144,993 after synthesis, 162,163 after global routing | run 10 |
-| detailed routing | no router markers | 38,688 markers after the first iteration (run 10); run 8 had 43,482 | run 10 |
-| logic and gate simulation | equivalence, structure, crossings, gate simulation pass | all four pass on the clock-tree netlist, not yet on a final one | `runs/007-logic-on-clock-tree.rst` |
-| static IR drop | within 3% per rail | not run (no routed block) | none |
-| DRC, LVS, antennas | clean | not run (no GDS) | none |
+| detailed routing | no router markers | 0 after five iterations (38,688 after the first), 0 antenna violations, 2 h 55 min, up to 48 GB | run 10 |
+| logic and gate simulation | equivalence, structure, crossings, gate simulation pass | all four pass on the final netlist; the RTL comparison does not (see `signoff/pending`) | run 10, sign-off |
+| electrical | slew, capacitance, fanout within limits | slew over 0.32 ns at 336 pins at SS | run 10, sign-off `electrical` |
 | testbench | passes | 10 of 10 runs | bench |
 | coverage | 90% lines and branches | 99.6% lines, 98.7% branches | coverage |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | mutants |
