@@ -38,6 +38,10 @@ target against the latest measurement.
 | detailed routing | no router markers | 0 after five iterations (38,688 after the first), 0 antenna violations, 2 h 55 min, up to 48 GB | run 10 |
 | logic and gate simulation | equivalence, structure, crossings, gate simulation pass | all four pass on the final netlist; the RTL comparison does not (see `signoff/pending`) | run 10, sign-off |
 | electrical | slew, capacitance, fanout within limits | slew over 0.32 ns at 336 pins at SS | run 10, sign-off `electrical` |
+| static IR drop | within 3% per rail | VDD 2.65% (18.5 mV), VSS 2.37% (16.6 mV), supplies ideal at the M9 pins | run 10, sign-off `ir` |
+| DRC | clean | sign-off `drc` passes on 131 of 651 windows drawn by the deck; 40,133 markers in 17 rules that the command does not judge | run 10 |
+| LVS | clean | sign-off `lvs` passes; the kit has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted | run 10 |
+| antennas | clean | 0 violations after detailed routing; the kit has no antenna rules | run 10 |
 | testbench | passes | 10 of 10 runs | bench |
 | coverage | 90% lines and branches | 99.6% lines, 98.7% branches | coverage |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | mutants |
