@@ -87,3 +87,84 @@ Run by ``make signoff`` beside the sign-off run:
    report_design: PASS slice rows: 814 rows available for 334 needed, 480 spare
    four-state: 12 control outputs checked in 11 cycles of reset and 300 after, 0 failed
    FOUR STATE PASS
+
+Whole sign-off run
+------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran every check of
+``signoff/sbm.toml`` (both modes, SS, TT and FF) on this final database
+beside the own checks, in 1 h 40 min; it also wrote ``runs/signoff.csv``.
+Its summary lines:
+
+.. code-block:: none
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   FAIL  antenna      0 of 1 items passed, 79 s
+   PASS  design       14 of 14 items passed, 138 s
+   PASS  size         2 of 2 items passed, 139 s
+   PASS  structure    7 of 7 items passed, 180 s
+   FAIL  placement    4 of 5 items passed, 186 s
+   PASS  bench        14 of 14 items passed, 194 s
+   FAIL  grid         7 of 8 items passed, 248 s
+   FAIL  equiv        6 of 7 items passed, 581 s
+   PASS  coverage     3 of 3 items passed, 582 s
+   PASS  crossings    7 of 7 items passed, 623 s
+   PASS  mutants      2 of 2 items passed, 630 s
+   FAIL  macros       15 of 16 items passed, 899 s
+   FAIL  gatesim      20 of 21 items passed, 964 s
+   FAIL  lvs          7 of 8 items passed, 1378 s
+   FAIL  power        4 of 5 items passed, 1660 s
+   OPEN  electrical   7 of 13 items passed, 1873 s
+   FAIL  parasitics   3 of 4 items passed, 1877 s
+   OPEN  slack        30 of 36 items passed, 1889 s
+   FAIL  corners      11 of 12 items passed, 1894 s
+   FAIL  ir           2 of 3 items passed, 2541 s
+   FAIL  drc          3 of 4 items passed, 2717 s
+   FAIL  exceptions   3 of 4 items passed, 4348 s
+   FAIL  constrained  19 of 20 items passed, 4352 s
+   OPEN  clocks       14 of 16 items passed, 4352 s
+   FAIL  sdc          21 of 22 items passed, 4358 s
+   OPEN  rtl          4 of 6 items passed, 4416 s
+   FAIL  routing      6 of 7 items passed, 5951 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   FAIL  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL sbm (not signed off): 9 passed; failed: gatesim, equiv, placement, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, sdc, constrained, exceptions, record; open:
+
+Every FAIL above has one failing item, "nothing fails under the pending
+row": the check itself passed on the routed block, and its row, written
+before routing, was taken out of ``signoff/pending`` after this run. What
+stays open:
+
+- ``slack``: setup -40.8 ps at SS in func (26 endpoints, TNS -0.273 ns);
+  hold -12.9 ps at FF (26 endpoints) and -7.1 ps at TT (3) in func; in scan
+  mode the reset synchronizers' first stages miss hold from ``rst_n`` and
+  ``reg_rst_n`` by up to 48.4 ps at SS, since the flow repairs hold with the
+  functional constraints only.
+- ``electrical``: slew over the 0.32 ns limit at 336 pins at SS, 52 at TT
+  and 90 at FF.
+- ``clocks``: clock slew of 64.0 ps at TT (limit 60 ps) at 6 of 19,206
+  clock pins.
+- ``rtl``: 2,994 registers and 46 SRAM inputs not proved equal (see
+  ``runs/009-hold-on-routed-estimates.rst``), all outputs proved.
+
+Figures from the run's report: power 65.1 mW on the bench workload (SRAMs
+33.8 mW, clock 13.2 mW, leakage 1.4 mW at TT), IR drop 2.65% (18.5 mV) on
+VDD, wire length 1,014,566 um with 1,563,569 vias, 0 router violations, 0
+DRC violations on the windows drawn (40,133 markers in rules that the
+command does not judge), clock skew 79.1 ps, 100,267 timed endpoints.
+
+The own checks in the same target: floorplan, slices, design report,
+four-state and scan shift simulations PASS (16 chains, 4,380 shift cycles);
+``scripts/report_clock.tcl`` FAILS 2 of its 14 SRAM-lead checks
+(``u_colbank0`` 92.7 ps ahead of the registers at SS, band 40 to 80 ps;
+``u_colbank1`` 31.5 ps at FF, at least 36 ps), with 12,841 hold buffers,
+none at an SRAM input.
+
+The hand-off views were written by ``make views`` from this database: GDS,
+LEF, netlist, SPEF and Liberty at SS, TT and FF (each corner in a session of
+its own) and SDC, in ``build/views``. They were not judged by the sign-off
+run (no ``[[rebuilt]]`` entry) and are not committed.

@@ -15,8 +15,11 @@ the reference model. Run 10 (RTL of aa358f7, flow of 8d47af1) went from an
 empty build folder through every stage to a routed database with no router
 marker, a GDS, the hand-off views and a whole sign-off run. On extracted
 parasitics setup misses by 40.8 ps at SS and hold by 12.9 ps at FF, and the
-timing ECO that answers them is written but not yet run. The table gives each
-target against the latest measurement.
+timing ECO that answers them is written but not yet run. The whole sign-off
+run passes every check but four, which stay open in `signoff/pending`: slack,
+electrical (slew), clocks (clock slew) and the RTL comparison
+(`runs/010-detailed-route.rst`). The table gives each target against the
+latest measurement.
 
 | target | specification | measured | run |
 |---|---|---|---|
