@@ -90,7 +90,10 @@ module sbm_commit (
     reg [4:0]   bypass_y_rel_q;
     reg [5:0]   bypass_w4_q;
     reg [5:0]   bypass_h4_q;
-    reg [5:0]   bypass_base_q;
+    // The horizon base is a multiple of 8 (sbm_horizon), so the bypass and
+    // writer copies keep only its bits 5:3.
+    reg [2:0]   bypass_base_hi_q;
+    wire [5:0]  bypass_base_q = {bypass_base_hi_q, 3'd0};
     reg         bypass_current_q;
     reg [1:0]   bypass_seq_q;
     reg [1:0]   bypass_fallback_q;
@@ -129,7 +132,8 @@ module sbm_commit (
     reg [4:0]   writer_y_rel_q;
     reg [5:0]   writer_w4_q;
     reg [5:0]   writer_h4_q;
-    reg [5:0]   writer_base_q;
+    reg [2:0]   writer_base_hi_q;
+    wire [5:0]  writer_base_q = {writer_base_hi_q, 3'd0};
     reg         writer_current_q;
     reg [1:0]   writer_seq_q;
     reg [1:0]   writer_fallback_q;
@@ -265,7 +269,7 @@ module sbm_commit (
         bypass_y_rel_q <= rec_y4[4:0] & ctu_mask;
         bypass_w4_q <= rec_w4;
         bypass_h4_q <= rec_h4;
-        bypass_base_q <= horizon_base;
+        bypass_base_hi_q <= horizon_base[5:3];
     end
 
     // Control-point differences of one list, in the record cycle
@@ -505,7 +509,7 @@ module sbm_commit (
             writer_y_rel_q <= bypass_y_rel_q;
             writer_w4_q <= bypass_w4_q;
             writer_h4_q <= bypass_h4_q;
-            writer_base_q <= bypass_base_q;
+            writer_base_hi_q <= bypass_base_hi_q;
             writer_seq_q <= bypass_seq_q;
         end
     end

@@ -34,8 +34,10 @@ module sbm_horizon (
     output wire [254:0] horizon_rdata
 );
 
-    reg  [5:0]   base_q;
-    reg  [5:0]   base_next_q;
+    // The base advances by the CTU width in 4-sample columns (8, 16 or 32
+    // words), so it is always a multiple of 8 and only bits 5:3 are stored.
+    reg  [2:0]   base_q;
+    reg  [2:0]   base_next_q;
     reg  [389:0] rows_q;
     reg          read_d1_q;
     reg  [254:0] rdata_q;
@@ -43,27 +45,27 @@ module sbm_horizon (
 
     genvar i;
 
-    wire [5:0] ctu_size4 = (pic_ctu_code == 2'd0) ? 6'd8 : ((pic_ctu_code == 2'd1) ? 6'd16 : 6'd32);
+    wire [2:0] ctu_size32 = (pic_ctu_code == 2'd0) ? 3'd1 : ((pic_ctu_code == 2'd1) ? 3'd2 : 3'd4);
 
     // Advance the base by the CTU width at each CTU start
     always @(posedge clk) begin
         if (!rst_n) begin
-            base_q <= 6'd0;
-            base_next_q <= 6'd0;
+            base_q <= 3'd0;
+            base_next_q <= 3'd0;
         end else if (pic_start) begin
-            base_q <= 6'd0;
-            base_next_q <= ctu_size4;
+            base_q <= 3'd0;
+            base_next_q <= ctu_size32;
         end else if (ctu_start) begin
             base_q <= base_next_q;
-            base_next_q <= base_next_q + ctu_size4;
+            base_next_q <= base_next_q + ctu_size32;
         end
     end
 
     // A lookup in the CTU start cycle already uses the new base
     // In a 128x128 CTU diagonals 32 and -32 share a word. Diagonal 32 is never
     // written, so its above-row entry always comes from the line buffer.
-    assign horizon_base = base_q;
-    assign horizon_base_lookup = ctu_start ? base_next_q : base_q;
+    assign horizon_base = {base_q, 3'd0};
+    assign horizon_base_lookup = {ctu_start ? base_next_q : base_q, 3'd0};
 
     // Corner rows, one per diagonal from -32 to 32, reset to the empty CTU
     generate

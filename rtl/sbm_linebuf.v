@@ -62,7 +62,10 @@ module sbm_linebuf (
     reg  [10:0]  old_x4_q;
     reg          copy_pending_q;
     reg          copy_reading_q;
-    reg  [5:0]   copy_first_word_q;
+    // The horizon base and the CTU width are multiples of 8 words, so the
+    // first copy word is one above a multiple of 8: only bits 5:3 are kept.
+    reg  [2:0]   copy_first_word_hi_q;
+    wire [5:0]   copy_first_word_q = {copy_first_word_hi_q, 3'd1};
     reg  [5:0]   copy_ptr_q;
     reg  [5:0]   copy_count_q;
     reg          outstanding_q;
@@ -287,7 +290,7 @@ module sbm_linebuf (
             current_col_q <= ctu_col;
             current_row_q <= ctu_row;
             old_x4_q <= current_x4;
-            copy_first_word_q <= horizon_base + 6'd1 - ctu_size4;
+            copy_first_word_hi_q <= horizon_base[5:3] - ctu_size4[5:3];
             copy_count_q <= copy_columns;
         end
     end

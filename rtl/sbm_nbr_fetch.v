@@ -86,7 +86,10 @@ module sbm_nbr_fetch (
 
     // Per-neighbour state, captured when the CU starts
     reg [6:0]   diag_q [0:6];
-    reg [5:0]   base_q;
+    // The horizon base is a multiple of 8 (sbm_horizon), so only its bits
+    // 5:3 are kept.
+    reg [2:0]   base_hi_q;
+    wire [5:0]  base_q = {base_hi_q, 3'd0};
     reg [5:0]   row_q [0:6];
     reg [6:0]   ok_q;
     reg [6:0]   left_q;
@@ -216,7 +219,7 @@ module sbm_nbr_fetch (
                 diag_q[k] <= start_diag[k][6:0];
                 row_q[k] <= start_row[k];
             end
-            base_q <= horizon_base_lookup;
+            base_hi_q <= horizon_base_lookup[5:3];
             ok_q <= start_ok;
             left_q <= {at_left, 1'b0, at_left, 1'b0, 1'b0, at_left, at_left};
             top_q <= {1'b0, at_top, at_top, at_top, at_top, 1'b0, 1'b0};

@@ -93,8 +93,12 @@ module sbm_temporal (
     reg [12:0] lk_y_cen;
     reg [2:0]  lk_log2w;
     reg [2:0]  lk_log2h;
-    reg [13:0] lk_x_ctb;
-    reg [13:0] lk_y_ctb;
+    // A CTU's position is a multiple of its size (32 or more samples), so
+    // only bits 13:5 are stored.
+    reg [13:5] lk_x_ctb_hi;
+    reg [13:5] lk_y_ctb_hi;
+    wire [13:0] lk_x_ctb = {lk_x_ctb_hi, 5'd0};
+    wire [13:0] lk_y_ctb = {lk_y_ctb_hi, 5'd0};
     reg [13:0] lk_x_right;
     reg [13:0] lk_y_end;
     reg [13:0] lk_pic_w;
@@ -127,8 +131,8 @@ module sbm_temporal (
         lk_y_cen <= {cu_y4 + (cu_h4 >> 1), 2'd0};
         lk_log2w <= cu_log2w;
         lk_log2h <= cu_log2h;
-        lk_x_ctb <= x_ctb_now;
-        lk_y_ctb <= y_ctb_now;
+        lk_x_ctb_hi <= x_ctb_now[13:5];
+        lk_y_ctb_hi <= y_ctb_now[13:5];
         lk_x_right <= x_ctb_now + ctu_size;
         lk_y_end <= y_ctb_now + ctu_size;
         lk_pic_w <= {pic_w4, 2'd0};
@@ -522,8 +526,10 @@ module sbm_temporal (
     // Stream context
     reg [15:0] st_x_sb;
     reg [15:0] st_y_sb;
-    reg [13:0] st_x_ctb;
-    reg [13:0] st_y_ctb;
+    reg [13:5] st_x_ctb_hi;
+    reg [13:5] st_y_ctb_hi;
+    wire [13:0] st_x_ctb = {st_x_ctb_hi, 5'd0};
+    wire [13:0] st_y_ctb = {st_y_ctb_hi, 5'd0};
     reg [13:0] st_x_max;
     reg [13:0] st_y_max;
     reg [13:0] st_x_right;
@@ -708,8 +714,8 @@ module sbm_temporal (
     always @(posedge stream_clk) begin
         st_x_sb <= lk_x_sb;
         st_y_sb <= lk_y_sb;
-        st_x_ctb <= lk_x_ctb;
-        st_y_ctb <= lk_y_ctb;
+        st_x_ctb_hi <= lk_x_ctb_hi;
+        st_y_ctb_hi <= lk_y_ctb_hi;
         st_x_max <= lk_x_max;
         st_y_max <= lk_y_max;
         st_x_right <= lk_x_right;
