@@ -137,3 +137,17 @@ constants or merged flops in the netlist. The undecided ones are mostly the
 GPM motion products (``p1_gpm_motion_q``, 27 bits); ``read_tag_d1_q`` of
 the line buffer differs for a reason not yet found (synthesis's state
 machine pass does not mark it).
+
+A later RTL change (commit 080da47) stores only the live bits of the
+horizon base (bits 5:3) and of the CTU positions (bits 13:5). The same check
+on the floorplan netlist of that RTL, through a scratch configuration, left
+1 differing point (``u_linebuf.read_tag_d1_q``), 44 undecided and 3,004
+unmatched, with 166 RTL registers still unpaired (among them
+``u_temporal.lk_x_sb[1:0]``), so the check still fails:
+
+.. code-block:: none
+
+   FAIL  rtl          4 of 6 items passed, 2021 s
+           fail registers: 2962 of 19198 registers' next states differ from the RTL: u_linebuf.read_tag_d1_q, u_commit.enum_diag_q[0], ...
+           fail macros: 43 of 1483 macro inputs differ from the RTL: u_linebuf.g_bank[3].u_linebuf_bank.u_ram/addr_in[0], ...
+

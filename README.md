@@ -52,7 +52,12 @@ latest measurement.
 The bench, mutant and coverage figures come from `signoff run --only
 lock,design,bench` and `--only mutants,coverage` on the RTL of commit aa358f7
 (CI last passed on a clean clone of c95ee82 in 33 minutes), and the flow
-figures from run 10 on that same RTL. Every figure that rests on the SRAMs is
+figures from run 10 on that same RTL. One RTL change landed after run 10
+(commit 080da47: only the live bits of the horizon base and the CTU positions
+are stored, for the RTL comparison). It passes the bench with the same
+figures, mutants 29 of 30 and 17 of 20, coverage 99.6% and 98.7%, and the
+flow through global placement with the floorplan, slice and early sign-off
+checks; it has not been through the rest of the layout. Every figure that rests on the SRAMs is
 an estimate, because the fakeram views have typical timing only and
 `fakeram7_64x256` ships no model.
 
