@@ -179,13 +179,16 @@ proc slice_register_bit {name register_name bit_name} {
     return 1
 }
 
-# Route globally on M2 to M7
+# Route globally on M2 to M7, clock nets on M4 to M7
 # M1 carries the cell pins and rails only. Each layer keeps a quarter of its
 # tracks for the detailed router, and M2 half, since M2 also takes the pin
 # access next to the cells: with a quarter, the first detailed route left
-# most of its 43,482 markers on M2.
+# most of its 43,482 markers on M2. Clock nets stay on M4 to M7, where the
+# tree's estimates take them (M5): routed on M2 to M7 in run 10, the clock
+# came out slower than estimated, and a select register clocked 85 ps late
+# gave the worst setup path after routing.
 proc route_globally {congestion_report} {
-    set_routing_layers -signal M2-M7 -clock M2-M7
+    set_routing_layers -signal M2-M7 -clock M4-M7
     set_global_routing_layer_adjustment M2-M7 0.25
     set_global_routing_layer_adjustment M2 0.5
     global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose

@@ -20,8 +20,8 @@ filler_placement $fill_masters
 global_connect
 check_placement -verbose
 
-# Route on M2 to M7
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Route on M2 to M7, clock nets on M4 to M7 as in global routing
+set_routing_layers -signal M2-M7 -clock M4-M7
 # At about 160,000 cells each of the router's first iterations takes 40 to
 # 50 minutes on this machine, so the stage stops after ROUTE_END_ITER of
 # them (5 unless given) and the markers left are counted in its report and
