@@ -45,31 +45,27 @@ foreach inst [get_cells clkbuf_*] {
 }
 puts [format "cts: %d tree buffers, register mean arrival %.1f ps at SS" [llength $tree_buffers] $register_mean]
 
-# Find the tree net nearest a target arrival within reach of a point
-set feed_radius 120.0
-proc nearest_feed {px py target} {
+# List the tree nets within reach of a point with their distance
+set feed_radius 200.0
+proc feeds_near {px py} {
     global tree_buffers feed_radius
-    set best ""
-    set best_cost 1e9
+    set feeds {}
     foreach entry $tree_buffers {
         lassign $entry name arrival x y
         set distance [expr {abs($x - $px) + abs($y - $py)}]
-        if {$distance > $feed_radius} continue
-        set cost [expr {abs($arrival - $target) + 0.1 * $distance}]
-        if {$cost < $best_cost} {
-            set best $entry
-            set best_cost $cost
+        if {$distance <= $feed_radius} {
+            lappend feeds [list {*}$entry $distance]
         }
     }
-    if {$best eq ""} {
+    if {$feeds eq {}} {
         error "cts: no tree buffer within $feed_radius um of ($px, $py)"
     }
-    return $best
+    return $feeds
 }
 
 # Give each SRAM a branch buffer beside its clock pin
-# The first feed assumes 25 ps for the branch buffer and its wire.
 set branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set target [expr {$register_mean - $sram_lead}]
 set branches {}
 set index 0
 foreach sram $srams {
@@ -84,43 +80,98 @@ foreach sram $srams {
     $branch_net setSigType CLOCK
     [$buffer findITerm Y] connect $branch_net
     $pin connect $branch_net
-    set feed [nearest_feed [expr {$px / 1000.0}] [expr {$py / 1000.0}] [expr {$register_mean - $sram_lead - 25.0}]]
-    [$buffer findITerm A] connect [[[lindex $feed 4] findITerm Y] getNet]
-    lappend branches [list $sram $buffer $feed [expr {$px / 1000.0}] [expr {$py / 1000.0}]]
+    lappend branches [list $sram $buffer [feeds_near [expr {$px / 1000.0}] [expr {$py / 1000.0}]]]
     incr index
 }
 detailed_placement
 global_connect
+
+# Connect a branch buffer to a feed
+proc connect_feed {buffer feed} {
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect [[[lindex $feed 4] findITerm Y] getNet]
+}
+
+# Choose each SRAM's feed by measurement
+# The long wire from a feed to the SRAM pin adds 60 to 140 ps, which the
+# tree's own arrivals do not show. Each trial predicts the SRAM arrival as
+# the feed's arrival plus 20 ps and a delay a micron that is fitted to the
+# SRAM's previous trial, tries the untried feed nearest the target, and the
+# feed with the measured lead nearest 60 ps is kept. All SRAMs try a feed in
+# the same trial, since one branch barely loads another's feed.
+set measured [dict create]
+set slope [dict create]
+set tried [dict create]
+for {set trial 0} {$trial < 8} {incr trial} {
+    set chosen {}
+    foreach branch $branches {
+        lassign $branch sram buffer feeds
+        set name [$sram getName]
+        set per_micron [expr {[dict exists $slope $name] ? [dict get $slope $name] : 0.4}]
+        set best ""
+        set best_error 1e9
+        foreach feed $feeds {
+            if {[dict exists $tried $name [lindex $feed 0]]} continue
+            set error [expr {abs([lindex $feed 1] + 20.0 + $per_micron * [lindex $feed 5] - $target)}]
+            if {$error < $best_error} {
+                set best $feed
+                set best_error $error
+            }
+        }
+        if {$best ne ""} {
+            connect_feed $buffer $best
+            dict set tried $name [lindex $best 0] $best
+        }
+        lappend chosen $best
+    }
+    estimate_parasitics -placement
+    foreach branch $branches feed $chosen {
+        if {$feed eq ""} continue
+        lassign $branch sram buffer feeds
+        set name [$sram getName]
+        set arrival [slow_arrival [get_pins $name/clk]]
+        lassign $feed feed_name feed_arrival x y db_inst distance
+        dict lappend measured $name [list [expr {abs($register_mean - $arrival - $sram_lead)}] $feed]
+        dict set slope $name [expr {max(0.05, ($arrival - $feed_arrival - 20.0) / max($distance, 5.0))}]
+        puts [format "cts: trial %d, %s from %s (%.1f ps, %.0f um): clock at %.1f ps, %.1f ps ahead" $trial $name \
+            $feed_name $feed_arrival $distance $arrival [expr {$register_mean - $arrival}]]
+    }
+}
+foreach branch $branches {
+    lassign $branch sram buffer feeds
+    connect_feed $buffer [lindex [lsort -real -index 0 [dict get $measured [$sram getName]]] 0 1]
+}
 estimate_parasitics -placement
 
-# Move each feed by the measured error
-# The branch's own delay is read from the current feed, and a feed nearer
-# the target replaces it while the lead is more than 10 ps off. Later
-# rounds reach further for the upper levels of the tree.
-for {set round 1} {$round <= 3} {incr round} {
-    set feed_radius [expr {$round == 1 ? 120.0 : 200.0}]
-    set moved {}
-    set count 0
-    foreach branch $branches {
-        lassign $branch sram buffer feed px py
-        set arrival [slow_arrival [get_pins [$sram getName]/clk]]
-        set error [expr {$register_mean - $arrival - $sram_lead}]
-        set second $feed
-        if {abs($error) > 10.0} {
-            set second [nearest_feed $px $py [expr {[lindex $feed 1] + $error}]]
+# Refine the SRAMs that shared feeds pushed off the lead
+# Two SRAMs on one feed load it more than in their trials. An SRAM more
+# than 10 ps off tries its other measured feeds one at a time, the others
+# held, and keeps the best.
+foreach branch $branches {
+    lassign $branch sram buffer feeds
+    set name [$sram getName]
+    set ranked [lsort -real -index 0 [dict get $measured $name]]
+    set best_feed [lindex $ranked 0 1]
+    set best_error [expr {abs($register_mean - [slow_arrival [get_pins $name/clk]] - $sram_lead)}]
+    foreach entry [lrange $ranked 1 3] {
+        if {$best_error <= 10.0} break
+        set feed [lindex $entry 1]
+        connect_feed $buffer $feed
+        estimate_parasitics -placement
+        set arrival [slow_arrival [get_pins $name/clk]]
+        set error [expr {abs($register_mean - $arrival - $sram_lead)}]
+        puts [format "cts: refine %s from %s: clock at %.1f ps, %.1f ps ahead" $name [lindex $feed 0] $arrival \
+            [expr {$register_mean - $arrival}]]
+        if {$error < $best_error} {
+            set best_feed $feed
+            set best_error $error
         }
-        if {[lindex $second 0] ne [lindex $feed 0]} {
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect [[[lindex $second 4] findITerm Y] getNet]
-            puts [format "cts: round %d, %s moved from %s (%.1f ps) to %s (%.1f ps)" $round [$sram getName] \
-                [lindex $feed 0] [lindex $feed 1] [lindex $second 0] [lindex $second 1]]
-            incr count
-        }
-        lappend moved [list $sram $buffer $second $px $py]
     }
-    set branches $moved
+    connect_feed $buffer $best_feed
     estimate_parasitics -placement
-    if {$count == 0} break
 }
 
 # Report the SRAM clock arrivals against the registers' mean
