@@ -1,7 +1,7 @@
 # Final database and views
 
 source flow/common.tcl
-load_stage $flow_dir/6_2_route.odb flow/sbm_func.sdc 1
+load_stage $flow_dir/6_3_eco.odb flow/sbm_func.sdc 1
 
 # Connect every supply pin
 global_connect

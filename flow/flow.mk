@@ -25,6 +25,8 @@ STAGE_SOURCES_branch := flow/cts_branch.tcl flow/common.tcl flow/sbm_func.sdc
 STAGE_SOURCES_hold := flow/grt_hold.tcl flow/common.tcl flow/sbm_func.sdc
 STAGE_SOURCES_grt := flow/global_route.tcl flow/common.tcl flow/sbm_func.sdc
 STAGE_SOURCES_route := flow/detail_route.tcl flow/common.tcl flow/sbm_func.sdc
+STAGE_SOURCES_extract := flow/extract.tcl flow/common.tcl flow/sbm_func.sdc
+STAGE_SOURCES_eco := flow/eco.tcl flow/common.tcl flow/sbm_func.sdc
 STAGE_SOURCES_final := flow/finish.tcl flow/common.tcl flow/sbm_func.sdc
 STAGE_SOURCES_gds := flow/gds.sh
 
@@ -71,7 +73,13 @@ $(FLOW_DIR)/6_1_global_route.odb: $(FLOW_DIR)/6_0_hold.odb $(STAMP_DIR)/grt.stam
 $(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/6_1_global_route.odb $(STAMP_DIR)/route.stamp
 	$(FLOW_RUN) 'openroad -threads $(ROUTE_THREADS) -no_init -exit flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/6_2_route.log'
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/6_2_route.odb $(STAMP_DIR)/final.stamp
+$(FLOW_DIR)/6_2_route.spef: $(FLOW_DIR)/6_2_route.odb $(STAMP_DIR)/extract.stamp
+	$(FLOW_RUN) 'STAGE=6_2_route $(OPENROAD_BATCH) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/6_2_extract.log'
+
+$(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/6_2_route.spef $(STAMP_DIR)/eco.stamp
+	$(FLOW_RUN) 'openroad -threads $(ROUTE_THREADS) -no_init -exit flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/6_3_eco.log'
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/6_3_eco.odb $(STAMP_DIR)/final.stamp
 	$(FLOW_RUN) '$(OPENROAD_BATCH) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/final.log'
 
 $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
@@ -83,7 +91,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(STAMP_DIR)/gds.stamp
 $(FLOW_DIR)/4_place.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_BATCH) flow/picture.tcl
 
-.PHONY: FORCE flow-synth flow-floorplan flow-pdn flow-global flow-place flow-cts flow-grt flow-route flow-final flow-gds flow-picture flow-check flow-modes
+.PHONY: FORCE flow-synth flow-floorplan flow-pdn flow-global flow-place flow-cts flow-grt flow-route flow-eco flow-final flow-gds flow-picture flow-check flow-modes
 flow-synth: $(FLOW_DIR)/1_synth.v
 flow-floorplan: $(FLOW_DIR)/2_floorplan.odb
 flow-pdn: $(FLOW_DIR)/3_pdn.odb
@@ -92,6 +100,7 @@ flow-place: $(FLOW_DIR)/4_place.odb
 flow-cts: $(FLOW_DIR)/5_cts.odb
 flow-grt: $(FLOW_DIR)/6_1_global_route.odb
 flow-route: $(FLOW_DIR)/6_2_route.odb
+flow-eco: $(FLOW_DIR)/6_3_eco.odb
 flow-final: $(FLOW_DIR)/final.odb
 flow-gds: $(FLOW_DIR)/final.gds
 flow-picture: $(FLOW_DIR)/4_place.png

@@ -91,7 +91,7 @@ on `PATH`.
 | `make model-check` | the model's own hand-worked checks |
 | `make ci-flow` | synthesis, floorplan, grid and global placement, then the early sign-off run and the floorplan check |
 | `make flow-place` | placement with timing repair at SS and FF |
-| `make flow-cts`, `flow-grt`, `flow-route`, `flow-final`, `flow-gds` | the clock trees, hold repair on routed estimates and global routing, detailed routing, the final database and the GDS |
+| `make flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the clock trees, hold repair on routed estimates and global routing, detailed routing, the timing ECO on extracted parasitics, the final database and the GDS |
 | `make views` | the hand-off views into `build/views`, each timing view in a session of its own corner |
 | `make scan-sim`, `make four-state-sim` | the scan shift and four-state simulations of the final netlist |
 | `make signoff` | every stage to GDS, then the own checks and the whole sign-off run side by side, each verdict printed at the end (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
