@@ -127,15 +127,15 @@ module sbm #(
     wire [7:0] ctu_row;
     wire ctu_start;
     wire [15:0] cu_count;
-    wire [6:0] cu_diag;
-    wire [7:0] cu_diag_a1;
+    wire [5:0] cu_diag;
+    wire [6:0] cu_diag_a1;
     wire cu_dmvr;
     wire [7:0] cu_edges;
     wire [2:0] cu_log2h;
     wire [2:0] cu_log2w;
     wire [2:0] cu_merge_idx;
-    wire [127:0] cu_mv0;
-    wire [127:0] cu_mv1;
+    wire [115:0] cu_mv0;
+    wire [111:0] cu_mv1;
     wire cu_start;
     wire cu_start_merge;
     wire [2:0] cu_type;
@@ -170,7 +170,7 @@ module sbm #(
     wire [107:0] nb_cp0;
     wire [107:0] nb_cp1;
     wire [7:0] nb_dx;
-    wire [7:0] nb_dy;
+    wire [6:0] nb_dy;
     wire [1:0] nb_fb;
     wire nb_last;
     wire [2:0] nb_log2h;
@@ -246,8 +246,6 @@ module sbm #(
     wire [14:0] sl_lt_l0;
     wire [14:0] sl_lt_l1;
     wire sl_no_backward;
-    wire [3:0] sl_num_l0;
-    wire [3:0] sl_num_l1;
     wire [239:0] sl_poc_l0;
     wire [239:0] sl_poc_l1;
     wire status_picture_open;
@@ -342,8 +340,6 @@ module sbm #(
         .ctu_avail_above_right(ctu_avail_above_right),
         .ctu_right_same_subpic(ctu_right_same_subpic),
         .sl_b(sl_b),
-        .sl_num_l0(sl_num_l0),
-        .sl_num_l1(sl_num_l1),
         .sl_col_from_l0(sl_col_from_l0),
         .sl_col_ref_idx(sl_col_ref_idx),
         .sl_no_backward(sl_no_backward),

@@ -74,8 +74,6 @@ module sbm_ctrl (
 
     // Slice context
     output wire         sl_b,
-    output wire [3:0]   sl_num_l0,
-    output wire [3:0]   sl_num_l1,
     output wire         sl_col_from_l0,
     output wire [3:0]   sl_col_ref_idx,
     output wire         sl_no_backward,
@@ -94,10 +92,10 @@ module sbm_ctrl (
     output wire [2:0]   cu_log2h,
     output wire [2:0]   cu_merge_idx,
     output wire         cu_dmvr,
-    output wire [127:0] cu_mv0,
-    output wire [127:0] cu_mv1,
-    output wire [6:0]   cu_diag,
-    output wire [7:0]   cu_diag_a1,
+    output wire [115:0] cu_mv0,
+    output wire [111:0] cu_mv1,
+    output wire [5:0]   cu_diag,
+    output wire [6:0]   cu_diag_a1,
     output wire [7:0]   cu_edges
 );
 
@@ -131,18 +129,20 @@ module sbm_ctrl (
     reg [4:0]   ctu_flags_q;
 
     // Slice context registers
-    reg [14:0]  sl_config_q;
+    reg         sl_b_q;
+    reg [14:9]  sl_config_q;
     reg [29:0]  sl_long_term_q;
     reg [239:0] sl_poc_l0_q;
     reg [239:0] sl_poc_l1_q;
 
     // CTU start waiting to be applied
+    // Its position is that of the latest CTU start taken, and its bank select
+    // is a copy of the slice select below, so neither is stored twice.
     reg         pending_valid_q;
-    reg [7:0]   pending_col_q;
-    reg [7:0]   pending_row_q;
     reg [4:0]   pending_flags_q;
-    reg         pending_bank_q;
     reg         pending_first_q;
+    wire [16:0] slice_select;
+    wire        pending_bank = slice_select[16];
 
     // Latest CTU start taken, for position checks
     reg         latest_valid_q;
@@ -162,21 +162,30 @@ module sbm_ctrl (
     reg         slot_dmvr_q;
     reg [1:0]   slot_need_q;
     reg [1:0]   slot_have_q;
-    reg [127:0] slot_mv0_q;
-    reg [127:0] slot_mv1_q;
+    reg [115:0] slot_mv0_q;
+    reg [111:0] slot_mv1_q;
     reg [5:0]   slot_h4_q;
-    reg [4:0]   slot_x_rel_q;
-    reg [4:0]   slot_y_rel_q;
     reg [11:0]  slot_x_end_q;
     reg [11:0]  slot_y_end_q;
-    reg [6:0]   slot_xr_end_q;
-    reg [6:0]   slot_yr_end_q;
-    reg [6:0]   slot_diag_q;
+    reg [5:0]   slot_diag_q;
     reg [7:0]   slot_col_q;
     reg [7:0]   slot_row_q;
     reg         slot_size_ok_q;
-    reg [7:0]   slot_diag_a1_q;
+    reg [6:0]   slot_diag_a1_q;
     reg [7:0]   slot_edges_q;
+
+    // Slot position in its CTU
+    // A CTU is at least 8 units wide, so the position and end in the CTU have
+    // the low three bits of those in the picture, and only the upper bits are
+    // stored.
+    reg [4:3]   slot_x_rel_hi_q;
+    reg [4:3]   slot_y_rel_hi_q;
+    reg [6:3]   slot_xr_end_hi_q;
+    reg [6:3]   slot_yr_end_hi_q;
+    wire [4:0]  slot_x_rel = {slot_x_rel_hi_q, slot_x4_q[2:0]};
+    wire [4:0]  slot_y_rel = {slot_y_rel_hi_q, slot_y4_q[2:0]};
+    wire [6:0]  slot_xr_end = {slot_xr_end_hi_q, slot_x_end_q[2:0]};
+    wire [6:0]  slot_yr_end = {slot_yr_end_hi_q, slot_y_end_q[2:0]};
 
     // Issued CU
     reg         busy_q;
@@ -189,10 +198,10 @@ module sbm_ctrl (
     reg [2:0]   cu_log2h_q;
     reg [2:0]   cu_merge_q;
     reg         cu_dmvr_q;
-    reg [127:0] cu_mv0_q;
-    reg [127:0] cu_mv1_q;
-    reg [6:0]   cu_diag_q;
-    reg [7:0]   cu_diag_a1_q;
+    reg [115:0] cu_mv0_q;
+    reg [111:0] cu_mv1_q;
+    reg [5:0]   cu_diag_q;
+    reg [6:0]   cu_diag_a1_q;
     reg [7:0]   cu_edges_q;
 
     // Waits, events and counters
@@ -240,6 +249,8 @@ module sbm_ctrl (
     wire [5:0]  head_h4 = size4(head_log2h);
     wire [4:0]  head_x_rel = head_x4[4:0] & ctu_mask;
     wire [4:0]  head_y_rel = head_y4[4:0] & ctu_mask;
+    wire [6:0]  head_xr_end = {2'b00, head_x_rel} + {1'b0, head_w4};
+    wire [6:0]  head_yr_end = {2'b00, head_y_rel} + {1'b0, head_h4};
     wire [7:0]  head_col = (pic_ctu_code_q == 2'd0) ? head_x4[10:3] : ((pic_ctu_code_q == 2'd1) ? {1'b0, head_x4[10:4]} : {2'b00, head_x4[10:5]});
     wire [7:0]  head_row = (pic_ctu_code_q == 2'd0) ? head_y4[10:3] : ((pic_ctu_code_q == 2'd1) ? {1'b0, head_y4[10:4]} : {2'b00, head_y4[10:5]});
     wire        head_subblock_size = (head_log2w >= 3'd3) & (head_log2h >= 3'd3);
@@ -251,19 +262,19 @@ module sbm_ctrl (
 
     // Check the slot CU against the picture and its CTU
     wire slot_in_picture = (slot_x_end_q <= pic_w4_q) & (slot_y_end_q <= pic_h4_q);
-    wire slot_in_ctu = latest_valid_q & (slot_col_q == latest_col_q) & (slot_row_q == latest_row_q) & (slot_xr_end_q <= {1'b0, ctu_size4}) & (slot_yr_end_q <= {1'b0, ctu_size4});
+    wire slot_in_ctu = latest_valid_q & (slot_col_q == latest_col_q) & (slot_row_q == latest_row_q) & (slot_xr_end <= {1'b0, ctu_size4}) & (slot_yr_end <= {1'b0, ctu_size4});
     wire slot_good = slot_size_ok_q & slot_in_picture & slot_in_ctu;
-    wire [7:0] slot_diag_a1 = {slot_diag_q[6], slot_diag_q} - {2'b00, slot_h4_q};
+    wire [6:0] slot_diag_a1 = {slot_diag_q[5], slot_diag_q} - {1'b0, slot_h4_q};
     wire [7:0] slot_edges;
 
     assign slot_edges[0] = slot_x4_q != 11'd0;
     assign slot_edges[1] = slot_y4_q != 11'd0;
     assign slot_edges[2] = slot_x_end_q < pic_w4_q;
     assign slot_edges[3] = slot_y_end_q < pic_h4_q;
-    assign slot_edges[4] = slot_x_rel_q == 5'd0;
-    assign slot_edges[5] = slot_y_rel_q == 5'd0;
-    assign slot_edges[6] = slot_xr_end_q == {1'b0, ctu_size4};
-    assign slot_edges[7] = slot_yr_end_q == {1'b0, ctu_size4};
+    assign slot_edges[4] = slot_x_rel == 5'd0;
+    assign slot_edges[5] = slot_y_rel == 5'd0;
+    assign slot_edges[6] = slot_xr_end == {1'b0, ctu_size4};
+    assign slot_edges[7] = slot_yr_end == {1'b0, ctu_size4};
 
     // Pull motion beats for the slot CU
     wire drop_beats = ~pic_open_q & ~intake_start_seen;
@@ -275,11 +286,11 @@ module sbm_ctrl (
 
     // Apply a pending CTU start once no CU is in flight
     wire rec_seen = ~busy_q | rec_valid;
-    wire bank_ready = pending_bank_q ? (bank1_loaded & ~bank_clear[1]) : (bank0_loaded & ~bank_clear[0]);
+    wire bank_ready = pending_bank ? (bank1_loaded & ~bank_clear[1]) : (bank0_loaded & ~bank_clear[0]);
     wire copy_ready = copy_idle & ~ctu_start_q;
     wire apply_ctu = pending_valid_q & rec_seen & copy_ready & (~pending_first_q | bank_ready);
-    wire overlap_above = ctu_valid_q & (pending_col_q == ctu_col_q);
-    wire overlap_right = ctu_valid_q & (pending_col_q == ctu_col_q - 8'd1);
+    wire overlap_above = ctu_valid_q & (latest_col_q == ctu_col_q);
+    wire overlap_right = ctu_valid_q & (latest_col_q == ctu_col_q - 8'd1);
 
     // Issue the slot CU
     // A record in the issue cycle reloads the bypass register at once, so the
@@ -372,10 +383,7 @@ module sbm_ctrl (
 
     always @(posedge clk) begin
         if (take_ctu) begin
-            pending_col_q <= intake_cmd_data[11:4];
-            pending_row_q <= intake_cmd_data[19:12];
             pending_flags_q <= intake_cmd_data[24:20];
-            pending_bank_q <= intake_cmd_data[25];
             pending_first_q <= intake_cmd_data[26];
             latest_col_q <= intake_cmd_data[11:4];
             latest_row_q <= intake_cmd_data[19:12];
@@ -399,8 +407,8 @@ module sbm_ctrl (
 
     always @(posedge clk) begin
         if (apply_ctu) begin
-            ctu_col_q <= pending_col_q;
-            ctu_row_q <= pending_row_q;
+            ctu_col_q <= latest_col_q;
+            ctu_row_q <= latest_row_q;
             ctu_flags_q <= pending_flags_q;
         end
     end
@@ -409,13 +417,13 @@ module sbm_ctrl (
     // The bank select reaches all 525 bits of the slice context, so each group
     // of 32 bits gets its own copy, taken with the CTU command and kept apart
     // in synthesis. The load follows the late record valid through apply_ctu,
-    // so the context is clock gated.
+    // so the context is clock gated. The reference counts (bank bits 8:1)
+    // are not used by the core and are not copied.
     genvar g;
 
     wire [524:0] bank0_slice = {bank0_poc_l1, bank0_poc_l0, bank0_long_term, bank0_config};
     wire [524:0] bank1_slice = {bank1_poc_l1, bank1_poc_l0, bank1_long_term, bank1_config};
     wire [524:0] slice_next;
-    wire [16:0]  slice_select;
     wire         slice_clk;
 
     generate
@@ -445,7 +453,8 @@ module sbm_ctrl (
     );
 
     always @(posedge slice_clk) begin
-        sl_config_q <= slice_next[14:0];
+        sl_b_q <= slice_next[0];
+        sl_config_q <= slice_next[14:9];
         sl_long_term_q <= slice_next[44:15];
         sl_poc_l0_q <= slice_next[284:45];
         sl_poc_l1_q <= slice_next[524:285];
@@ -504,13 +513,13 @@ module sbm_ctrl (
             slot_dmvr_q <= intake_cmd_data[35];
             slot_need_q <= head_need;
             slot_h4_q <= head_h4;
-            slot_x_rel_q <= head_x_rel;
-            slot_y_rel_q <= head_y_rel;
+            slot_x_rel_hi_q <= head_x_rel[4:3];
+            slot_y_rel_hi_q <= head_y_rel[4:3];
             slot_x_end_q <= {1'b0, head_x4} + {6'd0, head_w4};
             slot_y_end_q <= {1'b0, head_y4} + {6'd0, head_h4};
-            slot_xr_end_q <= {2'b00, head_x_rel} + {1'b0, head_w4};
-            slot_yr_end_q <= {2'b00, head_y_rel} + {1'b0, head_h4};
-            slot_diag_q <= {2'b00, head_x_rel} - {2'b00, head_y_rel};
+            slot_xr_end_hi_q <= head_xr_end[6:3];
+            slot_yr_end_hi_q <= head_yr_end[6:3];
+            slot_diag_q <= {1'b0, head_x_rel} - {1'b0, head_y_rel};
             slot_col_q <= head_col;
             slot_row_q <= head_row;
             slot_size_ok_q <= head_size_ok;
@@ -528,13 +537,13 @@ module sbm_ctrl (
     // Store pulled beats in order
     always @(posedge clk) begin
         if (take_cu) begin
-            slot_mv0_q <= 128'd0;
-            slot_mv1_q <= 128'd0;
+            slot_mv0_q <= 116'd0;
+            slot_mv1_q <= 112'd0;
         end else if (beat_taken & beat_parity_ok) begin
             if (slot_have_q == 2'd0) begin
-                slot_mv0_q <= intake_mv_data;
+                slot_mv0_q <= intake_mv_data[115:0];
             end else begin
-                slot_mv1_q <= intake_mv_data;
+                slot_mv1_q <= intake_mv_data[111:0];
             end
         end
     end
@@ -577,8 +586,9 @@ module sbm_ctrl (
     // Load the motion beats a cycle after the issue
     // The slot keeps them until then, and the list builder reads them no
     // earlier than the cycle after cu_start. The issue decision comes late, so
-    // it reaches the 256 beat bits through registered copies, one per group of
-    // 32 bits, kept apart in synthesis.
+    // it reaches the 228 beat bits through registered copies, one per group of
+    // up to 32 bits, kept apart in synthesis. Only the beat bits that the list
+    // builder reads are kept (115:0 of the first, 111:0 of the second).
     generate
         for (g = 0; g < 8; g = g + 1) begin : g_beat_load
             reg load_q;
@@ -593,15 +603,19 @@ module sbm_ctrl (
             end
 
             if (g < 4) begin : g_first
+                localparam TOP = (g == 3) ? 115 : 32 * g + 31;
+
                 always @(posedge clk) begin
                     if (load_q) begin
-                        cu_mv0_q[32 * g +: 32] <= slot_mv0_q[32 * g +: 32];
+                        cu_mv0_q[TOP:32 * g] <= slot_mv0_q[TOP:32 * g];
                     end
                 end
             end else begin : g_second
+                localparam TOP = (g == 7) ? 111 : 32 * (g - 4) + 31;
+
                 always @(posedge clk) begin
                     if (load_q) begin
-                        cu_mv1_q[32 * (g - 4) +: 32] <= slot_mv1_q[32 * (g - 4) +: 32];
+                        cu_mv1_q[TOP:32 * (g - 4)] <= slot_mv1_q[TOP:32 * (g - 4)];
                     end
                 end
             end
@@ -627,8 +641,8 @@ module sbm_ctrl (
             event_first_q <= 3'b000;
             event_second_q <= 3'b000;
         end else begin
-            clear_first_q[0] <= apply_ctu & pending_first_q & ~pending_bank_q;
-            clear_first_q[1] <= apply_ctu & pending_first_q & pending_bank_q;
+            clear_first_q[0] <= apply_ctu & pending_first_q & ~pending_bank;
+            clear_first_q[1] <= apply_ctu & pending_first_q & pending_bank;
             clear_second_q <= clear_first_q;
             event_first_q[0] <= drop_command & pic_open_q & head_reserved;
             event_first_q[1] <= slot_discard;
@@ -669,9 +683,7 @@ module sbm_ctrl (
     assign ctu_avail_above_right = ctu_flags_q[3];
     assign ctu_right_same_subpic = ctu_flags_q[4];
 
-    assign sl_b = sl_config_q[0];
-    assign sl_num_l0 = sl_config_q[4:1];
-    assign sl_num_l1 = sl_config_q[8:5];
+    assign sl_b = sl_b_q;
     assign sl_col_from_l0 = sl_config_q[9];
     assign sl_col_ref_idx = sl_config_q[13:10];
     assign sl_no_backward = sl_config_q[14];

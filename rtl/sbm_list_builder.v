@@ -27,8 +27,8 @@ module sbm_list_builder (
     input  wire [2:0]   cu_log2h,
     input  wire [2:0]   cu_merge_idx,
     input  wire         cu_dmvr,
-    input  wire [127:0] cu_mv0,
-    input  wire [127:0] cu_mv1,
+    input  wire [115:0] cu_mv0,
+    input  wire [111:0] cu_mv1,
 
     input  wire         nb_valid,
     input  wire         nb_last,
@@ -37,7 +37,7 @@ module sbm_list_builder (
     input  wire         nb_above,
     input  wire [2:0]   nb_type,
     input  wire [7:0]   nb_dx,
-    input  wire [7:0]   nb_dy,
+    input  wire [6:0]   nb_dy,
     input  wire [2:0]   nb_log2w,
     input  wire [2:0]   nb_log2h,
     input  wire [1:0]   nb_pred,
@@ -116,7 +116,6 @@ module sbm_list_builder (
     reg  generation;
     wire merge_cu = (cu_type == 3'd2);
     wire beat = nb_valid & busy & merge_cu;
-    wire [27:0] mv_beat_unused = {cu_mv0[127:116], cu_mv1[127:112]};
 
     // Hold the record until the CU's last beat, so that no beat of it is left for the next CU
     reg  beats_done;
@@ -203,7 +202,7 @@ module sbm_list_builder (
     reg [107:0] left_cp0;
     reg [107:0] left_cp1;
     reg [7:0]   left_dx;
-    reg [7:0]   left_dy;
+    reg [6:0]   left_dy;
     reg [2:0]   left_log2w;
     reg [2:0]   left_log2h;
     reg         left_six;
@@ -216,7 +215,7 @@ module sbm_list_builder (
     reg [71:0]  above_cp1;
     reg [71:0]  above_cp2;
     reg [7:0]   above_dx;
-    reg [7:0]   above_dy;
+    reg [6:0]   above_dy;
     reg [2:0]   above_log2w;
     reg [2:0]   above_log2h;
     reg         above_six;
@@ -363,7 +362,7 @@ module sbm_list_builder (
 
     // Point the 4x4 within its owner in two-sample units, at its centre when the list fell back
     wire [7:0] beat_inner_x = rel_x - nb_dx;
-    wire [7:0] beat_inner_y = rel_y - nb_dy;
+    wire [7:0] beat_inner_y = rel_y - {nb_dy[6], nb_dy};
     wire [7:0] beat_odd_x = {beat_inner_x[6:0], 1'b1};
     wire [7:0] beat_odd_y = {beat_inner_y[6:0], 1'b1};
     wire [7:0] beat_centre_x = 8'd1 << (nb_log2w - 3'd2);
@@ -428,13 +427,13 @@ module sbm_list_builder (
     // Point the corners in four-sample units
     // An owner above the CTU row is referred to the CU's top edge, as its bottom 4x4s define the model.
     wire [7:0] pick_dx = pick_above ? above_dx : left_dx;
-    wire [7:0] pick_dy = pick_above ? (above_row ? 8'd0 : above_dy) : left_dy;
+    wire [7:0] pick_dy = pick_above ? (above_row ? 8'd0 : {above_dy[6], above_dy}) : {left_dy[6], left_dy};
     wire [7:0] corner_x = (pick_corner == 2'd1) ? (w4 - pick_dx) : (8'd0 - pick_dx);
     wire [7:0] corner_y = (pick_corner == 2'd2) ? (h4 - pick_dy) : (8'd0 - pick_dy);
 
     // Point the held vector at B0 in two-sample units
     wire [7:0] held_inner_x = w4 - above_dx;
-    wire [7:0] held_inner_y = 8'hff - above_dy;
+    wire [7:0] held_inner_y = 8'hff - {above_dy[6], above_dy};
     wire [7:0] held_odd_x = {held_inner_x[6:0], 1'b1};
     wire [7:0] held_odd_y = {held_inner_y[6:0], 1'b1};
     wire [2:0] pick_log2w = pick_above ? above_log2w : left_log2w;

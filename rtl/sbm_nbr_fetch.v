@@ -10,8 +10,8 @@ module sbm_nbr_fetch (
     input  wire [10:0]  cu_y4,
     input  wire [2:0]   cu_log2w,
     input  wire [2:0]   cu_log2h,
-    input  wire [6:0]   cu_diag,
-    input  wire [7:0]   cu_diag_a1,
+    input  wire [5:0]   cu_diag,
+    input  wire [6:0]   cu_diag_a1,
     input  wire [7:0]   cu_edges,
 
     // CTU context
@@ -52,7 +52,7 @@ module sbm_nbr_fetch (
     output wire         nb_above,
     output wire [2:0]   nb_type,
     output wire [7:0]   nb_dx,
-    output wire [7:0]   nb_dy,
+    output wire [6:0]   nb_dy,
     output wire [2:0]   nb_log2w,
     output wire [2:0]   nb_log2h,
     output wire [1:0]   nb_pred,
@@ -85,18 +85,68 @@ module sbm_nbr_fetch (
     localparam [13:0] BEAT_ROW = {2'd2, 2'd3, 2'd3, 2'd3, 2'd3, 2'd0, 2'd1};
 
     // Per-neighbour state, captured when the CU starts
-    reg [6:0]   diag_q [0:6];
+    // Values that neighbours share are stored once. B2's diagonal is the CU's
+    // own, whose bit 6 repeats its sign, and A2's is two below B3's, so it has
+    // the same low bit. B0 to B3 share one corner row, B3 shares B1's
+    // availability and A2 shares A1's. The low bits of the row positions are
+    // those of the corner rows, and the first column and the top row have no
+    // bit 11.
+    reg [6:0]   diag_q [0:3];
+    reg [5:0]   diag_b2_q;
+    reg [6:0]   diag_b3_q;
+    reg [6:1]   diag_a2_hi_q;
+    reg [5:0]   row_a1_q;
+    reg [5:0]   row_a0_q;
+    reg [4:0]   row_top_q;
+    reg [5:0]   row_a2_q;
+    reg [4:0]   ok_q;
+    reg         at_left_q;
+    reg         at_top_q;
+    reg [11:0]  x_left_q;
+    reg [10:0]  x_first_q;
+    reg [11:0]  x_last_q;
+    reg [11:0]  x_right_q;
+    reg [11:3]  y_below_hi_q;
+    reg [11:1]  y_bottom_hi_q;
+    reg [10:3]  y_top_hi_q;
+    reg [11:1]  y_above_hi_q;
     // The horizon base is a multiple of 8 (sbm_horizon), so only its bits
     // 5:3 are kept.
     reg [2:0]   base_hi_q;
     wire [5:0]  base_q = {base_hi_q, 3'd0};
-    reg [5:0]   row_q [0:6];
-    reg [6:0]   ok_q;
-    reg [6:0]   left_q;
-    reg [6:0]   top_q;
-    reg [6:0]   lb_q;
-    reg [11:0]  xpos_q [0:3];
-    reg [11:0]  ypos_q [0:3];
+
+    // Neighbour view of the state, in beat order
+    wire [6:0]  neighbour_diag [0:6];
+    wire [5:0]  neighbour_row [0:6];
+    wire [6:0]  neighbour_ok = {ok_q[0], ok_q[3], ok_q};
+    wire [6:0]  neighbour_left = {at_left_q, 1'b0, at_left_q, 1'b0, 1'b0, at_left_q, at_left_q};
+    wire [6:0]  neighbour_top = {1'b0, {4{at_top_q}}, 2'b00};
+    wire [6:0]  neighbour_lb = {1'b0, at_top_q, at_top_q & ~at_left_q, at_top_q, at_top_q, 2'b00};
+    wire [11:0] xpos [0:3];
+    wire [11:0] ypos [0:3];
+
+    assign neighbour_diag[0] = diag_q[0];
+    assign neighbour_diag[1] = diag_q[1];
+    assign neighbour_diag[2] = diag_q[2];
+    assign neighbour_diag[3] = diag_q[3];
+    assign neighbour_diag[4] = {diag_b2_q[5], diag_b2_q};
+    assign neighbour_diag[5] = diag_b3_q;
+    assign neighbour_diag[6] = {diag_a2_hi_q, diag_b3_q[0]};
+    assign neighbour_row[0] = row_a1_q;
+    assign neighbour_row[1] = row_a0_q;
+    assign neighbour_row[2] = {1'b0, row_top_q};
+    assign neighbour_row[3] = {1'b0, row_top_q};
+    assign neighbour_row[4] = {1'b0, row_top_q};
+    assign neighbour_row[5] = {1'b0, row_top_q};
+    assign neighbour_row[6] = row_a2_q;
+    assign xpos[0] = x_left_q;
+    assign xpos[1] = {1'b0, x_first_q};
+    assign xpos[2] = x_last_q;
+    assign xpos[3] = x_right_q;
+    assign ypos[0] = {y_below_hi_q, row_a1_q[2:0]};
+    assign ypos[1] = {y_bottom_hi_q, row_a0_q[0]};
+    assign ypos[2] = {1'b0, y_top_hi_q, row_top_q[2:0]};
+    assign ypos[3] = {y_above_hi_q, row_a2_q[0]};
 
     // Read sequencing
     reg         read_active_q;
@@ -131,7 +181,7 @@ module sbm_nbr_fetch (
     reg         nb_above_q;
     reg [2:0]   nb_type_q;
     reg [7:0]   nb_dx_q;
-    reg [7:0]   nb_dy_q;
+    reg [6:0]   nb_dy_q;
     reg [2:0]   nb_log2w_q;
     reg [2:0]   nb_log2h_q;
     reg [1:0]   nb_pred_q;
@@ -145,7 +195,6 @@ module sbm_nbr_fetch (
     reg [107:0] nb_cp0_q;
     reg [107:0] nb_cp1_q;
 
-    integer k;
     genvar  g;
 
     wire start = cu_start_merge;
@@ -167,10 +216,10 @@ module sbm_nbr_fetch (
     wire at_bottom = cu_edges[7];
 
     // Diagonals of the seven neighbours
-    wire [7:0] diag = {cu_diag[6], cu_diag};
+    wire [7:0] diag = {{2{cu_diag[5]}}, cu_diag};
     wire [7:0] start_diag [0:6];
 
-    assign start_diag[0] = cu_diag_a1;
+    assign start_diag[0] = {cu_diag_a1[6], cu_diag_a1};
     assign start_diag[1] = diag - {2'b00, height4} - 8'd1;
     assign start_diag[2] = diag + {2'b00, width4} + 8'd1;
     assign start_diag[3] = diag + {2'b00, width4};
@@ -215,23 +264,29 @@ module sbm_nbr_fetch (
     // Capture the neighbours when the CU starts
     always @(posedge clk) begin
         if (start) begin
-            for (k = 0; k < 7; k = k + 1) begin
-                diag_q[k] <= start_diag[k][6:0];
-                row_q[k] <= start_row[k];
-            end
+            diag_q[0] <= start_diag[0][6:0];
+            diag_q[1] <= start_diag[1][6:0];
+            diag_q[2] <= start_diag[2][6:0];
+            diag_q[3] <= start_diag[3][6:0];
+            diag_b2_q <= start_diag[4][5:0];
+            diag_b3_q <= start_diag[5][6:0];
+            diag_a2_hi_q <= start_diag[6][6:1];
+            row_a1_q <= start_row[0];
+            row_a0_q <= start_row[1];
+            row_top_q <= start_row[2][4:0];
+            row_a2_q <= start_row[6];
             base_hi_q <= horizon_base_lookup[5:3];
-            ok_q <= start_ok;
-            left_q <= {at_left, 1'b0, at_left, 1'b0, 1'b0, at_left, at_left};
-            top_q <= {1'b0, at_top, at_top, at_top, at_top, 1'b0, 1'b0};
-            lb_q <= {1'b0, at_top, at_top & ~at_left, at_top, at_top, 1'b0, 1'b0};
-            xpos_q[0] <= x_left;
-            xpos_q[1] <= x_first;
-            xpos_q[2] <= x_last;
-            xpos_q[3] <= x_right;
-            ypos_q[0] <= y_below;
-            ypos_q[1] <= y_bottom;
-            ypos_q[2] <= y_top;
-            ypos_q[3] <= y_above;
+            ok_q <= start_ok[4:0];
+            at_left_q <= at_left;
+            at_top_q <= at_top;
+            x_left_q <= x_left;
+            x_first_q <= x_first[10:0];
+            x_last_q <= x_last;
+            x_right_q <= x_right;
+            y_below_hi_q <= y_below[11:3];
+            y_bottom_hi_q <= y_bottom[11:1];
+            y_top_hi_q <= y_top[10:3];
+            y_above_hi_q <= y_above[11:1];
         end
     end
 
@@ -244,9 +299,9 @@ module sbm_nbr_fetch (
     wire [10:0] extra_column = (read_beat_q == 4'd7) ? extra_left_q : extra_right_q;
 
     assign lookup_read = start | read_neighbour;
-    assign lookup_word = start ? (cu_diag_a1[5:0] + horizon_base_lookup) : (diag_q[read_index][5:0] + base_q);
-    assign lookup_lb_read = (read_neighbour & lb_q[read_index]) | (read_extra & ~extra_saved_q);
-    assign lookup_lb_entry = read_extra ? extra_column : xpos_q[BEAT_COLUMN[2 * read_index +: 2]][10:0];
+    assign lookup_word = start ? (cu_diag_a1[5:0] + horizon_base_lookup) : (neighbour_diag[read_index][5:0] + base_q);
+    assign lookup_lb_read = (read_neighbour & neighbour_lb[read_index]) | (read_extra & ~extra_saved_q);
+    assign lookup_lb_entry = read_extra ? extra_column : xpos[BEAT_COLUMN[2 * read_index +: 2]][10:0];
 
     // Follow A2 with two more reads for an affine owner above the CTU row
     always @(posedge clk) begin
@@ -267,13 +322,13 @@ module sbm_nbr_fetch (
     // Decide the source of each neighbour the cycle after its read
     wire        decide_neighbour = decide_beat_q <= 4'd6;
     wire [2:0]  decide_index = decide_neighbour ? decide_beat_q[2:0] : 3'd0;
-    wire [11:0] decide_x = xpos_q[BEAT_COLUMN[2 * decide_index +: 2]];
-    wire [11:0] decide_y = ypos_q[BEAT_ROW[2 * decide_index +: 2]];
+    wire [11:0] decide_x = xpos[BEAT_COLUMN[2 * decide_index +: 2]];
+    wire [11:0] decide_y = ypos[BEAT_ROW[2 * decide_index +: 2]];
     // The row above the CTU always comes from the line buffer, even when the
     // last CU of a CTU directly above is still in the bypass register.
-    wire        decide_inside = bypass_hit_enable & ~top_q[decide_index] & (decide_x >= {1'b0, bypass_x4}) & (decide_x < bypass_x_end) & (decide_y >= {1'b0, bypass_y4}) & (decide_y < bypass_y_end);
+    wire        decide_inside = bypass_hit_enable & ~neighbour_top[decide_index] & (decide_x >= {1'b0, bypass_x4}) & (decide_x < bypass_x_end) & (decide_y >= {1'b0, bypass_y4}) & (decide_y < bypass_y_end);
     wire        decide_above = row_value == 6'd0;
-    wire        decide_decoded = decide_inside | (row_value == row_q[decide_index]);
+    wire        decide_decoded = decide_inside | (row_value == neighbour_row[decide_index]);
     reg  [2:0]  decide_source;
 
     // Form the row lookup of the next decided neighbour
@@ -282,7 +337,7 @@ module sbm_nbr_fetch (
     // the diagonal that is captured in the same cycle.
     wire [3:0]  next_decide_beat = start ? 4'd0 : read_beat_q;
     wire [2:0]  next_decide_index = (next_decide_beat <= 4'd6) ? next_decide_beat[2:0] : 3'd0;
-    wire [6:0]  next_decide_diag = start ? cu_diag_a1[6:0] : diag_q[next_decide_index];
+    wire [6:0]  next_decide_diag = start ? cu_diag_a1 : neighbour_diag[next_decide_index];
 
     assign next_row_index = next_decide_diag + 7'd32;
 
@@ -298,7 +353,7 @@ module sbm_nbr_fetch (
         end else if (decide_inside) begin
             decide_source = SOURCE_BYPASS;
         end else if (decide_above) begin
-            decide_source = left_q[decide_index] ? SOURCE_SAVED0 : SOURCE_LINEBUF;
+            decide_source = neighbour_left[decide_index] ? SOURCE_SAVED0 : SOURCE_LINEBUF;
         end else begin
             decide_source = SOURCE_HORIZON;
         end
@@ -318,16 +373,23 @@ module sbm_nbr_fetch (
         decide_beat_q <= next_decide_beat;
         select_beat_q <= decide_beat_q;
         select_source_q <= decide_source;
-        select_pre_q <= ~decide_neighbour | (ok_q[decide_index] & decide_decoded);
+        select_pre_q <= ~decide_neighbour | (neighbour_ok[decide_index] & decide_decoded);
     end
 
     // Copy the source flags for the wide data selects
     // The control points and vectors take several hundred bits through the
     // source select, so each group of 36 bits gets its own copy of the flags,
-    // kept apart in synthesis.
+    // kept apart in synthesis. The vector selects fall back to the line
+    // buffer, so that source needs no flag there.
+    localparam FLAG_HORIZON = 0;
+    localparam FLAG_BYPASS = 1;
+    localparam FLAG_SAVED0 = 2;
+    localparam FLAG_SAVED1 = 3;
+
     wire [4:0]   source_flags_next = 5'd1 << decide_source;
+    wire [3:0]   vector_flags_next = {source_flags_next[SOURCE_SAVED1], source_flags_next[SOURCE_SAVED0], source_flags_next[SOURCE_BYPASS], source_flags_next[SOURCE_HORIZON]};
     wire [5:0]   point_bypass;
-    wire [9:0]   vector_flags;
+    wire [7:0]   vector_flags;
 
     generate
         for (g = 0; g < 6; g = g + 1) begin : g_point_source
@@ -342,14 +404,14 @@ module sbm_nbr_fetch (
         end
 
         for (g = 0; g < 2; g = g + 1) begin : g_vector_source
-            reg [4:0] flags_q;
+            reg [3:0] flags_q;
 
             (* keep *)
             always @(posedge clk) begin
-                flags_q <= source_flags_next;
+                flags_q <= vector_flags_next;
             end
 
-            assign vector_flags[5 * g +: 5] = flags_q;
+            assign vector_flags[4 * g +: 4] = flags_q;
         end
     endgenerate
 
@@ -366,7 +428,11 @@ module sbm_nbr_fetch (
     wire [6:0]   record_dx = record[9:3] - cu_x4[6:0];
     wire [6:0]   record_dy = record[16:10] - cu_y4[6:0];
     wire [7:0]   entry_dx = entry[93:86] - cu_x4[7:0];
-    wire [3:0]   select_sel = select_neighbour ? BEAT_SEL[4 * select_beat_q[2:0] +: 4] : select_beat_q;
+    // Index the select table through a mux, as the read and decide stages do.
+    // With the register as its direct index, synthesis moves the register
+    // behind the table and stores the looked-up code in extra flops.
+    wire [2:0]   select_index = select_neighbour ? select_beat_q[2:0] : 3'd0;
+    wire [3:0]   select_sel = select_neighbour ? BEAT_SEL[4 * select_index +: 4] : select_beat_q;
     wire         select_last = (select_beat_q == 4'd8) | ((select_beat_q == 4'd6) & ~extra_q);
 
     // Take control points from the record and vectors from either form
@@ -382,11 +448,11 @@ module sbm_nbr_fetch (
         end
 
         for (g = 0; g < 2; g = g + 1) begin : g_vector
-            wire [4:0]  flags = vector_flags[5 * g +: 5];
-            wire [35:0] from_record = flags[SOURCE_BYPASS] ? bypass_record[39 + 36 * g +: 36] : horizon_rdata[39 + 36 * g +: 36];
-            wire [35:0] from_saved = flags[SOURCE_SAVED0] ? saved0[3 + 36 * g +: 36] : saved1[3 + 36 * g +: 36];
-            wire [35:0] from_entry = (flags[SOURCE_SAVED0] | flags[SOURCE_SAVED1]) ? from_saved : lb_rdata[3 + 36 * g +: 36];
-            wire [35:0] vector = (flags[SOURCE_HORIZON] | flags[SOURCE_BYPASS]) ? from_record : from_entry;
+            wire [3:0]  flags = vector_flags[4 * g +: 4];
+            wire [35:0] from_record = flags[FLAG_BYPASS] ? bypass_record[39 + 36 * g +: 36] : horizon_rdata[39 + 36 * g +: 36];
+            wire [35:0] from_saved = flags[FLAG_SAVED0] ? saved0[3 + 36 * g +: 36] : saved1[3 + 36 * g +: 36];
+            wire [35:0] from_entry = (flags[FLAG_SAVED0] | flags[FLAG_SAVED1]) ? from_saved : lb_rdata[3 + 36 * g +: 36];
+            wire [35:0] vector = (flags[FLAG_HORIZON] | flags[FLAG_BYPASS]) ? from_record : from_entry;
 
             if (g == 0) begin : g_list0
                 assign vector0_next = vector;
@@ -492,7 +558,7 @@ module sbm_nbr_fetch (
         nb_cp1_q <= point1_next;
         if (~select_avail) begin
             nb_dx_q <= 8'd0;
-            nb_dy_q <= 8'd0;
+            nb_dy_q <= 7'd0;
             nb_log2w_q <= 3'd0;
             nb_log2h_q <= 3'd0;
             nb_pred_q <= 2'd0;
@@ -503,7 +569,7 @@ module sbm_nbr_fetch (
             nb_six_q <= 1'b0;
         end else if (select_record_form) begin
             nb_dx_q <= {record_dx[6], record_dx};
-            nb_dy_q <= {record_dy[6], record_dy};
+            nb_dy_q <= record_dy;
             nb_log2w_q <= record[19:17];
             nb_log2h_q <= record[22:20];
             nb_pred_q <= record[24:23];
@@ -514,7 +580,7 @@ module sbm_nbr_fetch (
             nb_six_q <= record[38];
         end else begin
             nb_dx_q <= entry_dx;
-            nb_dy_q <= 8'd0;
+            nb_dy_q <= 7'd0;
             nb_log2w_q <= entry[99:97];
             nb_log2h_q <= 3'd0;
             nb_pred_q <= {entry[82:79] != 4'd15, entry[78:75] != 4'd15};
