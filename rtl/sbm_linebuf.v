@@ -59,7 +59,10 @@ module sbm_linebuf (
     reg          old_valid_q;
     reg  [7:0]   current_col_q;
     reg  [7:0]   current_row_q;
-    reg  [10:0]  old_x4_q;
+    // CTU positions are multiples of 8 units, so only bits 10:3 of the old
+    // CTU's position are kept.
+    reg  [10:3]  old_x4_hi_q;
+    wire [10:0]  old_x4_q = {old_x4_hi_q, 3'd0};
     reg          copy_pending_q;
     reg          copy_reading_q;
     // The horizon base and the CTU width are multiples of 8 words, so the
@@ -67,7 +70,9 @@ module sbm_linebuf (
     reg  [2:0]   copy_first_word_hi_q;
     wire [5:0]   copy_first_word_q = {copy_first_word_hi_q, 3'd1};
     reg  [5:0]   copy_ptr_q;
-    reg  [5:0]   copy_count_q;
+    // The copy count is always even.
+    reg  [5:1]   copy_count_hi_q;
+    wire [5:0]   copy_count_q = {copy_count_hi_q, 1'b0};
     reg          outstanding_q;
     reg          grant_d1_q;
     reg          grant_d2_q;
@@ -75,11 +80,17 @@ module sbm_linebuf (
     reg  [4:0]   grant_index_d2_q;
 
     // Read buffer, issue stage and collect stage of the conversion
+    // The owner's row (record bits 16:10) is not needed for the copy, so it
+    // is not stored.
     reg          buffer_valid_q;
-    reg  [254:0] buffer_record_q;
+    reg  [254:17] buffer_record_hi_q;
+    reg  [9:0]   buffer_record_lo_q;
+    wire [254:0] buffer_record_q = {buffer_record_hi_q, 7'd0, buffer_record_lo_q};
     reg  [4:0]   buffer_index_q;
     reg          issue_valid_q;
-    reg  [254:0] issue_record_q;
+    reg  [254:17] issue_record_hi_q;
+    reg  [9:0]   issue_record_lo_q;
+    wire [254:0] issue_record_q = {issue_record_hi_q, 7'd0, issue_record_lo_q};
     reg  [4:0]   issue_index_q;
     reg  [2:0]   issue_count_q;
     reg          collect_valid_q;
@@ -122,10 +133,12 @@ module sbm_linebuf (
     reg  [2:0]   result_count_odd_q;
 
     // Pair of entries for one word
+    // A pair starts at an even entry, and an entry fills the low 101 bits of
+    // its half word.
     reg          pair_valid_q;
-    reg  [127:0] pair_low_q;
-    reg  [127:0] pair_high_q;
-    reg  [10:0]  pair_entry_q;
+    reg  [100:0] pair_low_q;
+    reg  [100:0] pair_high_q;
+    reg  [10:1]  pair_entry_q;
 
     wire [255:0] bank_rdata [0:3];
 
@@ -149,7 +162,7 @@ module sbm_linebuf (
     wire        read_now = lookup_lb_read | saved_read;
     wire [10:0] read_entry = lookup_lb_read ? lookup_lb_entry : saved_entry_q;
     wire        write_now = pair_valid_q & saved_done_q & ~read_now;
-    wire [10:0] write_entry = pair_entry_q;
+    wire [10:0] write_entry = {pair_entry_q, 1'b0};
     wire [7:0]  bank_addr = read_now ? read_entry[10:3] : write_entry[10:3];
     wire [1:0]  active_bank = read_now ? read_entry[2:1] : write_entry[2:1];
 
@@ -160,7 +173,7 @@ module sbm_linebuf (
                 .ce    ((read_now | write_now) & (active_bank == b)),
                 .we    (write_now & (active_bank == b)),
                 .addr  (bank_addr),
-                .wdata ({pair_high_q, pair_low_q}),
+                .wdata ({27'd0, pair_high_q, 27'd0, pair_low_q}),
                 .rdata (bank_rdata[b])
             );
 
@@ -289,9 +302,9 @@ module sbm_linebuf (
         if (ctu_start) begin
             current_col_q <= ctu_col;
             current_row_q <= ctu_row;
-            old_x4_q <= current_x4;
+            old_x4_hi_q <= current_x4[10:3];
             copy_first_word_hi_q <= horizon_base[5:3] - ctu_size4[5:3];
-            copy_count_q <= copy_columns;
+            copy_count_hi_q <= copy_columns[5:1];
         end
     end
 
@@ -366,7 +379,8 @@ module sbm_linebuf (
 
     always @(posedge clk) begin
         if (grant_d2_q) begin
-            buffer_record_q <= horizon_rdata;
+            buffer_record_hi_q <= horizon_rdata[254:17];
+            buffer_record_lo_q <= horizon_rdata[9:0];
             buffer_index_q <= grant_index_d2_q;
         end
     end
@@ -382,7 +396,8 @@ module sbm_linebuf (
     );
 
     always @(posedge issue_clk) begin
-        issue_record_q <= buffer_record_q;
+        issue_record_hi_q <= buffer_record_hi_q;
+        issue_record_lo_q <= buffer_record_lo_q;
         issue_index_q <= buffer_index_q;
     end
 
@@ -517,6 +532,7 @@ module sbm_linebuf (
     wire [71:0]  collect_result = collect_index_q[0] ? result_odd_q : result_even_q;
     wire [71:0]  collect_vectors = collect_affine_q ? collect_result : collect_vectors_q;
     wire [100:0] collect_entry = {collect_fields_q[28:11], collect_fields_q[10:3], collect_vectors, collect_fields_q[2:0]};
+    wire [10:0]  collect_entry_index = old_x4_q + {6'd0, collect_index_q};
 
     // Pair the entries for one word
     always @(posedge clk) begin
@@ -532,10 +548,10 @@ module sbm_linebuf (
     always @(posedge clk) begin
         if (collect_leave) begin
             if (collect_index_q[0]) begin
-                pair_high_q <= {27'd0, collect_entry};
+                pair_high_q <= collect_entry;
             end else begin
-                pair_low_q <= {27'd0, collect_entry};
-                pair_entry_q <= old_x4_q + {6'd0, collect_index_q};
+                pair_low_q <= collect_entry;
+                pair_entry_q <= collect_entry_index[10:1];
             end
         end
     end
