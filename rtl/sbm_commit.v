@@ -81,15 +81,25 @@ module sbm_commit (
     reg         bypass_hit_q;
     reg         bypass_special_q;
     reg         bypass_stream_q;
-    reg [254:0] bypass_record_q;
     reg [10:0]  bypass_x4_q;
     reg [10:0]  bypass_y4_q;
     reg [11:0]  bypass_x_end_q;
     reg [11:0]  bypass_y_end_q;
-    reg [4:0]   bypass_x_rel_q;
-    reg [4:0]   bypass_y_rel_q;
-    reg [5:0]   bypass_w4_q;
+    reg [4:0]   bypass_w4_q;
     reg [5:0]   bypass_h4_q;
+    // The record's position (bits 16:3) is that of bypass_x4_q and
+    // bypass_y4_q, and its fallback flags (bits 37:36) are zero until they
+    // are added at the output, so neither is stored with the record. A CTU
+    // is at least 8 units wide, so the position in the CTU has the low three
+    // bits of the position in the picture.
+    reg [254:38] bypass_record_hi_q;
+    reg [35:17] bypass_record_mid_q;
+    reg [2:0]   bypass_owner_q;
+    wire [254:0] bypass_record_q = {bypass_record_hi_q, 2'b00, bypass_record_mid_q, bypass_y4_q[6:0], bypass_x4_q[6:0], bypass_owner_q};
+    reg [4:3]   bypass_x_rel_hi_q;
+    reg [4:3]   bypass_y_rel_hi_q;
+    wire [4:0]  bypass_x_rel_q = {bypass_x_rel_hi_q, bypass_x4_q[2:0]};
+    wire [4:0]  bypass_y_rel_q = {bypass_y_rel_hi_q, bypass_y4_q[2:0]};
     // The horizon base is a multiple of 8 (sbm_horizon), so the bypass and
     // writer copies keep only its bits 5:3.
     reg [2:0]   bypass_base_hi_q;
@@ -114,8 +124,8 @@ module sbm_commit (
     reg         stage_b_affine_q;
     reg         stage_b_six_q;
     reg [1:0]   stage_b_pred_q;
-    reg [99:0]  stage_b_part0_q;
-    reg [99:0]  stage_b_part1_q;
+    reg [95:0]  stage_b_part0_q;
+    reg [95:0]  stage_b_part1_q;
     reg         stage_c_valid_q;
     reg [1:0]   stage_c_seq_q;
     reg         stage_c_affine_q;
@@ -124,14 +134,20 @@ module sbm_commit (
     reg [29:0]  stage_c_terms1_q;
 
     // Writer
+    // The writer's record also keeps no fallback flags, and the owner and
+    // the low bits of the position in the CTU are read from it.
     reg         writer_busy_q;
-    reg [254:0] writer_record_q;
-    reg [2:0]   writer_owner_q;
+    reg [254:38] writer_record_hi_q;
+    reg [35:0]  writer_record_lo_q;
+    wire [254:0] writer_record_q = {writer_record_hi_q, 2'b00, writer_record_lo_q};
+    wire [2:0]  writer_owner = writer_record_lo_q[2:0];
     reg         writer_stream_q;
-    reg [4:0]   writer_x_rel_q;
-    reg [4:0]   writer_y_rel_q;
-    reg [5:0]   writer_w4_q;
-    reg [5:0]   writer_h4_q;
+    reg [4:3]   writer_x_rel_hi_q;
+    reg [4:3]   writer_y_rel_hi_q;
+    wire [4:0]  writer_x_rel_q = {writer_x_rel_hi_q, writer_record_lo_q[5:3]};
+    wire [4:0]  writer_y_rel_q = {writer_y_rel_hi_q, writer_record_lo_q[12:10]};
+    reg [4:0]   writer_w4_q;
+    reg [4:0]   writer_h4_q;
     reg [2:0]   writer_base_hi_q;
     wire [5:0]  writer_base_q = {writer_base_hi_q, 3'd0};
     reg         writer_current_q;
@@ -143,7 +159,7 @@ module sbm_commit (
     reg         gpm_ready_q;
     reg [4:0]   enum_x_q;
     reg [4:0]   enum_y_q;
-    reg [7:0]   enum_diag_q;
+    reg [6:0]   enum_diag_q;
 
     // SbTMVP beats and their edge entries
     reg [3:0]   sbt_col_q;
@@ -169,13 +185,16 @@ module sbm_commit (
     reg [1:0]   job_pred_q;
     reg [35:0]  job_mv0_q;
     reg [35:0]  job_mv1_q;
-    reg [7:0]   job_diag_q;
+    reg [6:0]   job_diag_q;
     reg         store_valid_q;
-    reg [5:0]   store_word_q;
     reg [254:0] store_data_q;
     reg [6:0]   store_row_index_q;
     reg [5:0]   store_row_value_q;
     reg         store_blocked_q;
+    // The word and the row index have the diagonal's low three bits, as the
+    // horizon base is a multiple of 8.
+    reg [5:3]   store_word_hi_q;
+    wire [5:0]  store_word_q = {store_word_hi_q, store_row_index_q[2:0]};
 
     // Owner type of the record
     reg [2:0] rec_owner;
@@ -260,14 +279,16 @@ module sbm_commit (
         bypass_hit_q <= rec_regular | rec_affine | rec_single | (rec_owner == OWNER_INTRA);
         bypass_special_q <= (rec_sbtmvp & ~rec_single) | rec_gpm_owner;
         bypass_stream_q <= rec_sbtmvp & ~rec_single;
-        bypass_record_q <= rec_record;
+        bypass_record_hi_q <= rec_record[254:38];
+        bypass_record_mid_q <= rec_record[35:17];
+        bypass_owner_q <= rec_record[2:0];
         bypass_x4_q <= rec_x4;
         bypass_y4_q <= rec_y4;
         bypass_x_end_q <= {1'b0, rec_x4} + {6'd0, rec_w4};
         bypass_y_end_q <= {1'b0, rec_y4} + {6'd0, rec_h4};
-        bypass_x_rel_q <= rec_x4[4:0] & ctu_mask;
-        bypass_y_rel_q <= rec_y4[4:0] & ctu_mask;
-        bypass_w4_q <= rec_w4;
+        bypass_x_rel_hi_q <= rec_x4[4:3] & ctu_mask[4:3];
+        bypass_y_rel_hi_q <= rec_y4[4:3] & ctu_mask[4:3];
+        bypass_w4_q <= rec_w4[4:0];
         bypass_h4_q <= rec_h4;
         bypass_base_hi_q <= horizon_base[5:3];
     end
@@ -293,7 +314,9 @@ module sbm_commit (
     endfunction
 
     // Gradients plus the 2048 offset, kept as magnitude parts
-    function [99:0] gradients;
+    // Each part is a sign and the low 23 bits of the value inverted by it,
+    // whose top bit is always zero.
+    function [95:0] gradients;
         input [75:0] diff;
         input [2:0] shift_w;
         input [2:0] shift_h;
@@ -306,7 +329,7 @@ module sbm_commit (
             ver_x = {{5{diff[37]}}, diff[37:19]} << shift_w;
             hor_y = {{5{diff[56]}}, diff[56:38]} << shift_h;
             ver_y = ({{5{diff[75]}}, diff[75:57]} << shift_h) + 24'd2048;
-            gradients = {ver_y[23], ver_y ^ {24{ver_y[23]}}, hor_y[23], hor_y ^ {24{hor_y[23]}}, ver_x[23], ver_x ^ {24{ver_x[23]}}, hor_x[23], hor_x ^ {24{hor_x[23]}}};
+            gradients = {ver_y[23], ver_y[22:0] ^ {23{ver_y[23]}}, hor_y[23], hor_y[22:0] ^ {23{hor_y[23]}}, ver_x[23], ver_x[22:0] ^ {23{ver_x[23]}}, hor_x[23], hor_x[22:0] ^ {23{hor_x[23]}}};
         end
     endfunction
 
@@ -319,7 +342,7 @@ module sbm_commit (
     endfunction
 
     function [29:0] size_terms;
-        input [99:0] part;
+        input [95:0] part;
         input six;
         reg [23:0] a_mag;
         reg [23:0] c_mag;
@@ -328,10 +351,10 @@ module sbm_commit (
         reg [24:0] ab_sum;
         reg [24:0] ce_sum;
         begin
-            a_mag = part[23:0] + {23'd0, part[24]};
-            c_mag = part[48:25] + {23'd0, part[49]};
-            b_mag = six ? (part[73:50] + {23'd0, part[74]}) : c_mag;
-            e_mag = six ? (part[98:75] + {23'd0, part[99]}) : a_mag;
+            a_mag = {1'b0, part[22:0]} + {23'd0, part[23]};
+            c_mag = {1'b0, part[46:24]} + {23'd0, part[47]};
+            b_mag = six ? ({1'b0, part[70:48]} + {23'd0, part[71]}) : c_mag;
+            e_mag = six ? ({1'b0, part[94:72]} + {23'd0, part[95]}) : a_mag;
             ab_sum = {1'b0, a_mag} + {1'b0, b_mag};
             ce_sum = {1'b0, c_mag} + {1'b0, e_mag};
             size_terms = {saturate({1'b0, e_mag[23:9]}), saturate({1'b0, b_mag[23:9]}), saturate({1'b0, c_mag[23:9]}), saturate({1'b0, a_mag[23:9]}), saturate(ab_sum[24:9]), saturate(ce_sum[24:9])};
@@ -477,7 +500,7 @@ module sbm_commit (
     // bypass CU, so the next record never overwrites an untaken bypass CU.
     wire writer_load = bypass_untaken_q & ~writer_busy_q;
     wire writer_sbtmvp = writer_stream_q;
-    wire writer_gpm = writer_owner_q == OWNER_GPM;
+    wire writer_gpm = writer_owner == OWNER_GPM;
 
     // Mark the held CUs that belong to the current CTU
     // A flag cleared at each CTU start cannot alias, unlike an epoch bit, when the
@@ -502,13 +525,13 @@ module sbm_commit (
 
     always @(posedge clk) begin
         if (writer_load) begin
-            writer_record_q <= bypass_record_q;
-            writer_owner_q <= bypass_record_q[2:0];
+            writer_record_hi_q <= bypass_record_q[254:38];
+            writer_record_lo_q <= bypass_record_q[35:0];
             writer_stream_q <= bypass_stream_q;
-            writer_x_rel_q <= bypass_x_rel_q;
-            writer_y_rel_q <= bypass_y_rel_q;
+            writer_x_rel_hi_q <= bypass_x_rel_hi_q;
+            writer_y_rel_hi_q <= bypass_y_rel_hi_q;
             writer_w4_q <= bypass_w4_q;
-            writer_h4_q <= bypass_h4_q;
+            writer_h4_q <= bypass_h4_q[4:0];
             writer_base_hi_q <= bypass_base_hi_q;
             writer_seq_q <= bypass_seq_q;
         end
@@ -636,9 +659,9 @@ module sbm_commit (
         if (writer_load) begin
             enum_x_q <= 5'd0;
             enum_y_q <= bypass_h4_q[4:0] - 5'd1;
-            enum_diag_q <= {3'd0, bypass_x_rel_q} - {3'd0, bypass_y_rel_q} - {2'd0, bypass_h4_q} + 8'd1;
+            enum_diag_q <= {2'd0, bypass_x_rel_q} - {2'd0, bypass_y_rel_q} - {1'd0, bypass_h4_q} + 7'd1;
         end else if (job_load & ~writer_sbtmvp) begin
-            enum_diag_q <= enum_diag_q + 8'd1;
+            enum_diag_q <= enum_diag_q + 7'd1;
             if (enum_x_q == last_x) begin
                 enum_y_q <= enum_y_q - 5'd1;
             end else begin
@@ -690,7 +713,7 @@ module sbm_commit (
     end
 
     // Job stage
-    wire [7:0] hold_diag = {3'd0, writer_x_rel_q} - {3'd0, writer_y_rel_q} + {3'd0, hold_x} - {3'd0, hold_y};
+    wire [6:0] hold_diag = {2'd0, writer_x_rel_q} - {2'd0, writer_y_rel_q} + {2'd0, hold_x} - {2'd0, hold_y};
 
     // Gate the job stage, whose load also follows the horizon grant
     wire job_clk;
@@ -806,7 +829,7 @@ module sbm_commit (
     );
 
     always @(posedge store_clk) begin
-        store_word_q <= job_diag_q[5:0] + writer_base_q;
+        store_word_hi_q <= job_diag_q[5:3] + writer_base_hi_q;
         store_row_index_q <= job_diag_q[6:0] + 7'd32;
         store_row_value_q <= {1'b0, writer_y_rel_q} + {1'b0, job_y_q} + 6'd1;
         store_data_q <= (writer_gpm | writer_sbtmvp) ? job_record_motion : job_record_whole;
