@@ -106,15 +106,19 @@ module sbm_poc_scale (
     wire [23:0] factor_c3 = ((factor_s2 & factor_c2) | (factor_s2 & factor_row[4]) | (factor_c2 & factor_row[4])) << 1;
 
     // Stage 2 registers
-    reg [23:0] s2_factor_sum;
-    reg [23:0] s2_factor_carry;
+    // Carry bits 4 and 2:0 are always zero, so they and the sum bits 2:0,
+    // which then cannot carry, are not stored.
+    reg [23:3] s2_factor_sum_hi;
+    reg [23:5] s2_factor_carry_hi;
+    reg        s2_factor_carry_3;
     reg        s2_keep;
     reg [20:0] s2_mv_x;
     reg [20:0] s2_mv_y;
 
     always @(posedge gated_clk) begin
-        s2_factor_sum <= factor_s3;
-        s2_factor_carry <= factor_c3;
+        s2_factor_sum_hi <= factor_s3[23:3];
+        s2_factor_carry_hi <= factor_c3[23:5];
+        s2_factor_carry_3 <= factor_c3[3];
         s2_keep <= s1_keep;
         s2_mv_x <= s1_mv_x;
         s2_mv_y <= s1_mv_y;
@@ -122,9 +126,9 @@ module sbm_poc_scale (
 
     // Resolve, shift by six and clip to the distScaleFactor range
     wire [17:0] factor_shifted;
-    wire [5:0]  factor_fraction_unused;
+    wire [2:0]  factor_fraction_unused;
 
-    assign {factor_shifted, factor_fraction_unused} = s2_factor_sum + s2_factor_carry;
+    assign {factor_shifted, factor_fraction_unused} = s2_factor_sum_hi + {s2_factor_carry_hi, 1'b0, s2_factor_carry_3};
 
     wire        factor_above = ~factor_shifted[17] & (factor_shifted[16:12] != 5'd0);
     wire        factor_below = factor_shifted[17] & (factor_shifted[16:12] != 5'h1f);
@@ -145,14 +149,19 @@ module sbm_poc_scale (
     endgenerate
 
     // Stage 3 registers
-    reg [20:0] s3_factor_digits;
+    // The top digit reads the factor's sign as two of its bits, so it is
+    // never two and its flag for two (bit 19) is not stored.
+    reg [17:0] s3_factor_digits_low;
+    reg [1:0]  s3_factor_digits_top;
+    wire [20:0] s3_factor_digits = {s3_factor_digits_top[1], 1'b0, s3_factor_digits_top[0], s3_factor_digits_low};
     reg        s3_factor_negative;
     reg        s3_keep;
     reg [20:0] s3_mv_x;
     reg [20:0] s3_mv_y;
 
     always @(posedge gated_clk) begin
-        s3_factor_digits <= factor_digits;
+        s3_factor_digits_low <= factor_digits[17:0];
+        s3_factor_digits_top <= {factor_digits[20], factor_digits[18]};
         s3_factor_negative <= factor[12];
         s3_keep <= s2_keep;
         s3_mv_x <= s2_mv_x;
@@ -215,14 +224,16 @@ module sbm_poc_scale (
     endgenerate
 
     // Stage 4 registers
-    reg [67:0] s4_sum;
-    reg [67:0] s4_carry;
+    // Carry bits 1:0 of each component are always zero, so they and the sum
+    // bits 1:0, which then cannot carry, are not stored.
+    reg [63:0] s4_sum;
+    reg [63:0] s4_carry;
     reg [35:0] s4_kept;
     reg        s4_keep;
 
     always @(posedge gated_clk) begin
-        s4_sum <= product_sum;
-        s4_carry <= product_carry;
+        s4_sum <= {product_sum[67:36], product_sum[33:2]};
+        s4_carry <= {product_carry[67:36], product_carry[33:2]};
         s4_kept <= kept;
         s4_keep <= s3_keep;
     end
@@ -230,11 +241,11 @@ module sbm_poc_scale (
     // Resolve, shift by eight and clip
     wire [25:0] high_x;
     wire [25:0] high_y;
-    wire [7:0]  fraction_x_unused;
-    wire [7:0]  fraction_y_unused;
+    wire [5:0]  fraction_x_unused;
+    wire [5:0]  fraction_y_unused;
 
-    assign {high_x, fraction_x_unused} = s4_sum[33:0] + s4_carry[33:0];
-    assign {high_y, fraction_y_unused} = s4_sum[67:34] + s4_carry[67:34];
+    assign {high_x, fraction_x_unused} = s4_sum[31:0] + s4_carry[31:0];
+    assign {high_y, fraction_y_unused} = s4_sum[63:32] + s4_carry[63:32];
 
     wire        above_x = ~high_x[25] & (high_x[24:17] != 8'd0);
     wire        below_x = high_x[25] & (high_x[24:17] != 8'hff);

@@ -85,24 +85,36 @@ module sbm_temporal (
 
     // Context of the CU in the front end
 
-    reg [12:0] lk_x_cb;
-    reg [12:0] lk_y_cb;
-    reg [13:0] lk_x_br;
-    reg [13:0] lk_y_br;
-    reg [12:0] lk_x_cen;
-    reg [12:0] lk_y_cen;
+    // Positions and sizes in samples are multiples of 4, so their bits 1:0
+    // are not stored.
+    reg [12:2] lk_x_cb_hi;
+    reg [12:2] lk_y_cb_hi;
+    reg [13:2] lk_x_br_hi;
+    reg [13:2] lk_y_br_hi;
+    reg [12:2] lk_x_cen_hi;
+    reg [12:2] lk_y_cen_hi;
+    reg [13:2] lk_pic_w_hi;
+    reg [13:2] lk_pic_h_hi;
+    wire [12:0] lk_x_cb = {lk_x_cb_hi, 2'd0};
+    wire [12:0] lk_y_cb = {lk_y_cb_hi, 2'd0};
+    wire [13:0] lk_x_br = {lk_x_br_hi, 2'd0};
+    wire [13:0] lk_y_br = {lk_y_br_hi, 2'd0};
+    wire [12:0] lk_x_cen = {lk_x_cen_hi, 2'd0};
+    wire [12:0] lk_y_cen = {lk_y_cen_hi, 2'd0};
+    wire [13:0] lk_pic_w = {lk_pic_w_hi, 2'd0};
+    wire [13:0] lk_pic_h = {lk_pic_h_hi, 2'd0};
     reg [2:0]  lk_log2w;
     reg [2:0]  lk_log2h;
-    // A CTU's position is a multiple of its size (32 or more samples), so
-    // only bits 13:5 are stored.
+    // A CTU's position and size are multiples of 32 samples, so only bits
+    // 13:5 of its corners are stored.
     reg [13:5] lk_x_ctb_hi;
     reg [13:5] lk_y_ctb_hi;
     wire [13:0] lk_x_ctb = {lk_x_ctb_hi, 5'd0};
     wire [13:0] lk_y_ctb = {lk_y_ctb_hi, 5'd0};
-    reg [13:0] lk_x_right;
-    reg [13:0] lk_y_end;
-    reg [13:0] lk_pic_w;
-    reg [13:0] lk_pic_h;
+    reg [13:5] lk_x_right_hi;
+    reg [13:5] lk_y_end_hi;
+    wire [13:0] lk_x_right = {lk_x_right_hi, 5'd0};
+    wire [13:0] lk_y_end = {lk_y_end_hi, 5'd0};
     reg [1:0]  lk_code;
     reg        lk_right_same;
     reg        lk_b;
@@ -112,8 +124,12 @@ module sbm_temporal (
     reg [15:0] lk_cur_diff1;
     reg        lk_lt0;
     reg        lk_lt1;
-    reg [13:0] lk_x_max;
-    reg [13:0] lk_y_max;
+    // Both clip limits are the last sample of a 4x4, so bits 1:0 of the
+    // maxima are always set.
+    reg [13:2] lk_x_max_hi;
+    reg [13:2] lk_y_max_hi;
+    wire [13:0] lk_x_max = {lk_x_max_hi, 2'b11};
+    wire [13:0] lk_y_max = {lk_y_max_hi, 2'b11};
 
     wire [3:0]  ctu_shift = 4'd5 + {2'd0, pic_ctu_code};
     wire [13:0] ctu_size = 14'd32 << pic_ctu_code;
@@ -123,20 +139,20 @@ module sbm_temporal (
     wire [10:0] cu_h4 = 11'd1 << (cu_log2h - 3'd2);
 
     always @(posedge clk) begin
-        lk_x_cb <= {cu_x4, 2'd0};
-        lk_y_cb <= {cu_y4, 2'd0};
-        lk_x_br <= {{1'b0, cu_x4} + {1'b0, cu_w4}, 2'd0};
-        lk_y_br <= {{1'b0, cu_y4} + {1'b0, cu_h4}, 2'd0};
-        lk_x_cen <= {cu_x4 + (cu_w4 >> 1), 2'd0};
-        lk_y_cen <= {cu_y4 + (cu_h4 >> 1), 2'd0};
+        lk_x_cb_hi <= cu_x4;
+        lk_y_cb_hi <= cu_y4;
+        lk_x_br_hi <= {1'b0, cu_x4} + {1'b0, cu_w4};
+        lk_y_br_hi <= {1'b0, cu_y4} + {1'b0, cu_h4};
+        lk_x_cen_hi <= cu_x4 + (cu_w4 >> 1);
+        lk_y_cen_hi <= cu_y4 + (cu_h4 >> 1);
         lk_log2w <= cu_log2w;
         lk_log2h <= cu_log2h;
         lk_x_ctb_hi <= x_ctb_now[13:5];
         lk_y_ctb_hi <= y_ctb_now[13:5];
-        lk_x_right <= x_ctb_now + ctu_size;
-        lk_y_end <= y_ctb_now + ctu_size;
-        lk_pic_w <= {pic_w4, 2'd0};
-        lk_pic_h <= {pic_h4, 2'd0};
+        lk_x_right_hi <= x_ctb_now[13:5] + ctu_size[13:5];
+        lk_y_end_hi <= y_ctb_now[13:5] + ctu_size[13:5];
+        lk_pic_w_hi <= pic_w4;
+        lk_pic_h_hi <= pic_h4;
         lk_code <= pic_ctu_code;
         lk_right_same <= ctu_right_same_subpic;
         lk_b <= sl_b;
@@ -156,8 +172,8 @@ module sbm_temporal (
     wire [13:0] pic_h_last = lk_pic_h - 14'd1;
 
     always @(posedge clk) begin
-        lk_x_max <= (x_limit < pic_w_last) ? x_limit : pic_w_last;
-        lk_y_max <= (y_limit < pic_h_last) ? y_limit : pic_h_last;
+        lk_x_max_hi <= (x_limit < pic_w_last) ? x_limit[13:2] : pic_w_last[13:2];
+        lk_y_max_hi <= (y_limit < pic_h_last) ? y_limit[13:2] : pic_h_last[13:2];
     end
 
     // Bank contents
@@ -233,6 +249,9 @@ module sbm_temporal (
 
     // Fields expected on col_
 
+    // The two queues below are kept as registers. As memories, synthesis
+    // would copy their read pointers into the read ports.
+    (* mem2reg *)
     reg [18:0] expect_entry [0:3];
     reg [1:0]  expect_read;
     reg [1:0]  expect_write;
@@ -289,6 +308,7 @@ module sbm_temporal (
 
     // col_ skid buffer
 
+    (* mem2reg *)
     reg [85:0] skid_entry [0:1];
     reg        skid_read;
     reg        skid_write;
@@ -500,8 +520,12 @@ module sbm_temporal (
     reg        centre_a_valid;
     reg [15:0] centre_a_x;
     reg [15:0] centre_a_y;
-    reg [15:0] lk_x_sb;
-    reg [15:0] lk_y_sb;
+    // The subblock base and the centre are whole 4x4s apart, so they share
+    // bits 1:0, which only the centre stores.
+    reg [15:2] lk_x_sb_hi;
+    reg [15:2] lk_y_sb_hi;
+    wire [15:0] lk_x_sb = {lk_x_sb_hi, centre_a_x[1:0]};
+    wire [15:0] lk_y_sb = {lk_y_sb_hi, centre_a_y[1:0]};
 
     wire [19:0] mv_x_wide = {{2{temp_mv[17]}}, temp_mv[17:0]};
     wire [19:0] mv_y_wide = {{2{temp_mv[35]}}, temp_mv[35:18]};
@@ -530,15 +554,17 @@ module sbm_temporal (
     reg [13:5] st_y_ctb_hi;
     wire [13:0] st_x_ctb = {st_x_ctb_hi, 5'd0};
     wire [13:0] st_y_ctb = {st_y_ctb_hi, 5'd0};
-    reg [13:0] st_x_max;
-    reg [13:0] st_y_max;
-    reg [13:0] st_x_right;
+    reg [13:2] st_x_max_hi;
+    reg [13:2] st_y_max_hi;
+    wire [13:0] st_x_max = {st_x_max_hi, 2'b11};
+    wire [13:0] st_y_max = {st_y_max_hi, 2'b11};
+    reg [13:5] st_x_right_hi;
+    wire [13:0] st_x_right = {st_x_right_hi, 5'd0};
     reg [1:0]  st_code;
     reg [3:0]  st_w_last;
     reg [3:0]  st_h_last;
     reg        st_b;
     reg        st_no_backward;
-    reg        st_col_from_l0;
     reg [15:0] st_cur_diff0;
     reg [15:0] st_cur_diff1;
     reg        st_lt0;
@@ -670,8 +696,8 @@ module sbm_temporal (
         if (temp_mv_valid) begin
             centre_a_x <= centre_x_next;
             centre_a_y <= centre_y_next;
-            lk_x_sb <= base_x_next;
-            lk_y_sb <= base_y_next;
+            lk_x_sb_hi <= base_x_next[15:2];
+            lk_y_sb_hi <= base_y_next[15:2];
         end
         if (centre_clip) begin
             centre_req_right <= clip_right;
@@ -716,15 +742,14 @@ module sbm_temporal (
         st_y_sb <= lk_y_sb;
         st_x_ctb_hi <= lk_x_ctb_hi;
         st_y_ctb_hi <= lk_y_ctb_hi;
-        st_x_max <= lk_x_max;
-        st_y_max <= lk_y_max;
-        st_x_right <= lk_x_right;
+        st_x_max_hi <= lk_x_max_hi;
+        st_y_max_hi <= lk_y_max_hi;
+        st_x_right_hi <= lk_x_right_hi;
         st_code <= lk_code;
         st_w_last <= blocks_w - 4'd1;
         st_h_last <= blocks_h - 4'd1;
         st_b <= lk_b;
         st_no_backward <= lk_no_backward;
-        st_col_from_l0 <= lk_col_from_l0;
         st_cur_diff0 <= lk_cur_diff0;
         st_cur_diff1 <= lk_cur_diff1;
         st_lt0 <= lk_lt0;
@@ -777,7 +802,8 @@ module sbm_temporal (
     );
 
     // Read the entry and decode it for both target lists
-    reg [63:0] entry_q;
+    // Bits 63:61 of an entry are reserved and not stored.
+    reg [60:0] entry_q;
 
     wire        entry_inter = entry_q[0];
     wire        use0 = entry_q[1];
@@ -786,15 +812,16 @@ module sbm_temporal (
     wire        sb_flag = (r2_kind != KIND_CORNER);
     wire        ctx_b = is_stream ? st_b : lk_b;
     wire        ctx_no_backward = is_stream ? st_no_backward : lk_no_backward;
-    wire        ctx_col_from_l0 = is_stream ? st_col_from_l0 : lk_col_from_l0;
     wire [15:0] ctx_cur_diff0 = is_stream ? st_cur_diff0 : lk_cur_diff0;
     wire [15:0] ctx_cur_diff1 = is_stream ? st_cur_diff1 : lk_cur_diff1;
     wire        ctx_lt0 = is_stream ? st_lt0 : lk_lt0;
     wire        ctx_lt1 = is_stream ? st_lt1 : lk_lt1;
 
     // Pick the source list per target list
-    wire src0_l1 = sb_flag ? ~use0 : (~use0 | (use1 & ~ctx_no_backward & ctx_col_from_l0));
-    wire src1_l1 = sb_flag ? use1 : (~use0 | (use1 & (ctx_no_backward | ctx_col_from_l0)));
+    // Only the corner reads the collocated list flag, and the corner always
+    // belongs to the CU in the front end.
+    wire src0_l1 = sb_flag ? ~use0 : (~use0 | (use1 & ~ctx_no_backward & lk_col_from_l0));
+    wire src1_l1 = sb_flag ? use1 : (~use0 | (use1 & (ctx_no_backward | lk_col_from_l0)));
     wire has0 = sb_flag ? (use0 | (ctx_no_backward & use1)) : (use0 | use1);
     wire has1 = sb_flag ? (use1 | (ctx_no_backward & use0)) : (use0 | use1);
     wire src0_lt = src0_l1 ? entry_q[32] : entry_q[2];
@@ -812,7 +839,7 @@ module sbm_temporal (
     wire [20:0] col0_y;
     wire [20:0] col1_x;
     wire [20:0] col1_y;
-    wire [2:0]  entry_rest_unused = entry_q[63:61];
+    wire [5:0]  entry_rest_unused = {bank_rdata[1][63:61], bank_rdata[0][63:61]};
 
     sbm_mv_decompress u_decompress0_x (.code(code0_x), .value(col0_x));
     sbm_mv_decompress u_decompress0_y (.code(code0_y), .value(col0_y));
@@ -876,7 +903,7 @@ module sbm_temporal (
         r1_addr <= grant_addr;
         r2_kind <= r1_kind;
         r2_last <= r1_last;
-        entry_q <= r1_bank ? bank_rdata[1] : bank_rdata[0];
+        entry_q <= r1_bank ? bank_rdata[1][60:0] : bank_rdata[0][60:0];
         r3_kind <= r2_kind;
         r3_last <= r2_last;
         r3_found <= {found1, found0};
