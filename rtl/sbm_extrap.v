@@ -1,11 +1,13 @@
 // Affine model extrapolation engine
 
-module sbm_extrap (
+module sbm_extrap #(
+    parameter TAG_BITS = 4
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
     input  wire         issue,
-    input  wire [3:0]   issue_tag,
+    input  wire [TAG_BITS-1:0] issue_tag,
     input  wire [107:0] model_l0,
     input  wire [107:0] model_l1,
     input  wire [2:0]   model_log2w,
@@ -17,7 +19,7 @@ module sbm_extrap (
     input  wire [7:0]   point_x1,
     input  wire [7:0]   point_y1,
     output wire         result_valid,
-    output wire [3:0]   result_tag,
+    output wire [TAG_BITS-1:0] result_tag,
     output wire [35:0]  result_l0,
     output wire [35:0]  result_l1
 );
@@ -108,7 +110,7 @@ module sbm_extrap (
         end
     endgenerate
 
-    reg [3:0]  s1_tag;
+    reg [TAG_BITS-1:0] s1_tag;
     reg [99:0] s1_grad_a;
     reg [99:0] s1_grad_b;
     reg [71:0] s1_base;
@@ -182,20 +184,22 @@ module sbm_extrap (
         end
     endgenerate
 
-    reg [3:0]   s2_tag;
+    // Carry bits 2:0 of each component are always zero, so they are not
+    // stored.
+    reg [TAG_BITS-1:0] s2_tag;
     reg [131:0] s2_sum;
-    reg [131:0] s2_carry;
+    reg [119:0] s2_carry;
 
     always @(posedge gated_clk) begin
         s2_tag <= s1_tag;
         s2_sum <= sum_next;
-        s2_carry <= carry_next;
+        s2_carry <= {carry_next[131:102], carry_next[98:69], carry_next[65:36], carry_next[32:3]};
     end
 
     // Resolve, round half toward zero and clip
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_resolve
-            wire [32:0] total = s2_sum[33 * c + 32 : 33 * c] + s2_carry[33 * c + 32 : 33 * c];
+            wire [32:0] total = s2_sum[33 * c + 32 : 33 * c] + {s2_carry[30 * c + 29 : 30 * c], 3'd0};
             wire [25:0] high = total[32:7];
 
             // Add one more to a negative half, since the offset of 63 rounds halves down

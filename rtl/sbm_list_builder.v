@@ -134,13 +134,15 @@ module sbm_list_builder (
     // Register the CU size for the neighbour beats
     // The first beat arrives three cycles after cu_start, and the size reaches
     // the vector engine's point through the beat's offsets.
-    reg [7:0] beat_w4;
-    reg [7:0] beat_h4;
+    // Only bits 6:0 of the neighbour offsets are used, so bit 7 is not
+    // stored.
+    reg [6:0] beat_w4;
+    reg [6:0] beat_h4;
 
     always @(posedge clk) begin
         if (cu_start) begin
-            beat_w4 <= w4;
-            beat_h4 <= h4;
+            beat_w4 <= w4[6:0];
+            beat_h4 <= h4[6:0];
         end
     end
 
@@ -154,21 +156,21 @@ module sbm_list_builder (
         case (nb_sel)
             SEL_A0: begin
                 rel_x = 8'hff;
-                rel_y = beat_h4;
+                rel_y = {1'b0, beat_h4};
             end
             SEL_A1: begin
                 rel_x = 8'hff;
-                rel_y = beat_h4 - 8'd1;
+                rel_y = {1'b0, beat_h4} - 8'd1;
             end
             SEL_A2: begin
                 rel_x = 8'hff;
                 rel_y = 8'd0;
             end
             SEL_B0: begin
-                rel_x = beat_w4;
+                rel_x = {1'b0, beat_w4};
             end
             SEL_B1: begin
-                rel_x = beat_w4 - 8'd1;
+                rel_x = {1'b0, beat_w4} - 8'd1;
             end
             SEL_B2: begin
                 rel_x = 8'hff;
@@ -194,7 +196,6 @@ module sbm_list_builder (
 
     // Affine owners of the inherited candidates
 
-    reg         left_done;
     reg         left_found;
     reg         above_done;
     reg         above_found;
@@ -370,16 +371,18 @@ module sbm_list_builder (
     wire [1:0] beat_inner_unused = {beat_inner_x[7], beat_inner_y[7]};
 
     wire        vector_valid;
-    wire [3:0]  vector_result_tag;
+    wire [2:0]  vector_result_tag;
     wire [35:0] vector_l0;
     wire [35:0] vector_l1;
 
-    sbm_extrap u_extrap_vector (
+    sbm_extrap #(
+        .TAG_BITS (3)
+    ) u_extrap_vector (
         .clk          (clk),
         .rst_n        (rst_n),
         .scan_en      (scan_en),
         .issue        (vector_issue),
-        .issue_tag    ({generation, 1'b0, vector_target}),
+        .issue_tag    ({generation, vector_target}),
         .model_l0     (nb_cp0),
         .model_l1     (nb_cp1),
         .model_log2w  (nb_log2w),
@@ -534,11 +537,10 @@ module sbm_list_builder (
     wire inherit_current = inherit_valid & (inherit_tag[3] == generation);
     wire inherit_corner_result = inherit_current & (inherit_tag[1:0] != 2'd3);
     wire held_cp2 = inherit_current & (inherit_tag[2:0] == 3'b111);
-    wire vector_current = vector_valid & (vector_result_tag[3] == generation);
+    wire vector_current = vector_valid & (vector_result_tag[2] == generation);
     wire vector_cp1 = vector_current & (vector_result_tag[1:0] == 2'd1);
     wire vector_cp2 = (vector_current & (vector_result_tag[1:0] == 2'd2)) | held_cp2;
     wire vector_cp3 = vector_current & (vector_result_tag[1:0] == 2'd3);
-    wire vector_tag_unused = vector_result_tag[2];
 
     // Vector of a corner, from whichever engine computed it
     wire [71:0] cp2_result = held_cp2 ? {inherit_l1, inherit_l0} : {vector_l1, vector_l0};
@@ -684,14 +686,21 @@ module sbm_list_builder (
     // The marks are a cycle behind col_poc and two behind the slice context.
     // That context changes only at a CTU start, at least three cycles before
     // the next A1 beat.
+    // Index 15 holds a zero POC in both lists, so one mark serves both.
     reg [15:0] col_match_l0;
-    reg [15:0] col_match_l1;
+    reg [14:0] col_match_l1_low;
+    wire [15:0] col_match_l1 = {col_match_l0[15], col_match_l1_low};
 
     generate
         for (k = 0; k < 16; k = k + 1) begin : g_col_match
             always @(posedge clk) begin
                 col_match_l0[k] <= poc_table_l0[16 * k +: 16] == col_poc;
-                col_match_l1[k] <= poc_table_l1[16 * k +: 16] == col_poc;
+            end
+
+            if (k < 15) begin : g_l1
+                always @(posedge clk) begin
+                    col_match_l1_low[k] <= poc_table_l1[16 * k +: 16] == col_poc;
+                end
             end
         end
     endgenerate
@@ -752,7 +761,6 @@ module sbm_list_builder (
     always @(posedge clk) begin
         if (!rst_n) begin
             busy <= 1'b0;
-            left_done <= 1'b0;
             left_found <= 1'b0;
             above_done <= 1'b0;
             above_found <= 1'b0;
@@ -772,7 +780,6 @@ module sbm_list_builder (
             sbt_avail <= 1'b0;
         end else if (cu_start) begin
             busy <= 1'b1;
-            left_done <= 1'b0;
             left_found <= 1'b0;
             above_done <= 1'b0;
             above_found <= 1'b0;
@@ -798,9 +805,6 @@ module sbm_list_builder (
             // Inherited owners
             if (load_left) begin
                 left_found <= 1'b1;
-            end
-            if (is_a0) begin
-                left_done <= 1'b1;
             end
             if (load_above) begin
                 above_found <= 1'b1;
@@ -897,7 +901,9 @@ module sbm_list_builder (
     wire [8:0] entry_avail;
 
     assign entry_known[0] = ~sbt_enabled | sbt_known;
-    assign entry_known[1] = ~pic_affine | left_done;
+    // A0 is the last beat of both the left owner's search and CP3's, so
+    // cp3_done also marks the left owner as known.
+    assign entry_known[1] = ~pic_affine | cp3_done;
     assign entry_known[2] = ~pic_affine | above_done;
     assign entry_known[3] = ~six_on | (cp1_done & cp2_done & cp3_done) | gone1 | gone2 | gone3;
     assign entry_known[4] = ~six_on | (cp1_done & cp2_done & cp4_known) | gone1 | gone2 | gone4;
@@ -1238,10 +1244,6 @@ module sbm_list_builder (
 
     // Record fields, derived point and references
     reg [79:0] derived;
-    reg        list_a;
-    reg        list_b;
-    reg [3:0]  ref_a;
-    reg [3:0]  ref_b;
     reg        use_a;
     reg        use_b;
     reg        rec_bad;
@@ -1266,10 +1268,6 @@ module sbm_list_builder (
             rec_bad <= merge_cu & bad_index;
             rec_single <= merge_cu & chosen[0] & (cu_log2w == 3'd3) & (cu_log2h == 3'd3);
             derived <= derive_next;
-            list_a <= next_list_a;
-            list_b <= next_list_b;
-            ref_a <= next_ref_a;
-            ref_b <= next_ref_b;
             use_a <= next_use_a;
             use_b <= next_use_b;
         end
@@ -1361,9 +1359,12 @@ module sbm_list_builder (
     // POC distances of the two references, clipped to eight bits
     // Copy the chosen references for the POC lookups
     // Each index selects among 32 POCs, so each group of four POC bits gets
-    // its own copy of the list and index, kept apart in synthesis.
+    // its own copy of the list and index, kept apart in synthesis. The last
+    // copy also selects the long-term flags.
     wire [15:0] poc_a;
     wire [15:0] poc_b;
+    wire [4:0]  long_term_select_a;
+    wire [4:0]  long_term_select_b;
 
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_poc_select
@@ -1380,10 +1381,16 @@ module sbm_list_builder (
 
             assign poc_a[4 * k +: 4] = select_a_q[4] ? poc_table_l1[16 * select_a_q[3:0] + 4 * k +: 4] : poc_table_l0[16 * select_a_q[3:0] + 4 * k +: 4];
             assign poc_b[4 * k +: 4] = select_b_q[4] ? poc_table_l1[16 * select_b_q[3:0] + 4 * k +: 4] : poc_table_l0[16 * select_b_q[3:0] + 4 * k +: 4];
+
+            if (k == 3) begin : g_long_term
+                assign long_term_select_a = select_a_q;
+                assign long_term_select_b = select_b_q;
+            end
         end
     endgenerate
-    wire        lt_a = list_a ? lt_table_l1[ref_a] : lt_table_l0[ref_a];
-    wire        lt_b = list_b ? lt_table_l1[ref_b] : lt_table_l0[ref_b];
+
+    wire        lt_a = long_term_select_a[4] ? lt_table_l1[long_term_select_a[3:0]] : lt_table_l0[long_term_select_a[3:0]];
+    wire        lt_b = long_term_select_b[4] ? lt_table_l1[long_term_select_b[3:0]] : lt_table_l0[long_term_select_b[3:0]];
     wire [15:0] distance_a = pic_poc - poc_a;
     wire [15:0] distance_b = pic_poc - poc_b;
     wire        a_above = ~distance_a[15] & (distance_a[14:7] != 8'd0);
