@@ -244,6 +244,10 @@ module sbm_eval_array #(
     localparam [3:0] SETUP_BASE = 4'd8;
     localparam [3:0] SETUP_LINE = 4'd9;
 
+    // Kept in binary: synthesis must not re-encode it, so that the netlist's
+    // register bits keep the meaning of the RTL's (sign-off's RTL comparison
+    // pairs registers by name).
+    (* fsm_encoding = "none" *)
     reg  [3:0] setup_state_q;
 
     wire [RECORD_BITS-1:0] setup_record;
@@ -577,8 +581,6 @@ module sbm_eval_array #(
 
     // Issued step
     reg        p0_valid_q;
-    reg        p0_tag_q;
-    reg        p0_affine_q;
     reg        p0_sb_q;
     reg        p0_sbt_q;
     reg        p0_gpm_q;
@@ -597,8 +599,6 @@ module sbm_eval_array #(
 
     always @(posedge pipe_clk) begin
         p0_valid_q <= rst_n && fire;
-        p0_tag_q <= issue_ptr_q;
-        p0_affine_q <= issue_affine;
         p0_sb_q <= issue_sb;
         p0_sbt_q <= issue_sbt;
         p0_gpm_q <= issue_gpm;
@@ -655,8 +655,11 @@ module sbm_eval_array #(
 
     // Pick the increment to the step's block: a block right, or a row down
     // Each component has its own registered copies of the tag and of the step
-    // flags that select its 48 gradient bits, kept apart in synthesis.
+    // flags that select its 48 gradient bits, kept apart in synthesis. The
+    // last copies also carry the step's tag and affine flag down the pipeline.
     wire [95:0]  p0_increment;
+    wire [3:0]   increment_tag;
+    wire [3:0]   increment_affine;
 
     genvar c;
     generate
@@ -677,8 +680,13 @@ module sbm_eval_array #(
             wire [23:0] down = tag_q ? gradient[1][96 * (c / 2) + 48 + 24 * (c % 2) +: 24] : gradient[0][96 * (c / 2) + 48 + 24 * (c % 2) +: 24];
 
             assign p0_increment[24 * c +: 24] = !moving ? 24'd0 : (row_start_q ? down : right);
+            assign increment_tag[c] = tag_q;
+            assign increment_affine[c] = affine_q;
         end
     endgenerate
+
+    wire p0_tag = increment_tag[3];
+    wire p0_affine = increment_affine[3];
 
     // Look up the GPM motion of the point
     // The line of the split was set up from the record, so only the per-4x4
@@ -713,15 +721,11 @@ module sbm_eval_array #(
     );
 
     // Step with its motion
-    reg        p1_valid_q;
-    reg        p1_tag_q;
     reg        p1_sb_q;
     reg        p1_sbt_q;
-    reg        p1_first_q;
     reg        p1_last_q;
     reg [2:0]  p1_slot_q;
     reg [2:0]  p1_count_q;
-    reg [1:0]  p1_quadrant_q;
     reg        p1_has_point_q;
     reg [1:0]  p1_point_lane_q;
     reg [3:0]  p1_column_q;
@@ -736,15 +740,11 @@ module sbm_eval_array #(
     reg [71:0] p1_gpm_motion_q;
 
     always @(posedge pipe_clk) begin
-        p1_valid_q <= rst_n && p0_valid_q;
-        p1_tag_q <= p0_tag_q;
         p1_sb_q <= p0_sb_q;
         p1_sbt_q <= p0_sbt_q;
-        p1_first_q <= p0_first_q;
         p1_last_q <= p0_last_q;
         p1_slot_q <= p0_start_q[2:0];
         p1_count_q <= p0_count_q;
-        p1_quadrant_q <= p0_start_q[1:0];
         p1_increment_q <= p0_increment;
         p1_has_point_q <= p0_has_point;
         p1_point_lane_q <= p0_point_lane;
@@ -772,11 +772,15 @@ module sbm_eval_array #(
     // Both sums are formed and the row choice is made last, because that
     // select has a large fanout.
     // Each component has its own registered copies of the tag and of the step
-    // flags that steer its 64 corner bits, kept apart in synthesis.
+    // flags that steer its 64 corner bits, kept apart in synthesis. The last
+    // copies also carry the step's valid, tag and first flag down the
+    // pipeline.
     reg  [127:0] top_q;
     reg  [127:0] row_q;
+    wire [3:0]   corner_valid;
     wire [3:0]   corner_tag;
     wire [3:0]   corner_affine;
+    wire [3:0]   corner_first;
 
     generate
         for (c = 0; c < 4; c = c + 1) begin : g_corner
@@ -790,8 +794,8 @@ module sbm_eval_array #(
             (* keep *)
             always @(posedge pipe_clk) begin
                 valid_q <= rst_n && p0_valid_q;
-                tag_q <= p0_tag_q;
-                affine_q <= p0_affine_q;
+                tag_q <= p0_tag;
+                affine_q <= p0_affine;
                 first_q <= p0_first_q;
                 new_block_q <= p0_new_block;
                 row_start_q <= p0_row_start;
@@ -804,8 +808,10 @@ module sbm_eval_array #(
             wire        [17:0] motion = p1_gpm_q ? p1_gpm_motion_q[18 * c +: 18] : p1_motion_q[18 * c +: 18];
             wire        [31:0] corner_base = tag_q ? base[1][32 * c +: 32] : base[0][32 * c +: 32];
 
+            assign corner_valid[c] = valid_q;
             assign corner_tag[c] = tag_q;
             assign corner_affine[c] = affine_q;
+            assign corner_first[c] = first_q;
 
             always @(posedge pipe_clk) begin
                 if (valid_q) begin
@@ -824,6 +830,10 @@ module sbm_eval_array #(
         end
     endgenerate
 
+    wire p1_valid = corner_valid[3];
+    wire p1_tag = corner_tag[3];
+    wire p1_first = corner_first[3];
+
     // Step in the lanes
     reg        s1_valid_q;
     reg        s1_tag_q;
@@ -833,7 +843,6 @@ module sbm_eval_array #(
     reg        s1_last_q;
     reg [2:0]  s1_slot_q;
     reg [2:0]  s1_count_q;
-    reg [1:0]  s1_quadrant_q;
     reg        s1_has_point_q;
     reg [1:0]  s1_point_lane_q;
     reg [3:0]  s1_column_q;
@@ -843,15 +852,14 @@ module sbm_eval_array #(
     reg [1:0]  s1_from_second_q;
 
     always @(posedge pipe_clk) begin
-        s1_valid_q <= rst_n && p1_valid_q;
-        s1_tag_q <= p1_tag_q;
+        s1_valid_q <= rst_n && p1_valid;
+        s1_tag_q <= p1_tag;
         s1_sb_q <= p1_sb_q;
         s1_sbt_q <= p1_sbt_q;
-        s1_first_q <= p1_first_q;
+        s1_first_q <= p1_first;
         s1_last_q <= p1_last_q;
         s1_slot_q <= p1_slot_q;
         s1_count_q <= p1_count_q;
-        s1_quadrant_q <= p1_quadrant_q;
         s1_has_point_q <= p1_has_point_q;
         s1_point_lane_q <= p1_point_lane_q;
         s1_column_q <= p1_column_q;
@@ -882,7 +890,7 @@ module sbm_eval_array #(
 
     sbm_clock_gate u_lane_step_gate (
         .clk         (clk),
-        .enable      ((advance && p1_valid_q && p1_first_q) || !rst_n),
+        .enable      ((advance && p1_valid && p1_first) || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (lane_step_clk)
     );
@@ -901,7 +909,7 @@ module sbm_eval_array #(
     genvar l;
     generate
         for (l = 0; l < LANE_COUNT; l = l + 1) begin : g_lane
-            wire [1:0] quadrant = s1_quadrant_q + l[1:0];
+            wire [1:0] quadrant = s1_slot_q[1:0] + l[1:0];
 
             sbm_eval_lane #(
                 .QUADRANT ((LANE_COUNT == 4) ? l : 4)
@@ -937,7 +945,6 @@ module sbm_eval_array #(
     reg [1:0]  s2_from_second_q;
 
     reg        s3_valid_q;
-    reg        s3_tag_q;
     reg        s3_sb_q;
     reg        s3_sbt_q;
     reg        s3_first_q;
@@ -970,7 +977,6 @@ module sbm_eval_array #(
         s2_from_second_q <= s1_from_second_q;
 
         s3_valid_q <= rst_n && s2_valid_q;
-        s3_tag_q <= s2_tag_q;
         s3_sb_q <= s2_sb_q;
         s3_sbt_q <= s2_sbt_q;
         s3_first_q <= s2_first_q;
@@ -990,7 +996,7 @@ module sbm_eval_array #(
 
     // Copy the output tag for the record and gradient that leave
     // The tag selects some 480 bits, so each group of 48 bits gets its own
-    // copy, kept apart in synthesis.
+    // copy, kept apart in synthesis. The last copy is also the step's tag.
     localparam OUT_BITS = RECORD_BITS + 192;
     localparam OUT_COPIES = (OUT_BITS + 47) / 48;
 
@@ -1014,13 +1020,14 @@ module sbm_eval_array #(
         end
     endgenerate
 
+    wire                   s3_tag = out_select[OUT_COPIES-1];
     wire [RECORD_BITS-1:0] s3_record = out_word[RECORD_BITS-1:0];
     wire [191:0] s3_gradient = out_word[RECORD_BITS +: 192];
-    wire [1:0]   s3_fallback = fallback[s3_tag_q];
-    wire [1:0]   s3_prof = prof[s3_tag_q];
+    wire [1:0]   s3_fallback = fallback[s3_tag];
+    wire [1:0]   s3_prof = prof[s3_tag];
     wire [1:0]   s3_cu_pred = s3_record[F_PRED +: 2];
 
-    assign retire = {advance && s3_valid_q && s3_last_q && s3_tag_q, advance && s3_valid_q && s3_last_q && !s3_tag_q};
+    assign retire = {advance && s3_valid_q && s3_last_q && s3_tag, advance && s3_valid_q && s3_last_q && !s3_tag};
 
     // Header of a subblock merge or affine AMVP CU
     wire [463:0] header = {

@@ -92,14 +92,31 @@ module sbm_out_packer #(
     wire         push = header_push || beat_push;
     wire [665:0] push_word = first ? {1'b1, 1'b0, 200'd0, header} : {1'b0, last, beat};
 
+    // With four lanes, records 5 to 7 of a beat come from one step and share
+    // their tail (reference indices and BcwIdx), which is zero in a header,
+    // so the skid register stores record 5's tail only.
+    localparam SKID_BITS = (LANES == 4) ? 642 : 664;
+
     reg          out_valid_q;
     reg          skid_valid_q;
     reg  [663:0] out_data_q;
     reg          out_user_q;
     reg          out_last_q;
-    reg  [663:0] skid_data_q;
+    reg  [SKID_BITS-1:0] skid_data_q;
     reg          skid_user_q;
     reg          skid_last_q;
+    wire [SKID_BITS-1:0] skid_data_next;
+    wire [663:0] skid_word;
+
+    generate
+        if (LANES == 4) begin : g_skid_shared
+            assign skid_data_next = {push_word[652:581], push_word[569:0]};
+            assign skid_word = {skid_data_q[497:487], skid_data_q[641:570], skid_data_q[497:487], skid_data_q[569:0]};
+        end else begin : g_skid_whole
+            assign skid_data_next = push_word[663:0];
+            assign skid_word = skid_data_q;
+        end
+    endgenerate
 
     wire pop = out_valid_q && sb_tready;
     wire out_from_push = push && (!out_valid_q || pop);
@@ -168,13 +185,13 @@ module sbm_out_packer #(
     generate
         for (p = 0; p < 664; p = p + 1) begin : g_out_bit
             always @(posedge out_clk) begin
-                out_data_q[p] <= skid_select[p / 32] ? skid_data_q[p] : push_word[p];
+                out_data_q[p] <= skid_select[p / 32] ? skid_word[p] : push_word[p];
             end
         end
     endgenerate
 
     always @(posedge skid_clk) begin
-        skid_data_q <= push_word[663:0];
+        skid_data_q <= skid_data_next;
         skid_user_q <= push_word[665];
         skid_last_q <= push_word[664];
     end

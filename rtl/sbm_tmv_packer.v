@@ -76,13 +76,15 @@ module sbm_tmv_packer #(
     sbm_mv_compress u_compress_l1_y (.value(point_mv1_q[35:18]), .code(l1_y));
 
     // Build the entry
+    // The entry's reserved bits 63:61 are zero, so they are not stored and
+    // are added at the port.
     reg        entry_valid_q;
-    reg [85:0] entry_q;
+    reg [82:0] entry_q;
     reg        entry_last_q;
 
     always @(posedge stage_clk) begin
         entry_valid_q <= rst_n && point_valid_q;
-        entry_q <= {point_place_q, 3'd0,
+        entry_q <= {point_place_q,
                     point_dist1_q, l1_y, l1_x, point_lt_q[1], point_pred_q[1],
                     point_dist0_q, l0_y, l0_x, point_lt_q[0], point_pred_q[0],
                     point_pred_q != 2'd0};
@@ -96,9 +98,9 @@ module sbm_tmv_packer #(
 
     reg        out_valid_q;
     reg        spare_valid_q;
-    reg [85:0] tmv_data_q;
+    reg [82:0] tmv_data_q;
     reg        tmv_last_q;
-    reg [85:0] spare_data_q;
+    reg [82:0] spare_data_q;
     reg        spare_last_q;
 
     wire pop = out_valid_q && tmv_tready;
@@ -165,8 +167,8 @@ module sbm_tmv_packer #(
 
     always @(posedge out_clk) begin
         tmv_data_q[31:0] <= spare_select[0] ? spare_data_q[31:0] : entry_q[31:0];
-        tmv_data_q[63:32] <= spare_select[1] ? spare_data_q[63:32] : entry_q[63:32];
-        tmv_data_q[85:64] <= spare_select[2] ? spare_data_q[85:64] : entry_q[85:64];
+        tmv_data_q[60:32] <= spare_select[1] ? spare_data_q[60:32] : entry_q[60:32];
+        tmv_data_q[82:61] <= spare_select[2] ? spare_data_q[82:61] : entry_q[82:61];
         tmv_last_q <= spare_valid_q ? spare_last_q : entry_last_q;
     end
 
@@ -177,7 +179,7 @@ module sbm_tmv_packer #(
 
     assign room = !spare_valid_q;
     assign tmv_tvalid = out_valid_q;
-    assign tmv_tdata = {42'd0, tmv_data_q};
+    assign tmv_tdata = {42'd0, tmv_data_q[82:61], 3'd0, tmv_data_q[60:0]};
     assign tmv_tlast = tmv_last_q;
 
     // Select one lane's vector pair
