@@ -60,10 +60,12 @@ module sbm_regfile (
     reg        awready_q;
     reg        wready_q;
     reg        arready_q;
+    // The block answers only OKAY and SLVERR, which differ in bit 1 of the
+    // response, so only that bit is stored.
     reg        bvalid_q;
-    reg [1:0]  bresp_q;
+    reg        bresp_error_q;
     reg        rvalid_q;
-    reg [1:0]  rresp_q;
+    reg        rresp_error_q;
     reg [31:0] rdata_q;
 
     wire aw_take = axil_awvalid && awready_q;
@@ -279,9 +281,9 @@ module sbm_regfile (
     // after reset, even before the first transfer.
     always @(posedge reg_clk) begin
         if (!reg_rst_n)
-            bresp_q <= RESP_OKAY;
+            bresp_error_q <= 1'b0;
         else if (do_write)
-            bresp_q <= write_refused ? RESP_SLVERR : RESP_OKAY;
+            bresp_error_q <= write_refused;
     end
 
     // Answer the read
@@ -306,9 +308,9 @@ module sbm_regfile (
 
     always @(posedge reg_clk) begin
         if (!reg_rst_n)
-            rresp_q <= RESP_OKAY;
+            rresp_error_q <= 1'b0;
         else if (do_read)
-            rresp_q <= read_mapped ? RESP_OKAY : RESP_SLVERR;
+            rresp_error_q <= !read_mapped;
     end
 
     always @(posedge reg_clk) begin
@@ -327,9 +329,9 @@ module sbm_regfile (
     assign axil_wready = wready_q;
     assign axil_arready = arready_q;
     assign axil_bvalid = bvalid_q;
-    assign axil_bresp = bresp_q;
+    assign axil_bresp = bresp_error_q ? RESP_SLVERR : RESP_OKAY;
     assign axil_rvalid = rvalid_q;
-    assign axil_rresp = rresp_q;
+    assign axil_rresp = rresp_error_q ? RESP_SLVERR : RESP_OKAY;
     assign axil_rdata = rdata_q;
 
     assign reg_enable = enable_q;
