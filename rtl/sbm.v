@@ -150,11 +150,12 @@ module sbm #(
     wire [5:0] horizon_base;
     wire [5:0] horizon_base_lookup;
     wire [254:0] horizon_rdata;
-    wire [63:0] intake_cmd_data;
+    wire [35:0] intake_cmd_data;
     wire intake_cmd_ready;
     wire intake_cmd_ready_q;
     wire intake_cmd_valid;
-    wire [127:0] intake_mv_data;
+    wire [115:0] intake_mv_data;
+    wire intake_mv_parity;
     wire intake_mv_ready;
     wire intake_mv_ready_q;
     wire intake_mv_valid;
@@ -274,6 +275,7 @@ module sbm #(
         .intake_cmd_data(intake_cmd_data),
         .intake_mv_valid(intake_mv_valid),
         .intake_mv_ready(intake_mv_ready),
+        .intake_mv_parity(intake_mv_parity),
         .intake_mv_data(intake_mv_data),
         .intake_start_seen(intake_start_seen)
     );
@@ -287,6 +289,7 @@ module sbm #(
         .intake_cmd_data(intake_cmd_data),
         .intake_mv_valid(intake_mv_valid),
         .intake_mv_ready(intake_mv_ready),
+        .intake_mv_parity(intake_mv_parity),
         .intake_mv_data(intake_mv_data),
         .intake_start_seen(intake_start_seen),
         .reg_enable(reg_enable),

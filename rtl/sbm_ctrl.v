@@ -8,10 +8,11 @@ module sbm_ctrl (
     // Intake
     input  wire         intake_cmd_valid,
     output wire         intake_cmd_ready,
-    input  wire [63:0]  intake_cmd_data,
+    input  wire [35:0]  intake_cmd_data,
     input  wire         intake_mv_valid,
     output wire         intake_mv_ready,
-    input  wire [127:0] intake_mv_data,
+    input  wire         intake_mv_parity,
+    input  wire [115:0] intake_mv_data,
     input  wire         intake_start_seen,
 
     // Register file
@@ -280,7 +281,7 @@ module sbm_ctrl (
     wire drop_beats = ~pic_open_q & ~intake_start_seen;
     wire pull_beat = slot_valid_q & (slot_have_q != slot_need_q);
     wire beat_taken = intake_mv_valid & pull_beat;
-    wire beat_parity_ok = intake_mv_data[127] == pic_parity_q;
+    wire beat_parity_ok = intake_mv_parity == pic_parity_q;
     wire slot_ready = slot_valid_q & slot_checked_q & (slot_have_q == slot_need_q);
     wire slot_discard = slot_ready & ~slot_good_q;
 
@@ -541,7 +542,7 @@ module sbm_ctrl (
             slot_mv1_q <= 112'd0;
         end else if (beat_taken & beat_parity_ok) begin
             if (slot_have_q == 2'd0) begin
-                slot_mv0_q <= intake_mv_data[115:0];
+                slot_mv0_q <= intake_mv_data;
             end else begin
                 slot_mv1_q <= intake_mv_data[111:0];
             end
