@@ -297,13 +297,17 @@ module sbm_eval_array #(
     // Copy the set-up pointer for the entry selects
     // It selects some 600 bits of record, gradient and base, most of which
     // feed several set-up steps, so each group of 24 bits gets its own copy,
-    // kept apart in synthesis.
-    localparam SETUP_BITS = RECORD_BITS + 192 + 128;
+    // kept apart in synthesis. The set-up reads no record bit in 71:48, so
+    // those bits are left out.
+    localparam SETUP_RECORD_BITS = RECORD_BITS - 24;
+    localparam SETUP_BITS = SETUP_RECORD_BITS + 192 + 128;
     localparam SETUP_COPIES = (SETUP_BITS + 23) / 24;
 
     wire [SETUP_COPIES-1:0] setup_select;
-    wire [SETUP_BITS-1:0]   entry_word0 = {base[0], gradient[0], record[0]};
-    wire [SETUP_BITS-1:0]   entry_word1 = {base[1], gradient[1], record[1]};
+    wire [RECORD_BITS+319:0] entry_word0 = {base[0], gradient[0], record[0]};
+    wire [RECORD_BITS+319:0] entry_word1 = {base[1], gradient[1], record[1]};
+    wire [SETUP_BITS-1:0]   setup_entry0 = {base[0], gradient[0], record[0][RECORD_BITS-1:72], record[0][47:0]};
+    wire [SETUP_BITS-1:0]   setup_entry1 = {base[1], gradient[1], record[1][RECORD_BITS-1:72], record[1][47:0]};
     wire [SETUP_BITS-1:0]   setup_word;
 
     generate
@@ -322,13 +326,13 @@ module sbm_eval_array #(
         end
 
         for (e = 0; e < SETUP_BITS; e = e + 1) begin : g_setup_bit
-            assign setup_word[e] = setup_select[e / 24] ? entry_word1[e] : entry_word0[e];
+            assign setup_word[e] = setup_select[e / 24] ? setup_entry1[e] : setup_entry0[e];
         end
     endgenerate
 
-    assign setup_record = setup_word[RECORD_BITS-1:0];
-    assign setup_gradient = setup_word[RECORD_BITS +: 192];
-    assign setup_base = setup_word[RECORD_BITS + 192 +: 128];
+    assign setup_record = {setup_word[SETUP_RECORD_BITS-1:48], 24'd0, setup_word[47:0]};
+    assign setup_gradient = setup_word[SETUP_RECORD_BITS +: 192];
+    assign setup_base = setup_word[SETUP_RECORD_BITS + 192 +: 128];
 
     assign setup_done = {setup_finish && setup_ptr_q, setup_finish && !setup_ptr_q};
 
