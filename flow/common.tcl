@@ -145,7 +145,8 @@ proc report_stage {name} {
 # index, even indices on the west. Every register bit sits in the row of
 # the output bit that it becomes: control points in the header's, the
 # lanes' results in the second 8x8 block's records, the held first block
-# in the first's.
+# in the first's. The skid register stores the shared tail of records 5 to
+# 7 once, so its bits 570 and up hold output bits 581 and up.
 set slice_band 6.048
 set slice_pitch 8.64
 set slice_columns {
@@ -156,7 +157,8 @@ set slice_columns {
     {1 u_eval_array/g_lane[2].u_lane/result_q 0 72 498}
     {1 u_eval_array/g_lane[3].u_lane/result_q 0 72 581}
     {2 u_eval_array/u_out_packer/held_q 0 332 0}
-    {3 u_eval_array/u_out_packer/skid_data_q 0 664 0}
+    {3 u_eval_array/u_out_packer/skid_data_q 0 570 0}
+    {3 u_eval_array/u_out_packer/skid_data_q 570 72 581}
     {3 u_eval_array/u_out_packer/skid_user_q -1 1 664}
     {3 u_eval_array/u_out_packer/skid_last_q -1 1 665}
     {3 u_eval_array/u_out_packer/skid_valid_q -1 1 666}

@@ -68,6 +68,11 @@ what = "unread_input"
 names = ["col_tdata[84]", "col_tdata[127]", "col_tdata[126]", "col_tdata[125]", "col_tdata[124]", "col_tdata[123]", "col_tdata[122]", "col_tdata[121]", "col_tdata[120]", "col_tdata[119]", "col_tdata[118]", "col_tdata[117]", "col_tdata[116]", "col_tdata[115]", "col_tdata[114]", "col_tdata[113]", "col_tdata[112]", "col_tdata[111]", "col_tdata[110]", "col_tdata[109]", "col_tdata[108]", "col_tdata[107]", "col_tdata[106]", "col_tdata[105]", "col_tdata[104]", "col_tdata[103]", "col_tdata[102]", "col_tdata[101]", "col_tdata[100]", "col_tdata[99]", "col_tdata[98]", "col_tdata[97]", "col_tdata[96]", "col_tdata[95]", "col_tdata[94]", "col_tdata[93]", "col_tdata[92]", "col_tdata[91]", "col_tdata[90]", "col_tdata[89]", "col_tdata[88]", "col_tdata[87]", "col_tdata[86]", "axil_awaddr[1]", "axil_awaddr[0]", "axil_araddr[1]", "axil_araddr[0]"]
 reason = "the collocated beat's bits 127:86 and its DMVR flag (bit 84) carry nothing on col_; registers are 32-bit words, so the byte offset in the address is not read"
 
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[63]", "cmd_data[62]", "cmd_data[61]", "cmd_data[60]", "cmd_data[59]", "cmd_data[58]", "cmd_data[57]", "cmd_data[56]", "cmd_data[55]", "cmd_data[54]", "cmd_data[53]", "cmd_data[52]", "cmd_data[51]", "cmd_data[50]", "cmd_data[49]", "cmd_data[48]", "cmd_data[47]", "cmd_data[46]", "cmd_data[45]", "cmd_data[44]", "cmd_data[43]", "cmd_data[42]", "cmd_data[41]", "cmd_data[40]", "cmd_data[39]", "cmd_data[38]", "cmd_data[37]", "cmd_data[36]", "mv_data[126]", "mv_data[125]", "mv_data[124]", "mv_data[123]", "mv_data[122]", "mv_data[121]", "mv_data[120]", "mv_data[119]", "mv_data[118]", "mv_data[117]", "mv_data[116]"]
+reason = "command bits 63:36 are zero in every command type, and no regular, GPM or affine motion beat uses bits 126:116, so neither is stored"
+
 # asynchronous resets, each into a two-flop synchronizer on its own clock
 [[crossing]]
 scheme = "reset"
