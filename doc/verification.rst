@@ -185,8 +185,9 @@ Runs
        read as A2 (14), a slice that starts mid-row, so that its first CTU
        has neither a left nor an above CTU (15), every GPM partition index
        at five CU shapes (16), every reference index of both lists in both
-       slice banks, with POCs on both sides of zero so that consecutive CUs'
-       16-bit reference POCs differ in their upper bits (17)
+       slice banks in a temporal entry, with POCs on both sides of zero so
+       that consecutive CUs' 16-bit reference POCs differ in their upper bits
+       (17)
      - R1, R2, R3, R4, R5, R6, R9, R12
    * - ``+test=random32``, ``random64``, ``random128``
      - random multi-type-tree partitions and CU types at each CTU size, three

@@ -902,33 +902,40 @@ def directed_poc_wrap(case):
         [(0, 9), (1, 12)], 1, 12)
     picture = case.picture(128, 32, 32, poc=3, slices=[(0, 0, first), (2, 1, second)])
     count = [0]
-    used = set()
 
-    # Each bank's two CTUs take twenty reference pairs
-    def refs(lists):
+    # Step through the reference pairs with the bi-predicted CUs, whose every 4x4 carries
+    # both lists, so that each bank's sixteen regular and affine AMVP CUs take every index
+    # of both lists. A GPM CU's temporal entry may show only one partition, so it reuses
+    # the next pair.
+    def refs(step):
         n = count[0]
-        count[0] += 1
-        pair = [(14 - n) % 15, n % 15]
-        for lx, ref in zip(lists, pair):
-            used.add((n // 20, lx, ref))
-        return pair
+        count[0] += step
+        return [(14 - n) % 15, n % 15]
 
     def regular():
-        return {"type": "regular", "pred": 3, "refs": refs([0, 1])}
+        return {"type": "regular", "pred": 3, "refs": refs(1)}
 
     def gpm():
-        lists = [count[0] & 1, 1]
-        return {"type": "gpm", "lists": lists, "refs": refs(lists)}
+        return {"type": "gpm", "lists": [count[0] & 1, 1], "refs": refs(0)}
 
     def amvp():
-        return {"type": "amvp", "pred": 3, "refs": refs([0, 1])}
+        return {"type": "amvp", "pred": 3, "refs": refs(1)}
 
     for col in range(4):
         leaves = ("Q", [("Q", [regular(), regular(), gpm(), regular()]), amvp(),
                         ("Q", ["sbm", regular(), regular(), "sbm"]),
                         ("Q", [regular(), gpm(), "sbm", regular()])])
         picture.run_ctu(col, 0, list(tree_leaves(leaves, 32 * col, 0, 32, 32)))
-    assert count[0] == 40 and len(used) == 60, "a reference index of the POC picture goes unused"
+
+    # Check that every index of both lists and both banks reaches a temporal entry
+    shown = set()
+    for y4 in range(0, 8, 2):
+        for x4 in range(0, 32, 2):
+            cell = case.unit.field[(x4, y4)]
+            for lx in (0, 1):
+                if cell.owner.kind != "intra" and cell.motion.pred >> lx & 1:
+                    shown.add((x4 // 16, lx, cell.motion.ref[lx]))
+    assert len(shown) == 60, "a reference index of the POC picture reaches no temporal entry"
     picture.finish()
     return picture
 
