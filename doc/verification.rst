@@ -340,23 +340,24 @@ reset set error bits. The scan ports are held low in every run.
 
 Latency is measured but never checked, because the specification gives no
 exact cycle counts. A change that only moves output beats in time is therefore
-not seen. The mutants check draws one such change, which lets a subblock merge
-CU's record leave before the CU's last neighbour beat has arrived. The
-record's fields are fixed when the list builder finishes the CU, and the next
-CU still issues only once neighbour fetch is idle. A beat that arrives after
-the record has left is ignored, and an engine result of the old CU carries the
-old generation tag and is dropped. Only the cycle in which the record leaves
-can change.
+not seen. One such change lets a subblock merge CU's record leave before the
+CU's last neighbour beat has arrived. The record's fields are fixed when the
+list builder finishes the CU, and the next CU still issues only once neighbour
+fetch is idle. A beat that arrives after the record has left is ignored, and
+an engine result of the old CU carries the old generation tag and is dropped.
+Only the cycle in which the record leaves can change.
 
-It also draws three changes that no input can make visible at the ports. They
-are described here so that you do not try to write tests for them.
+The mutants check draws three changes that no input can make visible at the
+ports. They are described here so that you do not try to write tests for
+them.
 
 The vector compression (``sbm_mv_compress``) searches for the leading bit of
 the magnitude only to choose between two forms of the code. A leading bit
 below position 5 selects the short form, and the rounded form is taken
 otherwise. Inverting the test of bit 4 in that search changes the result only
 when no bit above 4 is set, and then the result is below 5 either way, so the
-code never changes.
+code never changes. A SAT comparison of the module with a copy in which that
+test is inverted (a Yosys miter) finds no input that changes the code.
 
 The list builder registers a record's reference indices when it finishes a CU,
 and the record may leave some cycles later. Loading that register in every
