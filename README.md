@@ -11,21 +11,27 @@ macro, `sbm`, with seven fakeram SRAMs, clocked at 900 MHz.
 ![routed block, run 10](runs/sbm_routed.png)
 
 The block is **not signed off**. The RTL passes its bench bit-exactly against
-the reference model. Run 10 (RTL of aa358f7, flow of 8d47af1) went from an
-empty build folder through every stage to a routed database with no router
-marker, a GDS, the hand-off views and a whole sign-off run. On extracted
-parasitics setup misses by 40.8 ps at SS and hold by 12.9 ps at FF, and the
-timing ECO that answers them is written but not yet run. The whole sign-off
-run passes every check but four, which stay open in `signoff/pending`: slack,
-electrical (slew), clocks (clock slew) and the RTL comparison
-(`runs/010-detailed-route.rst`). The table gives each target against the
-latest measurement.
+the reference model, and it now stores each value once and only its live
+bits (commits 1d893d1 to 3f3a968), so that the sign-off's RTL comparison
+passes on the floorplan netlist of run 12: 841 outputs, 18,994 registers and
+1,483 SRAM inputs proved, none unpaired. Run 12 (this RTL and the current
+flow) has reached global routing with setup 5.1 ps short at SS and hold 18.4
+ps short at FF on routed estimates, and no overflow. The last block routed
+in detail and signed off as a whole is run 10 (RTL of aa358f7, flow of
+8d47af1): every sign-off check but four passed, and slack, electrical
+(slew), clocks (clock slew) and the RTL comparison stay open in
+`signoff/pending` (`runs/010-detailed-route.rst`). The timing ECO that
+answers run 10's misses (`flow/eco.tcl`, now a stage between detailed
+routing and the final database) repaired them on run 10's extracted
+parasitics but has not yet been seen through routing
+(`runs/011-clock-layers-sram-feeds-eco.rst`). The table gives each target
+against the latest measurement.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, WNS >= 0 | WNS -40.8 ps, TNS -0.273 ns (26 endpoints) on extracted parasitics; +1.9 ps on routed estimates | run 10, `runs/010-detailed-route.rst`, sign-off `slack` |
 | hold at FF | >= 0 | -12.9 ps on extracted parasitics (26 endpoints); scan mode: reset synchronizer inputs -48 ps at SS | run 10, sign-off `slack` |
-| setup at placement | WNS no worse than about -55 ps | -26.6 ps (run 10), -11.8 ps (run 5) | runs 10 and 5, `runs/003-timing-rtl.rst` |
+| setup at placement | WNS no worse than about -55 ps | +22.2 ps (run 12), +21.5 ps (run 11), -26.6 ps (run 10) | runs 12, 11 and 10 |
 | SRAM clocks ahead of the registers | about 60 ps | routed: 59 to 68 ps at SS for six SRAMs, 92.7 ps for `u_colbank0`; at FF 31.5 to 56 ps; no hold buffer at an SRAM input | run 10, `scripts/report_clock.tcl` (2 of 14 SRAM checks fail) |
 | `reg_clk` tree balanced against `clk` | balanced | routed: `reg_clk` mean 381.0 ps against `clk` 364.5 ps at SS (held behind by design), 232.9 against 239.0 ps at FF | run 10, `scripts/report_clock.tcl` |
 | sustained 8x8 subblock merge CUs | at most 16.0 cycles a CU | 14.73 | bench `workload` |
@@ -33,32 +39,29 @@ latest measurement.
 | SLVT share | at most 35% of cells | 20.2% of logic cells | run 10, `scripts/report_design.tcl` |
 | outline | 1.5 times as tall as wide | 204.8 x 307.3 um (1.5005) | run 10, floorplan check |
 | starting utilization | 53% after the scan swap | 53.0% | run 5, floorplan check |
-| signal layers | M1 to M7, supply on M8 and M9 | no overflow on M2 to M7 | run 10 |
+| signal layers | M1 to M7, supply on M8 and M9 | no overflow on M2 to M7, clock nets on M4 to M7 | runs 10 and 12 |
 | slice check | every sliced flop in its column, east pins in slice order | PASS on the routed block (2,148 sliced flops) | run 10 |
 | scan chains | 16 chains stitched by location | shift simulation passes through all 16 on the clock-tree netlist | `scripts/scan_shift_sim.py` |
 | four-state reset | no control output unknown after reset | PASS on the final netlist (12 control outputs) | run 10, `scripts/four_state_sim.py` |
-| cells | about 50,000 (size limit 150,000) | 144,993 after synthesis, 162,163 after global routing | run 10 |
+| cells | about 50,000 (size limit 150,000) | 143,542 after synthesis, 159,072 after global routing | run 12 |
 | detailed routing | no router markers | 0 after five iterations (38,688 after the first), 0 antenna violations, 2 h 55 min, up to 48 GB | run 10 |
-| logic and gate simulation | equivalence, structure, crossings, gate simulation pass | all four pass on the final netlist; the RTL comparison does not (see `signoff/pending`) | run 10, sign-off |
+| logic and gate simulation | equivalence, structure, crossings, gate simulation pass | all four pass on run 10's final netlist; the RTL comparison fails there and passes on run 12's floorplan netlist (see `signoff/pending`) | runs 10 and 12, sign-off |
 | electrical | slew, capacitance, fanout within limits | slew over 0.32 ns at 336 pins at SS | run 10, sign-off `electrical` |
 | static IR drop | within 3% per rail | VDD 2.65% (18.5 mV), VSS 2.37% (16.6 mV), supplies ideal at the M9 pins | run 10, sign-off `ir` |
 | DRC | clean | sign-off `drc` passes on 131 of 651 windows drawn by the deck; 40,133 markers in 17 rules that the command does not judge | run 10 |
 | LVS | clean | sign-off `lvs` passes; the kit has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted | run 10 |
 | antennas | clean | 0 violations after detailed routing; the kit has no antenna rules | run 10 |
 | testbench | passes | 10 of 10 runs | bench |
-| coverage | 90% lines and branches | 99.6% lines, 98.7% branches | coverage |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30, 17 of 20 | mutants |
+| coverage | 90% lines and branches | 99.6% lines (2,486 of 2,496), 98.7% branches (1,539 of 1,559) | coverage |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30 (1 set aside), 18 of 20 (1 proved equivalent) | mutants |
 
-The bench, mutant and coverage figures come from `signoff run --only
-lock,design,bench` and `--only mutants,coverage` on the RTL of commit aa358f7
-(CI last passed on a clean clone of c95ee82 in 33 minutes), and the flow
-figures from run 10 on that same RTL. One RTL change landed after run 10
-(commit 080da47: only the live bits of the horizon base and the CTU positions
-are stored, for the RTL comparison). It passes the bench with the same
-figures, mutants 29 of 30 and 17 of 20, coverage 99.6% and 98.7%, and the
-flow through global placement with the floorplan, slice and early sign-off
-checks; it has not been through the rest of the layout. Every figure that rests on the SRAMs is
-an estimate, because the fakeram views have typical timing only and
+The bench, mutant and coverage figures come from `make test` and `signoff run
+--only coverage` on commit f0e445e, the flow figures of runs 11 and 12 from
+their logs, and those of run 10 from its whole sign-off run. Of the three
+mutants that survive, one is proved equivalent by a SAT miter and two are
+argued unreachable in the verification plan, with simulation monitors in
+support. Every figure that rests on the SRAMs
+is an estimate, because the fakeram views have typical timing only and
 `fakeram7_64x256` ships no model.
 
 ## What is closed and what is open
@@ -67,15 +70,17 @@ Closed: the specification, the reference model and its cases, the full-size
 RTL with every unit of the plan, the self-checking testbench, coverage and
 mutants, the constraints for both modes, the floorplan, power grid, scan
 stitching and bit-slice placement, placed timing, the clock trees with the
-SRAMs' early branch, global routing without overflow, and the own checks
-(floorplan, slices, design report, clock report, scan shift and four-state
-simulations).
+SRAMs' early branch, global routing without overflow, detailed routing with
+no router marker, the GDS, the hand-off views, the own checks (floorplan,
+slices, design report, scan shift and four-state simulations) and a whole
+sign-off run (run 10).
 
-Open, each listed in `signoff/pending`: hold at FF after routing, detailed
-routing, GDS and the whole sign-off run with the IR drop, DRC and LVS, the
-RTL comparison (always-zero low bits that synthesis removes), and the cell
-count, which is three times the customer's estimate because of the width of
-the stored motion records.
+Open, each listed in `signoff/pending`: setup and hold after routing
+(slack), slew (electrical) and clock slew (clocks), all for the timing ECO;
+the RTL comparison of a routed block of the current RTL; two SRAM clock
+leads of run 10 outside the own clock report's band; and the cell count,
+which is three times the customer's estimate because of the width of the
+stored motion records.
 
 ## Using the repository
 
@@ -97,8 +102,8 @@ on `PATH`.
 | `make signoff` | every stage to GDS, then the own checks and the whole sign-off run side by side, each verdict printed at the end (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
 `.ci/run` runs `make model-check`, `make test` and `make ci-flow` from an empty
-build folder. It takes about 37 minutes, of which synthesis is 10, against an
-aim of 20. Each flow stage depends on a content stamp of its sources, so a
+build folder. It took 41 minutes on the last landing, of which synthesis is
+about 10, against an aim of 20. Each flow stage depends on a content stamp of its sources, so a
 fresh checkout on an old build folder redoes only the stages whose sources
 changed.
 
