@@ -98,7 +98,11 @@ and the flow runs recorded under ``runs/``.
        of the registers.
      - clock-tree run 6 (``runs/004-clock-tree.rst``): SRAM clocks 47 to
        83 ps ahead at SS, 32 to 49 ps at FF, and no hold buffer at any of
-       the 1,476 SRAM inputs
+       the 1,476 SRAM inputs. Routed in run 10, two SRAMs fell outside the
+       own check's band (92.7 ps at SS, 31.5 ps at FF); the feeds are now
+       chosen by measured lead, 50.3 to 69.3 ps at SS on placement
+       estimates in run 12 (``runs/011-clock-layers-sram-feeds-eco.rst``),
+       not yet measured after routing
    * - R12
      - The bandwidth fallback is per list.
      - minor
