@@ -77,6 +77,39 @@ Global routing repaired 219 slew violations with 370 buffers and 476 setup
 endpoints. Hold at FF fell from -6.6 to -12.5 ps in that repair, which the
 ECO takes up after routing.
 
+Detailed routing
+----------------
+
+The router (10 threads, five iterations) finished in 2 h 44 min, against 2 h
+55 min for run 10, and left 4 markers, all M3 spacing between a signal wire
+and a supply strap:
+
+.. code-block:: none
+
+   [INFO DRT-0199]   Number of violations = 38268.    (first iteration)
+   [INFO DRT-0199]   Number of violations = 4551.
+   [INFO DRT-0199]   Number of violations = 2709.
+   [INFO DRT-0199]   Number of violations = 62.
+   [INFO DRT-0199]   Number of violations = 4.
+   [INFO DRT-0267] cpu time = 24:17:37, elapsed time = 02:44:04, memory = 41405.38 (MB), peak = 46044.44 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+On parasitics extracted by ``flow/extract.tcl`` (OpenRCX, the platform's
+rules) the routed block misses setup by 18.6 ps at SS and hold by 4.1 ps at
+FF, against 40.8 and 12.9 ps for run 10:
+
+.. code-block:: none
+
+   6_2_route_extracted slow: setup WNS -18.6 ps, TNS -346.6 ps, hold WNS 5.1 ps
+   6_2_route_extracted fast: setup WNS 157.1 ps, TNS 0.0 ps, hold WNS -4.1 ps
+
+The worst paths still start at a set-up select register,
+``u_eval_array/g_setup_select[18].select_q``, whose clock arrives at 414.9
+ps against 337.2 ps at the endpoints, and whose inverted output drives 26
+loads with a 151 ps slew. Routing the clock on M4 to M7 halved the setup
+miss, but this late leaf remains; the ECO resizes its drivers, and the tree
+placement of these select registers is a question for the next run.
+
 Timing ECO on run 10's routed block
 -----------------------------------
 
@@ -159,6 +192,6 @@ slice check with 2,148 sliced flops, early sign-off).
 Not done
 --------
 
-Run 11's detailed routing was still running when this record was written,
-and run 12 has not been routed in detail. No whole sign-off run was made in
-this run.
+The ECO on run 11's routed block was started after its detailed routing and
+had not finished when this record was written. Run 12 has not been routed in
+detail, and no whole sign-off run was made on runs 11 or 12.

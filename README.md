@@ -16,8 +16,10 @@ bits (commits 1d893d1 to 3f3a968), so that the sign-off's RTL comparison
 passes on the floorplan netlist of run 12: 841 outputs, 18,994 registers and
 1,483 SRAM inputs proved, none unpaired. Run 12 (this RTL and the current
 flow) has reached global routing with setup 5.1 ps short at SS and hold 18.4
-ps short at FF on routed estimates, and no overflow. The last block routed
-in detail and signed off as a whole is run 10 (RTL of aa358f7, flow of
+ps short at FF on routed estimates, and no overflow. Run 11 (RTL of 080da47,
+clock nets on M4 to M7) was routed in detail with 4 router markers left and,
+before the ECO, misses setup by 18.6 ps at SS and hold by 4.1 ps at FF on
+extracted parasitics. The last block signed off as a whole is run 10 (RTL of aa358f7, flow of
 8d47af1): every sign-off check but four passed, and slack, electrical
 (slew), clocks (clock slew) and the RTL comparison stay open in
 `signoff/pending` (`runs/010-detailed-route.rst`). The timing ECO that
@@ -29,8 +31,8 @@ against the latest measurement.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, WNS >= 0 | WNS -40.8 ps, TNS -0.273 ns (26 endpoints) on extracted parasitics; +1.9 ps on routed estimates | run 10, `runs/010-detailed-route.rst`, sign-off `slack` |
-| hold at FF | >= 0 | -12.9 ps on extracted parasitics (26 endpoints); scan mode: reset synchronizer inputs -48 ps at SS | run 10, sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, WNS >= 0 | run 11: WNS -18.6 ps, TNS -0.347 ns on extracted parasitics (OpenRCX, before the ECO); run 10: -40.8 ps, TNS -0.273 ns (26 endpoints) in sign-off | runs 11 and 10, `runs/011-clock-layers-sram-feeds-eco.rst`, sign-off `slack` |
+| hold at FF | >= 0 | run 11: -4.1 ps on extracted parasitics (before the ECO); run 10: -12.9 ps (26 endpoints), and in scan mode the reset synchronizer inputs -48 ps at SS | runs 11 and 10, sign-off `slack` |
 | setup at placement | WNS no worse than about -55 ps | +22.2 ps (run 12), +21.5 ps (run 11), -26.6 ps (run 10) | runs 12, 11 and 10 |
 | SRAM clocks ahead of the registers | about 60 ps | routed: 59 to 68 ps at SS for six SRAMs, 92.7 ps for `u_colbank0`; at FF 31.5 to 56 ps; no hold buffer at an SRAM input | run 10, `scripts/report_clock.tcl` (2 of 14 SRAM checks fail) |
 | `reg_clk` tree balanced against `clk` | balanced | routed: `reg_clk` mean 381.0 ps against `clk` 364.5 ps at SS (held behind by design), 232.9 against 239.0 ps at FF | run 10, `scripts/report_clock.tcl` |
@@ -44,7 +46,7 @@ against the latest measurement.
 | scan chains | 16 chains stitched by location | shift simulation passes through all 16 on the clock-tree netlist | `scripts/scan_shift_sim.py` |
 | four-state reset | no control output unknown after reset | PASS on the final netlist (12 control outputs) | run 10, `scripts/four_state_sim.py` |
 | cells | about 50,000 (size limit 150,000) | 143,542 after synthesis, 159,072 after global routing | run 12 |
-| detailed routing | no router markers | 0 after five iterations (38,688 after the first), 0 antenna violations, 2 h 55 min, up to 48 GB | run 10 |
+| detailed routing | no router markers | run 11: 4 after five iterations (M3 spacing to supply straps), 0 antenna violations, 2 h 44 min, up to 46 GB; run 10: 0 after five iterations, 2 h 55 min | runs 11 and 10 |
 | logic and gate simulation | equivalence, structure, crossings, gate simulation pass | all four pass on run 10's final netlist; the RTL comparison fails there and passes on run 12's floorplan netlist (see `signoff/pending`) | runs 10 and 12, sign-off |
 | electrical | slew, capacitance, fanout within limits | slew over 0.32 ns at 336 pins at SS | run 10, sign-off `electrical` |
 | static IR drop | within 3% per rail | VDD 2.65% (18.5 mV), VSS 2.37% (16.6 mV), supplies ideal at the M9 pins | run 10, sign-off `ir` |
