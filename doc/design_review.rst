@@ -101,8 +101,9 @@ and the flow runs recorded under ``runs/``.
        the 1,476 SRAM inputs. Routed in run 10, two SRAMs fell outside the
        own check's band (92.7 ps at SS, 31.5 ps at FF); the feeds are now
        chosen by measured lead, 50.3 to 69.3 ps at SS on placement
-       estimates in run 12 (``runs/011-clock-layers-sram-feeds-eco.rst``),
-       not yet measured after routing
+       estimates in run 12, but run 11's routed block has 67.0 to 89.7 ps
+       at SS, 31.9 to 48.2 ps at FF and 201 hold buffers at SRAM inputs
+       (``runs/011-clock-layers-sram-feeds-eco.rst``): open
    * - R12
      - The bandwidth fallback is per list.
      - minor

@@ -110,6 +110,25 @@ loads with a 151 ps slew. Routing the clock on M4 to M7 halved the setup
 miss, but this late leaf remains; the ECO resizes its drivers, and the tree
 placement of these select registers is a question for the next run.
 
+The own clock report on the same parasitics shows the SRAM leads grown
+after routing: the registers' mean came to 368.4 ps at SS, 18 ps earlier
+than on placement estimates, while the SRAM branches kept their arrival.
+
+.. code-block:: none
+
+   report_clock: clk slow: insertion delay min 320.6, mean 368.4, max 399.4 ps, skew 78.8 ps over 17974 registers
+   report_clock: FAIL SRAM u_horizon/u_horizon/u_ram at slow: arrival 278.7 ps, 89.7 ps ahead of the registers' mean (40 to 80 ps)
+   report_clock: FAIL SRAM u_linebuf/g_bank[1].u_linebuf_bank/u_ram at fast: arrival 203.7 ps, 31.9 ps ahead of the registers' mean (at least 36 ps)
+   report_clock: FAIL SRAM u_linebuf/g_bank[2].u_linebuf_bank/u_ram at slow: arrival 287.6 ps, 80.7 ps ahead of the registers' mean (40 to 80 ps)
+   report_clock: FAIL SRAM u_temporal/u_colbank0/u_ram at fast: arrival 202.6 ps, 33.0 ps ahead of the registers' mean (at least 36 ps)
+   report_clock: 201 hold buffers in front of 201 of the 1476 SRAM inputs
+   report_clock: FAIL, 5 checks failed
+
+Five of the 14 SRAM checks fail (u_linebuf bank 3 as bank 2), against two in
+run 10, and 201 SRAM inputs now have a hold buffer. The lead is chosen on
+placement estimates, which routing moves by about 20 ps, so the choice has
+to be made or corrected on routed parasitics.
+
 Timing ECO on run 10's routed block
 -----------------------------------
 

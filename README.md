@@ -34,8 +34,8 @@ against the latest measurement.
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, WNS >= 0 | run 11: WNS -18.6 ps, TNS -0.347 ns on extracted parasitics (OpenRCX, before the ECO); run 10: -40.8 ps, TNS -0.273 ns (26 endpoints) in sign-off | runs 11 and 10, `runs/011-clock-layers-sram-feeds-eco.rst`, sign-off `slack` |
 | hold at FF | >= 0 | run 11: -4.1 ps on extracted parasitics (before the ECO); run 10: -12.9 ps (26 endpoints), and in scan mode the reset synchronizer inputs -48 ps at SS | runs 11 and 10, sign-off `slack` |
 | setup at placement | WNS no worse than about -55 ps | +22.2 ps (run 12), +21.5 ps (run 11), -26.6 ps (run 10) | runs 12, 11 and 10 |
-| SRAM clocks ahead of the registers | about 60 ps | routed: 59 to 68 ps at SS for six SRAMs, 92.7 ps for `u_colbank0`; at FF 31.5 to 56 ps; no hold buffer at an SRAM input | run 10, `scripts/report_clock.tcl` (2 of 14 SRAM checks fail) |
-| `reg_clk` tree balanced against `clk` | balanced | routed: `reg_clk` mean 381.0 ps against `clk` 364.5 ps at SS (held behind by design), 232.9 against 239.0 ps at FF | run 10, `scripts/report_clock.tcl` |
+| SRAM clocks ahead of the registers | about 60 ps | run 11 routed: 67.0 to 89.7 ps at SS, 31.9 to 48.2 ps at FF, 201 hold buffers at SRAM inputs; run 10: 59 to 92.7 ps at SS | run 11, `scripts/report_clock.tcl` (5 of 14 SRAM checks fail) |
+| `reg_clk` tree balanced against `clk` | balanced | run 11 routed: `reg_clk` mean 398.7 ps within `clk`'s 320.6 to 399.4 ps at SS, 239.4 ps within 205.1 to 262.2 ps at FF | run 11, `scripts/report_clock.tcl` |
 | sustained 8x8 subblock merge CUs | at most 16.0 cycles a CU | 14.73 | bench `workload` |
 | 128x128 affine CU | 1,024/`LANES` = 256 cycles | 255 | bench `affine128` |
 | SLVT share | at most 35% of cells | 20.2% of logic cells | run 10, `scripts/report_design.tcl` |
