@@ -64,8 +64,8 @@ with a 283 ps slew. Hold at FF misses by 12.9 ps. Both are left for a
 scripted ECO on the routed block (setup and hold repair on extracted
 parasitics, then the router's incremental pass), not yet run.
 
-``runs/sbm_routed.png`` shows the routed block, written by
-``flow/picture.tcl`` with ``STAGE=final``.
+A picture of the routed block was written by
+``flow/picture.tcl`` with ``STAGE=final``; run 11's picture has since replaced it in ``runs/sbm_routed.png``.
 
 Own checks on the final database
 --------------------------------

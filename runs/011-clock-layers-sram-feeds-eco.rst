@@ -110,6 +110,10 @@ loads with a 151 ps slew. Routing the clock on M4 to M7 halved the setup
 miss, but this late leaf remains; the ECO resizes its drivers, and the tree
 placement of these select registers is a question for the next run.
 
+``runs/sbm_routed.png`` shows the routed block, written by
+``flow/picture.tcl`` with ``STAGE=6_2_route`` (it replaces run 10's
+picture).
+
 The own clock report on the same parasitics shows the SRAM leads grown
 after routing: the registers' mean came to 368.4 ps at SS, 18 ps earlier
 than on placement estimates, while the SRAM branches kept their arrival.

@@ -8,7 +8,7 @@ the chosen model into 4x4 subblock vectors with the standard's bandwidth
 fallback. Affine AMVP CUs use only the expansion. The block is one flat ASAP7
 macro, `sbm`, with seven fakeram SRAMs, clocked at 900 MHz.
 
-![routed block, run 10](runs/sbm_routed.png)
+![routed block, run 11](runs/sbm_routed.png)
 
 The block is **not signed off**. The RTL passes its bench bit-exactly against
 the reference model, and it now stores each value once and only its live
