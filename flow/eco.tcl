@@ -1,51 +1,66 @@
-# Timing and slew ECO on the routed block
+# Timing and slew ECO on the routed block, by threshold-voltage swaps
 #
-# Slew, setup and hold are repaired on extracted parasitics: the nets that
-# the resizer changes fall back to placement estimates, all others keep
-# their extracted values. New and resized cells are placed with every other
-# cell held in place, and only the nets whose pins changed or moved lose
-# their wires before the router's incremental pass. Fill is taken out for
-# the new cells and put back after routing.
+# Slew, setup and hold are repaired on the routed block's extracted
+# parasitics at the slow, typical and fast corners, by swapping cells
+# between their R, L and SL forms (flow/vt_eco.tcl), which share outline
+# and pins: no cell moves and no wire changes, so the block stays routed
+# and needs no second pass of the detailed router. That pass is what an
+# ECO with new buffers would need, and on this block it reruns the router
+# over the whole die (on run 10's block: 25 minutes of pin access, then
+# more than 50 minutes of the first iteration at 44 GB before it was
+# stopped), about as long as the routing stage itself.
+#
+# What swaps cannot mend stays in the reports: hold that needs more delay
+# than a slower flavour gives, slew that a faster driver does not cure,
+# and the reset pins' hold in scan mode.
 
 source flow/common.tcl
+source flow/vt_eco.tcl
+
+# Read Liberty at the slow, typical and fast corners
+# Sign-off times the block at all three; the flow's other stages read two.
+proc read_libraries {} {
+    global library_dir flavours macro_masters
+    suppress_message STA 1212
+    define_corners slow typical fast
+    foreach {corner tag} {slow SS typical TT fast FF} {
+        foreach flavour $flavours {
+            set vt ${flavour}VT
+            read_liberty -corner $corner $library_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $library_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+            read_liberty -corner $corner $library_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $library_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $library_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        }
+        foreach master $macro_masters {
+            read_liberty -corner $corner $library_dir/$master.lib
+        }
+    }
+}
+
 load_stage $flow_dir/6_2_route.odb flow/sbm_func.sdc 1
-set block [ord::get_db_block]
-if {![grt::have_routes]} {
-    error "eco: the routed database holds no global routes"
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $flow_dir/6_2_route.spef
 }
 
-# Take out fill and note every cell's place and master
-remove_fillers
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+proc report_corners {name} {
+    foreach corner {slow typical fast} {
+        set scene [sta::find_scene $corner]
+        puts [format "%s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $name $corner \
+            [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+            [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+            [expr {1e12 * [sta::worst_slack_scene $scene min]}]]
+    }
+    puts "$name: [llength [vt_eco::slew_violators]] pins over their slew limit"
 }
-
-# Start the router's incremental mode
-# The global router takes the layers and adjustments of its stage. Fill is
-# removed before the parasitics are read, because the estimator refuses to
-# repair with cells removed since its last estimate (EST-0104).
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.5
-global_route -start_incremental
-
-# Extracted parasitics at both corners
-# flow/extract.tcl extracts the routed block in a session of its own, since
-# extraction changes the loaded database.
-estimate_parasitics -placement
-read_spef -corner slow $flow_dir/6_2_route.spef
-read_spef -corner fast $flow_dir/6_2_route.spef
-report_stage 6_3_eco_before_repair
 
 # Scan-mode hold on the reset pins
 # Functional mode has no hold check from rst_n and reg_rst_n, which enter
 # two-flop synchronizers. In scan mode the tester drives them with a
 # minimum delay of 0 against each clock, and test mode bypasses the
 # synchronizers, as in the scan mode constraints. These procedures switch
-# between the two for the hold repair. The reference registers at the
-# clocks' mean arrival are chosen once, on the routed block, since a second
-# choice after the repair moved the reset pins' arrival by 80 ps.
+# between the two. The reference registers at the clocks' mean arrival are
+# chosen once, on the routed block.
 source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival clk]
 set register_reference [at_mean_arrival reg_clk]
@@ -70,94 +85,46 @@ proc report_scan_reset_hold {} {
     }
     report_checks -path_delay min -from [get_ports {rst_n reg_rst_n}] -group_path_count 2 -format end
 }
+
+# Before
+report_corners 6_3_eco_before
 unset_case_analysis [get_ports scan_en]
 scan_reset_hold 1
 report_scan_reset_hold
 scan_reset_hold 0
 set_case_analysis 0 [get_ports scan_en]
 
-# Repair slew, setup, then hold
-# Hold is repaired with the scan enable free, in functional mode and then in
-# scan mode on the reset pins.
+# SRAM clock leads, then slew, setup and hold
+# Hold is repaired with the scan enable free, as in the flow's other hold
+# repairs, so that shift paths are held too; setup in functional mode.
+# Each swap keeps the other check through its cell at 2 ps (3 ps for
+# setup) or at what it had, whichever is lower.
+vt_eco::tune_sram_branches 60.0 {40.0 80.0} 36.0
+report_corners 6_3_eco_sram_leads
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 5
+vt_eco::repair_slew 2
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 200
+report_corners 6_3_eco_slew
+vt_eco::repair_setup 3 2
+report_corners 6_3_eco_setup
 unset_case_analysis [get_ports {scan_en test_mode}]
-if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 2} message]} {
-    puts "eco: functional hold repair stopped: $message"
-}
+vt_eco::repair_hold 2 3
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+report_corners 6_3_eco_hold
+
+# The reset pins' scan-mode hold after the swaps
+# Their misses (about 50 ps on run 11) need delay cells, which swaps
+# cannot give, so they are reported here and left to sign-off.
+unset_case_analysis [get_ports scan_en]
 scan_reset_hold 1
-if {[catch {repair_timing -hold -hold_margin 3 -max_buffer_percent 1} message]} {
-    puts "eco: scan-mode hold repair stopped: $message"
-}
 report_scan_reset_hold
 scan_reset_hold 0
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+puts "eco: $vt_eco::swaps threshold-voltage swaps kept, $vt_eco::rejected tried and undone"
+file mkdir $flow_dir/reports
+vt_eco::write_log $flow_dir/reports/6_3_eco_swaps.log
 
-# Place the new and resized cells, holding the others where they are
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Destroy the wires of every net whose pins changed or moved
-set touched [dict create]
-set new_cells 0
-set changed_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name]} {
-        lassign [dict get $before $name] location master
-        if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} {
-            continue
-        }
-        incr changed_cells
-    } else {
-        incr new_cells
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: $new_cells new cells, $changed_cells moved or resized, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_report_file $flow_dir/reports/6_3_congestion.rpt
-
-# Route the changed nets
-# Fill goes back first, as in the routing stage, since decap cells placed
-# after routing can break the spacing to wires on M1.
-set fill_masters {}
-foreach flavour {L R SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_masters ${cell}_ASAP7_75t_$flavour
-    }
-}
-filler_placement $fill_masters
-global_connect
-check_placement -verbose
-set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $flow_dir/reports/6_3_eco_drc.rpt -droute_end_iter 10 -verbose 1
-check_antennas -report_file $flow_dir/reports/6_3_antennas.rpt
-if {![design_is_routed]} {
-    error "eco: the detailed router left unrouted nets"
-}
+# After
+report_corners 6_3_eco_after
+report_stage 6_3_eco
 save_stage 6_3_eco

@@ -26,7 +26,7 @@ STAGE_SOURCES_hold := flow/grt_hold.tcl flow/common.tcl flow/sbm_func.sdc
 STAGE_SOURCES_grt := flow/global_route.tcl flow/common.tcl flow/sbm_func.sdc
 STAGE_SOURCES_route := flow/detail_route.tcl flow/common.tcl flow/sbm_func.sdc
 STAGE_SOURCES_extract := flow/extract.tcl flow/common.tcl flow/sbm_func.sdc
-STAGE_SOURCES_eco := flow/eco.tcl flow/common.tcl flow/sbm_func.sdc
+STAGE_SOURCES_eco := flow/eco.tcl flow/vt_eco.tcl flow/common.tcl flow/sbm_func.sdc
 STAGE_SOURCES_final := flow/finish.tcl flow/common.tcl flow/sbm_func.sdc
 STAGE_SOURCES_gds := flow/gds.sh
 
