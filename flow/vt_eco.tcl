@@ -129,19 +129,19 @@ proc vt_eco::output_slack {inst which} {
 # The cells of a path's data part, endpoint first, by name
 # The walk stops at the launching register's clock pin or at a port, so
 # the clock tree is never touched. Each cell comes with its stage delay.
-# Path objects do not survive a change to the netlist, so callers turn
-# every path into names before the first swap.
-proc vt_eco::path_cells {path_end} {
+# It takes the path's pins by name: path objects do not survive a timing
+# update, which any property query may start, so every path is first
+# turned into names (failing_paths) and only then queried.
+proc vt_eco::path_cells {pin_names} {
     set cells {}
     set seen [dict create]
-    set pins [[$path_end path] pins]
-    set count [llength $pins]
+    set count [llength $pin_names]
     for {set i 0} {$i < $count} {incr i} {
-        set pin [lindex $pins $i]
-        set name [get_full_name $pin]
+        set name [lindex $pin_names $i]
         if {[string first / $name] < 0} {
             break
         }
+        set pin [sta::find_pin $name]
         if {[get_property $pin is_register_clock]} {
             break
         }
@@ -156,9 +156,9 @@ proc vt_eco::path_cells {path_end} {
         dict set seen $inst_name 1
         set delay 0.0
         if {$i + 1 < $count} {
-            set before [lindex $pins [expr {$i + 1}]]
-            if {[string first / [get_full_name $before]] >= 0} {
-                set delay [expr {[get_property $pin arrival_max_rise] - [get_property $before arrival_max_rise]}]
+            set before [lindex $pin_names [expr {$i + 1}]]
+            if {[string first / $before] >= 0} {
+                set delay [expr {[get_property $pin arrival_max_rise] - [get_property [sta::find_pin $before] arrival_max_rise]}]
             }
         }
         lappend cells [list $inst_name $delay]
@@ -166,14 +166,30 @@ proc vt_eco::path_cells {path_end} {
     return $cells
 }
 
-# Each failing path as its endpoint's name and its cells, taken before
-# any swap
+# Each failing path as its endpoint's name and its cells
+# All path objects are read to names before anything else is asked of the
+# timer.
 proc vt_eco::failing_paths {delay margin} {
-    set result {}
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set named {}
     foreach path_end [find_timing_paths -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 \
             -slack_max $margin -sort_by_slack] {
         set path [$path_end path]
-        lappend result [list [get_full_name [$path pin]] [path_cells $path_end]]
+        set endpoint [get_full_name [$path pin]]
+        set pin_names {}
+        foreach pin [$path pins] {
+            lappend pin_names [get_full_name $pin]
+        }
+        if {[lindex $pin_names 0] ne $endpoint} {
+            error "vt_eco: the path to $endpoint does not list its pins endpoint first"
+        }
+        lappend named [list $endpoint $pin_names]
+    }
+    set result {}
+    foreach entry $named {
+        lassign $entry endpoint pin_names
+        lappend result [list $endpoint [path_cells $pin_names]]
     }
     return $result
 }
