@@ -103,7 +103,11 @@ and the flow runs recorded under ``runs/``.
        chosen by measured lead, 50.3 to 69.3 ps at SS on placement
        estimates in run 12, but run 11's routed block has 67.0 to 89.7 ps
        at SS, 31.9 to 48.2 ps at FF and 201 hold buffers at SRAM inputs
-       (``runs/011-clock-layers-sram-feeds-eco.rst``): open
+       (``runs/011-clock-layers-sram-feeds-eco.rst``). The ECO now gives
+       each SRAM's branch buffer the threshold voltage nearest the band:
+       run 12's final block has 63.2 to 73.4 ps at SS and 32.6 to 45.2 ps
+       at FF, three SRAMs under 36 ps at FF, and 228 hold buffers at SRAM
+       inputs (``runs/012-routed-vt-eco-signoff.rst``): open
    * - R12
      - The bandwidth fallback is per list.
      - minor

@@ -8,58 +8,57 @@ the chosen model into 4x4 subblock vectors with the standard's bandwidth
 fallback. Affine AMVP CUs use only the expansion. The block is one flat ASAP7
 macro, `sbm`, with seven fakeram SRAMs, clocked at 900 MHz.
 
-![routed block, run 11](runs/sbm_routed.png)
+![routed block, run 12](runs/sbm_routed.png)
 
 The block is **not signed off**. The RTL passes its bench bit-exactly against
-the reference model, and it now stores each value once and only its live
-bits (commits 1d893d1 to 3f3a968), so that the sign-off's RTL comparison
-passes on the floorplan netlist of run 12: 841 outputs, 18,994 registers and
-1,483 SRAM inputs proved, none unpaired. Run 12 (this RTL and the current
-flow) has reached global routing with setup 5.1 ps short at SS and hold 18.4
-ps short at FF on routed estimates, and no overflow. Run 11 (RTL of 080da47,
-clock nets on M4 to M7) was routed in detail with 4 router markers left and,
-before the ECO, misses setup by 18.6 ps at SS and hold by 4.1 ps at FF on
-extracted parasitics. The last block signed off as a whole is run 10 (RTL of aa358f7, flow of
-8d47af1): every sign-off check but four passed, and slack, electrical
-(slew), clocks (clock slew) and the RTL comparison stay open in
-`signoff/pending` (`runs/010-detailed-route.rst`). The timing ECO that
-answers run 10's misses (`flow/eco.tcl`, now a stage between detailed
-routing and the final database) repaired them on run 10's extracted
-parasitics but has not yet been seen through routing
-(`runs/011-clock-layers-sram-feeds-eco.rst`). The table gives each target
-against the latest measurement.
+the reference model, and it stores each value once and only its live bits
+(commits 1d893d1 to 3f3a968), so that the sign-off's RTL comparison passes
+on the floorplan netlist of run 12: 841 outputs, 18,994 registers and 1,483
+SRAM inputs proved, none unpaired. Run 12 (this RTL) has been routed in
+detail, with 3 router markers left, and taken through the timing ECO, which
+now swaps cells between threshold voltages only, so that the routed block
+needs no second routing pass (`flow/eco.tcl`, `flow/vt_eco.tcl`). On the
+extracted parasitics the ECO took setup at SS from -33.5 ps to +4.1 ps, hold
+at FF from -12.4 to -3.2 ps (two scan shift paths left) and at TT from -8.1
+to +5.1 ps; 179 pins stay over the slew limit (154 of them on the wide
+select nets of u_out_packer) and the reset synchronizers miss hold in scan
+mode by up to 84 ps. The whole sign-off run on run 12's final database is
+recorded in `runs/012-routed-vt-eco-signoff.rst`, and every item that it
+fails is a row of `signoff/pending`. The table gives each target against
+the latest measurement.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, WNS >= 0 | run 11: WNS -18.6 ps, TNS -0.347 ns on extracted parasitics (OpenRCX, before the ECO); run 10: -40.8 ps, TNS -0.273 ns (26 endpoints) in sign-off | runs 11 and 10, `runs/011-clock-layers-sram-feeds-eco.rst`, sign-off `slack` |
-| hold at FF | >= 0 | run 11: -4.1 ps on extracted parasitics (before the ECO); run 10: -12.9 ps (26 endpoints), and in scan mode the reset synchronizer inputs -48 ps at SS | runs 11 and 10, sign-off `slack` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, WNS >= 0 | run 12: setup met in both modes at SS, TT and FF in sign-off (+4.1 ps at SS in the flow's own report); before the ECO -33.5 ps, TNS -0.364 ns on extracted parasitics | run 12, sign-off `slack`, `runs/012-routed-vt-eco-signoff.rst` |
+| hold at FF | >= 0 | run 12: -3.2 ps at 2 of 39,283 endpoints in func (scan shift paths with no cell between the flops); in scan mode the reset synchronizers' first stages -88.6 ps at SS, -73.2 at TT, -66.2 at FF | run 12, sign-off `slack` |
 | setup at placement | WNS no worse than about -55 ps | +22.2 ps (run 12), +21.5 ps (run 11), -26.6 ps (run 10) | runs 12, 11 and 10 |
-| SRAM clocks ahead of the registers | about 60 ps | run 11 routed: 67.0 to 89.7 ps at SS, 31.9 to 48.2 ps at FF, 201 hold buffers at SRAM inputs; run 10: 59 to 92.7 ps at SS | run 11, `scripts/report_clock.tcl` (5 of 14 SRAM checks fail) |
-| `reg_clk` tree balanced against `clk` | balanced | run 11 routed: `reg_clk` mean 398.7 ps within `clk`'s 320.6 to 399.4 ps at SS, 239.4 ps within 205.1 to 262.2 ps at FF | run 11, `scripts/report_clock.tcl` |
+| SRAM clocks ahead of the registers | about 60 ps | run 12 final: 63.2 to 73.4 ps at SS, 32.6 to 45.2 ps at FF (three SRAMs under the check's 36 ps at FF), 228 hold buffers at SRAM inputs | run 12, `scripts/report_clock.tcl` (3 of 14 SRAM checks fail) |
+| `reg_clk` tree balanced against `clk` | balanced | run 12 final: `reg_clk` mean 373.3 ps within `clk`'s 311.9 to 393.5 ps at SS, 224.9 ps within 195.4 to 260.6 ps at FF | run 12, `scripts/report_clock.tcl` |
 | sustained 8x8 subblock merge CUs | at most 16.0 cycles a CU | 14.73 | bench `workload` |
 | 128x128 affine CU | 1,024/`LANES` = 256 cycles | 255 | bench `affine128` |
-| SLVT share | at most 35% of cells | 20.2% of logic cells | run 10, `scripts/report_design.tcl` |
-| outline | 1.5 times as tall as wide | 204.8 x 307.3 um (1.5005) | run 10, floorplan check |
-| starting utilization | 53% after the scan swap | 53.0% | run 5, floorplan check |
+| SLVT share | at most 35% of cells | 18.8% of logic cells | run 12, `scripts/report_design.tcl` |
+| outline | 1.5 times as tall as wide | 204.1 x 306.2 um (1.5004) | run 12, `scripts/report_design.tcl` |
+| starting utilization | 53% after the scan swap | 52.98% | run 12, `scripts/report_design.tcl` |
 | signal layers | M1 to M7, supply on M8 and M9 | no overflow on M2 to M7, clock nets on M4 to M7 | runs 10 and 12 |
-| slice check | every sliced flop in its column, east pins in slice order | PASS on the routed block (2,148 sliced flops) | run 10 |
-| scan chains | 16 chains stitched by location | shift simulation passes through all 16 on the clock-tree netlist | `scripts/scan_shift_sim.py` |
-| four-state reset | no control output unknown after reset | PASS on the final netlist (12 control outputs) | run 10, `scripts/four_state_sim.py` |
+| slice check | every sliced flop in its column, east pins in slice order | PASS on the final block (2,148 sliced flops, 668 pins) | run 12, `scripts/check_slices.tcl` |
+| scan chains | 16 chains stitched by location | 18,990 scan flops in 16 chains of 1,185 to 1,206; the shift simulation passes through all 16 on the final netlist | run 12, `scripts/check_floorplan.tcl`, `scripts/scan_shift_sim.py` |
+| four-state reset | no control output unknown after reset | PASS on the final netlist | run 12, `scripts/four_state_sim.py` |
 | cells | about 50,000 (size limit 150,000) | 143,542 after synthesis, 159,072 after global routing | run 12 |
-| detailed routing | no router markers | run 11: 4 after five iterations (M3 spacing to supply straps), 0 antenna violations, 2 h 44 min, up to 46 GB; run 10: 0 after five iterations, 2 h 55 min | runs 11 and 10 |
-| logic and gate simulation | equivalence, structure, crossings, gate simulation pass | all four pass on run 10's final netlist; the RTL comparison fails there and passes on run 12's floorplan netlist (see `signoff/pending`) | runs 10 and 12, sign-off |
-| electrical | slew, capacitance, fanout within limits | slew over 0.32 ns at 336 pins at SS | run 10, sign-off `electrical` |
-| static IR drop | within 3% per rail | VDD 2.65% (18.5 mV), VSS 2.37% (16.6 mV), supplies ideal at the M9 pins | run 10, sign-off `ir` |
-| DRC | clean | sign-off `drc` passes on 131 of 651 windows drawn by the deck; 40,133 markers in 17 rules that the command does not judge | run 10 |
-| LVS | clean | sign-off `lvs` passes; the kit has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted | run 10 |
-| antennas | clean | 0 violations after detailed routing; the kit has no antenna rules | run 10 |
+| detailed routing | no router markers | run 12: 3 after five iterations (two M3 spacings to VSS, one M2 short between two signal nets), 0 antenna violations, 2 h 49 min, up to 47.7 GB; run 11: 4; run 10: 0 | runs 12, 11 and 10 |
+| logic and gate simulation | equivalence, RTL comparison, structure, crossings, gate simulation pass | all pass on run 12's final netlist (the RTL comparison's group failed only on its stale pending row, now removed) | run 12, sign-off |
+| electrical | slew, capacitance, fanout within limits | slew over 0.32 ns at 36 pins at SS, 49 at TT, 154 at FF (worst 0.360 ns, the select nets of u_out_packer); capacitance within limits | run 12, sign-off `electrical` |
+| static IR drop | within 3% per rail | VDD 2.78% (19.4 mV), VSS 2.94% (20.6 mV), supplies ideal at the M9 pins | run 12, sign-off `ir` |
+| DRC | clean | sign-off `drc` passes on 131 of 651 windows drawn by the deck; 40,141 markers in 17 rules that the command does not judge; the router left 3 markers | run 12 |
+| LVS | clean | sign-off `lvs` fails on one short between two nets of u_out_packer (the router's M2 marker); the kit has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted | run 12 |
+| antennas | clean | 0 violations after detailed routing; the kit has no antenna rules | run 12 |
 | testbench | passes | 10 of 10 runs | bench |
 | coverage | 90% lines and branches | 99.6% lines (2,486 of 2,496), 98.7% branches (1,539 of 1,559) | coverage |
 | mutants | 85% of 30, 70% of 20 control | 29 of 30 (1 set aside), 18 of 20 (1 proved equivalent) | mutants |
 
-The bench, mutant and coverage figures come from `make test` and `signoff run
---only coverage` on commit f0e445e, the flow figures of runs 11 and 12 from
-their logs, and those of run 10 from its whole sign-off run. Of the three
+The bench, mutant, coverage and run 12 figures come from the whole sign-off
+run on run 12 (commit 3ef0fb0 for the flow, 3f3a968 for the RTL), and the
+own checks beside it, by `make signoff`; the figures before the ECO from the
+stages' logs. Of the three
 mutants that survive, one is proved equivalent by a SAT miter and two are
 argued unreachable in the verification plan, with simulation monitors in
 support. Every figure that rests on the SRAMs
@@ -72,17 +71,23 @@ Closed: the specification, the reference model and its cases, the full-size
 RTL with every unit of the plan, the self-checking testbench, coverage and
 mutants, the constraints for both modes, the floorplan, power grid, scan
 stitching and bit-slice placement, placed timing, the clock trees with the
-SRAMs' early branch, global routing without overflow, detailed routing with
-no router marker, the GDS, the hand-off views, the own checks (floorplan,
-slices, design report, scan shift and four-state simulations) and a whole
-sign-off run (run 10).
+SRAMs' early branch, global routing without overflow, detailed routing, the
+threshold-voltage ECO, the GDS, the hand-off views, the own checks
+(floorplan, slices, design report, scan shift and four-state simulations)
+and a whole sign-off run on a routed block of the current RTL (run 12),
+whose RTL comparison passes, so that the RTL can be taken as frozen at
+3f3a968.
 
-Open, each listed in `signoff/pending`: setup and hold after routing
-(slack), slew (electrical) and clock slew (clocks), all for the timing ECO;
-the RTL comparison of a routed block of the current RTL; two SRAM clock
-leads of run 10 outside the own clock report's band; and the cell count,
-which is three times the customer's estimate because of the width of the
-stored motion records.
+Open, each listed in `signoff/pending` with its figure: hold (two scan shift
+paths 3.2 ps short at FF, and the reset synchronizers in scan mode up to
+88.6 ps short), slew on the wide select nets of u_out_packer (electrical),
+one M2 short that the router left (lvs), clock slew if it still fails, three
+SRAM clock leads at FF against the own clock report's band, and the cell
+count, which is three times the customer's estimate because of the width of
+the stored motion records. Each needs a change ahead of detailed routing
+(delay cells on the reset paths and the shift paths, buffer trees on the
+selects, one more router iteration, SRAM feeds chosen on routed
+parasitics), so the next run starts again from the clock trees.
 
 ## Using the repository
 
@@ -98,16 +103,17 @@ on `PATH`.
 | `make model-check` | the model's own hand-worked checks |
 | `make ci-flow` | synthesis, floorplan, grid and global placement, then the early sign-off run and the floorplan check |
 | `make flow-place` | placement with timing repair at SS and FF |
-| `make flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the clock trees, hold repair on routed estimates and global routing, detailed routing, the timing ECO on extracted parasitics, the final database and the GDS |
+| `make flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-final`, `flow-gds` | the clock trees, hold repair on routed estimates and global routing, detailed routing, the timing ECO by threshold-voltage swaps on extracted parasitics at SS, TT and FF, the final database and the GDS |
 | `make views` | the hand-off views into `build/views`, each timing view in a session of its own corner |
 | `make scan-sim`, `make four-state-sim` | the scan shift and four-state simulations of the final netlist |
 | `make signoff` | every stage to GDS, then the own checks and the whole sign-off run side by side, each verdict printed at the end (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
-`.ci/run` runs `make model-check`, `make test` and `make ci-flow` from an empty
-build folder. It took 41 minutes on the last landing, of which synthesis is
-about 10, against an aim of 20. Each flow stage depends on a content stamp of its sources, so a
-fresh checkout on an old build folder redoes only the stages whose sources
-changed.
+`.ci/run` runs `make model-check`, then `make test` and `make ci-flow` side
+by side, from an empty build folder. It took 30.6 minutes on a clean clone of commit 7242668
+(41 minutes when the two ran one after the other), against an aim of 20;
+synthesis is about 10 of them. Each flow stage depends on a content stamp
+of its sources, so a fresh checkout on an old build folder redoes only the
+stages whose sources changed.
 
 ## Layout of the repository
 
