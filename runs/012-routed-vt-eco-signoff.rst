@@ -270,6 +270,12 @@ the pending rows of that time, cut):
    PASS  corners      11 of 11 items passed, 1698 s
    PASS  drc          3 of 3 items passed, 1987 s
    PASS  ir           2 of 2 items passed, 2141 s
+   PASS  exceptions   3 of 3 items passed, 3587 s
+   PASS  constrained  19 of 19 items passed, 3588 s
+   OPEN  clocks       14 of 16 items passed, 3588 s
+           fail slew/func/TT: 64.984 ps (at most 60), u_temporal/st_cur_diff1[6]$_DFF_P_/CLK; 7 of 18994 pins over
+           fail slew/scan/TT: 64.984 ps (at most 60), u_temporal/st_cur_diff1[6]$_DFF_P_/CLK; 7 of 18994 pins over
+   PASS  sdc          21 of 21 items passed, 3591 s
 
 What the run shows:
 
@@ -281,3 +287,6 @@ What the run shows:
 - LVS finds the M2 short that the router left; DRC passes on the windows
   that the deck drew, as for run 10.
 - Hold, slew and the scan-mode reset hold are as the ECO left them.
+- Clock slew at TT is over 60 ps at 7 clock pins (65.0 ps), as in run 10
+  (64.0 ps at 6), although the clock nets are now routed on M4 to M7.
+- IR drop is 2.78% on VDD and 2.94% on VSS, within 3% but close to it.

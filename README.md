@@ -81,7 +81,7 @@ whose RTL comparison passes, so that the RTL can be taken as frozen at
 Open, each listed in `signoff/pending` with its figure: hold (two scan shift
 paths 3.2 ps short at FF, and the reset synchronizers in scan mode up to
 88.6 ps short), slew on the wide select nets of u_out_packer (electrical),
-one M2 short that the router left (lvs), clock slew if it still fails, three
+one M2 short that the router left (lvs), clock slew at TT (65.0 ps at 7 pins against 60), three
 SRAM clock leads at FF against the own clock report's band, and the cell
 count, which is three times the customer's estimate because of the width of
 the stored motion records. Each needs a change ahead of detailed routing
