@@ -7,7 +7,9 @@ bits) through the flow of commit 51c5a6f from an empty build folder, with
 session (``runs/011-clock-layers-sram-feeds-eco.rst`` gives their figures);
 detailed routing (10 router threads), the ECO, the final database, the GDS
 and the whole sign-off run followed on the same build folder, whose content
-stamps let ``make`` continue from global routing.
+stamps let ``make`` continue from global routing; the stages from
+extraction on ran with the flow of commit 3ef0fb0 (the detailed routing
+stage's sources are those of 51c5a6f).
 
 ECO without a second routing pass
 ---------------------------------
@@ -20,7 +22,7 @@ at 44 GB, 80% of the way, when it was stopped. That is as long as the
 routing stage itself, and run 11's ECO never finished inside a session.
 
 The ECO now swaps cells between their R, L and SL threshold voltages only
-(``flow/vt_eco.tcl``, commit 93393c0). In the ASAP7 library the three forms
+(``flow/vt_eco.tcl``, commit 69004f9). In the ASAP7 library the three forms
 of a cell share outline, site and pin shapes; only the implant layers
 differ, which the script checks for every pair of masters before the first
 swap between them. No cell moves and no wire changes, so the routed block
