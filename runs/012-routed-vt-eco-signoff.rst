@@ -278,16 +278,27 @@ the pending rows of that time, cut):
            fail slew/func/TT: 64.984 ps (at most 60), u_temporal/st_cur_diff1[6]$_DFF_P_/CLK; 7 of 18994 pins over
            fail slew/scan/TT: 64.984 ps (at most 60), u_temporal/st_cur_diff1[6]$_DFF_P_/CLK; 7 of 18994 pins over
    PASS  sdc          21 of 21 items passed, 3591 s
+   FAIL  routing      4 of 7 items passed, 5593 s
+           fail rules/Metal_Spacing/M3: 2 in .../routing/violations.txt: VSS and u_ctrl/slice_next[127] at 111.731 33.480 um, VSS and u_temporal/u_scale1/_0282_ at 111.731 256.500 um
+           fail rules/Short/M2: 1 in .../routing/violations.txt: u_eval_array/u_out_packer/_03567_ and u_eval_array/u_out_packer/_03568_ at 175.019 162.423 um
+           fail shorts: 1 shorts: u_eval_array/u_out_packer/_03567_ to u_eval_array/u_out_packer/_03568_ on M2 at 175.018 162.423 um
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_cu8x8_cycles=14.73 bench_header_latency_cycles=56 bench_affine128_cycles=255 synth_cells=1.4354e+05 die_area_um2=62481 core_area_um2=61383 cell_area_um2=21122 wire_length_um=1.0061e+06 power_mw=64.483 period_ns=1.111 setup_slack_ns=0.006198 hold_slack_ns=-0.08859 timed_endpoints=99229 exceptions=7 excepted_endpoints=8 max_delays_ns=3.333
+   SIGNOFF FAIL sbm (not signed off): 22 passed; failed: rtl, routing, lvs; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run took 1 h 35 min. ``runs/signoff.csv`` holds its figures, written
+by ``signoff run --record``.
 
 What the run shows:
 
-- Setup is met in both modes at SS, TT and FF: the first routed block to
-  meet it in sign-off.
+- Setup is met in both modes at SS, TT and FF (+6.2 ps worst): the first
+  routed block to meet it in sign-off.
 - The RTL comparison passes every item on the routed block; the group fails
   only because the pending row written for run 10's block was still there.
   The row is removed, and the RTL is frozen at 3f3a968.
-- LVS finds the M2 short that the router left; DRC passes on the windows
-  that the deck drew, as for run 10.
+- The routing group finds the router's 3 markers, and LVS the M2 short
+  among them; DRC passes on the windows that the deck drew, as for run 10.
 - Hold, slew and the scan-mode reset hold are as the ECO left them.
 - Clock slew at TT is over 60 ps at 7 clock pins (65.0 ps), as in run 10
   (64.0 ps at 6), although the clock nets are now routed on M4 to M7.

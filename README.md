@@ -22,14 +22,17 @@ extracted parasitics the ECO took setup at SS from -33.5 ps to +4.1 ps, hold
 at FF from -12.4 to -3.2 ps (two scan shift paths left) and at TT from -8.1
 to +5.1 ps; 179 pins stay over the slew limit (154 of them on the wide
 select nets of u_out_packer) and the reset synchronizers miss hold in scan
-mode by up to 84 ps. The whole sign-off run on run 12's final database is
-recorded in `runs/012-routed-vt-eco-signoff.rst`, and every item that it
+mode by up to 84 ps. The whole sign-off run on run 12's final database
+ended `SIGNOFF FAIL` with 22 groups passed: setup is met in both modes at
+SS, TT and FF (+6.2 ps), the RTL comparison passes every item, and hold,
+slew, clock slew, the router's 3 markers (one an M2 short that LVS finds)
+fail or stay open (`runs/012-routed-vt-eco-signoff.rst`); every item that
 fails is a row of `signoff/pending`. The table gives each target against
 the latest measurement.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, WNS >= 0 | run 12: setup met in both modes at SS, TT and FF in sign-off (+4.1 ps at SS in the flow's own report); before the ECO -33.5 ps, TNS -0.364 ns on extracted parasitics | run 12, sign-off `slack`, `runs/012-routed-vt-eco-signoff.rst` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, WNS >= 0 | run 12: setup met in both modes at SS, TT and FF in sign-off, +6.2 ps worst (+4.1 ps at SS in the flow's own report); before the ECO -33.5 ps, TNS -0.364 ns on extracted parasitics | run 12, sign-off `slack`, `runs/012-routed-vt-eco-signoff.rst` |
 | hold at FF | >= 0 | run 12: -3.2 ps at 2 of 39,283 endpoints in func (scan shift paths with no cell between the flops); in scan mode the reset synchronizers' first stages -88.6 ps at SS, -73.2 at TT, -66.2 at FF | run 12, sign-off `slack` |
 | setup at placement | WNS no worse than about -55 ps | +22.2 ps (run 12), +21.5 ps (run 11), -26.6 ps (run 10) | runs 12, 11 and 10 |
 | SRAM clocks ahead of the registers | about 60 ps | run 12 final: 63.2 to 73.4 ps at SS, 32.6 to 45.2 ps at FF (three SRAMs under the check's 36 ps at FF), 228 hold buffers at SRAM inputs | run 12, `scripts/report_clock.tcl` (3 of 14 SRAM checks fail) |
@@ -81,7 +84,7 @@ whose RTL comparison passes, so that the RTL can be taken as frozen at
 Open, each listed in `signoff/pending` with its figure: hold (two scan shift
 paths 3.2 ps short at FF, and the reset synchronizers in scan mode up to
 88.6 ps short), slew on the wide select nets of u_out_packer (electrical),
-one M2 short that the router left (lvs), clock slew at TT (65.0 ps at 7 pins against 60), three
+the router's 3 markers, one an M2 short (routing, lvs), clock slew at TT (65.0 ps at 7 pins against 60), three
 SRAM clock leads at FF against the own clock report's band, and the cell
 count, which is three times the customer's estimate because of the width of
 the stored motion records. Each needs a change ahead of detailed routing
