@@ -33,10 +33,13 @@ proc slow_arrival {pin {clock clk}} {
 
 # Hang each SRAM on an early branch
 # Each SRAM gets a buffer beside its clock pin, fed from a nearby net of the
-# ungated tree whose arrival brings the SRAM clock about 60 ps ahead of the
-# registers' mean. Hold on the 1,476 SRAM inputs then needs no buffers, and their setup
-# has over 700 ps to spare.
-set sram_lead 60.0
+# ungated tree whose arrival brings the SRAM clock about 90 ps ahead of the
+# registers' mean at SS, the aim that the design plan derives from the SRAM
+# paths (Clock tree, SRAM lead): the lead at FF is about half that at SS and
+# must be at least 36 ps there, and at most 150 ps at SS. Run 14 aimed at
+# 60 ps and one bank reached 35.1 ps at FF. Hold on the 1,476 SRAM inputs
+# then needs no buffers, and their setup has over 700 ps to spare.
+set sram_lead 90.0
 set register_mean [mean_clock_arrival clk slow]
 set tree_buffers {}
 foreach inst [get_cells clkbuf_*] {
@@ -107,7 +110,7 @@ proc connect_feed {buffer feed} {
 # tree's own arrivals do not show. Each trial predicts the SRAM arrival as
 # the feed's arrival plus 20 ps and a delay a micron that is fitted to the
 # SRAM's previous trial, tries the untried feed nearest the target, and the
-# feed with the measured lead nearest 60 ps is kept. All SRAMs try a feed in
+# feed with the measured lead nearest the aim is kept. All SRAMs try a feed in
 # the same trial, since one branch barely loads another's feed.
 set measured [dict create]
 set slope [dict create]

@@ -2,7 +2,9 @@
 
 FLOW_DIR := build/flow
 FLOW_THREADS ?= 4
-ROUTE_THREADS ?= 10
+# Detailed routing's memory grows with its threads: run 14 peaked at 47.8 GB
+# at 10 threads, over the 40 GB that the flow is to need, so it runs at 8.
+ROUTE_THREADS ?= 8
 # Each stage appends its wall time and peak memory to stage_times.log
 FLOW_RUN = /usr/bin/time -a -o $(FLOW_DIR)/stage_times.log -f '$(notdir $@): %e s, %M kB peak' bash -o pipefail -c
 OPENROAD_BATCH := openroad -threads $(FLOW_THREADS) -no_init -exit
