@@ -81,6 +81,20 @@ eco_cells::start
 
 # Move the registers that hang on branch nets of the clock tree to leaf nets
 eco_clock::move_branch_sinks 3
+
+# Estimate the nets again after the moves
+# The moves went through the database, whose callbacks leave the
+# estimator's parasitics marked invalid, and repair_timing and insert_buffer
+# then stop with EST-0104 (inconsistent parasitics state), as the first
+# trial on run 14's block did. Every net is estimated again and the routed
+# parasitics are read over the estimates. The nets whose pins moved keep
+# their parasitics from before the move, in which a moved pin has no wire,
+# until the block is extracted after the ECO, whose report gives their real
+# figures.
+estimate_parasitics -placement
+foreach corner {slow typical fast} {
+    read_spef -corner $corner $flow_dir/6_2_route.spef
+}
 report_corners 6_4_eco_cells_clock_sinks
 
 # Split the wide nets over the slew limit
@@ -121,8 +135,13 @@ foreach entry [lrange $endpoints 0 19] {
     puts [format "eco_insert:   %s %.1f ps" {*}$entry]
 }
 if {[llength $endpoints]} {
+    # A repair that runs out of buffers leaves its endpoints to the delay
+    # cells below; one that cannot time the block stops the stage.
     if {[catch {eco_cells::repair_hold $hold_margin 0.2} message]} {
         puts "eco_insert: hold repair stopped: $message"
+        if {[string match *EST-* $message]} {
+            error "eco_insert: hold repair could not time the block: $message"
+        }
     }
 }
 
