@@ -276,6 +276,49 @@ proc eco_cells::route_globally {report_dir {more_nets {}}} {
     }
 }
 
+# The held nets in the window route's markers that involve a touched net
+# The names are returned as the database spells them. Supply nets are left
+# out, since their shapes are not routed.
+proc eco_cells::marker_nets {report_dir} {
+    variable touched
+    set block [ord::get_db_block]
+    set routed [dict create]
+    foreach name $touched {
+        dict set routed [plain $name] 1
+    }
+    set names [dict create]
+    foreach net [$block getNets] {
+        dict set names [plain [$net getName]] $net
+    }
+    set result [dict create]
+    set handle [open $report_dir/6_4_eco_cells_route_drc.rpt]
+    while {[gets $handle line] >= 0} {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        set nets {}
+        set involved 0
+        foreach source $sources {
+            if {![string match net:* $source]} continue
+            set name [plain [string range $source 4 end]]
+            if {[dict exists $routed $name]} {
+                set involved 1
+            } else {
+                lappend nets $name
+            }
+        }
+        if {!$involved} continue
+        foreach name $nets {
+            if {![dict exists $names $name]} {
+                error "eco_cells: marker net $name is not in the block"
+            }
+            set net [dict get $names $name]
+            if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+            dict set result [$net getName] 1
+        }
+    }
+    close $handle
+    return [dict keys $result]
+}
+
 proc eco_cells::pin_count {net} {
     return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
 }
@@ -459,7 +502,17 @@ proc eco_cells::route_in_detail {report_dir threads {attempts 3}} {
                 openroad -threads $threads -no_init -exit flow/eco_route.tcl |& tee $log >@ stdout
         } message]
         if {!$failed} {
-            break
+            # Markers between a routed net and a held one: the held nets
+            # are routed again with the touched nets, since the router
+            # cannot move a held wire out of a new pin's way.
+            set blockers [marker_nets $report_dir]
+            if {![llength $blockers] || $attempt == $attempts} {
+                break
+            }
+            puts "eco_cells: [llength $blockers] held nets share markers with the routed nets; they are routed again with them"
+            global_route -start_incremental
+            route_globally $report_dir $blockers
+            continue
         }
 
         # Find the pin without access

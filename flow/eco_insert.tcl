@@ -114,13 +114,15 @@ foreach entry [eco_cells::wide_slew_nets $group_size] {
 # The margin covers the gap between this timer and sign-off's on input port
 # paths: in run 14 sign-off read hold at FF 2.5 ps worse than the flow from
 # scan_in[0] and scan_in[2], and col_tdata[70] and col_tvalid missed by
-# under 0.1 ps where the flow read about 2.4 ps. The ECO takes at most 200
+# under 0.1 ps where the flow read about 2.4 ps. The ECO takes at most 60
 # endpoints, the tightest: with more under the margin, the margin drops to
-# the 201st endpoint's slack. Run 14 capped it at 40, which lowered the
+# the 61st endpoint's slack. Run 14 capped it at 40, which lowered the
 # margin to 3.8 ps with 98 endpoints under 5 ps, and two port paths then
-# missed at sign-off by 0.33 ps.
+# missed at sign-off by 0.33 ps. Run 16 took all 186 endpoints under 5 ps;
+# the repair added 188 cells, and the window route of their 386 nets left
+# 20 markers between new and held wires after ten iterations.
 set hold_margin 5.0
-set endpoint_cap 200
+set endpoint_cap 60
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
     set hold_margin $::env(ECO_HOLD_MARGIN)
 }
