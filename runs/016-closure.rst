@@ -194,9 +194,58 @@ that share a marker with a routed net (13 nets in this pass), up to the
 stage's three attempts. ``make signoff`` then went on in the same build
 folder and redid the cell ECO only.
 
-Status
-------
+The cell ECO, second pass
+-------------------------
 
-At the time of this commit the second pass of the cell ECO was routing its
-third attempt (143 nets), and the final database, the GDS and the sign-off
-run had not started.
+.. code-block:: none
+
+   eco_insert: 186 hold endpoints under 5.0 ps with the scan enable free
+   eco_insert: hold margin lowered to 3.129802 ps, 61 endpoints under it
+   [INFO RSZ-0032] Inserted 62 hold buffers.
+   6_4_eco_cells_edited fast: setup WNS 153.8 ps, TNS 0.0 ps, hold WNS 5.0 ps, 5.0 ps with the scan enable free
+   eco_cells: 62 new and 0 resized cells to place, 147225 placed cells locked
+   attempt 1: DRT-1231 at u_ctrl/sl_poc_l1_q\[204\]$_DFF_P_/SE (untouched net), 330.59 s, 41.4 GB
+   attempt 2: 138 nets; 203, 10, 9, 5, 5, 5, 5 markers; 1359.09 s, 45.1 GB
+   eco_cells: 5 held nets share markers with the routed nets; they are routed again with them
+   attempt 3: 143 nets; 212, 5, 3, 0 markers; 1373.15 s, 46.6 GB
+   eco_insert: the wires of 143 touched nets equal the window route's
+   compare_wires: 150579 untouched nets compared (150252 with wires), 0 differ, 0 missing after, 0 new and unlisted, 143 of 143 touched nets excluded
+   compare_wires: PASS, every untouched net's wires are unchanged
+   6_4_eco_cells_after slow: setup WNS 11.3 ps, TNS 0.0 ps, hold WNS 6.4 ps, 6.4 ps with the scan enable free
+   6_4_eco_cells_after typical: setup WNS 114.0 ps, TNS 0.0 ps, hold WNS 2.7 ps, 2.7 ps with the scan enable free
+   6_4_eco_cells_after fast: setup WNS 153.8 ps, TNS 0.0 ps, hold WNS -8.0 ps, -8.0 ps with the scan enable free
+   6_4_eco_cells_after: 0 pins over their slew limit
+
+The marker rerouting worked: the five held nets that blocked new pins were
+routed again with the touched nets, and the third attempt ended with no
+marker and every untouched net's wires unchanged. The stage took 1 h 15 min
+and peaked at 46.6 GB, against run 14's 40 min and 30.8 GB, because each
+window route took over 20 minutes with the machine's memory full.
+
+Hold at FF, however, is -8.0 ps after the stage's extraction, where the
+repair had left +5.0 ps. A session of ``sta`` on the stage's database and
+parasitics lists eight endpoints under zero at FF (-8.0 to -2.7 ps), among
+them ``u_eval_array/g_lane[0].u_lane/g_component[1].rounded_q[21]`` (-8.0
+ps: launched at 205.7 ps, captured at 266.5 ps) and the moved register
+``u_eval_array/g_setup_select[8].select_q`` (-7.4 ps at its scan input).
+The likely cause is in the stage itself. The clock sink moves change the
+leaf nets that take the moved registers (a pin and up to 57.5 um of wire
+each), but the hold repair times those nets with their routed parasitics
+from before the moves: in the trial session on run 14's block, estimating
+the moved nets again after the routed parasitics were read left the moved
+pins' arrivals unchanged to six decimals, so the routed figures win over
+an estimate. The repair would then see the leaves' old delays while the
+registers on them come out later once the block is extracted. Which leaf
+nets the eight endpoints hang on was not checked. The fix is to move the
+sinks where their nets are routed and extracted before any hold repair
+reads them: in the clock tree stage, before the hold repairs, or in a first
+ECO round that routes and extracts the clock nets before a second round
+repairs hold. Neither was run in this session.
+
+Sign-off
+--------
+
+``make signoff`` went on to the final database, the GDS and the sign-off
+run on this block, which misses hold at FF in the flow's own timing. Its
+outcome is given in the README's table where it was read before this
+record was committed, and otherwise is not reported here.

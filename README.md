@@ -49,7 +49,7 @@ ECO) unless it names another stage.
 | cells | about 145,000 synthesized (the customer's estimate was about 50,000), at most 290,000 | 143,586 after synthesis, 156,608 before fill | run 14 |
 | detailed routing | no router markers | 0 after eight iterations (35,067, 3,432, 1,878, 65, 13, 9, 9, 0), 1 h 4 min; the cell ECO's 83 nets routed to 0 markers, every other net's wires unchanged | run 14 |
 | run time of `make signoff` | well inside a session, about 5 h | 2 h 24 min from an empty build folder to the GDS, 40 min of sign-off beside the own checks; the cell ECO added 40 min | run 14, `build/flow/stage_times.log` |
-| router memory | under 40 GB with no swap | 47.8 GB at 10 threads, with 2.2 GB of a swap file added by hand during the run | run 14, `6_2_route.log` |
+| router memory | under 40 GB with no swap | 47.8 GB at 10 threads, with 2.2 GB of a swap file added by hand during the run; 47.7 GB at 8 threads in run 16 | run 14 and run 16, `6_2_route.log` |
 | logic and gate simulation | equivalence, RTL comparison, structure, crossings, gate simulation pass | all pass on the final netlist | run 14 final, sign-off |
 | electrical | slew, capacitance, fanout within limits | PASS: no pin over 0.32 ns at any corner (run 12: 154 at FF) | run 14 final, sign-off `electrical` |
 | static IR drop | within 3% per rail | VDD 2.02%, VSS 2.27%, supplies ideal at the M9 pins | run 14 final, sign-off `ir` |
@@ -67,6 +67,20 @@ estimate, because the fakeram views have typical timing only and
 `fakeram7_64x256` ships no model. Of the three mutants that survive, one is
 proved equivalent by a SAT miter and two are argued unreachable in the
 verification plan, with simulation monitors in support.
+
+**Run 16** (`runs/016-closure.rst`), the next closure run, was `make
+signoff` on a clean clone of commit 99ae8b1 with an empty build folder. It
+aimed the SRAM branches at the design plan's 90 ps lead, routed at 8
+threads, and kept the cell ECO's 5 ps hold margin for more endpoints. It
+routed clean in seven iterations (1 h 31 min at 8 threads) and reached
++11.3 ps of setup at SS, +2.0 ps of hold at FF and no slew miss after the
+threshold-voltage ECO. The router peaked at 47.7 GB, as at 10 threads. The
+cell ECO moved the seven registers off the tree's branch nets, and after
+two fixes to the stage (commits 38aef8d and 35bd71d, made during the run)
+it routed its 143 nets clean with every other net's wires unchanged; but
+its hold repair timed the changed leaf nets with their parasitics from
+before the moves, and hold at FF came out -8.0 ps in the stage's own
+extracted timing. Run 16 therefore does not replace release 1.0.
 
 The customer's estimate was about 50,000 cells. The block synthesizes to
 about 145,000 at `LANES` = 4 (143,586 in run 14, counting the seven SRAM
@@ -121,8 +135,13 @@ Open, each a row of `signoff/pending` with its figure and cause:
   was tried in a session only.
 - One SRAM clock lead, line-buffer bank 3, 0.9 ps under the own clock
   report's 36 ps at FF, with its branch buffer already the fastest flavour.
-- The router's memory: 47.8 GB at 10 threads against the target of 40 GB,
-  with a swap file added by hand during the run.
+- The router's memory: 47.8 GB at 10 threads and 47.7 GB at 8 threads
+  (run 16) against the target of 40 GB, with a swap file added by hand;
+  the memory grows during the first iteration whatever the thread count
+  and even when the cell ECO routes only a few hundred nets in windows.
+- The cell ECO's clock sink moves (run 16): the hold repair after them
+  reads the changed leaf nets' old parasitics, and hold at FF came out
+  -8.0 ps after extraction. The moves belong before routing.
 - The hand-off views are judged by no sign-off item, since the sign-off run
   times the flat layout (a `tool:` row); `make views` runs its own checks.
 - `LANES` of 5 and 6, which the specification allows, stop elaboration.
