@@ -28,6 +28,16 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L
     -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30 \
     -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# Move the registers that the tree builder left on branch nets to leaf nets
+# A branch net spans its whole branch, and such registers broke the clock
+# slew limit at TT in run 14 (93.3 ps at 3 pins). Run 16 moved them in the
+# cell ECO after routing, where the hold repair still read the changed leaf
+# nets' routed parasitics from before the moves and FF hold came out -8.0 ps
+# once the block was extracted. Here, before any repair, the later stages
+# estimate, route and extract the moved nets like any other.
+source flow/eco_clock.tcl
+eco_clock::move_branch_sinks 3
 detailed_placement
 save_stage 5_1_tree
 

@@ -80,7 +80,7 @@ write_def $flow_dir/6_4_eco_cells_before.def
 eco_cells::start
 
 # Move the registers that hang on branch nets of the clock tree to leaf nets
-eco_clock::move_branch_sinks 3
+set moved_sinks [eco_clock::move_branch_sinks 3]
 
 # Estimate the nets again after the moves
 # The moves went through the database, whose callbacks leave the
@@ -91,11 +91,15 @@ eco_clock::move_branch_sinks 3
 # their parasitics from before the move, in which a moved pin has no wire,
 # until the block is extracted after the ECO, whose report gives their real
 # figures.
-estimate_parasitics -placement
-foreach corner {slow typical fast} {
-    read_spef -corner $corner $flow_dir/6_2_route.spef
+# The clock tree stage now makes these moves before routing (run 16 showed
+# why), so none is expected here.
+if {[llength $moved_sinks]} {
+    estimate_parasitics -placement
+    foreach corner {slow typical fast} {
+        read_spef -corner $corner $flow_dir/6_2_route.spef
+    }
+    report_corners 6_4_eco_cells_clock_sinks
 }
-report_corners 6_4_eco_cells_clock_sinks
 
 # Split the wide nets over the slew limit
 # Each net's loads go in groups of at most 32 behind a BUFx16f of their
