@@ -240,7 +240,10 @@ nets the eight endpoints hang on was not checked. The fix is to move the
 sinks where their nets are routed and extracted before any hold repair
 reads them: in the clock tree stage, before the hold repairs, or in a first
 ECO round that routes and extracts the clock nets before a second round
-repairs hold. Neither was run in this session.
+repairs hold. Commit 8044326 takes the first way: ``flow/cts.tcl`` moves
+them right after the tree is built. A session of that stage on run 16's
+placement moved the same seven registers in 59 s; the whole flow has not
+been run with it.
 
 Sign-off
 --------

@@ -141,7 +141,8 @@ Open, each a row of `signoff/pending` with its figure and cause:
   and even when the cell ECO routes only a few hundred nets in windows.
 - The cell ECO's clock sink moves (run 16): the hold repair after them
   reads the changed leaf nets' old parasitics, and hold at FF came out
-  -8.0 ps after extraction. The moves belong before routing.
+  -8.0 ps after extraction. Commit 8044326 moves them in the clock tree
+  stage instead, before any repair; no whole run has used it yet.
 - The hand-off views are judged by no sign-off item, since the sign-off run
   times the flat layout (a `tool:` row); `make views` runs its own checks.
 - `LANES` of 5 and 6, which the specification allows, stop elaboration.
