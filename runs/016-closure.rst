@@ -248,7 +248,34 @@ been run with it.
 Sign-off
 --------
 
-``make signoff`` went on to the final database, the GDS and the sign-off
-run on this block, which misses hold at FF in the flow's own timing. Its
-outcome is given in the README's table where it was read before this
-record was committed, and otherwise is not reported here.
+``make signoff`` went on to the final database (6 min 26 s, with fill), the
+GDS (20 s) and the sign-off run beside the own checks (about 38 min):
+
+.. code-block:: none
+
+   PASS  lvs          7 of 7 items passed, 500 s
+   PASS  electrical   19 of 19 items passed, 765 s
+   FAIL  slack        34 of 36 items passed, 773 s
+           fail hold/func/FF: -0.007988 ns (at least 0), u_eval_array/top_q[60]$_DFFE_PP_/QN to u_eval_array/g_lane[0].u_lane/g_component[1].rounded_q[21]$_DFF_P_/D; 16 of 39283 endpoints miss, by 0.05149 ns in all
+           fail hold/scan/FF: -0.007988 ns (at least 0), u_eval_array/top_q[60]$_DFFE_PP_/QN to u_eval_array/g_lane[0].u_lane/g_component[1].rounded_q[21]$_DFF_P_/D; 16 of 58322 endpoints miss, by 0.05149 ns in all
+   PASS  drc          3 of 3 items passed, 909 s
+   PASS  ir           2 of 2 items passed, 1122 s
+   PASS  clocks       16 of 16 items passed, 1717 s
+   PASS  routing      6 of 6 items passed, 2157 s
+   SIGNOFF FAIL sbm (not signed off): 27 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off read the same hold miss as the flow (-7.99 ps against -8.0 ps).
+Clock slew now passes: 57.6 ps at TT at worst, against 93.3 ps in run 14,
+with the seven registers on leaf nets. Setup is +11.3 ps, the clock skew
+figure 81.2 ps, power 66.9 mW at TT and IR drop 2.17%; every other group
+passed. The own checks all passed on the final block: floorplan, slices,
+design report (19.32% SLVT, 57.39% utilization), scan shift and four-state
+simulations, and the clock report with all 14 SRAM checks. The SRAM leads
+are 79.8 to 90.6 ps at SS and 37.4 to 57.9 ps at FF (run 14: 35.1 to 43.5
+ps at FF, bank 3 under 36 ps); the registers of ``clk`` spread from 339.6
+to 420.8 ps at SS and from 214.2 to 280.4 ps at FF (run 14: 96.1 and 80.8
+ps). ``runs/signoff.csv`` was renewed by this run's ``--record``.
+
+So run 16 closes clock slew and the SRAM leads, and leaves hold at FF, which
+its own cell ECO broke; the next run is to take the clock sink moves of
+commit 8044326 through the whole flow.

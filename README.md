@@ -80,7 +80,14 @@ two fixes to the stage (commits 38aef8d and 35bd71d, made during the run)
 it routed its 143 nets clean with every other net's wires unchanged; but
 its hold repair timed the changed leaf nets with their parasitics from
 before the moves, and hold at FF came out -8.0 ps in the stage's own
-extracted timing. Run 16 therefore does not replace release 1.0.
+extracted timing. The sign-off run on run 16's final block ended `SIGNOFF
+FAIL sbm` with 27 groups passed and only `slack` failed: hold at FF misses
+by 7.99 ps at 16 endpoints in both modes. Clock slew now passes (57.6 ps at
+TT, run 14: 93.3 ps), as do routing, LVS, DRC, electrical and IR drop
+(2.17%), and every own check passes, the clock report's 14 SRAM checks
+included (37.4 to 57.9 ps ahead at FF). Run 16 therefore does not replace
+release 1.0; `runs/signoff.csv` holds its figures, as the last whole
+sign-off run.
 
 The customer's estimate was about 50,000 cells. The block synthesizes to
 about 145,000 at `LANES` = 4 (143,586 in run 14, counting the seven SRAM
@@ -129,12 +136,11 @@ Open, each a row of `signoff/pending` with its figure and cause:
   The cell ECO's margin fell from 5 to 3.8 ps under its cap of 40 endpoints
   a round, and sign-off reads these port paths about 2.5 ps worse than the
   flow.
-- Clock slew at TT, 93.3 ps at three register pins that the tree builder
-  left on branch nets. The cell ECO was to move them to leaf nets, but the
-  moves did not take effect; commit ca6029a makes them on the database and
-  was tried in a session only.
+- Clock slew at TT, 93.3 ps at three register pins in run 14; closed in
+  run 16 (57.6 ps), whose block misses hold instead.
 - One SRAM clock lead, line-buffer bank 3, 0.9 ps under the own clock
-  report's 36 ps at FF, with its branch buffer already the fastest flavour.
+  report's 36 ps at FF in run 14; closed in run 16 by aiming the branches at
+  the plan's 90 ps (37.4 to 57.9 ps at FF).
 - The router's memory: 47.8 GB at 10 threads and 47.7 GB at 8 threads
   (run 16) against the target of 40 GB, with a swap file added by hand;
   the memory grows during the first iteration whatever the thread count
