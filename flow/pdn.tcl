@@ -28,7 +28,16 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_connect -grid core -layers {M1 M2}
+# Tie the M1 and M2 rails together every 0.54 um
+# At the default pitch the V1 arrays run the whole length of every rail, one
+# cut every 36 nm: 5.04 million cuts, which every detailed-routing worker
+# loads as fixed shapes and keeps until its batch ends. At 0.54 um (two row
+# heights) there are 605,000, and the router's memory at the end of its first
+# batch fell from 33.7 to 21.3 GB on run 17's global route (run 17's record).
+# At run 16's 66.9 mW a VDD rail carries about 0.8 uA per um of its length,
+# so each cut carries under half a microampere, and no point of an M1 rail is
+# more than 0.27 um from a cut.
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
