@@ -2,9 +2,12 @@
 
 FLOW_DIR := build/flow
 FLOW_THREADS ?= 4
-# Detailed routing's memory grows with its threads: run 14 peaked at 47.8 GB
-# at 10 threads, over the 40 GB that the flow is to need, so it runs at 8.
-ROUTE_THREADS ?= 8
+# Detailed routing's memory does not follow its thread count: at the end of
+# its first batch the router held 18.5 GB at 6 threads and 18.7 GB at 8 in
+# run 17's probes, and run 14 and 16 peaked alike at 10 and 8. What it holds
+# is the finished workers of a batch (run 17's record), so the router runs on
+# 14 of the machine's 15 cores.
+ROUTE_THREADS ?= 14
 # Each stage appends its wall time and peak memory to stage_times.log
 FLOW_RUN = /usr/bin/time -a -o $(FLOW_DIR)/stage_times.log -f '$(notdir $@): %e s, %M kB peak' bash -o pipefail -c
 OPENROAD_BATCH := openroad -threads $(FLOW_THREADS) -no_init -exit
