@@ -95,3 +95,31 @@ says whether the drop moved (run 16: VDD and VSS within 2.17%).
 
 Since the thread count does not set the memory, the router and the ECO's
 window routes now run at 14 threads (``ROUTE_THREADS``, commit 422e1d6).
+
+Detailed routing
+----------------
+
+With the grid's new cuts, on 14 threads, from ``build/flow/6_2_route.log``:
+
+.. code-block:: none
+
+   [INFO DRT-0199]   Number of violations = 35936.   (iteration 0)
+   [INFO DRT-0267] cpu time = 03:01:00, elapsed time = 00:14:05, memory = 32234.82 (MB), peak = 34711.91 (MB)
+   [INFO DRT-0199]   Number of violations = 3493.
+   [INFO DRT-0267] cpu time = 03:28:36, elapsed time = 00:16:11, memory = 33840.89 (MB), peak = 37877.56 (MB)
+   [INFO DRT-0199]   Number of violations = 1773.
+   [INFO DRT-0199]   Number of violations = 64.
+   [INFO DRT-0199]   Number of violations = 0.       (iteration 4)
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 08:21:09, elapsed time = 00:40:26, memory = 32937.82 (MB), peak = 37926.85 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+The router ended with no marker after five iterations (run 16: seven), in
+40 min 26 s (run 16: 1 h 31 min at 8 threads). The stage took 45 min 29 s
+and peaked at 38,837,092 kB by ``/usr/bin/time``, that is 37.0 GiB or
+39.8 GB; the router's own peak, 37,926.85 MB, is the same figure in MiB.
+Run 16 peaked at 47,693.20 MB. The machine had no swap file
+(``swapon --show`` printed nothing) and 47 GiB of memory. The target of
+40 GB with no swap is met, by 3 GiB if read in GiB and by 0.2 GB if read in
+decimal gigabytes; the earlier records gave the router's MB divided by
+1,000 as GB, which reads 37.9 GB here.
