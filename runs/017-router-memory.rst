@@ -123,3 +123,120 @@ Run 16 peaked at 47,693.20 MB. The machine had no swap file
 40 GB with no swap is met, by 3 GiB if read in GiB and by 0.2 GB if read in
 decimal gigabytes; the earlier records gave the router's MB divided by
 1,000 as GB, which reads 37.9 GB here.
+
+Stage times and memory
+----------------------
+
+From ``build/flow/stage_times.log`` (``/usr/bin/time``: wall time and the
+peak resident memory of the stage's largest process, in kB of 1,024 bytes,
+given here in GiB). Synthesis and the floorplan come from the first pass;
+the other stages from the second, which began at the power grid. The
+stages from the grid to global routing ran beside the probes and CI, so
+their times are a little long.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - peak memory
+   * - synthesis
+     - 4 min 7 s
+     - 0.7 GiB
+   * - floorplan
+     - 19 s
+     - 1.1 GiB
+   * - grid
+     - 15 s
+     - 0.9 GiB
+   * - global placement
+     - 2 min 26 s
+     - 2.5 GiB
+   * - placement with repair
+     - 6 min 0 s
+     - 2.2 GiB
+   * - clock tree (tree, with the branch-net sink moves)
+     - 55 s
+     - 2.4 GiB
+   * - clock branches, reorder and repair
+     - 20 min 1 s
+     - 3.1 GiB
+   * - hold repair on routed estimates
+     - 7 min 36 s
+     - 5.1 GiB
+   * - global routing
+     - 7 min 5 s
+     - 4.2 GiB
+   * - detailed routing (14 threads)
+     - 45 min 29 s
+     - 37.0 GiB
+   * - extraction
+     - 3 min 28 s
+     - 3.8 GiB
+   * - threshold-voltage ECO
+     - 8 min 47 s
+     - 5.1 GiB
+   * - cell ECO (14 threads)
+     - 39 min 17 s
+     - 17.9 GiB
+
+A small script read every ``openroad`` process's resident memory every
+15 s from the cell ECO on; swap in use stayed at 0 kB (there was none).
+
+Timing through the cell ECO
+---------------------------
+
+.. code-block:: none
+
+   4_place slow: setup WNS 18.8 ps, TNS 0.0 ps, hold WNS 8.7 ps
+   5_cts slow: setup WNS 4.9 ps, TNS 0.0 ps, hold WNS 10.0 ps
+   5_cts fast: setup WNS 144.4 ps, TNS 0.0 ps, hold WNS -29.9 ps
+   6_0_hold slow: setup WNS -25.2 ps, TNS -568.4 ps, hold WNS 11.5 ps
+   6_0_hold fast: setup WNS 132.4 ps, TNS 0.0 ps, hold WNS 5.0 ps
+   6_1_global_route slow: setup WNS 12.0 ps, TNS 0.0 ps, hold WNS 11.6 ps
+   6_1_global_route fast: setup WNS 133.2 ps, TNS 0.0 ps, hold WNS 1.7 ps
+   6_2_route_extracted slow: setup WNS -22.5 ps, TNS -22.5 ps, hold WNS 4.0 ps
+   6_2_route_extracted fast: setup WNS 154.2 ps, TNS 0.0 ps, hold WNS -4.3 ps
+   eco: 47 threshold-voltage swaps kept, 0 tried and undone
+   6_3_eco_after slow: setup WNS 12.4 ps, TNS 0.0 ps, hold WNS 7.0 ps
+   6_3_eco_after fast: setup WNS 154.4 ps, TNS 0.0 ps, hold WNS 1.8 ps
+   6_3_eco_after: 0 pins over their slew limit
+
+The clock tree stage moved seven registers from branch nets to leaf nets
+(commit 8044326), the same seven as in run 16, before any repair:
+
+.. code-block:: none
+
+   eco_clock: u_eval_array/g_setup_select\[8\].select_q$_SDFFE_PN0P_/CLK moved from clknet_6_63__leaf_clk_regs to clknet_leaf_384_clk_regs (leaf buffer 57.5 um away)
+   eco_clock: 7 registers moved from branch nets to leaf nets
+
+The hold repair after the tree again stopped short at FF (``RSZ-0064``,
+132 buffers, -29.9 ps), and the repair on routed estimates inserted 839
+and met its 5 ps margin; 971 hold buffers in all before routing (run 16:
+1,093).
+
+The cell ECO:
+
+.. code-block:: none
+
+   eco_clock: 0 registers moved from branch nets to leaf nets
+   eco_insert: 140 hold endpoints under 5.0 ps with the scan enable free
+   eco_insert: hold margin lowered to 3.507639 ps, 61 endpoints under it
+   [INFO RSZ-0032] Inserted 55 hold buffers.
+   6_4_eco_cells_edited fast: setup WNS 154.4 ps, TNS 0.0 ps, hold WNS 3.5 ps, 3.5 ps with the scan enable free
+   attempt 1: 110 nets; 54, 2, 2, 2, 2, 2 markers; 627.21 s, 18792088 kB
+   eco_cells: 2 held nets share markers with the routed nets; they are routed again with them
+   attempt 2: 112 nets; 53, ..., 0 markers; 580.99 s, 18819788 kB
+   compare_wires: 151088 untouched nets compared (150761 with wires), 0 differ, 0 missing after, 0 new and unlisted, 112 of 112 touched nets excluded
+   compare_wires: PASS, every untouched net's wires are unchanged
+   6_4_eco_cells_after slow: setup WNS 12.4 ps, TNS 0.0 ps, hold WNS 8.0 ps, 8.0 ps with the scan enable free
+   6_4_eco_cells_after typical: setup WNS 114.4 ps, TNS 0.0 ps, hold WNS 4.5 ps, 4.5 ps with the scan enable free
+   6_4_eco_cells_after fast: setup WNS 154.4 ps, TNS 0.0 ps, hold WNS 0.6 ps, 0.6 ps with the scan enable free
+   6_4_eco_cells_after: 0 pins over their slew limit
+
+(The two ``attempt`` lines are condensed from the stage's log and its two
+route logs.) No sink was left to move, so the repair timed the leaf nets
+as they are routed, and hold at FF stayed positive after extraction
+(run 16: -8.0 ps). The extracted figure, +0.6 ps, is 2.9 ps under what the
+repair left on its estimates. The window routes peaked at 17.9 GiB each
+(run 16: 41.4 to 46.6 GB), with the grid's fewer V1 cuts.
