@@ -9,6 +9,13 @@ its AXI4-Lite register port on the south side. These notes are for you if you
 place the macro in the decoder. The interface document gives the ports, beat
 formats and registers, and the specification gives the floorplan and clocking.
 
+Run 17 (``runs/017-router-memory.rst``) is the block's first whole
+sign-off run to end ``SIGNOFF PASS``. Its hand-off views have not been
+built yet (``make views``), so the figures below are still run 14's, and
+its pins, outline and clocking are those of run 14's views; run 17 changed
+the grid's M1 to M2 cuts (0.54 um apart), and its sign-off run gives static
+IR drop of 2.12% on ``VDD`` and 2.38% on ``VSS`` and 66.9 mW at TT.
+
 Every figure below names the run that gave it. They come from run 14, the
 release run, on its final block after the threshold-voltage and cell ECOs
 (``runs/014-release.rst``), unless another run is named. Its sign-off run ended ``SIGNOFF FAIL``: hold

@@ -659,6 +659,8 @@ after the scan swap.
 
 Signals use M1 to M7. The power grid has M1 and M2 rails, straps that reach the
 macros' M4 pins, and the main mesh on M8 and M9, which carries the supply pins.
+The M1 and M2 rails are tied by V1 cuts 0.54 um apart rather than by
+continuous arrays, which held most of the detailed router's memory (run 17).
 
 Pins
 ~~~~

@@ -9,7 +9,10 @@ an empty build folder, ``FLOW_THREADS=14``, ``SIGNOFF_THREADS=14`` and
 router's memory was measured on that global route with the probes in
 ``scripts/router_probe``, and the cause found there was fixed in the power
 grid (commit 6628153). ``make signoff`` then went on in the same clone and
-build folder, which redid every stage from the power grid on.
+build folder, which redid every stage from the power grid on. The flow
+files of every stage that made the final block are those of commit
+422e1d6; the commits pulled into the clone after it (ea65ba5, 7444c38,
+3e6bb4f) changed only this record, the probe scripts and the pending list.
 
 Router memory: the probes
 -------------------------
@@ -240,3 +243,73 @@ as they are routed, and hold at FF stayed positive after extraction
 (run 16: -8.0 ps). The extracted figure, +0.6 ps, is 2.9 ps under what the
 repair left on its estimates. The window routes peaked at 17.9 GiB each
 (run 16: 41.4 to 46.6 GB), with the grid's fewer V1 cuts.
+
+Final database, GDS and sign-off
+--------------------------------
+
+.. code-block:: none
+
+   [INFO DPL-0001] Placed 209256 filler instances.
+   final slow: setup WNS 12.4 ps, TNS 0.0 ps, hold WNS 8.0 ps
+   final fast: setup WNS 154.4 ps, TNS 0.0 ps, hold WNS 0.6 ps
+   final.odb: 262.16 s, 4780840 kB peak
+   final.gds: 16.90 s, 1159736 kB peak
+
+The own checks and the sign-off run went side by side
+(``build/checks``):
+
+.. code-block:: none
+
+   PASS  floorplan
+   PASS  slices
+   PASS  design_report
+   PASS  clock_report
+   PASS  four_state_sim
+   PASS  scan_shift_sim
+   PASS  signoff
+   SIGNOFF PASS sbm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+From the sign-off run's report (``build/signoff/sbm/report.json``):
+
+.. code-block:: none
+
+   setup/func/SS 0.012417 ns (at least 0), u_eval_array/g_out_select[0].select_q$_DFF_P_/QN to u_eval_array/u_tmv_packer/point_place_q[9]$_DFF_P_/D
+   hold/func/SS 0.008011 ns (at least 0), u_temporal/corner_mv1[33]$_SDFFE_PP0P_/QN to u_list_builder/cp4_mv[63]$_DFF_P_/SI
+   hold/func/TT 0.004466 ns (at least 0), bad_index_q$_SDFF_PN0_/QN to u_regfile/error_q[1]$_SDFF_PN0_/D
+   hold/func/FF 0.000242 ns (at least 0), cmd_data[2] to u_intake/u_cmd_skid/spare_q[2]$_DFF_P_/D
+   hold/scan/FF 0.000242 ns (at least 0), cmd_data[2] to u_intake/u_cmd_skid/spare_q[2]$_DFF_P_/D
+   slew/func/TT 55.374 ps (at most 60), u_temporal/st_cur_diff0[6]$_DFF_P_/CLK; 0 of 18994 pins over
+   slew/func/SS 0 pins over; worst u_eval_array/u_tmv_packer/point_place_q[9]$_DFF_P_/D 0.3171 ns (at most 0.32)
+   drop/VDD 2.1167 % (at most 3), 14.8 mV at clkbuf_6_0__f_clk_regs (38.988, 21.87)
+   drop/VSS 2.379 % (at most 3), 16.7 mV at sram_clock_buffer_6 (111.51, 305.1)
+   routing opens 0 of 151198 signal nets open
+   lvs opens 0 of 151200 nets open
+   goals die_area_um2 62481 (at most 62500)
+
+Every check passed or had nothing to judge. Hold at FF is met by 0.24 ps
+at an input port path (``cmd_data[2]``), where the flow's own extracted
+timing read +0.6 ps; that margin is thin, and run 14 showed that the
+sign-off run reads port paths a few tenths to 2.5 ps worse than the flow.
+The static IR drop moved from run 16's 2.17% (VSS) to 2.38% (VSS) and
+2.12% (VDD), within the 3% limit, with the M1 to M2 cuts at 0.54 um. The
+block draws 66.9 mW at TT at the workload, as in run 16. The clock report
+found all 14 SRAM leads within the plan's band (83.3 to 97.1 ps ahead at
+SS, 45.8 to 61.1 ps at FF), ``clk`` spread over 74.5 ps at SS and 65.9 ps
+at FF, ``reg_clk`` balanced within it, and no hold buffer in front of an
+SRAM input. ``runs/signoff.csv`` was renewed by ``--record``. Before this
+run the pending list's slack row was taken off (commit 3e6bb4f), as the
+run was meant to decide it; the router memory row is taken off after it.
+
+Run time from an empty build folder
+-----------------------------------
+
+Run 17 was not one uninterrupted ``make signoff``: it stopped after global
+routing for the probes and went on from the power grid. The stages that
+made the final block add up to 2 h 30 min from the empty build folder to
+the GDS (the sum of the times above, synthesis and floorplan from the first
+pass), and the own checks and the sign-off run took 29 min 46 s beside
+each other (the sign-off run's own time, 1,785.88 s, the longest of them,
+in ``build/checks/times.log``). Without the probes' pause that is 3 h 0 min
+from an empty build folder to the verdict, against the aim of under five
+hours. One uninterrupted ``make signoff`` from a
+clean checkout of the final commit has not been run.
