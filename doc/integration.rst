@@ -10,9 +10,10 @@ place the macro in the decoder. The interface document gives the ports, beat
 formats and registers, and the specification gives the floorplan and clocking.
 
 Run 17 (``runs/017-router-memory.rst``) is the block's first whole
-sign-off run to end ``SIGNOFF PASS``. Its hand-off views have not been
-built yet (``make views``), so the figures below are still run 14's, and
-its pins, outline and clocking are those of run 14's views; run 17 changed
+sign-off run to end ``SIGNOFF PASS``. ``make views`` wrote its hand-off
+views and passed its checks (supply pins on M9, the slice check on the
+DEF), but the figures below have not been read again from them and are
+still run 14's; the outline, pin plan and flow are unchanged, and run 17 changed
 the grid's M1 to M2 cuts (0.54 um apart), and its sign-off run gives static
 IR drop of 2.12% on ``VDD`` and 2.38% on ``VSS`` and 66.9 mW at TT.
 

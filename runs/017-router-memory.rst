@@ -313,3 +313,42 @@ in ``build/checks/times.log``). Without the probes' pause that is 3 h 0 min
 from an empty build folder to the verdict, against the aim of under five
 hours. One uninterrupted ``make signoff`` from a
 clean checkout of the final commit has not been run.
+
+Hold buffers by path class
+--------------------------
+
+``scripts/hold_buffer_classes.tcl`` on the final block with its parasitics,
+run after the sign-off (condensed):
+
+.. code-block:: none
+
+   Path class                                      Total
+   scan shift clk to clk                            1366
+   clk to clk D                                     1364
+   reg_clk to clk D                                  875
+   mixed                                             590
+   from input port mv_data                           497
+   from input port col_tdata                         445
+   ...
+   Total                                            5512
+
+5,512 hold buffers (run 14: 5,060): 1,443 on scan shift paths, 1,364 on
+functional ``clk`` to ``clk`` paths, 875 on ``reg_clk`` to ``clk`` paths,
+1,233 behind input ports and 590 that serve several classes. The clock
+report finds none in front of an SRAM input.
+
+Hand-off views
+--------------
+
+``make views`` (``FLOW_THREADS=3``) on the final block, after the sign-off:
+
+.. code-block:: none
+
+   views: VDD pin with 9 shapes on M9, 9 M9 shapes in the block
+   views: VSS pin with 10 shapes on M9, 10 M9 shapes in the block
+   views: obstructions on LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5 M6 M7 M8
+   views: 668 pins and 2148 flops in 5 columns, 0 bits without a flop of their own since synthesis
+   check_slices: PASS
+
+The timing models were not compared with the flat timing, and no sign-off
+item judges them (the pending list's ``views`` row).

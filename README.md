@@ -29,7 +29,7 @@ the final database of run 17 unless it names another run.
 | hold at SS, TT and FF | >= 0 | met in both modes: +0.24 ps at FF (`cmd_data[2]` to the command skid buffer), +4.5 ps at TT, +8.0 ps at SS | run 17 final, sign-off `slack` |
 | hold in scan mode at the reset pins | >= 0 | met: +18.7 ps at `u_core_reset/stage1_q` in the flow's report (run 12: -88.6 ps at SS) | run 17, sign-off `slack` and `6_4_eco_cells.log` |
 | setup at placement | WNS no worse than about -55 ps | +18.8 ps | run 17, `4_place.log` |
-| hold buffers and `clk` skew | reduced at their cause | 5,512 cells named by hold repair (run 14: 5,060; run 12: 10,935), none in front of an SRAM input; `clk` spreads 74.5 ps at SS and 65.9 ps at FF over the whole tree (run 14: 96.1 and 80.8 ps) | run 17 final, `scripts/report_clock.tcl` |
+| hold buffers and `clk` skew | reduced at their cause | 5,512 hold buffers (run 14: 5,060; run 12: 10,935): 1,443 on scan shift paths (run 12: 7,364), 1,364 functional `clk` to `clk`, 875 `reg_clk` to `clk`, 1,233 from input ports, 590 serving several classes, none in front of an SRAM input; `clk` spreads 74.5 ps at SS and 65.9 ps at FF over the whole tree (run 14: 96.1 and 80.8 ps) | run 17 final, `scripts/hold_buffer_classes.tcl`, `scripts/report_clock.tcl` |
 | SRAM clocks ahead of the registers | at most 150 ps at SS, 36 to 140 ps at FF (`doc/plan.rst`) | 83.3 to 97.1 ps at SS, 45.8 to 61.1 ps at FF, all 14 checks pass; no hold buffer in front of an SRAM input (run 12: 228) | run 17 final, `scripts/report_clock.tcl` |
 | `reg_clk` tree balanced against `clk` | balanced | `reg_clk` mean 402.4 ps within `clk`'s 340.0 to 414.5 ps at SS, 242.2 ps within 212.7 to 278.6 ps at FF | run 17 final, `scripts/report_clock.tcl` |
 | clock slew at TT | at most 60 ps | 55.4 ps worst (`u_temporal/st_cur_diff0[6]`), 0 of 18,994 register clock pins over (run 14: 93.3 ps) | run 17 final, sign-off `clocks` |
@@ -39,7 +39,7 @@ the final database of run 17 unless it names another run.
 | outline | 1.5 times as tall as wide, at most 62,500 um2 | 204.066 x 306.180 um (1.5004, 62,481 um2) | run 17, `scripts/report_design.tcl`, sign-off `goals` |
 | starting utilization | 53% after the scan swap | 52.99% | run 17, `scripts/report_design.tcl` |
 | signal layers | M1 to M7, supply on M8 and M9 | no overflow on M2 to M7, clock nets on M4 to M7, no net above M7 | run 17, `6_1_global_route.log`, sign-off `routing` |
-| slice check | every sliced flop in its column, east pins in slice order | PASS on the final block (2,148 sliced flops, 668 pins); on the hand-off DEF in run 14 (`make views` was not run on run 17) | run 17 final, `scripts/check_slices.tcl` |
+| slice check | every sliced flop in its column, east pins in slice order | PASS on the final block and on the hand-off DEF (2,148 sliced flops, 668 pins) | run 17 final, `scripts/check_slices.tcl`, `make views` |
 | scan chains | 16 chains stitched by location | 18,990 scan flops in 16 chains of 1,185 to 1,206; the shift simulation passes through all 16 on the final netlist | run 17 final, `scripts/check_floorplan.tcl`, `scripts/scan_shift_sim.py` |
 | four-state reset | no control output unknown after reset | PASS on the final netlist | run 17 final, `scripts/four_state_sim.py` |
 | cells | about 145,000 synthesized (the customer's estimate was about 50,000), at most 290,000 | 143,586 after synthesis, 149,913 logic cells placed before fill | run 17, sign-off `size` |
@@ -127,10 +127,12 @@ Open:
 - Run 17 stopped after global routing for the memory probes and went on
   from the power grid in the same clone; one uninterrupted `make signoff`
   from a clean checkout of the final commit has not been run.
-- The hand-off views were not rebuilt on run 17's block (`make views`); the
-  ones of run 14 are out of date. The views are judged by no sign-off item,
-  since the sign-off run times the flat layout (a `tool:` row of
-  `signoff/pending`, the only row left); `make views` runs its own checks.
+- The hand-off views are judged by no sign-off item, since the sign-off run
+  times the flat layout (a `tool:` row of `signoff/pending`, the only row
+  left). `make views` on run 17's block wrote them and passed its own
+  checks (supply pins on M9, the slice check on the hand-off DEF); the
+  timing models were not compared with flat timing, and the figures of
+  `doc/integration.rst` are still run 14's.
 - Why the router's workers hold 15 GB more on the routed flow's global route
   than on a global route of the placement without a clock tree was not
   found (`runs/017-router-memory.rst`).
