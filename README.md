@@ -10,18 +10,20 @@ macro, `sbm`, with seven fakeram SRAMs, clocked at 900 MHz.
 
 ![routed block, run 17](runs/sbm_routed.png)
 
-**The block is signed off by run 17** (`runs/017-router-memory.rst`):
-`make signoff` on a clean clone with an empty build folder on a machine with
-47 GiB of memory and no swap file ended `SIGNOFF PASS sbm` (28 groups
-passed, six not applicable), and the floorplan, slice, design report, clock
-report, scan shift and four-state checks all passed on its final database.
-The flow files that built the block are those of commit 422e1d6. Run 17 was
-not one uninterrupted command: it stopped after global routing so that the
-router's memory could be measured, the cause was fixed in the power grid
-(commit 6628153), and `make signoff` went on in the same clone and build
-folder, which redid every stage from the grid on. Hold at FF is met by
-0.24 ps only, at an input port path. The table gives each target against
-the final database of run 17 unless it names another run.
+**Release 1.1 is commit 761d550, signed off by run 18**
+(`runs/018-release-1.1.rst`). `make signoff` on a clean clone of that commit
+with an empty build folder, on a machine with 47 GiB of memory and no swap
+file, ran every stage from synthesis to the GDS in one invocation (2 h 14 min),
+and the floorplan, slice, design report, clock report, scan shift and
+four-state checks passed on its final database. Its sign-off step stopped at
+once, because `signoff` 1.6d refuses `--record` and `--release` in one run,
+so the build was signed off by two runs of the command side by side: `make
+signoff SIGNOFF_FLAGS=--record` ended `SIGNOFF PASS sbm` (28 groups passed,
+six not applicable) with the own checks passing again, and `signoff run
+--release` ended `SIGNOFF PASS sbm` (29 passed). Run 18's final netlist, DEF
+and parasitics equal run 17's, so every figure of run 17 below holds for the
+release. Hold at FF is met by 0.24 ps only, at an input port path. Release 1.0
+(commit 7c58130, run 14) was not signed off.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -116,30 +118,33 @@ router's memory under 40 GB with no swap, the threshold-voltage ECO and the
 cell ECO that routes only the nets it touches, slew, LVS, DRC on the deck's
 windows, IR drop, the GDS, the own checks (floorplan, slices, design report,
 clock report, scan shift and four-state simulations), CI, and `SIGNOFF PASS
-sbm` on run 17.
+sbm` on run 17 and on run 18, the release 1.1 run.
 
 Open:
 
 - Hold at FF is met by 0.24 ps at the `cmd_data[2]` input path, where the
   flow's own extracted timing read +0.6 ps; a change anywhere in the flow
   can turn it. The cell ECO's hold margin came down from 5 ps to 3.5 ps to
-  stay within 60 endpoints.
-- Run 17 stopped after global routing for the memory probes and went on
-  from the power grid in the same clone; one uninterrupted `make signoff`
-  from a clean checkout of the final commit has not been run.
-- The hand-off views are judged by no sign-off item, since the sign-off run
-  times the flat layout (a `tool:` row of `signoff/pending`, the only row
-  left). `make views` on run 17's block wrote them and passed its own
-  checks (supply pins on M9, the slice check on the hand-off DEF); the
-  timing models were not compared with flat timing, and the figures of
-  `doc/integration.rst` are still run 14's.
-- Why the router's workers hold 15 GB more on the routed flow's global route
-  than on a global route of the placement without a clock tree was not
-  found (`runs/017-router-memory.rst`).
+  stay within its cap of 60 endpoints.
 - The hold repair after the clock tree stops at -29.9 ps at FF
   (`RSZ-0064`); the repair on routed estimates then meets its margin. Not
   looked into.
 - `LANES` of 5 and 6, which the specification allows, stop elaboration.
+- The hand-off timing models are compared with flat timing by no check.
+  No sign-off item judges the hand-off views (a `tool:` row of
+  `signoff/pending`, the only row). `make views` on run 18's block wrote
+  every view and passed its own checks (supply pins on M9, the slice check
+  on the hand-off DEF). The figures of `doc/integration.rst` are still run
+  14's, apart from those that name a later run.
+- DRC: five draws of the deck's windows (the sign-off draw and seeds 1 to
+  4) passed and covered 373 of the die's 651 windows of 10 um; the other
+  278 were not checked (`runs/018-release-1.1.rst`, `scripts/drc_windows.py`).
+- Three surviving mutants are argued in the verification plan; only the
+  `sbm_mv_compress` one was shown equivalent by a SAT miter, and that
+  miter's script is not in the repository.
+- Why the router's workers hold 15 GB more on the routed flow's global route
+  than on a global route of the placement without a clock tree was not
+  found (`runs/017-router-memory.rst`).
 
 ## Using the repository
 
