@@ -9,21 +9,12 @@ its AXI4-Lite register port on the south side. These notes are for you if you
 place the macro in the decoder. The interface document gives the ports, beat
 formats and registers, and the specification gives the floorplan and clocking.
 
-Run 17 (``runs/017-router-memory.rst``) is the block's first whole
-sign-off run to end ``SIGNOFF PASS``. ``make views`` wrote its hand-off
-views and passed its checks (supply pins on M9, the slice check on the
-DEF), but the figures below have not been read again from them and are
-still run 14's; the outline, pin plan and flow are unchanged, and run 17 changed
-the grid's M1 to M2 cuts (0.54 um apart), and its sign-off run gives static
-IR drop of 2.12% on ``VDD`` and 2.38% on ``VSS`` and 66.9 mW at TT.
-
-Every figure below names the run that gave it. They come from run 14, the
-release run, on its final block after the threshold-voltage and cell ECOs
-(``runs/014-release.rst``), unless another run is named. Its sign-off run ended ``SIGNOFF FAIL``: hold
-at FF misses by 0.33 ps at two ``col_tdata`` inputs, and clock slew at TT is
-over its limit at three register pins, as the run record lists. Figures
-that rest on the SRAM views, which have typical timing only and in one case
-no model, are marked as estimates.
+The block was signed off (``SIGNOFF PASS``) by run 18, the release run,
+built from a clean checkout of commit 761d550 (release 1.1). Every figure
+below comes from run 18's final block, its sign-off run and its hand-off
+views, unless another run is named. Figures that rest on the SRAM views,
+which have typical timing only and in one case no model, are marked as
+estimates.
 
 Views
 -----
@@ -86,10 +77,10 @@ Outline and pins
 ----------------
 
 The outline is 204.066 x 306.180 um (62,481 um2) and the core is inset by
-1.08 um on every side (run 14). The macro is drawn in R0 with its origin at the
+1.08 um on every side (run 18). The macro is drawn in R0 with its origin at the
 lower left corner. Every signal pin is a stub at the edge, 0.192 um deep.
 
-.. list-table:: Signal pins, in macro coordinates (run 14)
+.. list-table:: Signal pins, in macro coordinates (run 18)
    :header-rows: 1
 
    * - side
@@ -137,14 +128,14 @@ The east pins follow the bit slices of the output register. Slice index
 ``i`` is ``sb_tdata[i]`` for ``i`` up to 663, then 664 ``sb_tuser``, 665
 ``sb_tlast``, 666 ``sb_tvalid`` and 667 ``sb_tready``. Index ``i`` lies in slice
 row ``i / 2``, and row ``r`` spans y = 150.660 + 0.27r to 150.930 + 0.27r um,
-with the even index below the odd one (run 14). Place the consumer of
+with the even index below the odd one (run 18). Place the consumer of
 ``sb_`` east of the macro, so that its 668 wires leave the edge in order.
 
 Supplies and keep-outs
 ----------------------
 
 ``VDD`` and ``VSS`` are the block's pins, and each is a set of vertical M9
-straps 1.6 um wide from y = 1.071 to 305.109 um (run 14):
+straps 1.6 um wide from y = 1.071 to 305.109 um (run 18):
 
 .. list-table::
    :header-rows: 1
@@ -185,30 +176,29 @@ with the same insertion delay from the PLL.
 The two trees inside are balanced against each other. The insertion delay is
 the mean clock arrival at the registers, which the port budgets count from.
 
-.. list-table:: Clock insertion delay inside the block, in ps (run 14)
+.. list-table:: Clock insertion delay inside the block, in ps (run 18)
    :header-rows: 1
 
    * - clock
      - SS
      - FF
    * - ``clk``, mean (least to most)
-     - 372.4 (320.9 to 417.0)
-     - 239.1 (206.4 to 287.3)
+     - 376.6 (340.0 to 414.5)
+     - 242.4 (212.7 to 278.6)
    * - ``reg_clk``, mean (least to most)
-     - 403.9 (394.8 to 409.8)
-     - 243.2 (235.4 to 249.0)
+     - 402.4 (391.7 to 409.2)
+     - 242.2 (233.6 to 248.7)
    * - ``reg_clk`` mean less ``clk`` mean
-     - 31.5
-     - 4.1
+     - 25.8
+     - -0.2
 
 The figures come from ``scripts/report_clock.tcl`` on the final block with its
 extracted parasitics. The constraint files name one reference register for
-each clock, whose arrival the sign-off run gives at TT: 286.4 ps for ``clk``
-(``u_linebuf/issue_record_hi_q[108]``) and 302.6 ps for ``reg_clk``
-(``u_regfile/bank_poc_l0_q[138]``) in run 14 before the cell ECO, which left
-both trees as they were apart from seven registers moved from branch nets to
-leaf nets. The seven SRAMs hang on an early branch of ``clk``, 65.0 to 89.4 ps
-ahead of the registers' mean at SS and 35.1 to 43.5 ps at FF. These leads are
+each clock, whose arrival the sign-off run gives at TT: 289.7 ps for ``clk``
+(``u_linebuf/collect_vectors_q[20]``) and 301.2 ps for ``reg_clk``
+(``u_regfile/bank_poc_l1_q[79]``) in run 18. The seven SRAMs hang on an
+early branch of ``clk``, 83.3 to 97.1 ps ahead of the registers' mean at SS
+and 45.8 to 61.1 ps at FF. These leads are
 estimates, because the SRAMs' clock pins are timed with their typical views at
 every corner.
 
@@ -257,12 +247,12 @@ time, or you must allow for the difference.
      - 3,000 ps
 
 The budgets hold for inputs and outputs alike, with a hold budget of 0 ps
-against the same edge. In run 14's final block the block meets its part of every
-functional setup budget at SS, TT and FF, with at least 9.4 ps to spare on
-every path at SS. Hold at FF misses by 0.33 ps at two ``col_tdata`` inputs
-into the temporal unit's skid entry (sign-off, 0.49 ps in all), so these two
-inputs need 0.4 ps of hold from your side until the block is repaired. Nothing is left over for you beyond the
-budget.
+against the same edge. In run 18's sign-off the block meets its part of
+every functional budget at SS, TT and FF. The least setup slack at SS is
+12.4 ps, and the least hold slack at FF is 0.24 ps, on the input path from
+``cmd_data[2]`` into the command skid entry. These slacks are the block's
+own margin. Your side has no margin beyond the budgets, so your launching and
+capturing registers must meet them exactly as given.
 
 Resets
 ------
@@ -308,7 +298,7 @@ testbench measures the cycles from a subblock merge or affine AMVP command's
 transfer on ``cmd_`` to its header beat's transfer on ``sb_``. These are
 measured figures, not limits.
 
-.. list-table:: Command-to-header latency in ``clk`` cycles (run 12 bench, RTL)
+.. list-table:: Command-to-header latency in ``clk`` cycles (run 18 bench, RTL)
    :header-rows: 1
 
    * - run of the bench
@@ -336,14 +326,14 @@ Throughput
 
 The bench's ``workload`` run sends 384 8x8 subblock merge CUs in six 64x64
 CTUs with no gaps, and measures 14.73 cycles a CU between header beats
-(figure ``bench_cu8x8_cycles``, run 14, against the specification's 16). A
+(figure ``bench_cu8x8_cycles``, run 18, against the specification's 16). A
 128x128 affine CU takes 255 cycles from its header beat to its last beat
-(``bench_affine128_cycles``, run 14, against 1,024 / 4 lanes = 256).
+(``bench_affine128_cycles``, run 18, against 1,024 / 4 lanes = 256).
 
 An 8K picture at 60 frames/s has 60 x 33.75 = 2,025 CTUs of 128x128, so at 900
 MHz each CTU may take 900,000,000 / (60 x 2,025) = 7,407 cycles.
 
-.. list-table:: Cycles a 128x128 CTU (derived from run 14's bench figures)
+.. list-table:: Cycles a 128x128 CTU (derived from run 18's bench figures)
    :header-rows: 1
 
    * - CTU content
@@ -373,30 +363,31 @@ specification's figures of 3 mW for each 256x256, 1.5 mW for the 64x256 and
 power and drop figure here is an estimate. The parts are summed from the
 check's figures for each instance, grouped by cell.
 
-.. list-table:: Power at the sustained workload in mW, TT, 0.7 V, 25 C (run 14, estimate)
+.. list-table:: Power at the sustained workload in mW, TT, 0.7 V, 25 C (run 18, estimate)
    :header-rows: 1
 
    * - part
      - power
    * - total
-     - 66.91
+     - 66.87
    * - SRAM macros
-     - 33.80
+     - 33.81
    * - clock network (tree buffers and clock gates)
-     - 14.92
+     - 15.22
    * - registers
      - 12.94
    * - logic
-     - 5.25
+     - 4.91
    * - leakage of the standard cells, included above
-     - 0.47
+     - 0.46
 
 Run 12 gave 61.63 mW at SS with the same check and the power corner set to
-SS; run 14 was not measured at SS.
+SS; run 18 was not measured at SS.
 
 The block's static IR drop is within 3% on each rail, the specification's
-share for this level: 2.02% (14.1 mV) on ``VDD`` and 2.27% (15.9 mV) on ``VSS`` at the TT power, with ideal supplies at the M9
-straps (run 14, estimate). The drops of the levels add, so the chip's budget
+share for this level: 2.12% (14.8 mV) on ``VDD`` and 2.38% (16.7 mV) on
+``VSS`` at the TT power, with ideal supplies at the M9 straps (run 18,
+estimate). The drops of the levels add, so the chip's budget
 must leave the block 3%, and your grid must hold its own drop to the M9
 straps within the rest.
 
@@ -407,7 +398,7 @@ The block has 16 scan chains, stitched by location. Chains 0 to 14 are on
 ``clk`` and chain 15 on ``reg_clk``, so no chain crosses a clock. The kit's
 scan flop has only an inverted output, so a chain of odd length inverts.
 
-.. list-table:: Chains (run 14)
+.. list-table:: Chains (run 18)
    :header-rows: 1
 
    * - chains
@@ -438,10 +429,9 @@ clock gates are open while ``scan_en`` is 1. The tester gets 3,000 ps of each
 10 ns cycle on every port, inputs and outputs alike. In functional operation
 hold ``scan_en``, ``test_mode`` and ``scan_in`` low.
 
-In run 14's final block the reset pins hold in scan mode, with 13.7 ps to
-spare at FF in the flow's timing, and every shift path holds. The scan mode
-misses hold at FF by 0.33 ps at the same two ``col_tdata`` port paths as the
-functional mode; they are not scan paths.
+In run 18's sign-off every path of the scan mode holds at FF. The reset pins
+hold with 4.7 ps to spare, and the least hold slack is the 0.24 ps of the
+functional mode at ``cmd_data[2]``, which is not a scan path.
 
 Slice check
 -----------
@@ -468,5 +458,5 @@ its ``sb_`` pins from your abstract back into the macro's coordinates and holds
 them to the same rows and order. It prints the side of your floorplan that the
 pins face and the direction of the slice order there (an MX copy, for example,
 runs north to south). It ends with ``check_slices: PASS``, or lists the faults
-and exits with status 1. On run 14's views it checks 668 pins and 2,148 flops
+and exits with status 1. On run 18's views it checks 668 pins and 2,148 flops
 and passes.
