@@ -134,8 +134,7 @@ Open:
   No sign-off item judges the hand-off views (a `tool:` row of
   `signoff/pending`, the only row). `make views` on run 18's block wrote
   every view and passed its own checks (supply pins on M9, the slice check
-  on the hand-off DEF). The figures of `doc/integration.rst` are still run
-  14's, apart from those that name a later run.
+  on the hand-off DEF).
 - DRC: five draws of the deck's windows (the sign-off draw and seeds 1 to
   4) passed and covered 373 of the die's 651 windows of 10 um; the other
   278 were not checked (`runs/018-release-1.1.rst`, `scripts/drc_windows.py`).
