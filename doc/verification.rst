@@ -16,15 +16,22 @@ each run in the table further down:
 
 .. code-block:: none
 
-   verilator --binary --timing -Wno-fatal --top-module sbm_tb -Mdir build/tb/obj \
-       tb/sbm_tb.sv rtl/*.v views/fakeram7_64x256.v \
-       $FLOW_HOME/platforms/asap7/verilog/fakeram7_256x256.v \
-       $FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v <clock gate model>
+   mkdir -p build/tb
+   verilator --binary --timing -Wno-fatal -j 4 --top-module sbm_tb -Mdir build/tb/obj \
+       tb/sbm_tb.sv rtl/*.v views/fakeram7_64x256.v tb/sim_models.v
    build/tb/obj/Vsbm_tb +test=workload +period_ns=1.111
 
-The clock gate wrapper instantiates the kit's ``ICGx1_ASAP7_75t_R``, whose
-library model Verilator cannot read, so a local build needs a behavioural
-model of that cell. The ``signoff`` command supplies its own.
+``tb/sim_models.v`` holds behavioural models of the two kit SRAMs
+(``fakeram7_256x256`` and ``fakeram_256x64``) and of the clock gate cell
+``ICGx1_ASAP7_75t_R``, whose library model Verilator cannot read. Do not use
+the kit's SRAM models in their place. They OR each write into the word
+already stored instead of replacing it, so a word reads back wrong unless it
+held zeros before the write. Built with the kit's two
+SRAM models in place of those in ``tb/sim_models.v``, 8 of the 10 runs ended
+in ``BENCH FAIL`` and only ``affine128`` and ``axil`` passed, while all 10
+pass with the command above (Verilator 5.046). The ``signoff`` command corrects the kit's
+SRAM models and supplies its own clock gate model, so its ``bench`` check is
+not affected. ``make premises`` builds the bench the same way.
 
 A run passes when its last line is ``BENCH PASS``. Each error is printed with
 its core cycle, and the run ends with ``BENCH FAIL`` and the error count. Beat
