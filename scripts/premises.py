@@ -126,7 +126,8 @@ def main():
     if args.runs:
         wanted = args.runs.split(",")
         runs = [run for run in runs if re.search(r"\+test=(\S+)", run).group(1) in wanted]
-    log(f"premises: {len(runs)} runs of {top}, {args.seeds} seeds each, with {CHECKERS} bound in, RTL from {os.path.relpath(args.rtl, ROOT)}, "
+    seeds = f"seeds 1 to {args.seeds}" if args.seeds > 1 else "seed 1"
+    log(f"premises: {len(runs)} runs of {top}, {seeds}, with {CHECKERS} bound in, RTL from {os.path.relpath(args.rtl, ROOT)}, "
         f"logs in {args.work}")
 
     # Build the bench
