@@ -5,7 +5,8 @@ BUILD ?= build
 THREADS ?= 4
 SIGNOFF_CONFIG := signoff/sbm.toml
 
-.PHONY: all test cases model-check lint lanes-check bench ci-flow early signoff clean scan-sim four-state-sim sim-selftest
+.PHONY: all test cases model-check lint lanes-check bench ci-flow early signoff clean scan-sim four-state-sim sim-selftest \
+	survivors prove-mv-compress prove-mv-compress-selftest premises premises-selftest
 
 all: test
 
@@ -27,9 +28,29 @@ lint:
 lanes-check:
 	python3 tests/lanes_values.py --work $(BUILD)/lanes_values
 
-# Testbench, coverage, mutants and the locked limits
+# Testbench, coverage, mutants, the locked limits and the surviving mutants
+# Both parts run even when the first fails, so that CI shows each verdict.
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/test
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/test || status=1; \
+	$(MAKE) --no-print-directory survivors THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+# Surviving mutants: the compression proof and the premise checks
+survivors: prove-mv-compress prove-mv-compress-selftest premises
+
+prove-mv-compress:
+	python3 scripts/prove_mv_compress.py --work $(BUILD)/prove_mv_compress
+
+prove-mv-compress-selftest:
+	python3 scripts/prove_mv_compress_selftest.py
+
+premises:
+	python3 scripts/premises.py -j $(THREADS) --work $(BUILD)/premises
+
+# Copies of the RTL with each premise broken, which the check must fail on
+premises-selftest:
+	THREADS=$(THREADS) python3 scripts/premises_selftest.py
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/bench
