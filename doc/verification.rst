@@ -383,3 +383,185 @@ CTU start, while the copy, which starts with it, needs at least twelve cycles
 for its first two horizon reads and their conversion. Lookups read at most
 four entries in a row (B0, B1, B2 and B3 of a CU at the top of its CTU) and
 then leave the port free for a cycle. No input reaches that case.
+
+Surviving mutants
+-----------------
+
+The ``mutants`` check of ``make test`` draws three changes that no bench run
+catches (``build/signoff/test/mutants/mutants.csv``). Each is settled by a
+check of its own. ``make test`` runs these checks after the ``signoff``
+command (``make survivors``), so CI runs them as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - settled by
+     - command
+   * - 20 (all)
+     - ``sbm_mv_compress`` in ``u_compress_l1_x``: ``magnitude[4]``
+       inverted as the condition of ``leading = b[4:0]``
+     - proof for all inputs
+     - ``make prove-mv-compress``
+   * - 100 (control)
+     - ``sbm_list_builder``: ``finish_go`` stuck at 1 as the load
+       condition of ``rec_ref1``
+     - assertion of its premise in every bench run
+     - ``make premises``
+   * - 109 (control)
+     - ``sbm_linebuf``: ``~pass3_parity_q`` stuck at 1 in the write
+       condition of ``result_even_q``
+     - assertion of its premise in every bench run
+     - ``make premises``
+
+No survivor is left argued only. The two premises are checked over the
+bench runs, so their arguments below are shown to hold in those runs and are
+not proved for every input.
+
+Vector compression
+~~~~~~~~~~~~~~~~~~
+
+The compression searches for the leading bit of the magnitude only to choose
+between two forms of the code. A leading bit below position 5 selects the
+short form, and the rounded form is taken otherwise. Inverting the test of
+bit 4 changes the result only when no bit above 4 is set, and then the result
+is below 5 either way, so the code never changes.
+
+``scripts/prove_mv_compress.py`` writes the module and a copy in which
+``if (magnitude[b])`` becomes ``if ((b == 4) ? !magnitude[b] : magnitude[b])``,
+which is the mutant's change. It builds a Yosys miter of the two and proves
+with ``sat -prove-asserts`` that no value of the 18-bit input changes
+``code``. The module holds no state, which the script asserts, so the proof
+covers every instance. The proof is made once with ``read_slang`` and once
+with ``read_verilog -sv``. The script then exposes ``leading`` in both
+modules and requires a counterexample there, which shows that the change is
+not optimized away. It fails on a counterexample, on a Yosys error or
+time-out, and when the search line is not found. The whole script takes
+0.2 s.
+
+``make prove-mv-compress-selftest`` must see it fail three times: with the
+test of bit 5 inverted, which changes the form of the code (counterexample
+``value`` = 32, code 0x001 against 0x200), with the search line rewritten,
+and with Yosys stopped after 1 ms. ``make survivors`` runs this self-test too.
+
+Record reference indices
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The list builder loads ``rec_ref0`` and ``rec_ref1`` when it finishes a CU
+(``finish_go``), and the evaluation array and the commit unit take them only
+in the cycle in which the record leaves (``rec_valid``). Loading ``rec_ref1``
+in every cycle gives the same record as long as its input (``next_ref1``)
+holds the loaded value until the record leaves. Nothing behind that input
+changes in between. The CU's command and motion beats change only when the
+next CU issues, which waits for the record. An entry is chosen only once it
+is settled, and no later beat or temporal answer of the CU writes its fields
+again. A slice copy takes effect only after the record has left.
+
+The checker ``sbm_record_refs_premise`` (``tb/sbm_premises.sv``), bound into
+``sbm_list_builder``, asserts in every cycle from the finish until the record
+leaves that ``next_ref0`` and ``next_ref1`` equal ``rec_ref0`` and
+``rec_ref1``, and that no second finish comes first. Both indices are
+checked, although the draw changed only ``rec_ref1``.
+
+Line-buffer copy results
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The line-buffer copy keeps separate result registers for even and odd
+entries. An even entry leaves the collect stage once the pair of entries
+before it is written, and reads its result register in the cycle in which it
+leaves. With the mutant, the next odd entry's results are written to the even
+register too. Only an affine even entry reads that register. It reaches the
+collect stage at least two cycles after the pair before it is complete, and
+the next odd entry's first result is written three cycles after that. The
+even entry could therefore take an odd result only if the pair waited five
+cycles in a row for its line-buffer write.
+
+A pair waits only for line-buffer reads and, after a CTU start, for the two
+reads of the saved above-left entries. Those two reads end within nine cycles
+of the CTU start, while the copy, which starts with it, needs at least twelve
+cycles for its first two horizon reads and their conversion. Lookups read at
+most four entries in a row (B0, B1, B2 and B3 of a CU at the top of its CTU)
+and then leave the port free for a cycle.
+
+The checker ``sbm_linebuf_results_premise``, bound into ``sbm_linebuf``,
+asserts that no pair waits five cycles in a row for its write. It also
+asserts the case itself, that no odd result is written while an affine even
+entry waits in the collect stage, so that an error in the timing argument
+above is caught as well.
+
+Premise runs
+~~~~~~~~~~~~
+
+``scripts/premises.py`` builds the bench top ``sbm_tb`` with Verilator, with
+the checkers bound in and the models of ``tb/sim_models.v``. It plays the ten
+runs that ``design.json`` lists for the sign-off bench, with the same seed,
+the sign-off clock period and unique random initial values. It fails when a
+run does not end with ``BENCH PASS``, on a failed premise assertion or any
+other simulator error, when a checker's summary line is missing or cannot be
+read, and when a premise was never exercised. The last case needs at least
+one record held past its earliest cycle, one pair that waited for its write,
+one even entry behind an unwritten pair and one affine even entry that left
+while the next odd entry's results were on their way.
+
+The counts of ``make premises`` on the commit that added it were these, over
+the ten runs, in 26 s on three threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - result
+   * - records checked from finish to leave
+     - 2,306, of which 132 were held past the earliest cycle. The longest
+       wait was 1,472 cycles (``backpressure``).
+   * - pairs that waited for their line-buffer write
+     - 8, the longest for 3 cycles (``reset_reg``)
+   * - even entries that found the pair before them unwritten
+     - 28, none of them affine
+   * - affine even entries that left with the next odd result on its way
+     - 130. For 123 it was two cycles from its write and for 7 three
+       cycles, and none left one cycle before it.
+   * - premise assertions that failed
+     - none
+
+With ``python3 scripts/premises.py --seeds 200`` (every run with bench seeds
+1 to 200, 2,000 runs in 77 s) every premise held again. The longest pair wait
+was 4 cycles, no affine even entry was found behind an unwritten pair, and
+none left one cycle before an odd result.
+
+``make premises-selftest`` runs the script on copies of the RTL, and each
+must fail for its own reason:
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - change
+     - reported
+   * - ``record_input_moves``
+     - ``next_ref1`` inverted in bit 0 while a record waits
+     - the record-index assertion, in all ten runs, while every bench run
+       passes
+   * - ``pair_write_late``
+     - every pair written no earlier than five cycles after it is complete
+     - the pair-wait and odd-result assertions, in seven runs
+   * - ``even_entry_held``
+     - an even entry kept in the collect stage for five cycles
+     - the odd-result assertion only, in seven runs
+   * - ``even_entry_held_with_mutant``
+     - the same, with mutant 109 applied
+     - the odd-result assertion, and ``BENCH FAIL`` in ``directed``
+   * - ``axil_only``
+     - the unchanged RTL, with only the ``axil`` run
+     - every premise that no run exercised
+
+The fourth copy shows that mutant 109 reaches the ports once its premise is
+broken, so the premise is what keeps it invisible. The self-test takes about
+two minutes on four threads and is not part of CI.
+
+Note the limits of these checks. The premises are asserted on the inputs of
+the bench runs only. No bench run puts an affine even entry behind an
+unwritten pair, so the line-buffer premise is exercised mainly through the
+near cases counted above. The timing argument of that premise rests on the
+reading of the RTL given here, not on a proof.

@@ -62,8 +62,9 @@ The bench, coverage and mutant figures come from the sign-off run of run 17
 on RTL commit 3f3a968 (with the `LANES` check of 6ca399b); the own checks
 ran beside it (`make signoff`). Every figure that rests on the SRAMs is an
 estimate, because the fakeram views have typical timing only and
-`fakeram7_64x256` ships no model. The mutants that survive are argued in
-the verification plan.
+`fakeram7_64x256` ships no model. Of the three mutants that survive, one is
+proved equivalent and the premises of the other two are asserted in every
+bench run (the verification plan, section "Surviving mutants").
 
 **Release 1.0** was built from commit 7c58130 by run 14 (`runs/014-release.rst`)
 and was not signed off: hold at FF missed by 0.33 ps at two `col_tdata` port
@@ -138,9 +139,11 @@ Open:
 - DRC: five draws of the deck's windows (the sign-off draw and seeds 1 to
   4) passed and covered 373 of the die's 651 windows of 10 um; the other
   278 were not checked (`runs/018-release-1.1.rst`, `scripts/drc_windows.py`).
-- Three surviving mutants are argued in the verification plan; only the
-  `sbm_mv_compress` one was shown equivalent by a SAT miter, and that
-  miter's script is not in the repository.
+- Of the three surviving mutants only the `sbm_mv_compress` one is proved
+  equivalent (`make prove-mv-compress`). The premises that keep the
+  list-builder and line-buffer ones invisible are asserted over the ten bench
+  runs and hold there (`make premises`), which proves nothing for other
+  inputs.
 - Why the router's workers hold 15 GB more on the routed flow's global route
   than on a global route of the placement without a clock tree was not
   found (`runs/017-router-memory.rst`).
@@ -154,7 +157,11 @@ on `PATH`.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command: lock, design, bench, coverage and mutants through `signoff` |
+| `make test` | the test command: lock, design, bench, coverage and mutants through `signoff`, then `make survivors` |
+| `make survivors` | the checks of the surviving mutants: `make prove-mv-compress`, its self-test and `make premises` |
+| `make prove-mv-compress` | the Yosys SAT proof that the `sbm_mv_compress` survivor never changes the code |
+| `make premises` | the ten bench runs with the premise checkers of `tb/sbm_premises.sv` bound in |
+| `make prove-mv-compress-selftest`, `make premises-selftest` | changed copies on which each of those checks must fail |
 | `make cases` | rewrites the generated cases from the reference model |
 | `make model-check` | the model's own hand-worked checks |
 | `make lanes-check` | elaborates `LANES` = 0 to 8 in Yosys (two front ends), Verilator and Icarus and checks that only 1 to 4 build |
@@ -188,7 +195,7 @@ grid and global placement stages ran on one thread were what it lost.
 |---|---|
 | `rtl/` | the RTL, one module per file, top `sbm` |
 | `views/` | the simulation model of the horizon SRAM, which the kit lacks |
-| `tb/` | the self-checking testbench |
+| `tb/` | the self-checking testbench, the premise checkers of the surviving mutants, and bench models of the kit SRAMs and clock gate |
 | `model/` | the Python reference model and the case generator |
 | `tests/cases/` | generated cases (see its README) |
 | `flow/` | synthesis settings, constraints by mode and the flow stages |
