@@ -504,8 +504,8 @@ one record held past its earliest cycle, one pair that waited for its write,
 one even entry behind an unwritten pair and one affine even entry that left
 while the next odd entry's results were on their way.
 
-The counts of ``make premises`` on the commit that added it were these, over
-the ten runs, in 26 s on three threads.
+The counts of ``make premises`` on commit 11ea043 were these, over the ten
+runs. The script took 38 s on three threads.
 
 .. list-table::
    :header-rows: 1
