@@ -41,7 +41,9 @@ build folder and write them elsewhere.
    * - ``sbm_physical.v``
      - final netlist with every cell and its ``VDD`` and ``VSS`` connections
    * - ``sbm_ss.lib``, ``sbm_tt.lib``, ``sbm_ff.lib``
-     - timing models at SS, TT and FF
+     - late timing models at SS, TT and FF, for setup
+   * - ``sbm_ss_early.lib``, ``sbm_tt_early.lib``, ``sbm_ff_early.lib``
+     - early timing models at SS, TT and FF, for hold
    * - ``sbm_ss.spef``, ``sbm_tt.spef``, ``sbm_ff.spef``
      - extracted parasitics of each corner
    * - ``sbm_func.sdc``, ``sbm_scan.sdc``
@@ -50,23 +52,131 @@ build folder and write them elsewhere.
    * - ``sbm_check_slices.tcl``, ``sbm_slices.tsv``
      - slice check and its table (see `Slice check`_)
 
-Each timing model is written in an OpenROAD session with its own corner alone,
-because with several corners loaded the fast model would carry the slow
-clock-to-output delays. The models are written from the functional
-constraints with every ``set_driving_cell`` taken out, the clock ports'
-included, so that no driver is counted into the arcs. The model writer sets
-the block's derates aside while it builds the models. Apply your own drivers,
-on-chip variation and clock uncertainty to the ``sbm`` cell. Every port enters
-or leaves a flop next to its pin, so no port arc passes through an SRAM.
+Each late model is written by OpenROAD's ``write_timing_model`` in a session
+with its own corner alone, because with several corners loaded the fast model
+would carry the slow clock-to-output delays. The models are written from the
+functional constraints with every ``set_driving_cell`` and ``set_load`` taken
+out. A driving cell on the clock ports would be counted into every arc, and
+the writer keeps the output load in the clock-to-output delays and then adds
+the load that you set, which counted the 10 fF twice (13 to 28 ps at SS on the
+views of run 19 before the loads were taken out). The writer also sets the
+block's derates aside. Apply your own drivers, loads, on-chip variation and
+clock uncertainty to the ``sbm`` cell. Every input enters a flop next to its
+pin, so no port arc passes through an SRAM.
+
+The writer gives each output one clock-to-output arc, the late arrival, and a
+timer takes the same arc for hold. Several outputs are gated by a second
+register, such as ``cmd_ready`` by the core reset's synchronizer, so their
+early and late arrivals differ by up to 306.5 ps at SS (``axil_rvalid``). The
+late model's session therefore also measures each output's early and late
+arrival on both edges, without derates or loads, and ``scripts/early_model.py``
+writes the early model with each arc moved by the difference. The input arcs
+and the clock pins are the same in both. Read both models for each corner, for
+example in OpenSTA or OpenROAD:
+
+.. code-block:: tcl
+
+   read_liberty -max sbm_ss.lib
+   read_liberty -min sbm_ss_early.lib
 
 The kit's extraction rules have one process corner, so the three parasitics
 files hold the same resistance and capacitance.
 
-The sign-off run times the flat layout at each corner and reads none of
-these views, so no tool of this project has compared the timing models with
-the flat timing. The view stage checks what it can itself: the supply pins
-lie on M9 alone, M9 holds no obstruction, and the slice check passes on the
-handed-off DEF before its script is copied.
+Timing model check
+~~~~~~~~~~~~~~~~~~
+
+The sign-off run times the flat layout at each corner and reads none of these
+views, so ``make views`` checks the timing models itself
+(``scripts/check_view_timing.py``). At each corner it times three designs in
+``sta``, each in a session of its own: the flat block from the handed-off
+netlist and that corner's parasitics, the same without the output loads, and
+a wrapper with the block's ports around the ``sbm`` cell of the late and the
+early model. All three read the same constraints, taken from the resolved
+functional constraints: both clocks, propagated, the case analysis, the
+10 fF output loads, the reset ports' hold exception, and an input or output
+delay of zero on every other port against its own clock. Port budgets,
+derates, drivers and uncertainty are left out, since the models hold none of
+them. The check then compares each port's worst setup and hold slack (for an
+output, its late and early clock-to-output delay) between the flat block and
+the models. A port that the flat block does not time, such as an unused
+address bit or a constant response bit, must have no arc in the model either.
+
+The difference allowed at a port is derived from what the models leave out.
+Every input constraint is the flat timer's own figure, so inputs are allowed
+1 ps for the Liberty's rounding. An output arc is the driver's delay table
+moved to the late or early arrival at the pin, so it carries the driver's
+response to the load but not the delay that the load adds to the wire between
+the driver and the pin. The check measures that delay as the difference of the
+wire's flat delay with and without the output loads, and allows it at each
+output on top of the 1 ps. The allowance is largest at ``scan_out[0]``, whose
+wire from its buffer is long (16.4 ps at SS), and 4.2 ps or less at every
+``sb_`` output. The two faulty fast models of the self-test below exceeded
+it at 2,020 and at 810 port figures (run 19).
+
+On the views of run 19 the check passed at SS, TT and FF. The worst
+differences by port group, model minus flat slack in ps, were these (a
+positive figure means the model is optimistic):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup
+     - hold
+     - late clock-to-output
+     - early clock-to-output
+   * - ``cmd_``
+     - +0.001
+     - -0.001
+     - +0.755 (FF)
+     - -0.825 (FF)
+   * - ``mv_``
+     - +0.001
+     - +0.001
+     - +0.599 (FF)
+     - -0.625 (TT)
+   * - ``sb_``
+     - +0.000
+     - +0.000
+     - +1.311 (SS)
+     - -1.155 (SS)
+   * - ``col_``
+     - +0.001
+     - -0.001
+     - +1.174 (SS)
+     - -1.198 (SS)
+   * - ``tmv_``
+     - +0.000
+     - +0.000
+     - +2.759 (SS)
+     - -2.344 (SS)
+   * - ``axil_``
+     - -0.001
+     - -0.001
+     - +4.121 (SS, ``axil_rdata[30]``)
+     - -3.767 (FF, ``axil_rdata[30]``)
+   * - other
+     - +0.001
+     - +0.001
+     - +6.440 (FF, ``scan_out[0]``)
+     - -6.934 (FF, ``scan_out[0]``)
+
+The late models are thus optimistic at the outputs by the load's delay on the
+port wire, up to 6.4 ps at ``scan_out[0]`` and 4.1 ps at an ``axil_`` output
+with a 10 fF load, and more with a heavier load. The early models err the other
+way, which is safe for hold. Keep that margin at the top for setup into the
+decoder from those ports.
+
+``make views-selftest`` writes two faulty fast models into
+``build/views/selftest`` and requires the check to fail on each: one written
+with the input drivers kept and one written with the slow and the fast corner
+loaded in one session. The figures of run 19 are in its record.
+
+What no check judges: the abstract against the layout beyond the supply
+pins, the scan-mode constraints, and the models under loads, input slews and
+clock slews other than those of the check. The supply pins lie on M9 alone,
+M9 holds no obstruction, and the slice check passes on the handed-off DEF
+before its script is copied; the view stage checks these itself.
 
 The two constraint files hold plain numbers in ps and fF. Their port budgets
 count from the mean clock arrival at the block's registers, which each file

@@ -150,7 +150,7 @@ VIEW_SHELL := bash -o pipefail -c
 VIEW_RUN = mkdir -p $(VIEWS_DIR) && $(VIEW_SHELL) 'FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) CORNER=$(2) MODE=$(3) \
 	$(OPENROAD_BATCH) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$(1)$(if $(2),_$(2))$(if $(3),_$(3)).log'
 VIEW_FILES := sbm.gds sbm.def sbm.lef sbm.v sbm_physical.v sbm_ss.spef sbm_tt.spef sbm_ff.spef \
-	sbm_ss.lib sbm_tt.lib sbm_ff.lib sbm_func.sdc sbm_scan.sdc sbm_slices.tsv sbm_check_slices.tcl
+	sbm_ss.lib sbm_tt.lib sbm_ff.lib sbm_ss_early.lib sbm_tt_early.lib sbm_ff_early.lib sbm_func.sdc sbm_scan.sdc sbm_slices.tsv sbm_check_slices.tcl
 
 $(VIEW_STAMP_DIR)/%.stamp: FORCE
 	@test -s $(FLOW_DIR)/$(VIEW_INPUT_$*) || { echo "views: $(FLOW_DIR)/$(VIEW_INPUT_$*) is missing; make flow-gds builds it" >&2; exit 1; }
@@ -182,6 +182,12 @@ $(VIEWS_DIR)/sbm_tt.lib: $(VIEWS_DIR)/sbm_tt.spef $(VIEW_SOURCES) flow/sbm_func.
 $(VIEWS_DIR)/sbm_ff.lib: $(VIEWS_DIR)/sbm_ff.spef $(VIEW_SOURCES) flow/sbm_func.sdc
 	$(call VIEW_RUN,lib,fast,)
 
+# Early timing models
+# Each late model's clock-to-output arcs, moved to the early arrivals that
+# the late model's session measured.
+$(VIEWS_DIR)/sbm_%_early.lib: $(VIEWS_DIR)/sbm_%.lib scripts/early_model.py
+	python3 scripts/early_model.py $< $(VIEWS_DIR)/sbm_$*_arrivals.tsv $@
+
 # Constraints of each mode on the routed block
 $(VIEWS_DIR)/sbm_func.sdc: $(VIEWS_DIR)/sbm_ss.spef $(VIEWS_DIR)/sbm_ff.spef $(VIEW_SOURCES) flow/sbm_func.sdc
 	$(call VIEW_RUN,sdc,,func)
@@ -198,6 +204,44 @@ $(VIEWS_DIR)/sbm_check_slices.tcl: scripts/check_macro_slices.tcl $(VIEWS_DIR)/s
 		$(OPENROAD_BATCH) $< 2>&1 | tee $(VIEWS_DIR)/check_slices.log'
 	cp $< $@
 
+# Timing model check
+# Each corner's model is timed under a wrapper of the block's ports, and the
+# flat block from the handed-off netlist and that corner's parasitics, both
+# in sta and under the same constraints. Every port's slack must agree.
+VIEW_CHECK_DIR := $(VIEWS_DIR)/timing_check
+VIEW_CHECK_JOBS ?= 6
+VIEW_CHECK_INPUTS := $(addprefix $(VIEWS_DIR)/,sbm.v sbm_func.sdc sbm_ss.spef sbm_tt.spef sbm_ff.spef)
+$(VIEW_CHECK_DIR)/passed: scripts/check_view_timing.py scripts/view_timing.tcl $(VIEW_CHECK_INPUTS) \
+		$(addprefix $(VIEWS_DIR)/,sbm_ss.lib sbm_tt.lib sbm_ff.lib sbm_ss_early.lib sbm_tt_early.lib sbm_ff_early.lib)
+	python3 scripts/check_view_timing.py --views $(VIEWS_DIR) --work $(VIEW_CHECK_DIR) --jobs $(VIEW_CHECK_JOBS)
+
+# Self-test of the timing model check
+# Two faulty fast models, one written with the input drivers kept and one
+# with the slow corner loaded as well, must each fail the check.
+VIEW_SELFTEST_DIR := $(VIEWS_DIR)/selftest
+.PHONY: views-selftest
+views-selftest: scripts/check_view_timing.py scripts/view_timing.tcl $(VIEW_CHECK_INPUTS) $(VIEW_SOURCES)
+	@rm -rf $(VIEW_SELFTEST_DIR); \
+	for fault in driving_cell corners; do \
+		mkdir -p $(VIEW_SELFTEST_DIR)/$$fault; \
+		ln -s $(abspath $(VIEWS_DIR))/sbm_ss.spef $(abspath $(VIEWS_DIR))/sbm_ff.spef $(VIEW_SELFTEST_DIR)/$$fault/; \
+		( FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEW_SELFTEST_DIR)/$$fault VIEW=lib CORNER=fast MODEL_FAULT=$$fault \
+			$(OPENROAD_BATCH) flow/views.tcl > $(VIEW_SELFTEST_DIR)/$$fault/lib_fast.log 2>&1; \
+			echo $$? > $(VIEW_SELFTEST_DIR)/$$fault/lib_fast.rc ) & \
+	done; wait; status=0; \
+	for fault in driving_cell corners; do \
+		echo "== model written with the fault $$fault"; \
+		if [ "$$(cat $(VIEW_SELFTEST_DIR)/$$fault/lib_fast.rc)" != 0 ]; then \
+			tail -5 $(VIEW_SELFTEST_DIR)/$$fault/lib_fast.log; echo "FAIL  $$fault: the faulty model was not written"; status=1; continue; \
+		fi; \
+		python3 scripts/early_model.py $(VIEW_SELFTEST_DIR)/$$fault/sbm_ff.lib $(VIEW_SELFTEST_DIR)/$$fault/sbm_ff_arrivals.tsv \
+			$(VIEW_SELFTEST_DIR)/$$fault/sbm_ff_early.lib || { status=1; continue; }; \
+		python3 scripts/check_view_timing.py --views $(VIEWS_DIR) --models $(VIEW_SELFTEST_DIR)/$$fault \
+			--work $(VIEW_SELFTEST_DIR)/$$fault/check --corners fast --expect-miss || status=1; \
+	done; \
+	exit $$status
+
 .PHONY: views
-views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES))
+views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(VIEW_CHECK_DIR)/passed
 	@cd $(VIEWS_DIR) && ls -l $(VIEW_FILES)
+	@tail -1 $(VIEW_CHECK_DIR)/report.txt

@@ -176,32 +176,66 @@ switch $view {
     }
 
     lib {
-        # Strip the input drivers from the functional constraints
+        # Name a fault for the timing model check's self-test
+        # A faulty model keeps the input drivers or is written with both
+        # the slow and the fast corner loaded. The self-test writes it into
+        # a folder of its own, never among the hand-off views.
+        set fault [expr {[info exists ::env(MODEL_FAULT)] ? $::env(MODEL_FAULT) : ""}]
+        if {$fault ni {"" driving_cell corners}} {
+            error "views: MODEL_FAULT must be driving_cell or corners, not $fault"
+        }
+        if {$fault ne "" && [file normalize $views_dir] eq [file normalize build/views]} {
+            error "views: a faulty model is never written into build/views"
+        }
+
+        # Strip the input drivers and output loads from the functional constraints
         # A driving cell on the clock ports would be counted into every arc
-        # of the model, and the top adds its own drivers.
+        # of the model. The model writer also keeps the output loads in the
+        # clock-to-output delays and then adds the load that the top sets,
+        # which counted the 10 fF twice (13 to 28 ps at SS). The top adds its
+        # own drivers and loads.
         require $spef_file
         require flow/sbm_func.sdc
         set source [open flow/sbm_func.sdc]
         set constraints [read $source]
         close $source
-        set drivers [regsub -all -line {^\s*set_driving_cell\s.*$} $constraints {} constraints]
-        if {$drivers == 0} {
-            error "views: flow/sbm_func.sdc has no set_driving_cell to strip"
+        if {$fault eq "driving_cell"} {
+            puts "views: kept the set_driving_cell lines of flow/sbm_func.sdc for the self-test"
+        } else {
+            set drivers [regsub -all -line {^\s*set_driving_cell\s.*$} $constraints {} constraints]
+            if {$drivers == 0} {
+                error "views: flow/sbm_func.sdc has no set_driving_cell to strip"
+            }
+            if {[string match *set_driving_cell* $constraints]} {
+                error "views: flow/sbm_func.sdc sets a driving cell that the view cannot strip"
+            }
+            puts "views: stripped $drivers set_driving_cell lines of flow/sbm_func.sdc, none left"
         }
-        if {[string match *set_driving_cell* $constraints]} {
-            error "views: flow/sbm_func.sdc sets a driving cell that the view cannot strip"
+        set loads [regsub -all -line {^\s*set_load\s.*$} $constraints {} constraints]
+        if {$loads == 0 || [string match *set_load* $constraints]} {
+            error "views: flow/sbm_func.sdc must set the output loads in set_load lines that the view can strip"
         }
-        puts "views: stripped $drivers set_driving_cell lines of flow/sbm_func.sdc, none left"
+        puts "views: stripped $loads set_load lines of flow/sbm_func.sdc"
         set stripped_sdc $views_dir/sbm_func_undriven_$corner.sdc
         set sink [open $stripped_sdc w]
         puts -nonewline $sink $constraints
         close $sink
 
         # Time the routed block at this corner with its tree propagated
-        read_corner_libraries $corner $tag
-        read_db $database
-        set_wire_parasitics
-        read_spef $spef_file
+        if {$fault eq "corners"} {
+            require $views_dir/sbm_ss.spef
+            require $views_dir/sbm_ff.spef
+            read_libraries
+            read_db $database
+            set_wire_parasitics
+            read_spef -corner slow $views_dir/sbm_ss.spef
+            read_spef -corner fast $views_dir/sbm_ff.spef
+        } else {
+            read_corner_libraries $corner $tag
+            read_db $database
+            set_wire_parasitics
+            read_spef $spef_file
+        }
         report_parasitic_annotation
         set ::clock_tree_built 1
         read_constraints $stripped_sdc
@@ -211,6 +245,45 @@ switch $view {
         # Write the model
         set library sbm_[string tolower $tag]
         write_timing_model -scene $corner -library_name $library -cell_name sbm $views_dir/$library.lib.part
+
+        # Measure each output's late and early arrival
+        # The model holds one clock-to-output arc an output, the late
+        # arrival, which a top would also take for hold. The early model
+        # (scripts/early_model.py) moves each arc by the difference measured
+        # here, without derates or loads, as the model was written.
+        unset_timing_derate
+        set sink [open $views_dir/${library}_arrivals.tsv.part w]
+        puts $sink "# port\tclock\tlate_rise_ps\tlate_fall_ps\tearly_rise_ps\tearly_fall_ps"
+        # An output that no path reaches, such as a constant response bit,
+        # has no arc in the model and no row here.
+        set constant {}
+        foreach port [all_outputs] {
+            set name [get_full_name $port]
+            set row [list $name]
+            set clocks {}
+            foreach side {max min} {
+                foreach edge {rise fall} {
+                    set path_end [lindex [find_timing_paths -path_delay $side -${edge}_to $port] 0]
+                    if {$path_end eq ""} continue
+                    lappend clocks [get_full_name [get_property $path_end startpoint_clock]]
+                    lappend row [format %.5f [get_property [lindex [get_property $path_end points] end] arrival]]
+                }
+            }
+            if {[llength $row] == 1} {
+                lappend constant $name
+                continue
+            }
+            if {[llength $row] != 5} {
+                error "views: only [expr {[llength $row] - 1}] of the four late and early paths end at $name"
+            }
+            if {[llength [lsort -unique $clocks]] != 1} {
+                error "views: paths to $name start at clocks [lsort -unique $clocks], not at one clock"
+            }
+            puts $sink [join [linsert $row 1 [lindex $clocks 0]] \t]
+        }
+        close $sink
+        puts "views: outputs that no path reaches: [join $constant {, }]"
+        publish $views_dir/${library}_arrivals.tsv
         publish $views_dir/$library.lib
     }
 

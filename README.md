@@ -25,6 +25,16 @@ and parasitics equal run 17's, so every figure of run 17 below holds for the
 release. Hold at FF is met by 0.24 ps only, at an input port path. Release 1.0
 (commit 7c58130, run 14) was not signed off.
 
+Since the release, the hand-off timing models are checked against flat
+timing, and that check changed them: run 19 (`runs/019-views-check.rst`)
+rebuilt the release block from commit 093a3eb, whose flow sources equal the
+release commit's, with the same figures and `SIGNOFF PASS sbm`, and `make
+views` then found that the models counted the 10 fF output load twice and
+gave hold the late clock-to-output delays (up to 306.5 ps too late at SS).
+The views now strip the loads and add early models (`sbm_ss_early.lib` and
+so on), and the check passes at SS, TT and FF. The models that release 1.1's
+commit writes have both faults, so take the views from a later commit.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, WNS >= 0 | setup met in both modes at SS, TT and FF, +12.4 ps worst at SS | run 17 final, sign-off `slack` |
@@ -131,11 +141,14 @@ Open:
   (`RSZ-0064`); the repair on routed estimates then meets its margin. Not
   looked into.
 - `LANES` of 5 and 6, which the specification allows, stop elaboration.
-- The hand-off timing models are compared with flat timing by no check.
-  No sign-off item judges the hand-off views (a `tool:` row of
-  `signoff/pending`, the only row). `make views` on run 18's block wrote
-  every view and passed its own checks (supply pins on M9, the slice check
-  on the hand-off DEF).
+- No sign-off item judges the hand-off views (a `tool:` row of
+  `signoff/pending`, the only row). `make views` compares the late and early
+  timing models with flat timing at every port (`scripts/check_view_timing.py`,
+  PASS at SS, TT and FF on run 19, and seen to fail on two faulty models with
+  `make views-selftest`), and checks the supply pins and the slices itself.
+  The late models stay optimistic at outputs by what the load adds to the
+  port wire, up to 6.4 ps at `scan_out[0]` with 10 fF. No check judges the
+  abstract against the layout or the scan-mode constraints.
 - DRC: five draws of the deck's windows (the sign-off draw and seeds 1 to
   4) passed and covered 373 of the die's 651 windows of 10 um; the other
   278 were not checked (`runs/018-release-1.1.rst`, `scripts/drc_windows.py`).
@@ -168,7 +181,8 @@ on `PATH`.
 | `make ci-flow` | synthesis, floorplan, grid and global placement, then the early sign-off run and the floorplan check |
 | `make flow-place` | placement with timing repair at SS and FF |
 | `make flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-eco-cells`, `flow-final`, `flow-gds` | the clock trees, hold repair on routed estimates and global routing, detailed routing, the timing ECO by threshold-voltage swaps on extracted parasitics at SS, TT and FF, the cell ECO that inserts buffers and moves clock sinks and routes only the touched nets, the final database with fill and the GDS |
-| `make views` | the hand-off views into `build/views`, each timing view in a session of its own corner |
+| `make views` | the hand-off views into `build/views`, each timing view in a session of its own corner, then the timing model check against flat timing |
+| `make views-selftest` | two faulty fast models, on each of which the timing model check must fail |
 | `make scan-sim`, `make four-state-sim` | the scan shift and four-state simulations of the final netlist |
 | `make signoff` | every stage to GDS, then the own checks and the whole sign-off run side by side, each verdict printed at the end (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
