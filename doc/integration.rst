@@ -65,9 +65,11 @@ clock uncertainty to the ``sbm`` cell. Every input enters a flop next to its
 pin, so no port arc passes through an SRAM.
 
 The writer gives each output one clock-to-output arc, the late arrival, and a
-timer takes the same arc for hold. Several outputs are gated by a second
-register, such as ``cmd_ready`` by the core reset's synchronizer, so their
-early and late arrivals differ by up to 306.5 ps at SS (``axil_rvalid``). The
+timer takes the same arc for hold. Several outputs are reached by paths of
+very different length. ``cmd_ready``, for example, comes from the command
+skid buffer's register and is also gated by the core reset's synchronizer
+through a long fan-out tree. Early and late arrivals differ by up to
+306.5 ps at SS (``axil_rvalid``). The
 late model's session therefore also measures each output's early and late
 arrival on both edges, without derates or loads, and ``scripts/early_model.py``
 writes the early model with each arc moved by the difference. The input arcs

@@ -84,9 +84,10 @@ The inputs agreed within 0.001 ps. The outputs had two faults of the views.
   delay and added the top's load on top, so the late arcs were 7 to 28 ps
   slow. The view now strips ``set_load`` as it strips ``set_driving_cell``.
 - The writer gives each output one arc, the late arrival, which a timer also
-  takes for hold. Outputs gated by a second register (``cmd_ready`` by the
-  core reset's synchronizer, ``axil_rvalid``, ``sb_tvalid``) arrive up to
-  306.5 ps earlier on their early path at SS, so a top would have read hold
+  takes for hold. Outputs reached by paths of very different length arrive
+  up to 306.5 ps earlier on their early path at SS (``axil_rvalid``;
+  ``cmd_ready`` comes from the command skid buffer's register and through
+  the core reset synchronizer's fan-out tree), so a top would have read hold
   at those ports up to that much too optimistic. The late model's session
   now measures each output's early and late arrival, and
   ``scripts/early_model.py`` writes an early model (``sbm_ss_early.lib`` and
