@@ -149,5 +149,7 @@ What was not run
 ----------------
 
 The recording and release sign-off runs were not repeated: release 1.1
-stays run 18's, of commit 761d550. The routed picture was not taken again,
-and no DRC draw beyond run 18's was made.
+stays run 18's, of commit 761d550. No DRC draw beyond run 18's was made.
+The routed picture, taken again from run 19's final database with
+``flow/picture.tcl`` (``STAGE=final``), is byte for byte the committed
+``sbm_routed.png`` (``cmp``), so it was left as it is.
