@@ -46,8 +46,11 @@ build folder and write them elsewhere.
      - early timing models at SS, TT and FF, for hold
    * - ``sbm_ss.spef``, ``sbm_tt.spef``, ``sbm_ff.spef``
      - extracted parasitics of each corner
-   * - ``sbm_func.sdc``, ``sbm_scan.sdc``
-     - constraints of the functional and the scan mode, resolved on the routed
+   * - ``sbm_func_ss.sdc``, ``sbm_func_tt.sdc``, ``sbm_func_ff.sdc``
+     - constraints of the functional mode at SS, TT and FF, resolved on the
+       routed block
+   * - ``sbm_scan_ss.sdc``, ``sbm_scan_tt.sdc``, ``sbm_scan_ff.sdc``
+     - constraints of the scan mode at SS, TT and FF, resolved on the routed
        block
    * - ``sbm_check_slices.tcl``, ``sbm_slices.tsv``
      - slice check and its table (see `Slice check`_)
@@ -174,16 +177,226 @@ decoder from those ports.
 with the input drivers kept and one written with the slow and the fast corner
 loaded in one session. The figures of run 19 are in its record.
 
-What no check judges: the abstract against the layout beyond the supply
-pins, the scan-mode constraints, and the models under loads, input slews and
-clock slews other than those of the check. The supply pins lie on M9 alone,
-M9 holds no obstruction, and the slice check passes on the handed-off DEF
-before its script is copied; the view stage checks these itself.
+What no check judges: the models under loads, input slews and clock slews
+other than those of the check. The supply pins lie on M9 alone, M9 holds no
+obstruction, and the slice check passes on the handed-off DEF before its
+script is copied; the view stage checks these itself.
 
-The two constraint files hold plain numbers in ps and fF. Their port budgets
-count from the mean clock arrival at the block's registers, which each file
-names by a reference register of each clock (``-reference_pin``). Read them
-for a flat run of your own or to see what the block was signed off against.
+Mode constraints
+~~~~~~~~~~~~~~~~
+
+The constraint files hold plain numbers in ps and fF. Their port budgets count
+from the mean clock arrival at the block's registers, which each file names by
+a reference register of each clock (``-reference_pin``). The flow's own
+constraints choose that register while they are read, as the one whose
+arrival lies nearest the mean at the corners that are loaded, and sign-off
+reads them with one corner loaded at a time. Each mode's constraints are
+therefore written once for each corner, in a session with that corner alone,
+so that every file names the register that sign-off measured from at that
+corner. Read the file of your corner for each analysis view, or for a flat run
+of your own. On run 19 the functional files name three different registers of
+``clk`` at SS, TT and FF, and the single functional file that earlier views
+wrote with SS and FF loaded together named a fourth, which sign-off measured
+from at no corner.
+
+``make views`` holds each written file to what sign-off timed
+(``scripts/check_mode_constraints.py`` with ``scripts/mode_timing.tcl``). For
+each mode and corner it times the flat block, from the handed-off netlist and
+that corner's parasitics, in two OpenROAD sessions with that corner alone: one
+reads the flow's constraints of the mode, as sign-off does, and the other the
+written file. Every port's worst setup and hold slack and each clock's worst
+setup and hold slack must agree within 0.001 ps, which is the rounding of the
+written figures. The files are thus not the ones that sign-off read, since
+those call the sign-off helpers, but they time the same at every port. Its
+report is ``build/views/mode_check/report.txt``. The sessions read the kit's
+LEFs as well as the Liberty files, because the helpers find the SRAMs among
+the database's block masters and leave them out of the mean. Read into
+OpenSTA alone, the flow's constraints counted the SRAMs' clock pins, chose
+other registers of ``clk`` and moved port slacks by up to 0.63 ps.
+
+On the views of run 19 the check passed in both modes at SS, TT and FF, with
+no difference at all at any of the 1,270 ports or the two clocks. The worst
+slacks by group were these, in ps (the same under both constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - functional, setup at SS
+     - functional, hold at FF
+     - scan, setup at SS
+     - scan, hold at FF
+   * - ``cmd_``
+     - 38.388
+     - 0.242
+     - 3,575.674
+     - 0.242
+   * - ``mv_``
+     - 277.111
+     - 3.176
+     - 3,614.767
+     - 3.176
+   * - ``sb_``
+     - 202.437
+     - 12.842
+     - 3,504.324
+     - 12.842
+   * - ``col_``
+     - 41.461
+     - 4.283
+     - 3,540.736
+     - 4.283
+   * - ``tmv_``
+     - 64.098
+     - 12.984
+     - 3,491.385
+     - 12.984
+   * - ``axil_``
+     - 727.608
+     - 9.947
+     - 3,462.455
+     - 9.947
+   * - ``scan_``
+     - 232.601
+     - 6.888
+     - 6,176.190
+     - 6.888
+   * - clock ``clk``
+     - 877.731
+     - 0.242
+     - 3,491.385
+     - 0.242
+   * - clock ``reg_clk``
+     - 2,095.346
+     - 4.008
+     - 3,462.455
+     - 4.008
+
+The check ran twelve sessions side by side in 9 min 45 s.
+
+``make views-selftest`` also writes three faulty copies of the FF scan-mode
+file and requires the check to fail on each: one without the case analysis,
+one without the derates, and one with the maximum input delay of
+``scan_in[0]`` 1 ps larger.
+
+Abstract check
+~~~~~~~~~~~~~~
+
+Your floorplan and routing see only the abstract, and the layout that is
+built is the GDS, so ``make views`` also holds ``sbm.lef`` to ``sbm.def`` and
+``sbm.gds`` of the same run (``scripts/check_abstract.py``). The check
+compares integers in database units (1,000 a micron in the LEF and DEF, 4,000
+a micron in the GDS), so no tolerance applies. It reads the GDS with
+KLayout's ``klayout.db`` module and therefore runs under ``$PYTHON_EXE``, the
+interpreter that streams the layout. Each rule prints one line with its
+counts, the report is written to ``build/views/abstract_check/report.txt``,
+and ``passed`` is written beside it only when every rule passes. A missing
+file fails the check, and so does any statement that it does not read in a
+section that it relies on, such as a polygon or via in the obstruction, a
+pin placed in an orientation other than N, or a special wire with a style.
+
+.. list-table:: Abstract check rules (views of run 19)
+   :header-rows: 1
+
+   * - rule
+     - what is checked
+     - source of the rule
+     - run 19
+   * - ``outline``
+     - ``SIZE`` equals the DEF's ``DIEAREA``, the die starts at (0, 0),
+       ``FOREIGN sbm 0 0`` and no ``ORIGIN`` other than 0 0, and both files
+       use 1,000 database units a micron
+     - In the LEF/DEF reference the macro's origin is its lower left corner
+       after ``ORIGIN`` is applied, so with both at zero your macro
+       coordinates are the DEF's coordinates. The slice table and the rules
+       below rely on that.
+     - 204.066 x 306.18 um, pass
+   * - ``pins``
+     - every DEF pin, ``VDD`` and ``VSS`` included, is a LEF pin of the same
+       name, ``DIRECTION`` and ``USE``, with the same layers and rectangles
+       once each DEF port is moved to its location, and the LEF has no
+       other pin
+     - Your router connects to the LEF's pin shapes, and the slice check maps
+       the ``sb_`` pins of your abstract back into the macro's coordinates
+       (see `Slice check`_).
+     - 1,272 pins and 1,289 shapes, no difference
+   * - ``supply``
+     - the ``VDD`` and ``VSS`` pins are exactly the M9 straps of the DEF's
+       special nets, no other net is wired on M9, and no signal pin lies on
+       M8 or M9
+     - `Supplies and keep-outs`_ asks you to connect every M9 strap along its
+       length, and the specification puts signals on M1 to M7.
+     - 9 ``VDD`` and 10 ``VSS`` straps, all equal, no signal pin on M8 or M9
+   * - ``obstruction``
+     - the union of the obstruction rectangles of each of M1 to M8 equals the
+       die (an opening anywhere fails), and M9 has no obstruction
+     - `Supplies and keep-outs`_ states that the abstract obstructs M1 to M8
+       over the whole outline and that your wires may cross on M9 between the
+       straps.
+     - M1 to M8 covered exactly, no M9 obstruction
+   * - ``gds``
+     - the GDS has one top cell, ``sbm``, whose box equals ``SIZE``, every
+       text label on a metal label layer lies inside the LEF pin of its name
+       on that metal, and the shapes on the metal pin layers equal the LEF's
+       pin shapes
+     - Your GDS merge takes the cell by name, and a layout-versus-schematic
+       run at the top finds the macro's ports by these labels.
+     - box 204.066 x 306.18 um, 1,272 labels inside their pins, 1,289 pin
+       shapes equal
+
+The label and pin layers come from the kit's KLayout layer map, which puts
+the label of metal ``Mn`` on datatype 2 (``M4.LABEL`` is 40/2) and its pin
+shapes on datatype 251. A label outside its pin, a label that names no LEF
+pin, and a LEF pin without a label each fail the ``gds`` rule, because a
+top-level layout-versus-schematic run would see a port that the abstract does
+not have or miss one that it has. In run 19 the labels are on M4 (868), M5
+(372), M7 (30) and M9 (2, one on a strap of each supply), and no text lies on
+any other layer of the top cell. A box larger than the outline fails,
+because shapes beyond the outline are hidden from your router. Run 19's box
+equals the outline.
+
+The supply straps are read from the special wiring as OpenROAD's DEF reader
+builds them. A wire of width w is w wide about its centre line and ends flush
+at its points, unless a point carries its own extension. The ``VDD`` strap
+``NEW M9 1600 + SHAPE STRIPE ( 182480 1071 ) ( 182480 305109 )``, for example,
+is the LEF rectangle 181.68 1.071 183.28 305.109.
+
+The abstract also obstructs the six threshold-voltage implant layers
+(``LVTN``, ``LVTP``, ``RVTN``, ``RVTP``, ``SLVTN`` and ``SLVTP``) over the
+outline. The check lists them and does not judge them, since the notes leave
+the abutment of your cells open (see `Supplies and keep-outs`_).
+
+``make views-selftest`` first writes five faulty copies of the abstract into
+``build/views/selftest/abstract`` and requires each to fail the rules named
+below. The track pitch and the site width are taken from the kit's LEFs.
+
+.. list-table:: Faulty abstracts of the self-test (run 19)
+   :header-rows: 1
+
+   * - fault
+     - change
+     - rules that failed
+   * - pin moved
+     - ``clk`` moved by one M4 track (0.048 um)
+     - ``pins``, ``gds``
+   * - pin deleted
+     - ``axil_araddr[0]`` removed
+     - ``pins``, ``gds``
+   * - M4 opening
+     - M4 obstruction open from y = 153.072 to 153.12 um
+     - ``obstruction``
+   * - pin on M9
+     - ``scan_in[0]`` moved from M7 to M9
+     - ``pins``, ``supply``, ``gds``
+   * - size
+     - width 204.12 um, one 0.054 um site wider
+     - ``outline``, ``gds``
+
+On the views of run 19 the check took 9 to 10 s, of which reading the DEF
+took 4.5 s and the GDS about 4 s, and the five faulty abstracts 46 s together. The check does not judge the layout itself
+against the DEF (sign-off's DRC and LVS cover the layout), the pins' antenna
+data, which the abstract does not carry, or signal wiring on M9 beyond the
+layer names in the DEF's regular nets.
 
 Outline and pins
 ----------------

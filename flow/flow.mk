@@ -150,7 +150,8 @@ VIEW_SHELL := bash -o pipefail -c
 VIEW_RUN = mkdir -p $(VIEWS_DIR) && $(VIEW_SHELL) 'FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW=$(1) CORNER=$(2) MODE=$(3) \
 	$(OPENROAD_BATCH) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$(1)$(if $(2),_$(2))$(if $(3),_$(3)).log'
 VIEW_FILES := sbm.gds sbm.def sbm.lef sbm.v sbm_physical.v sbm_ss.spef sbm_tt.spef sbm_ff.spef \
-	sbm_ss.lib sbm_tt.lib sbm_ff.lib sbm_ss_early.lib sbm_tt_early.lib sbm_ff_early.lib sbm_func.sdc sbm_scan.sdc sbm_slices.tsv sbm_check_slices.tcl
+	sbm_ss.lib sbm_tt.lib sbm_ff.lib sbm_ss_early.lib sbm_tt_early.lib sbm_ff_early.lib \
+	$(foreach mode,func scan,$(foreach tag,ss tt ff,sbm_$(mode)_$(tag).sdc)) sbm_slices.tsv sbm_check_slices.tcl
 
 $(VIEW_STAMP_DIR)/%.stamp: FORCE
 	@test -s $(FLOW_DIR)/$(VIEW_INPUT_$*) || { echo "views: $(FLOW_DIR)/$(VIEW_INPUT_$*) is missing; make flow-gds builds it" >&2; exit 1; }
@@ -188,11 +189,14 @@ $(VIEWS_DIR)/sbm_ff.lib: $(VIEWS_DIR)/sbm_ff.spef $(VIEW_SOURCES) flow/sbm_func.
 $(VIEWS_DIR)/sbm_%_early.lib: $(VIEWS_DIR)/sbm_%.lib scripts/early_model.py
 	python3 scripts/early_model.py $< $(VIEWS_DIR)/sbm_$*_arrivals.tsv $@
 
-# Constraints of each mode on the routed block
-$(VIEWS_DIR)/sbm_func.sdc: $(VIEWS_DIR)/sbm_ss.spef $(VIEWS_DIR)/sbm_ff.spef $(VIEW_SOURCES) flow/sbm_func.sdc
-	$(call VIEW_RUN,sdc,,func)
-$(VIEWS_DIR)/sbm_scan.sdc: $(VIEWS_DIR)/sbm_ss.spef $(VIEWS_DIR)/sbm_ff.spef $(VIEW_SOURCES) flow/sbm_scan.sdc
-	$(call VIEW_RUN,sdc,,scan)
+# Constraints of each mode on the routed block, one file a corner
+VIEW_CORNER_ss := slow
+VIEW_CORNER_tt := typical
+VIEW_CORNER_ff := fast
+$(VIEWS_DIR)/sbm_func_%.sdc: $(VIEWS_DIR)/sbm_%.spef $(VIEW_SOURCES) flow/sbm_func.sdc
+	$(call VIEW_RUN,sdc,$(VIEW_CORNER_$*),func)
+$(VIEWS_DIR)/sbm_scan_%.sdc: $(VIEWS_DIR)/sbm_%.spef $(VIEW_SOURCES) flow/sbm_scan.sdc
+	$(call VIEW_RUN,sdc,$(VIEW_CORNER_$*),scan)
 
 # Slice table and the check that the top runs on the macro
 # The check runs on the handed-off DEF first, and the script is copied
@@ -210,25 +214,64 @@ $(VIEWS_DIR)/sbm_check_slices.tcl: scripts/check_macro_slices.tcl $(VIEWS_DIR)/s
 # in sta and under the same constraints. Every port's slack must agree.
 VIEW_CHECK_DIR := $(VIEWS_DIR)/timing_check
 VIEW_CHECK_JOBS ?= 6
-VIEW_CHECK_INPUTS := $(addprefix $(VIEWS_DIR)/,sbm.v sbm_func.sdc sbm_ss.spef sbm_tt.spef sbm_ff.spef)
+VIEW_CHECK_INPUTS := $(addprefix $(VIEWS_DIR)/,sbm.v sbm_func_ss.sdc sbm_ss.spef sbm_tt.spef sbm_ff.spef)
 $(VIEW_CHECK_DIR)/passed: scripts/check_view_timing.py scripts/view_timing.tcl $(VIEW_CHECK_INPUTS) \
 		$(addprefix $(VIEWS_DIR)/,sbm_ss.lib sbm_tt.lib sbm_ff.lib sbm_ss_early.lib sbm_tt_early.lib sbm_ff_early.lib)
 	python3 scripts/check_view_timing.py --views $(VIEWS_DIR) --work $(VIEW_CHECK_DIR) --jobs $(VIEW_CHECK_JOBS)
 
-# Self-test of the timing model check
-# Two faulty fast models, one written with the input drivers kept and one
-# with the slow corner loaded as well, must each fail the check.
+# Abstract check
+# The abstract is held to the DEF and GDS of the same run: outline, pins,
+# supply straps, obstructions, and the GDS's top cell and pin labels.
+# The GDS is read with KLayout's Python module, so the check runs under
+# $(PYTHON_EXE), the interpreter that flow/gds.sh streams the layout with.
+ABSTRACT_CHECK_DIR := $(VIEWS_DIR)/abstract_check
+ABSTRACT_VIEWS := $(addprefix $(VIEWS_DIR)/,sbm.lef sbm.def sbm.gds)
+$(ABSTRACT_CHECK_DIR)/passed: scripts/check_abstract.py $(ABSTRACT_VIEWS)
+	@rm -f $@
+	@test -n "$(PYTHON_EXE)" || { echo "abstract check: PYTHON_EXE must name the python3 that has the klayout module" >&2; exit 1; }
+	$(PYTHON_EXE) scripts/check_abstract.py --lef $(VIEWS_DIR)/sbm.lef --def $(VIEWS_DIR)/sbm.def \
+		--gds $(VIEWS_DIR)/sbm.gds --work $(ABSTRACT_CHECK_DIR)
+
+# Mode constraint check
+# The flat block is timed at each corner under each handed-off mode SDC
+# and under the flow's own constraints of that mode, which sign-off times,
+# one corner a session as at sign-off. Every port's and clock's worst setup
+# and hold must agree.
+MODE_CHECK_DIR := $(VIEWS_DIR)/mode_check
+MODE_CHECK_INPUTS := $(addprefix $(VIEWS_DIR)/,sbm.v sbm_ss.spef sbm_tt.spef sbm_ff.spef) \
+	$(foreach mode,func scan,$(foreach tag,ss tt ff,$(VIEWS_DIR)/sbm_$(mode)_$(tag).sdc)) flow/sbm_func.sdc flow/sbm_scan.sdc
+$(MODE_CHECK_DIR)/passed: scripts/check_mode_constraints.py scripts/mode_timing.tcl $(MODE_CHECK_INPUTS)
+	python3 scripts/check_mode_constraints.py --views $(VIEWS_DIR) --work $(MODE_CHECK_DIR) --jobs $(VIEW_CHECK_JOBS)
+
+# Self-test of the view checks
+# Five faulty abstracts (a pin moved by one track, a pin deleted, a gap in
+# the M4 obstruction, a signal pin on M9 and a size one site wider) must
+# each fail the abstract check. Two faulty fast models, one written with
+# the input drivers kept and one with the slow corner loaded as well, must
+# each fail the timing model check. Three faulty scan-mode SDC files, one
+# without case analysis, one without derates and one with a budget 1 ps
+# off, must each fail the mode constraint check.
 VIEW_SELFTEST_DIR := $(VIEWS_DIR)/selftest
 .PHONY: views-selftest
-views-selftest: scripts/check_view_timing.py scripts/view_timing.tcl $(VIEW_CHECK_INPUTS) $(VIEW_SOURCES)
-	@rm -rf $(VIEW_SELFTEST_DIR); \
+views-selftest: scripts/check_abstract.py scripts/abstract_faults.py $(ABSTRACT_VIEWS) \
+		scripts/check_view_timing.py scripts/view_timing.tcl $(VIEW_CHECK_INPUTS) $(VIEW_SOURCES) \
+		scripts/check_mode_constraints.py scripts/mode_timing.tcl $(MODE_CHECK_INPUTS)
+	@test -n "$(PYTHON_EXE)" || { echo "abstract check: PYTHON_EXE must name the python3 that has the klayout module" >&2; exit 1; }
+	@rm -rf $(VIEW_SELFTEST_DIR); status=0; \
+	$(PYTHON_EXE) scripts/abstract_faults.py --views $(VIEWS_DIR) --work $(VIEW_SELFTEST_DIR)/abstract || status=1; \
+	for fault in no_case no_derate budget; do \
+		mkdir -p $(VIEW_SELFTEST_DIR)/mode_$$fault; \
+		( python3 scripts/check_mode_constraints.py --views $(VIEWS_DIR) --work $(VIEW_SELFTEST_DIR)/mode_$$fault \
+			--modes scan --corners fast --jobs 2 --fault $$fault > $(VIEW_SELFTEST_DIR)/mode_$$fault/check.log 2>&1; \
+			echo $$? > $(VIEW_SELFTEST_DIR)/mode_$$fault/check.rc ) & \
+	done; \
 	for fault in driving_cell corners; do \
 		mkdir -p $(VIEW_SELFTEST_DIR)/$$fault; \
 		ln -s $(abspath $(VIEWS_DIR))/sbm_ss.spef $(abspath $(VIEWS_DIR))/sbm_ff.spef $(VIEW_SELFTEST_DIR)/$$fault/; \
 		( FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEW_SELFTEST_DIR)/$$fault VIEW=lib CORNER=fast MODEL_FAULT=$$fault \
 			$(OPENROAD_BATCH) flow/views.tcl > $(VIEW_SELFTEST_DIR)/$$fault/lib_fast.log 2>&1; \
 			echo $$? > $(VIEW_SELFTEST_DIR)/$$fault/lib_fast.rc ) & \
-	done; wait; status=0; \
+	done; wait; \
 	for fault in driving_cell corners; do \
 		echo "== model written with the fault $$fault"; \
 		if [ "$$(cat $(VIEW_SELFTEST_DIR)/$$fault/lib_fast.rc)" != 0 ]; then \
@@ -239,9 +282,17 @@ views-selftest: scripts/check_view_timing.py scripts/view_timing.tcl $(VIEW_CHEC
 		python3 scripts/check_view_timing.py --views $(VIEWS_DIR) --models $(VIEW_SELFTEST_DIR)/$$fault \
 			--work $(VIEW_SELFTEST_DIR)/$$fault/check --corners fast --expect-miss || status=1; \
 	done; \
+	for fault in no_case no_derate budget; do \
+		echo "== scan-mode constraints with the fault $$fault"; \
+		tail -n 12 $(VIEW_SELFTEST_DIR)/mode_$$fault/check.log; \
+		[ "$$(cat $(VIEW_SELFTEST_DIR)/mode_$$fault/check.rc)" = 0 ] || status=1; \
+	done; \
 	exit $$status
 
 .PHONY: views
-views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(VIEW_CHECK_DIR)/passed
+views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(VIEW_CHECK_DIR)/passed $(ABSTRACT_CHECK_DIR)/passed \
+		$(MODE_CHECK_DIR)/passed
 	@cd $(VIEWS_DIR) && ls -l $(VIEW_FILES)
+	@tail -1 $(ABSTRACT_CHECK_DIR)/report.txt
 	@tail -1 $(VIEW_CHECK_DIR)/report.txt
+	@tail -1 $(MODE_CHECK_DIR)/report.txt

@@ -288,27 +288,29 @@ switch $view {
     }
 
     sdc {
-        # Resolve one mode's constraints on the routed block
+        # Resolve one mode's constraints on the routed block at one corner
         # The written file holds plain numbers and the reference registers
         # that the port budgets were measured from, so the top reads it
-        # without the sign-off helpers.
+        # without the sign-off helpers. Sign-off reads the flow's
+        # constraints with one corner loaded, and the reference register
+        # is the one nearest the mean arrival at the loaded corners, so
+        # each corner gets its own file, written with that corner alone.
         set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
         if {$mode ni {func scan}} {
             error "views: MODE must be func or scan, not $mode"
         }
         require flow/sbm_$mode.sdc
-        require $views_dir/sbm_ss.spef
-        require $views_dir/sbm_ff.spef
-        read_libraries
+        require $spef_file
+        read_corner_libraries $corner $tag
         read_db $database
         set_wire_parasitics
-        read_spef -corner slow $views_dir/sbm_ss.spef
-        read_spef -corner fast $views_dir/sbm_ff.spef
+        read_spef $spef_file
         set ::clock_tree_built 1
         read_constraints flow/sbm_$mode.sdc
         set_propagated_clock [all_clocks]
-        write_sdc -no_timestamp $views_dir/sbm_$mode.sdc.part
-        publish $views_dir/sbm_$mode.sdc
+        set sdc_file $views_dir/sbm_${mode}_[string tolower $tag].sdc
+        write_sdc -no_timestamp $sdc_file.part
+        publish $sdc_file
     }
 
     slices {

@@ -287,7 +287,9 @@ def main():
 
     # Prepare both sides' inputs
     ports = read_ports(os.path.join(args.views, "sbm.v"))
-    clocks, loads, cases, port_clock, held = read_constraints(os.path.join(args.views, "sbm_func.sdc"))
+    # The corners' files differ only in their reference registers, which the
+    # comparison constraints do not use.
+    clocks, loads, cases, port_clock, held = read_constraints(os.path.join(args.views, "sbm_func_ss.sdc"))
     wrapper, sdc, constrained, free = write_inputs(work, ports, clocks, loads, cases, port_clock, held)
     print(f"view timing check: {len(ports)} ports, {constrained} port bits with a clock, "
           f"not compared since held by case analysis: {' '.join(free) or 'none'}", flush=True)
