@@ -204,9 +204,14 @@ from at no corner.
 each mode and corner it times the flat block, from the handed-off netlist and
 that corner's parasitics, in two OpenROAD sessions with that corner alone: one
 reads the flow's constraints of the mode, as sign-off does, and the other the
-written file. Every port's worst setup and hold slack and each clock's worst
-setup and hold slack must agree within 0.001 ps, which is the rounding of the
-written figures. The files are thus not the ones that sign-off read, since
+written file. The worst setup and hold slack of every port, every register
+input and each clock must agree within 0.001 ps, which is the rounding of the
+written figures, and both sessions must disable the same timing arcs
+(``report_disabled_edges``). The arcs are compared because a case analysis
+can take paths away without moving any worst slack. Without the scan-mode
+case analysis of ``test_mode``, for example, the reset synchronizer's bypass
+multiplexer also passes the synchronizer's output, and not one worst slack
+at FF changed. The files are thus not the ones that sign-off read, since
 those call the sign-off helpers, but they time the same at every port. Its
 report is ``build/views/mode_check/report.txt``. The sessions read the kit's
 LEFs as well as the Liberty files, because the helpers find the SRAMs among
@@ -215,8 +220,10 @@ OpenSTA alone, the flow's constraints counted the SRAMs' clock pins, chose
 other registers of ``clk`` and moved port slacks by up to 0.63 ps.
 
 On the views of run 19 the check passed in both modes at SS, TT and FF, with
-no difference at all at any of the 1,270 ports or the two clocks. The worst
-slacks by group were these, in ps (the same under both constraints):
+no difference at all at any of the 1,270 ports, the 58,450 register inputs or
+the two clocks, and the same disabled arcs on both sides (116,702 report lines
+in the functional mode at SS, 705 in the scan mode). The worst slacks by group
+were these, in ps (the same under both constraints):
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +268,11 @@ slacks by group were these, in ps (the same under both constraints):
      - 6.888
      - 6,176.190
      - 6.888
+   * - register inputs
+     - 12.417
+     - 0.242
+     - 6,178.324
+     - 0.242
    * - clock ``clk``
      - 877.731
      - 0.242
@@ -272,12 +284,14 @@ slacks by group were these, in ps (the same under both constraints):
      - 3,462.455
      - 4.008
 
-The check ran twelve sessions side by side in 9 min 45 s.
+The check ran twelve sessions side by side in 9 min 26 s. The functional
+figures at the register inputs are sign-off's worst setup and hold slack of
+the block.
 
 ``make views-selftest`` also writes three faulty copies of the FF scan-mode
-file and requires the check to fail on each: one without the case analysis,
-one without the derates, and one with the maximum input delay of
-``scan_in[0]`` 1 ps larger.
+file and requires the check to fail on each: one without the case analysis
+(caught only by its 30 lines of disabled arcs on one side), one without the
+derates, and one with the maximum input delay of ``scan_in[0]`` 1 ps larger.
 
 Abstract check
 ~~~~~~~~~~~~~~

@@ -289,6 +289,16 @@ views-selftest: scripts/check_abstract.py scripts/abstract_faults.py $(ABSTRACT_
 	done; \
 	exit $$status
 
+# Hashes of the hand-off files
+# Each file's SHA-256 as written, and without the dates that the SPEF and
+# GDS writers stamp, so that a later build can be compared on any machine.
+VIEW_HASH_FILES := $(addprefix $(VIEWS_DIR)/,sbm.v sbm.def sbm_ss.spef sbm_tt.spef sbm_ff.spef sbm.gds sbm.lef)
+.PHONY: views-hashes
+views-hashes: scripts/release_hashes.py $(VIEW_HASH_FILES)
+	python3 scripts/release_hashes.py $(VIEW_HASH_FILES) > $(VIEWS_DIR)/hashes.tsv.part
+	mv $(VIEWS_DIR)/hashes.tsv.part $(VIEWS_DIR)/hashes.tsv
+	@cat $(VIEWS_DIR)/hashes.tsv
+
 .PHONY: views
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(VIEW_CHECK_DIR)/passed $(ABSTRACT_CHECK_DIR)/passed \
 		$(MODE_CHECK_DIR)/passed

@@ -88,7 +88,7 @@ def read_table(path):
         if line.startswith("#"):
             continue
         fields = line.split("\t")
-        if len(fields) != 5 or fields[0] not in ("input", "output", "clock") or fields[2] not in CORNERS:
+        if len(fields) != 5 or fields[0] not in ("input", "output", "endpoint", "clock") or fields[2] not in CORNERS:
             fail(f"unparsed line {number} of {path}: {line}")
         values = []
         for field in fields[3:]:
@@ -106,14 +106,25 @@ def read_table(path):
         if key in figures:
             fail(f"line {number} of {path} repeats {key}")
         figures[key] = values
-    if not any(key[0] == "clock" for key in figures) or not any(key[0] != "clock" for key in figures):
-        fail(f"{path} lacks port or clock rows")
+    for kind in ("input", "output", "endpoint", "clock"):
+        if not any(key[0] == kind for key in figures):
+            fail(f"{path} has no {kind} row")
     return figures
+
+
+# Read the disabled arcs of one session
+def read_arcs(path):
+    if not os.path.isfile(path):
+        fail(f"{path} is missing")
+    with open(path) as source:
+        return {line.rstrip() for line in source if line.strip()}
 
 
 def group_of(kind, name):
     if kind == "clock":
         return f"clock {name}"
+    if kind == "endpoint":
+        return "registers"
     prefix = name.split("_")[0]
     return prefix if prefix in GROUPS else "other"
 
@@ -152,11 +163,11 @@ def compare(mode, flow, handed_off, corners, report):
                                    f"handed-off {view_slack:.4f} ps, difference {difference:+.4f} ps")
     text = lambda value: "untimed" if value is None else f"{value:.3f}"
     report.append(f"{mode}: worst slack by group, flow's constraints / handed-off constraints (ps), "
-                  f"largest difference at one port or clock")
+                  f"largest difference at one port, register input or clock")
     for (group, corner, check), entry in sorted(worst.items()):
         report.append(f"  {group:13} {corner:4} {check:5} {text(entry['flow']):>10} / {text(entry['view']):>10}"
                       f"  difference {entry['difference']:+.4f} ({entry['ports']} rows)")
-    for group in GROUPS + tuple(f"clock {name}" for name in ("clk", "reg_clk")):
+    for group in GROUPS + ("registers",) + tuple(f"clock {name}" for name in ("clk", "reg_clk")):
         for corner in corners:
             if not any(key[:2] == (group, corner) and entry["flow"] is not None for key, entry in worst.items()):
                 problems.append(f"{mode}: group {group} has no timed figure at {corner}")
@@ -220,6 +231,17 @@ def main():
                 for corner in args.corners:
                     tables[side].update(read_table(os.path.join(work, f"{mode}_{side}_{CORNER_TAGS[corner]}.tsv")))
             misses, problems = compare(mode, tables["flow"], tables["handed_off"], args.corners, report)
+            for corner in args.corners:
+                tag = CORNER_TAGS[corner]
+                arcs = {side: read_arcs(os.path.join(work, f"{mode}_{side}_{tag}.tsv.disabled"))
+                        for side in ("flow", "handed_off")}
+                differ = sorted(arcs["flow"] ^ arcs["handed_off"])
+                report.append(f"{mode}: {corner} disabled arcs, {len(arcs['flow'])} lines under the flow's constraints, "
+                              f"{len(arcs['handed_off'])} under the handed-off ones, {len(differ)} on one side only")
+                for line in differ[:10]:
+                    side = "flow" if line in arcs["flow"] else "handed-off"
+                    report.append(f"  {side} only: {line.strip()}")
+                misses += len(differ)
             total_misses += misses
             total_problems += len(problems)
 

@@ -1,4 +1,4 @@
-# Port and path group timing of the flat block under one mode's constraints
+# Port, register and clock timing of the flat block under one mode's constraints
 
 # Read the settings
 foreach name {CORNER NETLIST SPEF CONSTRAINTS TABLE} {
@@ -96,6 +96,18 @@ foreach port [concat [all_inputs] [all_outputs]] {
     puts $sink [join $row \t]
     incr ports
 }
+# Write each register input's worst slacks
+# Case analysis, derates or exceptions can change paths that end inside
+# the block without moving any port's worst slack.
+set endpoints 0
+foreach pin [all_registers -data_pins] {
+    set row [list endpoint [get_full_name $pin] $setting(CORNER)]
+    foreach delay {max min} {
+        lappend row [slack_text [get_property $pin slack_$delay]]
+    }
+    puts $sink [join $row \t]
+    incr endpoints
+}
 foreach clock [all_clocks] {
     set row [list clock [get_full_name $clock] $setting(CORNER)]
     foreach delay {max min} {
@@ -104,5 +116,14 @@ foreach clock [all_clocks] {
     puts $sink [join $row \t]
 }
 close $sink
+
+# Write the timing arcs that constants and exceptions disable
+# A case analysis that only takes paths away may leave every worst slack
+# as it was, so the disabled arcs are compared as well.
+with_output_to_variable disabled { report_disabled_edges }
+set arcs [lsort [lsearch -all -inline -not -regexp [split $disabled \n] {^\s*$}]]
+set sink [open $setting(TABLE).disabled w]
+puts $sink [join $arcs \n]
+close $sink
 file rename -force $setting(TABLE).part $setting(TABLE)
-puts "mode timing: $ports ports and [llength [all_clocks]] clocks at $setting(CORNER) written to $setting(TABLE)"
+puts "mode timing: $ports ports, $endpoints register inputs, [llength [all_clocks]] clocks and [llength $arcs] lines of disabled arcs at $setting(CORNER) written to $setting(TABLE)"

@@ -183,6 +183,7 @@ on `PATH`.
 | `make flow-cts`, `flow-grt`, `flow-route`, `flow-eco`, `flow-eco-cells`, `flow-final`, `flow-gds` | the clock trees, hold repair on routed estimates and global routing, detailed routing, the timing ECO by threshold-voltage swaps on extracted parasitics at SS, TT and FF, the cell ECO that inserts buffers and moves clock sinks and routes only the touched nets, the final database with fill and the GDS |
 | `make views` | the hand-off views into `build/views`, each timing view and each mode's constraints in a session of its own corner, then the timing model check against flat timing, the abstract check against the DEF and GDS, and the mode constraint check against the flow's constraints |
 | `make views-selftest` | five faulty abstracts, two faulty fast models and three faulty scan-mode constraint files, on each of which its check must fail |
+| `make views-hashes` | the SHA-256 of the netlist, DEF, three SPEF files, GDS and LEF of `build/views`, as written and without the writers' dates (`scripts/release_hashes.py`) |
 | `make scan-sim`, `make four-state-sim` | the scan shift and four-state simulations of the final netlist |
 | `make signoff` | every stage to GDS, then the own checks and the whole sign-off run side by side, each verdict printed at the end (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 
