@@ -9,9 +9,9 @@ its AXI4-Lite register port on the south side. These notes are for you if you
 place the macro in the decoder. The interface document gives the ports, beat
 formats and registers, and the specification gives the floorplan and clocking.
 
-The block was signed off (``SIGNOFF PASS``) by run 18, the release run,
-built from a clean checkout of commit 761d550 (release 1.1). Every figure
-below comes from run 18's final block, its sign-off run and its hand-off
+The block was signed off (``SIGNOFF PASS``) by run 20, the release run,
+built from a clean checkout of commit aafff6b (release 1.2). Every figure
+below comes from run 20's final block, its sign-off runs and its hand-off
 views, unless another run is named. Figures that rest on the SRAM views,
 which have typical timing only and in one case no model, are marked as
 estimates.
@@ -116,9 +116,10 @@ wire's flat delay with and without the output loads, and allows it at each
 output on top of the 1 ps. The allowance is largest at ``scan_out[0]``, whose
 wire from its buffer is long (16.4 ps at SS), and 4.2 ps or less at every
 ``sb_`` output. The two faulty fast models of the self-test below exceeded
-it at 2,020 and at 810 port figures (run 19).
+it at 2,020 and at 810 port figures (runs 19 and 20).
 
-On the views of run 19 the check passed at SS, TT and FF. The worst
+On the views of run 20 the check passed at SS, TT and FF, with the same
+report as on run 19's. The worst
 differences by port group, model minus flat slack in ps, were these (a
 positive figure means the model is optimistic):
 
@@ -175,7 +176,7 @@ decoder from those ports.
 ``make views-selftest`` writes two faulty fast models into
 ``build/views/selftest`` and requires the check to fail on each: one written
 with the input drivers kept and one written with the slow and the fast corner
-loaded in one session. The figures of run 19 are in its record.
+loaded in one session. The figures of run 20 are in its record.
 
 What no check judges: the models under loads, input slews and clock slews
 other than those of the check. The supply pins lie on M9 alone, M9 holds no
@@ -194,7 +195,7 @@ reads them with one corner loaded at a time. Each mode's constraints are
 therefore written once for each corner, in a session with that corner alone,
 so that every file names the register that sign-off measured from at that
 corner. Read the file of your corner for each analysis view, or for a flat run
-of your own. On run 19 the functional files name three different registers of
+of your own. On run 20 the functional files name three different registers of
 ``clk`` at SS, TT and FF, and the single functional file that earlier views
 wrote with SS and FF loaded together named a fourth, which sign-off measured
 from at no corner.
@@ -219,7 +220,7 @@ the database's block masters and leave them out of the mean. Read into
 OpenSTA alone, the flow's constraints counted the SRAMs' clock pins, chose
 other registers of ``clk`` and moved port slacks by up to 0.63 ps.
 
-On the views of run 19 the check passed in both modes at SS, TT and FF, with
+On the views of runs 19 and 20 the check passed in both modes at SS, TT and FF, with
 no difference at all at any of the 1,270 ports, the 58,450 register inputs or
 the two clocks, and the same disabled arcs on both sides (116,702 report lines
 in the functional mode at SS, 705 in the scan mode). The worst slacks by group
@@ -309,13 +310,13 @@ file fails the check, and so does any statement that it does not read in a
 section that it relies on, such as a polygon or via in the obstruction, a
 pin placed in an orientation other than N, or a special wire with a style.
 
-.. list-table:: Abstract check rules (views of run 19)
+.. list-table:: Abstract check rules (views of run 20)
    :header-rows: 1
 
    * - rule
      - what is checked
      - source of the rule
-     - run 19
+     - run 20
    * - ``outline``
      - ``SIZE`` equals the DEF's ``DIEAREA``, the die starts at (0, 0),
        ``FOREIGN sbm 0 0`` and no ``ORIGIN`` other than 0 0, and both files
@@ -363,10 +364,10 @@ the label of metal ``Mn`` on datatype 2 (``M4.LABEL`` is 40/2) and its pin
 shapes on datatype 251. A label outside its pin, a label that names no LEF
 pin, and a LEF pin without a label each fail the ``gds`` rule, because a
 top-level layout-versus-schematic run would see a port that the abstract does
-not have or miss one that it has. In run 19 the labels are on M4 (868), M5
+not have or miss one that it has. In run 20 the labels are on M4 (868), M5
 (372), M7 (30) and M9 (2, one on a strap of each supply), and no text lies on
 any other layer of the top cell. A box larger than the outline fails,
-because shapes beyond the outline are hidden from your router. Run 19's box
+because shapes beyond the outline are hidden from your router. Run 20's box
 equals the outline.
 
 The supply straps are read from the special wiring as OpenROAD's DEF reader
@@ -384,7 +385,7 @@ the abutment of your cells open (see `Supplies and keep-outs`_).
 ``build/views/selftest/abstract`` and requires each to fail the rules named
 below. The track pitch and the site width are taken from the kit's LEFs.
 
-.. list-table:: Faulty abstracts of the self-test (run 19)
+.. list-table:: Faulty abstracts of the self-test (run 20)
    :header-rows: 1
 
    * - fault
@@ -416,10 +417,10 @@ Outline and pins
 ----------------
 
 The outline is 204.066 x 306.180 um (62,481 um2) and the core is inset by
-1.08 um on every side (run 18). The macro is drawn in R0 with its origin at the
+1.08 um on every side (run 20). The macro is drawn in R0 with its origin at the
 lower left corner. Every signal pin is a stub at the edge, 0.192 um deep.
 
-.. list-table:: Signal pins, in macro coordinates (run 18)
+.. list-table:: Signal pins, in macro coordinates (run 20)
    :header-rows: 1
 
    * - side
@@ -467,14 +468,14 @@ The east pins follow the bit slices of the output register. Slice index
 ``i`` is ``sb_tdata[i]`` for ``i`` up to 663, then 664 ``sb_tuser``, 665
 ``sb_tlast``, 666 ``sb_tvalid`` and 667 ``sb_tready``. Index ``i`` lies in slice
 row ``i / 2``, and row ``r`` spans y = 150.660 + 0.27r to 150.930 + 0.27r um,
-with the even index below the odd one (run 18). Place the consumer of
+with the even index below the odd one (run 20). Place the consumer of
 ``sb_`` east of the macro, so that its 668 wires leave the edge in order.
 
 Supplies and keep-outs
 ----------------------
 
 ``VDD`` and ``VSS`` are the block's pins, and each is a set of vertical M9
-straps 1.6 um wide from y = 1.071 to 305.109 um (run 18):
+straps 1.6 um wide from y = 1.071 to 305.109 um (run 20):
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +516,7 @@ with the same insertion delay from the PLL.
 The two trees inside are balanced against each other. The insertion delay is
 the mean clock arrival at the registers, which the port budgets count from.
 
-.. list-table:: Clock insertion delay inside the block, in ps (run 18)
+.. list-table:: Clock insertion delay inside the block, in ps (run 20)
    :header-rows: 1
 
    * - clock
@@ -532,10 +533,16 @@ the mean clock arrival at the registers, which the port budgets count from.
      - -0.2
 
 The figures come from ``scripts/report_clock.tcl`` on the final block with its
-extracted parasitics. The constraint files name one reference register for
-each clock, whose arrival the sign-off run gives at TT: 289.7 ps for ``clk``
-(``u_linebuf/collect_vectors_q[20]``) and 301.2 ps for ``reg_clk``
-(``u_regfile/bank_poc_l1_q[79]``) in run 18. The seven SRAMs hang on an
+extracted parasitics. Each corner's constraint files name one reference
+register for each clock, the one whose arrival lies nearest the mean at that
+corner (see `Mode constraints`_): for ``clk``,
+``u_eval_array/u_tmv_packer/point_mv0_q[22]`` at SS,
+``u_eval_array/g_entry[0].gradient_q[37]`` at TT and
+``u_eval_array/g_lane[0].u_lane/g_component[3].rounded_q[7]`` at FF, and for
+``reg_clk``, ``u_regfile/bresp_error_q`` at SS,
+``u_regfile/bank_poc_l1_q[13]`` at TT and ``u_regfile/bank_poc_l1_q[259]`` at
+FF. The sign-off run gives the clock arrival at TT as 290.0 ps for ``clk``
+and 301.4 ps for ``reg_clk``. The seven SRAMs hang on an
 early branch of ``clk``, 83.3 to 97.1 ps ahead of the registers' mean at SS
 and 45.8 to 61.1 ps at FF. These leads are
 estimates, because the SRAMs' clock pins are timed with their typical views at
@@ -586,7 +593,7 @@ time, or you must allow for the difference.
      - 3,000 ps
 
 The budgets hold for inputs and outputs alike, with a hold budget of 0 ps
-against the same edge. In run 18's sign-off the block meets its part of
+against the same edge. In run 20's sign-off the block meets its part of
 every functional budget at SS, TT and FF. The least setup slack at SS is
 12.4 ps, and the least hold slack at FF is 0.24 ps, on the input path from
 ``cmd_data[2]`` into the command skid entry. These slacks are the block's
@@ -637,7 +644,7 @@ testbench measures the cycles from a subblock merge or affine AMVP command's
 transfer on ``cmd_`` to its header beat's transfer on ``sb_``. These are
 measured figures, not limits.
 
-.. list-table:: Command-to-header latency in ``clk`` cycles (run 18 bench, RTL)
+.. list-table:: Command-to-header latency in ``clk`` cycles (run 20 bench, RTL)
    :header-rows: 1
 
    * - run of the bench
@@ -665,14 +672,14 @@ Throughput
 
 The bench's ``workload`` run sends 384 8x8 subblock merge CUs in six 64x64
 CTUs with no gaps, and measures 14.73 cycles a CU between header beats
-(figure ``bench_cu8x8_cycles``, run 18, against the specification's 16). A
+(figure ``bench_cu8x8_cycles``, run 20, against the specification's 16). A
 128x128 affine CU takes 255 cycles from its header beat to its last beat
-(``bench_affine128_cycles``, run 18, against 1,024 / 4 lanes = 256).
+(``bench_affine128_cycles``, run 20, against 1,024 / 4 lanes = 256).
 
 An 8K picture at 60 frames/s has 60 x 33.75 = 2,025 CTUs of 128x128, so at 900
 MHz each CTU may take 900,000,000 / (60 x 2,025) = 7,407 cycles.
 
-.. list-table:: Cycles a 128x128 CTU (derived from run 18's bench figures)
+.. list-table:: Cycles a 128x128 CTU (derived from run 20's bench figures)
    :header-rows: 1
 
    * - CTU content
@@ -702,7 +709,7 @@ specification's figures of 3 mW for each 256x256, 1.5 mW for the 64x256 and
 power and drop figure here is an estimate. The parts are summed from the
 check's figures for each instance, grouped by cell.
 
-.. list-table:: Power at the sustained workload in mW, TT, 0.7 V, 25 C (run 18, estimate)
+.. list-table:: Power at the sustained workload in mW, TT, 0.7 V, 25 C (run 20, estimate)
    :header-rows: 1
 
    * - part
@@ -721,11 +728,11 @@ check's figures for each instance, grouped by cell.
      - 0.46
 
 Run 12 gave 61.63 mW at SS with the same check and the power corner set to
-SS; run 18 was not measured at SS.
+SS; runs 18 to 20 were not measured at SS.
 
 The block's static IR drop is within 3% on each rail, the specification's
 share for this level: 2.12% (14.8 mV) on ``VDD`` and 2.38% (16.7 mV) on
-``VSS`` at the TT power, with ideal supplies at the M9 straps (run 18,
+``VSS`` at the TT power, with ideal supplies at the M9 straps (run 20,
 estimate). The drops of the levels add, so the chip's budget
 must leave the block 3%, and your grid must hold its own drop to the M9
 straps within the rest.
@@ -737,7 +744,7 @@ The block has 16 scan chains, stitched by location. Chains 0 to 14 are on
 ``clk`` and chain 15 on ``reg_clk``, so no chain crosses a clock. The kit's
 scan flop has only an inverted output, so a chain of odd length inverts.
 
-.. list-table:: Chains (run 18)
+.. list-table:: Chains (run 20)
    :header-rows: 1
 
    * - chains
@@ -768,7 +775,7 @@ clock gates are open while ``scan_en`` is 1. The tester gets 3,000 ps of each
 10 ns cycle on every port, inputs and outputs alike. In functional operation
 hold ``scan_en``, ``test_mode`` and ``scan_in`` low.
 
-In run 18's sign-off every path of the scan mode holds at FF. The reset pins
+In run 20's sign-off every path of the scan mode holds at FF. The reset pins
 hold with 4.7 ps to spare, and the least hold slack is the 0.24 ps of the
 functional mode at ``cmd_data[2]``, which is not a scan path.
 
@@ -797,5 +804,5 @@ its ``sb_`` pins from your abstract back into the macro's coordinates and holds
 them to the same rows and order. It prints the side of your floorplan that the
 pins face and the direction of the slice order there (an MX copy, for example,
 runs north to south). It ends with ``check_slices: PASS``, or lists the faults
-and exits with status 1. On run 18's views it checks 668 pins and 2,148 flops
+and exits with status 1. On run 20's views it checks 668 pins and 2,148 flops
 and passes.

@@ -10,30 +10,39 @@ macro, `sbm`, with seven fakeram SRAMs, clocked at 900 MHz.
 
 ![routed block, run 17](runs/sbm_routed.png)
 
-**Release 1.1 is commit 761d550, signed off by run 18**
-(`runs/018-release-1.1.rst`). `make signoff` on a clean clone of that commit
-with an empty build folder, on a machine with 47 GiB of memory and no swap
-file, ran every stage from synthesis to the GDS in one invocation (2 h 14 min),
-and the floorplan, slice, design report, clock report, scan shift and
-four-state checks passed on its final database. Its sign-off step stopped at
-once, because `signoff` 1.6d refuses `--record` and `--release` in one run,
-so the build was signed off by two runs of the command side by side: `make
-signoff SIGNOFF_FLAGS=--record` ended `SIGNOFF PASS sbm` (28 groups passed,
-six not applicable) with the own checks passing again, and `signoff run
---release` ended `SIGNOFF PASS sbm` (29 passed). Run 18's final netlist, DEF
-and parasitics equal run 17's, so every figure of run 17 below holds for the
-release. Hold at FF is met by 0.24 ps only, at an input port path. Release 1.0
-(commit 7c58130, run 14) was not signed off.
+**Release 1.2 is commit aafff6b, signed off by run 20**
+(`runs/020-release-1.2.rst`). `make signoff SIGNOFF_FLAGS=--record` on a
+clean clone of that commit with an empty build folder, on a machine with
+47 GiB of memory and no swap file, ran every stage from synthesis to the GDS
+and the sign-off in one invocation (2 h 51 min). The floorplan, slice, design
+report, clock report, scan shift and four-state checks passed on its final
+database, the recording sign-off run ended `SIGNOFF PASS sbm` (28 groups
+passed, six not applicable), and `signoff run --release` on the same build
+ended `SIGNOFF PASS sbm` (29 passed) with the locked limits present.
+Run 20 rebuilt run 19's block file for file: the final
+netlist and DEF are equal as written, and the SPEF and GDS equal without the
+writers' dates (`make views-hashes`), so every figure of runs 17 to 19 below
+holds for the release. Hold at FF is met by 0.24 ps only, at an input port
+path.
 
-Since the release, the hand-off timing models are checked against flat
-timing, and that check changed them: run 19 (`runs/019-views-check.rst`)
-rebuilt the release block from commit 093a3eb, whose flow sources equal the
-release commit's, with the same figures and `SIGNOFF PASS sbm`, and `make
-views` then found that the models counted the 10 fF output load twice and
-gave hold the late clock-to-output delays (up to 306.5 ps too late at SS).
-The views now strip the loads and add early models (`sbm_ss_early.lib` and
-so on), and the check passes at SS, TT and FF. The models that release 1.1's
-commit writes have both faults, so take the views from a later commit.
+Release 1.2 changes only the hand-off views against release 1.1 (commit
+761d550, run 18). Do not use release 1.1's timing models: they count the
+10 fF output load twice and give hold the late clock-to-output delays, up to
+306.5 ps too late at SS (`runs/019-views-check.rst`), and its one SDC a mode
+names a reference register that sign-off used at no corner. Release 1.2
+writes late and early timing models, and each mode's constraints once for
+each corner (`sbm_func_ss.sdc` and so on). `make views` checks the models
+against flat timing at every port, the abstract against the DEF and GDS,
+and each constraint file against the flow's constraints on the flat block,
+and `make views-selftest` sees each check fail on faulty copies.
+All three checks and the self-test passed on run 20's views.
+Release 1.0 (commit 7c58130, run 14) was not signed off.
+
+Each figure below names the run that first measured it. Run 20 measured
+again every figure that its stage logs, own checks and sign-off report hold,
+and each was the same; the run time, the router's memory and DRC are given
+for run 20. The hold buffer classes (`scripts/hold_buffer_classes.tcl`) were
+not counted again on run 20's final netlist, which equals that of runs 17 to 19.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -55,13 +64,13 @@ commit writes have both faults, so take the views from a later commit.
 | scan chains | 16 chains stitched by location | 18,990 scan flops in 16 chains of 1,185 to 1,206; the shift simulation passes through all 16 on the final netlist | run 17 final, `scripts/check_floorplan.tcl`, `scripts/scan_shift_sim.py` |
 | four-state reset | no control output unknown after reset | PASS on the final netlist | run 17 final, `scripts/four_state_sim.py` |
 | cells | about 145,000 synthesized (the customer's estimate was about 50,000), at most 290,000 | 143,586 after synthesis, 149,913 logic cells placed before fill | run 17, sign-off `size` |
-| detailed routing | no router markers | 0 after five iterations (35,936, 3,493, 1,773, 64, 0), 40 min at 14 threads; the cell ECO's 112 nets routed to 0 markers, every other net's wires unchanged | run 17 |
-| run time of `make signoff` | well inside a session, about 5 h | 2 h 30 min of stages from an empty build folder to the GDS, and 30 min of sign-off beside the own checks: 3 h 0 min, with the run's pause for the probes left out | run 17, `build/flow/stage_times.log` |
-| router memory | under 40 GB with no swap | 37.0 GiB (the router's 37,927 MB; 39.8 GB in decimal units) at 14 threads with no swap file; the cell ECO's window routes 17.9 GiB. Run 16: 47.7 GB with a swap file | run 17, `6_2_route.log`, `stage_times.log` |
+| detailed routing | no router markers | 0 after five iterations (35,936, 3,493, 1,773, 64, 0), 42 min at 14 threads; the cell ECO's 112 nets routed to 0 markers, every other net's wires unchanged | run 20 (run 17: 40 min) |
+| run time of `make signoff` | well inside a session, about 5 h | 2 h 21 min of stages from an empty build folder to the GDS (8,478 s), and 29 min of sign-off beside the own checks: 2 h 51 min in all, a CI run sharing the cores during the cell ECO | run 20, `build/flow/stage_times.log` |
+| router memory | under 40 GB with no swap | 37.5 GiB (39,310,884 kB; the router's own peak 38,390 MB) at 14 threads with no swap file, which is 40.3 GB in decimal units, 0.3 GB over in those units (run 17: 37.0 GiB, 39.8 GB); the cell ECO's window routes 18.1 GiB. Run 16: 47.7 GB with a swap file | run 20, `6_2_route.log`, `stage_times.log` |
 | logic and gate simulation | equivalence, RTL comparison, structure, crossings, gate simulation pass | all pass on the final netlist | run 17 final, sign-off |
 | electrical | slew, capacitance and fanout within limits | PASS: no pin over 0.32 ns at any corner (worst 0.317 ns at SS) | run 17 final, sign-off `electrical` |
 | static IR drop | within 3% per rail | VDD 2.12%, VSS 2.38%, supplies ideal at the M9 pins | run 17 final, sign-off `ir` |
-| DRC | clean | sign-off `drc` passes on 131 of 651 windows drawn by the deck; 37,110 markers in 17 rules that the command does not judge | run 17 final |
+| DRC | clean | sign-off `drc` passes on its draw of 131 of 651 windows and on eight more draws (seeds 5 to 12), 443 windows in all; 36,067 to 39,167 markers a draw in 17 rules that the command does not judge | run 20 final |
 | LVS | clean | sign-off `lvs` passes; the kit has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted | run 17 final |
 | antennas | clean | 0 violations after detailed routing; the kit has no antenna rules, so sign-off's `antenna` is not applicable | run 17 |
 | testbench | passes | 14 of 14 bench items | run 17, sign-off `bench` |
@@ -124,15 +133,27 @@ mutants, the constraints for both modes, the floorplan, power grid, scan
 stitching and bit-slice placement, placed timing, the clock trees with the
 SRAMs' early branch and the scan chains reordered by leaf, hold in scan mode
 at the reset pins, setup and hold at every corner in both modes, clock slew,
-the SRAM clock leads, global and detailed routing with no marker, the
-router's memory under 40 GB with no swap, the threshold-voltage ECO and the
+the SRAM clock leads, global and detailed routing with no marker with no
+swap file, the threshold-voltage ECO and the
 cell ECO that routes only the nets it touches, slew, LVS, DRC on the deck's
 windows, IR drop, the GDS, the own checks (floorplan, slices, design report,
 clock report, scan shift and four-state simulations), CI, and `SIGNOFF PASS
-sbm` on run 17 and on run 18, the release 1.1 run.
+sbm` on runs 17 to 20, among them run 18 (release 1.1) and run 20 (release 1.2).
 
-Open:
+Open (`signoff/pending` holds one row, `views`; every figure is from run 20):
 
+- No sign-off item judges the hand-off views: `signoff` 1.6d judges a
+  block's Liberty and LEF only at a top that uses it as a macro, and this
+  project has no top (a `tool:` row of `signoff/pending`, tried again for
+  release 1.2). `make views` checks them itself and passed on run 20: the
+  timing models against flat timing at every port at SS, TT and FF, the
+  abstract against the DEF and GDS, and each mode's constraints of each
+  corner against the flow's constraints at every port, register input and
+  clock. No check judges the models under other loads and slews than the
+  check's, or the GDS's drawn geometry against the DEF beyond the pins and
+  the outline. The late models stay optimistic at outputs by what the load
+  adds to the port wire, up to 6.4 ps at `scan_out[0]` with 10 fF. The mode
+  constraint check compares worst slacks and disabled arcs, not every path.
 - Hold at FF is met by 0.24 ps at the `cmd_data[2]` input path, where the
   flow's own extracted timing read +0.6 ps; a change anywhere in the flow
   can turn it. The cell ECO's hold margin came down from 5 ps to 3.5 ps to
@@ -140,26 +161,20 @@ Open:
 - The hold repair after the clock tree stops at -29.9 ps at FF
   (`RSZ-0064`); the repair on routed estimates then meets its margin. Not
   looked into.
+- The router peaked at 37.5 GiB, which is 40.3 GB in decimal units, 0.3 GB
+  over the 40 GB target in those units (run 17: 39.8 GB). Why its workers
+  hold 15 GB more on the routed flow's global route than on a global route
+  of the placement without a clock tree was not found
+  (`runs/017-router-memory.rst`).
 - `LANES` of 5 and 6, which the specification allows, stop elaboration.
-- No sign-off item judges the hand-off views (a `tool:` row of
-  `signoff/pending`, the only row). `make views` compares the late and early
-  timing models with flat timing at every port (`scripts/check_view_timing.py`,
-  PASS at SS, TT and FF on run 19, and seen to fail on two faulty models with
-  `make views-selftest`), and checks the supply pins and the slices itself.
-  The late models stay optimistic at outputs by what the load adds to the
-  port wire, up to 6.4 ps at `scan_out[0]` with 10 fF. No check judges the
-  abstract against the layout or the scan-mode constraints.
-- DRC: five draws of the deck's windows (the sign-off draw and seeds 1 to
-  4) passed and covered 373 of the die's 651 windows of 10 um; the other
-  278 were not checked (`runs/018-release-1.1.rst`, `scripts/drc_windows.py`).
+- DRC: the sign-off draw and eight more (seeds 5 to 12) of the release GDS
+  passed and cover 443 of the die's 651 windows of 10 um; the other 208 were
+  not checked (`runs/020-release-1.2.rst`, `scripts/drc_windows.py`).
 - Of the three surviving mutants only the `sbm_mv_compress` one is proved
   equivalent (`make prove-mv-compress`). The premises that keep the
   list-builder and line-buffer ones invisible are asserted over the ten bench
   runs and hold there (`make premises`), which proves nothing for other
   inputs.
-- Why the router's workers hold 15 GB more on the routed flow's global route
-  than on a global route of the placement without a clock tree was not
-  found (`runs/017-router-memory.rst`).
 
 ## Using the repository
 
