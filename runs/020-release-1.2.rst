@@ -18,8 +18,9 @@ signoff/sbm.toml --release`` then ran on the same build with the locked
 limits present, followed by ``make views``, ``make views-selftest`` and
 ``make views-hashes``. Nothing else routed while the release routed. A CI
 run of the same commit (``.ci/run`` with ``CI_THREADS=6``) shared the cores
-during the cell ECO, and eight further DRC draws ran beside the release
-sign-off run.
+during the cell ECO and passed in 668 s (``make ci-flow`` 668 s, the test
+command 373 s), and eight further DRC draws ran beside the release sign-off
+run.
 
 Flow
 ----

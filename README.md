@@ -219,7 +219,10 @@ threads beside it: `make ci-flow` took 12.4 minutes (synthesis 5.8) and the
 test command 7.1. On a clean clone of commit b6cd396 with `CI_THREADS=12` and the machine otherwise idle, CI passed in 11.2 minutes (`make ci-flow` 11.2, the test command 3.7). Commit 7242668 took 30.6 minutes; the supply checks that the
 grid and global placement stages ran on one thread were what it lost. On a clean clone of commit dc67f78, with the survivor checks in the test
 command, an empty HOME and `CI_THREADS=14`, CI passed in 7.7 minutes (`make
-ci-flow` 464 s, the test command 194 s).
+ci-flow` 464 s, the test command 194 s). On a clean clone of commit aafff6b, the
+release 1.2 commit, with `CI_THREADS=6` while the release run's cell ECO used
+14 threads, CI passed in 11.1 minutes (`make ci-flow` 668 s, the test
+command 373 s).
 
 ## Layout of the repository
 
