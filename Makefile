@@ -97,6 +97,41 @@ sim-selftest: $(NETLIST)
 	python3 scripts/scan_shift_sim_selftest.py $(NETLIST)
 	python3 scripts/four_state_sim_selftest.py $(NETLIST)
 
+# Spare cell check on a database and on three faulty copies of it
+# The good database must pass. The copies, one group removed, one spare
+# output loaded and one spare cell in a slice column, must each fail on
+# the rule that covers the fault. The database is read only, and no flow
+# stage is run for it.
+SPARES_DB ?= $(FLOW_DIR)/final.odb
+SPARES_SELFTEST_DIR := $(BUILD)/spares_selftest
+.PHONY: spares-selftest
+spares-selftest:
+	@test -s $(SPARES_DB) || { echo "spares selftest: $(SPARES_DB) is missing or empty" >&2; exit 1; }
+	@rm -rf $(SPARES_SELFTEST_DIR) && mkdir -p $(SPARES_SELFTEST_DIR); \
+	echo "spares selftest: writing the faulty copies of $(SPARES_DB)"; \
+	DB=$(SPARES_DB) WORK=$(SPARES_SELFTEST_DIR) openroad -threads 1 -no_init -exit scripts/spare_faults.tcl \
+		> $(SPARES_SELFTEST_DIR)/faults.log 2>&1 || { cat $(SPARES_SELFTEST_DIR)/faults.log; echo "FAIL  the faulty copies were not written"; exit 1; }; \
+	grep '^spare_faults:' $(SPARES_SELFTEST_DIR)/faults.log; \
+	status=0; \
+	for case in good:PASS group_removed:groups output_loaded:outputs slice_intrusion:keep-outs; do \
+		name=$${case%%:*}; rule=$${case#*:}; \
+		database=$(SPARES_SELFTEST_DIR)/$$name.odb; \
+		if [ $$name = good ]; then database=$(SPARES_DB); fi; \
+		echo "== $$name"; \
+		DB=$$database openroad -threads 1 -no_init -exit scripts/check_spares.tcl > $(SPARES_SELFTEST_DIR)/$$name.log 2>&1; \
+		rc=$$?; \
+		grep '^check_spares: \(FAIL\|PASS\)' $(SPARES_SELFTEST_DIR)/$$name.log; \
+		if [ $$name = good ]; then \
+			if [ $$rc = 0 ] && grep -q '^check_spares: PASS ' $(SPARES_SELFTEST_DIR)/$$name.log; then echo "PASS  the check passes on $$database"; \
+			else echo "FAIL  the check fails on the good database (exit $$rc, log $(SPARES_SELFTEST_DIR)/$$name.log)"; status=1; fi; \
+		elif [ $$rc != 0 ] && grep -q "^check_spares: FAIL $$rule:" $(SPARES_SELFTEST_DIR)/$$name.log; then \
+			echo "PASS  the check fails on $$name, on the rule $$rule"; \
+		else \
+			echo "FAIL  the check does not fail on $$name with the rule $$rule (exit $$rc, log $(SPARES_SELFTEST_DIR)/$$name.log)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
+
 # Every stage to GDS, the own checks and the whole sign-off run
 # The own checks and the sign-off run go side by side, each with its log in
 # build/checks. Each check's verdict is printed at the end, and the target
@@ -114,9 +149,10 @@ signoff: $(FLOW_DIR)/final.gds
 		$(OPENROAD_BATCH) scripts/report_clock.tcl & \
 	check four_state_sim python3 scripts/four_state_sim.py $(FLOW_DIR)/final.v & \
 	check scan_shift_sim python3 scripts/scan_shift_sim.py $(FLOW_DIR)/final.v & \
+	check spares env DB=$(FLOW_DIR)/final.odb $(OPENROAD_BATCH) scripts/check_spares.tcl & \
 	check signoff signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sbm & \
 	wait; status=0; \
-	for name in floorplan slices design_report clock_report four_state_sim scan_shift_sim signoff; do \
+	for name in floorplan slices design_report clock_report four_state_sim scan_shift_sim spares signoff; do \
 		rc=$$(cat $(CHECKS_DIR)/$$name.rc 2>/dev/null || echo missing); \
 		if [ "$$rc" = 0 ]; then echo "PASS  $$name"; else echo "FAIL  $$name (exit $$rc, log $(CHECKS_DIR)/$$name.log)"; status=1; fi; \
 	done; \

@@ -54,6 +54,9 @@ build folder and write them elsewhere.
        block
    * - ``sbm_check_slices.tcl``, ``sbm_slices.tsv``
      - slice check and its table (see `Slice check`_)
+   * - ``sbm_spares.tsv``
+     - spare cells: instance, master, origin, orientation and tied pins (see
+       `Spare cells and metal-only changes`_)
 
 Each late model is written by OpenROAD's ``write_timing_model`` in a session
 with its own corner alone, because with several corners loaded the fast model
@@ -778,6 +781,43 @@ hold ``scan_en``, ``test_mode`` and ``scan_in`` low.
 In run 20's sign-off every path of the scan mode holds at FF. The reset pins
 hold with 4.7 ps to spare, and the least hold slack is the 0.24 ps of the
 functional mode at ``cmd_data[2]``, which is not a scan path.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The macro holds 85 groups of spare cells for late functional changes in
+metal alone. The specification (Floorplan, Spare cells) gives their grid,
+masters and ties. ``sbm_spares.tsv`` lists every spare with its place and the
+net on each tied input. Every spare input is tied low by a tie cell of its
+group and every output is open. Each spare flop's clock pin is already on the
+nearest leaf of the clock tree, and its D, SI and SE pins are tied low. The
+spare clock gate's clock pin is tied low too. ``scripts/check_spares.tcl``
+holds the final database to this plan in ``make signoff``.
+
+A change to the routed block is made on the release's final database and
+follows these steps:
+
+#. Synthesize the changed RTL and find the cones that differ from the
+   released netlist. Register names are kept by synthesis, and gate and net
+   names are not.
+#. Map each changed cone onto the spares of the nearest groups. A spare flop
+   needs no clock work. The clock gate's clock pin goes to the nearest leaf
+   net of its clock, which adds one load to that leaf.
+#. In OpenROAD, read the final database and its parasitics, disconnect each
+   used input from its tie net, and connect the used pins to their new nets.
+   Place, resize or remove nothing, so that no layer below M1 changes.
+#. Destroy the wires of every changed net and route them with the cell ECO's
+   window route (``eco_cells::route_globally`` and
+   ``eco_cells::route_in_detail`` in ``flow/eco_cells.tcl``), which holds
+   every other net's wires. ``scripts/compare_wires.py`` then compares every
+   untouched net's wires with the release's.
+#. Extract, time and sign off the changed block, with the new synthesized
+   netlist as the reference for equivalence, and write the views again.
+
+The spare check fails on a group whose cells a change has used, because their
+pins are no longer tied. The first such change must give the check a list of
+the spares it used. No script yet compares the GDS layers below M1 with the
+release's.
 
 Slice check
 -----------

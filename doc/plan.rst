@@ -662,6 +662,68 @@ macros' M4 pins, and the main mesh on M8 and M9, which carries the supply pins.
 The M1 and M2 rails are tied by V1 cuts 0.54 um apart rather than by
 continuous arrays, which held most of the detailed router's memory (run 17).
 
+Spare cells
+~~~~~~~~~~~
+
+Spare cell groups let a late functional change be made in metal alone.
+A group sits on each point of a 25 um grid over the standard-cell area, and
+one more at the centre of each grid square that lies over the list builder,
+the register file or the neighbour fetch, where control changes are most
+likely. Those regions are the middle 80% of each unit's cells in the global
+placement of release 1.2. A point is left out where the group's footprint
+(10 by 2.7 um around it) meets a macro's 1.08 um halo, the slice columns or
+the core's edge. This gives 85 groups, 62 on the grid and 23 in the dense
+regions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells in a group
+     - master
+   * - two inverters
+     - ``INVx1_ASAP7_75t_L``
+   * - one buffer
+     - ``BUFx2_ASAP7_75t_L``
+   * - two NAND2, two NOR2
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+   * - one AOI21, one OAI21
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+   * - one XOR2
+     - ``XOR2x1_ASAP7_75t_L``
+   * - two scan flops
+     - ``SDFHx1_ASAP7_75t_L``, the master of the scan swap
+   * - one clock gate
+     - ``ICGx1_ASAP7_75t_R``, the master of the clock-gate wrapper
+   * - two tie cells
+     - ``TIELOx1_ASAP7_75t_L``
+
+The gates are LVT, the flavour of the flops and clock buffers. A metal-only
+change cannot change a cell's threshold voltage, which is set by an implant,
+so a spare must be fast enough for any path it joins at SS. In the kit's
+Liberty, NAND2x1 takes 27.9 ps at SS in LVT against 34.5 ps in RVT (mid-table
+slew and load), and leaks about ten times as much as RVT. SLVT would gain
+another 4 ps for ten times LVT's leakage again. The Liberty leakage of the
+85 groups, averaged over input states, is 0.7 uW at TT.
+
+The groups are placed after global placement, before legalization, and are
+fixed there (FIRM). Each group takes three rows: the flops in the grid
+point's row, the logic gates above it and the clock gate below it. One tie
+cell drives every input of the logic gates, and the other the flops' D, SI
+and SE and the clock gate's inputs. Every output is left open. The gates,
+the clock gate, the tie cells and the two tie nets are marked dont_touch, so
+that repair, the threshold-voltage swaps and the cell ECO leave them alone.
+The flops are not marked, because a dont_touch flop stops the clock tree
+builder.
+
+Each spare flop's clock pin is connected to the ungated clock net of the
+nearest register before the clock tree is built, so the tree builder puts it
+on the nearest leaf. That costs 170 clock sinks among about 19,000, and a
+metal-only change can then use a flop without touching the tree. The clock
+gate's clock pin is tied instead: a change that uses it connects that pin to
+the nearest leaf net and its output to the flops it gates, which adds one
+load to that leaf. No spare flop is on a scan chain, so a spare flop that a
+change uses is not scanned.
+
 Pins
 ~~~~
 

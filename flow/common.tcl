@@ -195,3 +195,91 @@ proc route_globally {congestion_report} {
     set_global_routing_layer_adjustment M2 0.5
     global_route -congestion_iterations 50 -congestion_report_file $congestion_report -verbose
 }
+
+# Spare cells
+# One group sits on each point of a square grid over the standard-cell
+# area, and one more at the centre of each grid square whose centre lies
+# in a dense region, where control changes are most likely. The regions
+# are the middle 80% of the list builder's, the register file's and the
+# neighbor fetch's cells in release 1.2's global placement. A point is
+# left out where its footprint meets a macro's halo, the slice columns or
+# the core's edge. Grid points are numbered on the half pitch from the
+# core's lower left corner, so base points have odd and centre points
+# even numbers, and each group's cells are named spare_COLUMN_ROW_KIND_N.
+set spare_pitch 25.0
+set spare_dense_regions {
+    {u_list_builder 56.4 100.7 125.1 256.5}
+    {u_regfile 86.7 18.1 118.9 104.8}
+    {u_fetch 41.6 95.6 79.7 229.0}
+}
+set spare_footprint {5.0 1.35}
+set spare_halo 1.08
+set spare_cells {
+    {inv INVx1_ASAP7_75t_L 2}
+    {buf BUFx2_ASAP7_75t_L 1}
+    {nand2 NAND2x1_ASAP7_75t_L 2}
+    {nor2 NOR2x1_ASAP7_75t_L 2}
+    {aoi21 AOI21x1_ASAP7_75t_L 1}
+    {oai21 OAI21x1_ASAP7_75t_L 1}
+    {xor2 XOR2x1_ASAP7_75t_L 1}
+    {flop SDFHx1_ASAP7_75t_L 2}
+    {icg ICGx1_ASAP7_75t_R 1}
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+
+# Return the spare grid points as {column row x y}, in microns
+# The slice columns span from the westmost band to the core's east edge,
+# over the slice rows.
+proc spare_grid_points {} {
+    global spare_pitch spare_dense_regions spare_footprint spare_halo slice_pitch slice_columns
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set left [expr {[$core xMin] / double($dbu)}]
+    set bottom [expr {[$core yMin] / double($dbu)}]
+    set right [expr {[$core xMax] / double($dbu)}]
+    set top [expr {[$core yMax] / double($dbu)}]
+
+    # Collect the keep-out boxes
+    set keepouts {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend keepouts [list [expr {[$box xMin] / double($dbu) - $spare_halo}] [expr {[$box yMin] / double($dbu) - $spare_halo}] \
+            [expr {[$box xMax] / double($dbu) + $spare_halo}] [expr {[$box yMax] / double($dbu) + $spare_halo}]]
+    }
+    set columns [expr {1 + [tcl::mathfunc::max {*}[lmap entry $slice_columns { lindex $entry 0 }]]}]
+    set slice_rows 334
+    set pin_box [[lindex [[$block findBTerm {sb_tdata[0]}] getBPins] 0] getBBox]
+    set row_height 0.27
+    set slice_bottom [expr {$bottom + floor(([$pin_box yMin] / double($dbu) - $bottom) / $row_height + 1e-6) * $row_height}]
+    lappend keepouts [list [expr {$right - $columns * $slice_pitch}] $slice_bottom $right [expr {$slice_bottom + $slice_rows * $row_height}]]
+
+    # Walk the half-pitch lattice
+    set half [expr {$spare_pitch / 2.0}]
+    lassign $spare_footprint reach_x reach_y
+    set points {}
+    for {set column 1} {$left + $column * $half + $reach_x <= $right} {incr column} {
+        for {set row 1} {$bottom + $row * $half + $reach_y <= $top} {incr row} {
+            set x [expr {$left + $column * $half}]
+            set y [expr {$bottom + $row * $half}]
+            if {$column % 2 != $row % 2} continue
+            if {$column % 2 == 0} {
+                set dense 0
+                foreach region $spare_dense_regions {
+                    lassign $region unit x0 y0 x1 y1
+                    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set dense 1 }
+                }
+                if {!$dense} continue
+            }
+            if {$x - $reach_x < $left || $y - $reach_y < $bottom} continue
+            set clear 1
+            foreach box $keepouts {
+                lassign $box x0 y0 x1 y1
+                if {$x + $reach_x > $x0 && $x - $reach_x < $x1 && $y + $reach_y > $y0 && $y - $reach_y < $y1} { set clear 0 }
+            }
+            if {$clear} { lappend points [list $column $row $x $y] }
+        }
+    }
+    return $points
+}

@@ -24,7 +24,7 @@ $(STAMP_DIR)/%.stamp: FORCE
 STAGE_SOURCES_synth := $(sort $(wildcard rtl/*.v)) flow/config.mk flow/sbm_func.sdc
 STAGE_SOURCES_floorplan := flow/floorplan.tcl flow/scan.tcl flow/common.tcl flow/sbm_func.sdc
 STAGE_SOURCES_pdn := flow/pdn.tcl flow/common.tcl
-STAGE_SOURCES_global := flow/place_global.tcl flow/slices.tcl flow/scan.tcl flow/common.tcl flow/sbm_func.sdc
+STAGE_SOURCES_global := flow/place_global.tcl flow/spares.tcl flow/slices.tcl flow/scan.tcl flow/common.tcl flow/sbm_func.sdc
 STAGE_SOURCES_place := flow/place.tcl flow/common.tcl flow/sbm_func.sdc
 STAGE_SOURCES_cts := flow/cts.tcl flow/eco_clock.tcl flow/common.tcl flow/sbm_func.sdc
 STAGE_SOURCES_branch := flow/cts_branch.tcl flow/scan_reorder.tcl flow/common.tcl flow/sbm_func.sdc
@@ -151,7 +151,7 @@ VIEW_RUN = mkdir -p $(VIEWS_DIR) && $(VIEW_SHELL) 'FLOW_DIR=$(FLOW_DIR) VIEWS_DI
 	$(OPENROAD_BATCH) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$(1)$(if $(2),_$(2))$(if $(3),_$(3)).log'
 VIEW_FILES := sbm.gds sbm.def sbm.lef sbm.v sbm_physical.v sbm_ss.spef sbm_tt.spef sbm_ff.spef \
 	sbm_ss.lib sbm_tt.lib sbm_ff.lib sbm_ss_early.lib sbm_tt_early.lib sbm_ff_early.lib \
-	$(foreach mode,func scan,$(foreach tag,ss tt ff,sbm_$(mode)_$(tag).sdc)) sbm_slices.tsv sbm_check_slices.tcl
+	$(foreach mode,func scan,$(foreach tag,ss tt ff,sbm_$(mode)_$(tag).sdc)) sbm_slices.tsv sbm_check_slices.tcl sbm_spares.tsv
 
 $(VIEW_STAMP_DIR)/%.stamp: FORCE
 	@test -s $(FLOW_DIR)/$(VIEW_INPUT_$*) || { echo "views: $(FLOW_DIR)/$(VIEW_INPUT_$*) is missing; make flow-gds builds it" >&2; exit 1; }
@@ -207,6 +207,10 @@ $(VIEWS_DIR)/sbm_check_slices.tcl: scripts/check_macro_slices.tcl $(VIEWS_DIR)/s
 	$(VIEW_SHELL) 'SLICE_TABLE=$(VIEWS_DIR)/sbm_slices.tsv MACRO_DEF=$(VIEWS_DIR)/sbm.def \
 		$(OPENROAD_BATCH) $< 2>&1 | tee $(VIEWS_DIR)/check_slices.log'
 	cp $< $@
+
+# Spare cell list
+$(VIEWS_DIR)/sbm_spares.tsv: $(VIEW_SOURCES)
+	$(call VIEW_RUN,spares,,)
 
 # Timing model check
 # Each corner's model is timed under a wrapper of the block's ports, and the
@@ -292,7 +296,7 @@ views-selftest: scripts/check_abstract.py scripts/abstract_faults.py $(ABSTRACT_
 # Hashes of the hand-off files
 # Each file's SHA-256 as written, and without the dates that the SPEF and
 # GDS writers stamp, so that a later build can be compared on any machine.
-VIEW_HASH_FILES := $(addprefix $(VIEWS_DIR)/,sbm.v sbm.def sbm_ss.spef sbm_tt.spef sbm_ff.spef sbm.gds sbm.lef)
+VIEW_HASH_FILES := $(addprefix $(VIEWS_DIR)/,sbm.v sbm.def sbm_ss.spef sbm_tt.spef sbm_ff.spef sbm.gds sbm.lef sbm_spares.tsv)
 .PHONY: views-hashes
 views-hashes: scripts/release_hashes.py $(VIEW_HASH_FILES)
 	python3 scripts/release_hashes.py $(VIEW_HASH_FILES) > $(VIEWS_DIR)/hashes.tsv.part

@@ -37,6 +37,10 @@ repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 scan_stitch
 scan_enable_tree
 
+# Place the spare cell groups
+# They come after the scan stitch, so that no spare flop joins a chain.
+source flow/spares.tcl
+
 # Legalize and check the placed block before repair
 detailed_placement
 check_placement -verbose

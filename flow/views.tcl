@@ -391,7 +391,54 @@ switch $view {
         publish $table_file
     }
 
+    spares {
+        # List the spare cells by name
+        read_db $database
+        set block [ord::get_db_block]
+        set dbu [$block getDbUnitsPerMicron]
+        set die [$block getDieArea]
+        if {[$die xMin] != 0 || [$die yMin] != 0} {
+            error "views: the outline starts at ([$die xMin], [$die yMin]), not at the origin"
+        }
+        set spares {}
+        foreach inst [$block getInsts] {
+            if {[string match spare_* [$inst getName]]} { lappend spares [list [$inst getName] $inst] }
+        }
+        if {![llength $spares]} {
+            error "views: $database holds no spare cells"
+        }
+
+        # Write one line a cell with its input nets
+        # A tie cell has no input, so its line gives the tie net it drives.
+        set table_file $views_dir/sbm_spares.tsv
+        set sink [open $table_file.part w]
+        puts $sink "# Spare cells of sbm, written by flow/views.tcl (make views) from [file tail $database]"
+        puts $sink "# Origins in um from the lower left corner of the sbm outline, as placed in R0."
+        puts $sink "# instance\tmaster\tx_um\ty_um\torientation\tpins"
+        set groups {}
+        foreach entry [lsort -index 0 $spares] {
+            set inst [lindex $entry 1]
+            set master [$inst getMaster]
+            set pins {}
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] in {POWER GROUND}} continue
+                set tie [string match TIE* [$master getName]]
+                if {[$mterm getIoType] ne [expr {$tie ? "OUTPUT" : "INPUT"}]} continue
+                set net [$iterm getNet]
+                lappend pins [$mterm getName]=[expr {$net eq "NULL" ? "" : [$net getName]}]
+            }
+            lassign [$inst getLocation] x y
+            puts $sink [join [list [$inst getName] [$master getName] [format %.3f [expr {double($x) / $dbu}]] \
+                [format %.3f [expr {double($y) / $dbu}]] [$inst getOrient] [join $pins " "]] \t]
+            if {[regexp {^spare_[0-9]+_[0-9]+} [$inst getName] group]} { dict set groups $group 1 }
+        }
+        close $sink
+        puts "views: [llength $spares] spare cells in [dict size $groups] groups"
+        publish $table_file
+    }
+
     default {
-        error "views: VIEW must be lef, netlist, physical, spef, lib, sdc or slices, not $view"
+        error "views: VIEW must be lef, netlist, physical, spef, lib, sdc, slices or spares, not $view"
     }
 }

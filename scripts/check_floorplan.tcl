@@ -286,14 +286,21 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend lengths $length
 }
 puts "check_floorplan: chain lengths $lengths"
+# Spare flops stay off the chains, and their own check covers them
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master]} {
-        incr scan_flops
-        expect {[dict exists $in_chain [$inst getName]]} "scan flop [$inst getName] is in no chain"
+    if {![string match SDF* $master]} continue
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_flops
+        expect {![dict exists $in_chain [$inst getName]]} "spare flop [$inst getName] is in a chain"
+        continue
     }
+    incr scan_flops
+    expect {[dict exists $in_chain [$inst getName]]} "scan flop [$inst getName] is in no chain"
 }
+puts "check_floorplan: $spare_flops spare flops, none in a chain"
 set core_lengths [lrange $lengths 0 14]
 expect {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] <= 1} "the clk chains differ by more than one flop"
 puts "check_floorplan: $scan_flops scan flops, [dict size $in_chain] in chains"

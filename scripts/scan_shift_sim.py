@@ -16,6 +16,7 @@ PLAIN_FLOP = re.compile(r"^DFF")
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+SPARE = re.compile(r"^spare_")
 FLAVOUR = re.compile(r"^(.*)_ASAP7_75t_(L|R|SL)$")
 MACRO_OUTPUTS = {"rd_out"}
 
@@ -426,9 +427,9 @@ def trace_chains(netlist):
             errors.append(f"chain {chain} is on {clock}, not {expected}")
         chains.append({"length": len(flops), "inverted": inverted, "clock": clock, "flops": flops, "broken": False})
 
-    # Check that every scan flop is on a chain and that only the reset synchronizers are not scan flops
-    left_out = [index for index, (_, master, _) in enumerate(netlist.instances)
-                if SCAN_FLOP.match(base_name(master)) and index not in on_chain]
+    # Check that every scan flop but the spares is on a chain and that only the reset synchronizers are not scan flops
+    left_out = [index for index, (name, master, _) in enumerate(netlist.instances)
+                if SCAN_FLOP.match(base_name(master)) and index not in on_chain and not SPARE.match(name)]
     if left_out:
         names = ", ".join(netlist.instances[i][0] for i in left_out[:5])
         errors.append(f"{len(left_out)} scan flops are on no chain: {names}")
@@ -503,6 +504,10 @@ def main():
     # Trace the chains
     chains, errors, synchronizers = trace_chains(netlist)
     log(f"scan shift: {synchronizers} reset synchronizer flops are not scan flops")
+    spares = [index for index, (name, master, _) in enumerate(netlist.instances)
+              if SCAN_FLOP.match(base_name(master)) and SPARE.match(name)]
+    chained = set(index for found in chains for index in found["flops"])
+    log(f"scan shift: {len(spares)} spare flops need no chain, {sum(1 for i in spares if i in chained)} of them are on one")
     for chain, found in enumerate(chains):
         if found["broken"]:
             log(f"scan shift: chain {chain:2d}  broken after {len(found['flops'])} flops")
