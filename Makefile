@@ -132,6 +132,40 @@ spares-selftest:
 	done; \
 	exit $$status
 
+# Worst hold endpoints at FF from the cell ECO to sign-off
+# Each ECO pass's timing before its window route, the flow's timing of the
+# final block and sign-off's, each mode in sessions of its own. A second
+# pass that changed nothing has no point of its own. Run it after make
+# signoff.
+HOLD_TABLE_DIR := $(BUILD)/hold_table
+HOLD_SIGNOFF_DIR ?= $(BUILD)/signoff/sbm
+.PHONY: hold-table
+hold-table:
+	@rm -rf $(HOLD_TABLE_DIR) && mkdir -p $(HOLD_TABLE_DIR); \
+	point() { name=$$1; shift; env "$$@" openroad -threads 2 -no_init -exit scripts/hold_table.tcl > $(HOLD_TABLE_DIR)/$$name.log 2>&1 \
+		|| { echo "FAIL  $$name (log $(HOLD_TABLE_DIR)/$$name.log)"; return 1; }; }; \
+	passes="eco1:6_4_eco_cells_placed.odb:6_2_route.spef"; \
+	if [ -f $(FLOW_DIR)/6_5_eco_hold_placed.odb ]; then passes="$$passes eco2:6_5_eco_hold_placed.odb:6_4_eco_cells.spef"; fi; \
+	for mode in func scan; do \
+		for pass in $$passes; do \
+			IFS=: read name database spef <<< "$$pass"; \
+			point $${name}_$$mode SESSION=flow CORNERS="slow typical fast" DB=$(FLOW_DIR)/$$database \
+				SPEF=$(FLOW_DIR)/$$spef SDC=flow/sbm_$$mode.sdc OUT=$(HOLD_TABLE_DIR)/$${name}_$$mode.tsv & \
+		done; \
+		point flow_$$mode SESSION=flow DB=$(FLOW_DIR)/final.odb SPEF=$(FLOW_DIR)/final.spef \
+			SDC=flow/sbm_$$mode.sdc OUT=$(HOLD_TABLE_DIR)/flow_$$mode.tsv & \
+		point signoff_$$mode SESSION=signoff DB=$(HOLD_SIGNOFF_DIR)/layout/final.odb SPEF=$(HOLD_SIGNOFF_DIR)/parasitics/FF.spef \
+			SDC=flow/sbm_$$mode.sdc OUT=$(HOLD_TABLE_DIR)/signoff_$$mode.tsv & \
+	done; wait; status=0; \
+	for mode in func scan; do \
+		echo "== $$mode mode"; \
+		points=""; \
+		for pass in $$passes; do name=$${pass%%:*}; points="$$points --point $$name $(HOLD_TABLE_DIR)/$${name}_$$mode.tsv"; done; \
+		python3 scripts/hold_table.py $$points --point flow $(HOLD_TABLE_DIR)/flow_$$mode.tsv \
+			--point signoff $(HOLD_TABLE_DIR)/signoff_$$mode.tsv | tee $(HOLD_TABLE_DIR)/table_$$mode.tsv || status=1; \
+	done; \
+	exit $$status
+
 # Every stage to GDS, the own checks and the whole sign-off run
 # The own checks and the sign-off run go side by side, each with its log in
 # build/checks. Each check's verdict is printed at the end, and the target

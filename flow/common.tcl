@@ -15,6 +15,7 @@ proc read_libraries {} {
     global library_dir flavours macro_masters
     suppress_message STA 1212
     define_corners slow fast
+    set ::flow_corners {slow fast}
     foreach {corner tag} {slow SS fast FF} {
         foreach flavour $flavours {
             set vt ${flavour}VT
@@ -37,18 +38,28 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
 
 # Read a stage's database and its constraints
 # Once the clock tree is built, clocks are propagated and the port budgets
-# count from the registers' mean clock arrival.
-proc load_stage {odb sdc {tree_built 0}} {
+# count from the register nearest the mean clock arrival. That register
+# is chosen when the constraints are read, so a routed stage's parasitics
+# are read first, over placement estimates for any net that they lack.
+# Chosen without them, in release 1.2, it was clocked 0.37 ps later at FF
+# than sign-off's, and every input port's hold read that much better.
+proc load_stage {odb sdc {tree_built 0} {spef ""}} {
     global dont_use_cells
     read_libraries
     read_db $odb
+    set_wire_parasitics
+    if {$spef ne ""} {
+        estimate_parasitics -placement
+        foreach corner $::flow_corners {
+            read_spef -corner $corner $spef
+        }
+    }
     set ::clock_tree_built $tree_built
     read_constraints $sdc
     if {$tree_built} {
         set_propagated_clock [all_clocks]
     }
     set_dont_use $dont_use_cells
-    set_wire_parasitics
 }
 
 # Read an SDC, and stop on any warning, such as an object that does not exist

@@ -23,6 +23,7 @@ proc read_libraries {} {
     global library_dir flavours macro_masters
     suppress_message STA 1212
     define_corners slow typical fast
+    set ::flow_corners {slow typical fast}
     foreach {corner tag} {slow SS typical TT fast FF} {
         foreach flavour $flavours {
             set vt ${flavour}VT
@@ -38,10 +39,7 @@ proc read_libraries {} {
     }
 }
 
-load_stage $flow_dir/6_2_route.odb flow/sbm_func.sdc 1
-foreach corner {slow typical fast} {
-    read_spef -corner $corner $flow_dir/6_2_route.spef
-}
+load_stage $flow_dir/6_2_route.odb flow/sbm_func.sdc 1 $flow_dir/6_2_route.spef
 
 proc report_corners {name} {
     foreach corner {slow typical fast} {

@@ -261,13 +261,13 @@ proc eco_cells::route_globally {report_dir {more_nets {}}} {
             incr destroyed
         }
     }
-    set handle [open $report_dir/6_4_eco_cells_touched_nets.txt w]
+    set handle [open $report_dir/${::eco_stage}_touched_nets.txt w]
     puts $handle [join $touched \n]
     close $handle
     puts "eco_cells: [llength $touched] touched nets, $destroyed wires destroyed"
 
     # Close incremental global routing
-    global_route -end_incremental -congestion_report_file $report_dir/6_4_eco_cells_congestion.rpt
+    global_route -end_incremental -congestion_report_file $report_dir/${::eco_stage}_congestion.rpt
     foreach name $touched {
         set net [$block findNet $name]
         if {[pin_count $net] > 1 && [llength [$net getGuides]] == 0} {
@@ -291,7 +291,7 @@ proc eco_cells::marker_nets {report_dir} {
         dict set names [plain [$net getName]] $net
     }
     set result [dict create]
-    set handle [open $report_dir/6_4_eco_cells_route_drc.rpt]
+    set handle [open $report_dir/${::eco_stage}_route_drc.rpt]
     while {[gets $handle line] >= 0} {
         if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
         set nets {}
@@ -482,22 +482,22 @@ proc eco_cells::route_in_detail {report_dir threads {attempts 3}} {
     variable new_cells
     variable changed_cells
     set block [ord::get_db_block]
-    set window_def $flow_dir/6_4_eco_cells_window.def
-    set handle [open $report_dir/6_4_eco_cells_cells.txt w]
+    set window_def $flow_dir/${::eco_stage}_window.def
+    set handle [open $report_dir/${::eco_stage}_cells.txt w]
     puts $handle [join [concat $new_cells $changed_cells] \n]
     close $handle
     for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
 
         # Route in a session of its own
-        write_db $flow_dir/6_4_eco_cells_placed.odb
-        set log $flow_dir/6_4_eco_cells_route_$attempt.log
+        write_db $flow_dir/${::eco_stage}_placed.odb
+        set log $flow_dir/${::eco_stage}_route_$attempt.log
         puts "eco_cells: detailed routing of [llength $touched] nets, attempt $attempt, log $log"
         file delete $window_def
         set failed [catch {
-            exec env ECO_ROUTE_DB=$flow_dir/6_4_eco_cells_placed.odb \
-                ECO_ROUTE_NETS=$report_dir/6_4_eco_cells_touched_nets.txt \
-                ECO_ROUTE_CELLS=$report_dir/6_4_eco_cells_cells.txt \
-                ECO_ROUTE_DEF=$window_def ECO_ROUTE_REPORTS=$report_dir \
+            exec env ECO_ROUTE_DB=$flow_dir/${::eco_stage}_placed.odb \
+                ECO_ROUTE_NETS=$report_dir/${::eco_stage}_touched_nets.txt \
+                ECO_ROUTE_CELLS=$report_dir/${::eco_stage}_cells.txt \
+                ECO_ROUTE_DEF=$window_def ECO_ROUTE_REPORTS=$report_dir ECO_ROUTE_STAGE=$::eco_stage \
                 /usr/bin/time -f "eco_route: %e s, %M kB peak" \
                 openroad -threads $threads -no_init -exit flow/eco_route.tcl |& tee $log >@ stdout
         } message]

@@ -10,6 +10,7 @@ proc read_libraries {} {
     global library_dir flavours macro_masters
     suppress_message STA 1212
     define_corners slow typical fast
+    set ::flow_corners {slow typical fast}
     foreach {corner tag} {slow SS typical TT fast FF} {
         foreach flavour $flavours {
             set vt ${flavour}VT
@@ -25,15 +26,16 @@ proc read_libraries {} {
     }
 }
 
-# Read the block after the threshold-voltage ECO
-# The swaps changed no wire, so the routed stage's extraction stands for
-# this block. Placement estimates go underneath it, so that the nets that
-# the ECO changes fall back to them until they are extracted again.
-load_stage $flow_dir/6_3_eco.odb flow/sbm_func.sdc 1
-estimate_parasitics -placement
-foreach corner {slow typical fast} {
-    read_spef -corner $corner $flow_dir/6_2_route.spef
-}
+# Read the block and its extracted parasitics
+# The first pass takes the block after the threshold-voltage swaps, which
+# changed no wire, so the routed stage's extraction stands for it. The
+# second pass takes the first pass's block and extraction. Placement
+# estimates go underneath, so that the nets that the ECO changes fall back
+# to them until they are extracted again.
+set eco_stage $::env(ECO_STAGE)
+set eco_input $::env(ECO_INPUT)
+set eco_spef $::env(ECO_SPEF)
+load_stage $flow_dir/$eco_input.odb flow/sbm_func.sdc 1 $flow_dir/$eco_spef
 source flow/scan_reset.tcl
 set report_dir $flow_dir/reports
 file mkdir $report_dir
@@ -54,7 +56,7 @@ proc report_corners {name} {
     }
     unset_case_analysis [get_ports scan_en]
     scan_reset_hold 1
-    set path [lindex [find_timing_paths -path_delay min -from [get_ports {rst_n reg_rst_n}] -group_path_count 1] 0]
+    set path [scan_reset_worst]
     puts [format "%s: reset pins' hold in scan mode %.1f ps at %s" $name [get_property $path slack] \
         [get_full_name [get_property $path endpoint]]]
     scan_reset_hold 0
@@ -75,8 +77,8 @@ proc hold_endpoints {margin} {
 }
 
 # Report the block, and write its wires for the comparison after the ECO
-report_corners 6_4_eco_cells_before
-write_def $flow_dir/6_4_eco_cells_before.def
+report_corners ${eco_stage}_before
+write_def $flow_dir/${eco_stage}_before.def
 eco_cells::start
 
 # Move the registers that hang on branch nets of the clock tree to leaf nets
@@ -96,9 +98,9 @@ set moved_sinks [eco_clock::move_branch_sinks 3]
 if {[llength $moved_sinks]} {
     estimate_parasitics -placement
     foreach corner {slow typical fast} {
-        read_spef -corner $corner $flow_dir/6_2_route.spef
+        read_spef -corner $corner $flow_dir/$eco_spef
     }
-    report_corners 6_4_eco_cells_clock_sinks
+    report_corners ${eco_stage}_clock_sinks
 }
 
 # Split the wide nets over the slew limit
@@ -115,18 +117,19 @@ foreach entry [eco_cells::wide_slew_nets $group_size] {
 }
 
 # Repair hold with the scan enable free
-# The margin covers the gap between this timer and sign-off's on input port
-# paths: in run 14 sign-off read hold at FF 2.5 ps worse than the flow from
-# scan_in[0] and scan_in[2], and col_tdata[70] and col_tvalid missed by
-# under 0.1 ps where the flow read about 2.4 ps. The ECO takes at most 60
-# endpoints, the tightest: with more under the margin, the margin drops to
-# the 61st endpoint's slack. Run 14 capped it at 40, which lowered the
-# margin to 3.8 ps with 98 endpoints under 5 ps, and two port paths then
-# missed at sign-off by 0.33 ps. Run 16 took all 186 endpoints under 5 ps;
-# the repair added 188 cells, and the window route of their 386 nets left
-# 20 markers between new and held wires after ten iterations.
-set hold_margin 5.0
-set endpoint_cap 60
+# Sign-off's target is 5 ps of hold at FF. With the budgets' reference
+# register chosen on these parasitics, this timer reads the 20 worst
+# endpoints of release 1.2 within 0.01 ps of sign-off, and the ECO's own
+# estimates of the nets it adds came within 0.03 ps of their extraction.
+# What it cannot foresee is the window route moving the wires of nets
+# beside the ones it routes: in release 1.2, cmd_data[2] lost 2.3 fF of
+# coupling when its neighbour cmd_data[3] got a hold buffer, and its hold
+# fell by 3.0 ps. The second pass repairs such endpoints on the first
+# pass's extraction. Both passes take every endpoint under the margin, up
+# to a cap that keeps the window route small enough to finish clean: the
+# first pass had 160 endpoints under 5 ps in release 1.2.
+set hold_margin 5.5
+set endpoint_cap 300
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
     set hold_margin $::env(ECO_HOLD_MARGIN)
 }
@@ -143,7 +146,7 @@ foreach entry [lrange $endpoints 0 19] {
 if {[llength $endpoints]} {
     # A repair that runs out of buffers leaves its endpoints to the delay
     # cells below; one that cannot time the block stops the stage.
-    if {[catch {eco_cells::repair_hold $hold_margin 0.2} message]} {
+    if {[catch {eco_cells::repair_hold $hold_margin 0.4} message]} {
         puts "eco_insert: hold repair stopped: $message"
         if {[string match *EST-* $message]} {
             error "eco_insert: hold repair could not time the block: $message"
@@ -154,7 +157,7 @@ if {[llength $endpoints]} {
 # Repair the reset pins' hold in scan mode
 unset_case_analysis [get_ports scan_en]
 scan_reset_hold 1
-set path [lindex [find_timing_paths -path_delay min -from [get_ports {rst_n reg_rst_n}] -group_path_count 1] 0]
+set path [scan_reset_worst]
 if {[get_property $path slack] < $hold_margin} {
     if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 0.1 -verbose} message]} {
         puts "eco_insert: scan-mode hold repair stopped: $message"
@@ -175,41 +178,48 @@ foreach entry [lrange $left 0 19] {
     eco_cells::delay_pin $pin_name BUFx2_ASAP7_75t_R eco_hold_$index
     incr index
 }
-report_corners 6_4_eco_cells_edited
+report_corners ${eco_stage}_edited
 
 # Place the new cells and route the touched nets globally
+# A pass that changed nothing saves the block as it came.
 eco_cells::legalize
 eco_cells::route_globally $report_dir
+if {[llength $eco_cells::touched]} {
 
-# Route the touched nets in detail
-set threads 4
-if {[info exists ::env(FLOW_THREADS)]} {
-    set threads $::env(FLOW_THREADS)
+    # Route the touched nets in detail
+    set threads 4
+    if {[info exists ::env(FLOW_THREADS)]} {
+        set threads $::env(FLOW_THREADS)
+    }
+    eco_cells::route_in_detail $report_dir $threads
+} else {
+    puts "eco_insert: no net was touched, so nothing is routed"
 }
-eco_cells::route_in_detail $report_dir $threads
-check_antennas -report_file $report_dir/6_4_eco_cells_antennas.rpt
+check_antennas -report_file $report_dir/${eco_stage}_antennas.rpt
 if {![design_is_routed]} {
     error "eco_insert: the block has unrouted nets"
 }
 
 # Save, and check the touched nets' wires against the router's
-save_stage 6_4_eco_cells
-write_def $flow_dir/6_4_eco_cells.def
-set ours [eco_cells::def_wiring $flow_dir/6_4_eco_cells.def $eco_cells::touched]
-set theirs [eco_cells::def_wiring $flow_dir/6_4_eco_cells_window.def $eco_cells::touched]
-dict for {name tokens} $theirs {
-    if {![dict exists $ours $name] || [dict get $ours $name] ne $tokens} {
-        error "eco_insert: net $name differs from the window route"
+save_stage $eco_stage
+write_def $flow_dir/$eco_stage.def
+if {[llength $eco_cells::touched]} {
+    set ours [eco_cells::def_wiring $flow_dir/$eco_stage.def $eco_cells::touched]
+    set theirs [eco_cells::def_wiring $flow_dir/${eco_stage}_window.def $eco_cells::touched]
+    dict for {name tokens} $theirs {
+        if {![dict exists $ours $name] || [dict get $ours $name] ne $tokens} {
+            error "eco_insert: net $name differs from the window route"
+        }
     }
+    puts "eco_insert: the wires of [dict size $theirs] touched nets equal the window route's"
 }
-puts "eco_insert: the wires of [dict size $theirs] touched nets equal the window route's"
 
 # Extract and report the block after the ECO
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/6_4_eco_cells.spef
+write_spef $flow_dir/$eco_stage.spef
 foreach corner {slow typical fast} {
-    read_spef -corner $corner $flow_dir/6_4_eco_cells.spef
+    read_spef -corner $corner $flow_dir/$eco_stage.spef
 }
-report_corners 6_4_eco_cells_after
-report_stage 6_4_eco_cells
+report_corners ${eco_stage}_after
+report_stage $eco_stage

@@ -5,6 +5,7 @@ read_db $::env(ECO_ROUTE_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report_dir $::env(ECO_ROUTE_REPORTS)
+set stage $::env(ECO_ROUTE_STAGE)
 
 # Set the window margin, and the guard that a routed wire must keep from
 # a window's edge, more than any spacing rule reaches on M2 to M7
@@ -151,7 +152,7 @@ puts "eco_route: [llength $held] nets held, $dropped removed"
 # The router never rips up a FIXED net, and with one present it runs
 # every iteration in its incremental mode, which routes only the nets
 # without wires and the nets near a marker that it may rip up.
-set held_def $report_dir/6_4_eco_cells_window_held.def
+set held_def $report_dir/${stage}_window_held.def
 write_def $held_def
 set wiring [eco_cells::def_wiring $held_def $held]
 foreach name $held {
@@ -183,7 +184,7 @@ puts "eco_route: $kept supply shapes kept, $cut removed"
 
 # Route the touched nets
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $report_dir/6_4_eco_cells_route_drc.rpt -drc_report_iter_step 1 \
+detailed_route -output_drc $report_dir/${stage}_route_drc.rpt -drc_report_iter_step 1 \
     -droute_end_iter 10 -verbose 1
 
 # Count the markers on a routed net or a new or resized cell
@@ -196,7 +197,7 @@ foreach name [split [string trim [read $handle]] \n] {
 close $handle
 set markers 0
 set edit_markers 0
-set handle [open $report_dir/6_4_eco_cells_route_drc.rpt]
+set handle [open $report_dir/${stage}_route_drc.rpt]
 while {[gets $handle line] >= 0} {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
     incr markers

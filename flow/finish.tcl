@@ -1,7 +1,7 @@
 # Final database and views
 
 source flow/common.tcl
-load_stage $flow_dir/6_4_eco_cells.odb flow/sbm_func.sdc 1
+load_stage $flow_dir/6_5_eco_hold.odb flow/sbm_func.sdc 1 $flow_dir/6_5_eco_hold.spef
 
 # Fill the rows
 # Fill and decap go in after routing and the ECO, so that the router and

@@ -87,7 +87,7 @@ $(FLOW_DIR)/6_2_route.spef: $(FLOW_DIR)/6_2_route.odb $(STAMP_DIR)/extract.stamp
 $(FLOW_DIR)/6_3_eco.odb: $(FLOW_DIR)/6_2_route.odb $(FLOW_DIR)/6_2_route.spef $(STAMP_DIR)/eco.stamp
 	$(FLOW_RUN) 'openroad -threads $(ROUTE_THREADS) -no_init -exit flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/6_3_eco.log'
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/6_4_eco_cells.odb $(STAMP_DIR)/final.stamp
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/6_5_eco_hold.odb $(STAMP_DIR)/final.stamp
 	$(FLOW_RUN) '$(OPENROAD_BATCH) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/final.log'
 
 $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef: $(FLOW_DIR)/final.odb
@@ -95,20 +95,27 @@ $(FLOW_DIR)/final.v $(FLOW_DIR)/final.def $(FLOW_DIR)/final.spef: $(FLOW_DIR)/fi
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(STAMP_DIR)/gds.stamp
 	$(FLOW_RUN) 'FLOW_DIR=$(FLOW_DIR) flow/gds.sh 2>&1 | tee $(FLOW_DIR)/gds.log'
 
-# Cell ECO on the routed block
-# The result is removed if any untouched net's wires changed.
+# Cell ECO on the routed block, in two passes
+# The second pass repairs hold again on the first pass's extraction, since
+# the window route moves the wires of nets beside the ones it routes, and
+# their coupling changes. Each result is removed if any untouched net's
+# wires changed.
+ECO_PASS = $(FLOW_RUN) 'FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) ECO_STAGE=$(1) ECO_INPUT=$(2) ECO_SPEF=$(3) \
+		openroad -threads $(FLOW_THREADS) -no_init -exit flow/eco_insert.tcl 2>&1 | tee $(FLOW_DIR)/$(1).log' && \
+	bash -o pipefail -c 'python3 scripts/compare_wires.py $(FLOW_DIR)/$(1)_before.def $(FLOW_DIR)/$(1).def \
+		--touched $(FLOW_DIR)/reports/$(1)_touched_nets.txt 2>&1 | tee $(FLOW_DIR)/reports/$(1)_wires.txt' \
+		|| { rm -f $(FLOW_DIR)/$(1).odb; exit 1; }
 $(FLOW_DIR)/6_4_eco_cells.odb: $(FLOW_DIR)/6_3_eco.odb $(FLOW_DIR)/6_2_route.spef $(STAMP_DIR)/eco_cells.stamp
-	$(FLOW_RUN) 'FLOW_DIR=$(FLOW_DIR) FLOW_THREADS=$(FLOW_THREADS) openroad -threads $(FLOW_THREADS) -no_init -exit \
-		flow/eco_insert.tcl 2>&1 | tee $(FLOW_DIR)/6_4_eco_cells.log'
-	bash -o pipefail -c 'python3 scripts/compare_wires.py $(FLOW_DIR)/6_4_eco_cells_before.def $(FLOW_DIR)/6_4_eco_cells.def \
-		--touched $(FLOW_DIR)/reports/6_4_eco_cells_touched_nets.txt 2>&1 | tee $(FLOW_DIR)/reports/6_4_eco_cells_wires.txt' \
-		|| { rm -f $@; exit 1; }
+	$(call ECO_PASS,6_4_eco_cells,6_3_eco,6_2_route.spef)
+$(FLOW_DIR)/6_5_eco_hold.odb: $(FLOW_DIR)/6_4_eco_cells.odb $(STAMP_DIR)/eco_cells.stamp
+	$(call ECO_PASS,6_5_eco_hold,6_4_eco_cells,6_4_eco_cells.spef)
 
 # Picture of the placed block
 $(FLOW_DIR)/4_place.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_BATCH) flow/picture.tcl
 
-.PHONY: FORCE flow-synth flow-floorplan flow-pdn flow-global flow-place flow-cts flow-grt flow-route flow-eco flow-eco-cells flow-final flow-gds flow-picture flow-check flow-modes
+.PHONY: FORCE flow-synth flow-floorplan flow-pdn flow-global flow-place flow-cts flow-grt flow-route flow-eco flow-eco-cells \
+	flow-eco-hold flow-final flow-gds flow-picture flow-check flow-modes
 flow-synth: $(FLOW_DIR)/1_synth.v
 flow-floorplan: $(FLOW_DIR)/2_floorplan.odb
 flow-pdn: $(FLOW_DIR)/3_pdn.odb
@@ -119,6 +126,7 @@ flow-grt: $(FLOW_DIR)/6_1_global_route.odb
 flow-route: $(FLOW_DIR)/6_2_route.odb
 flow-eco: $(FLOW_DIR)/6_3_eco.odb
 flow-eco-cells: $(FLOW_DIR)/6_4_eco_cells.odb
+flow-eco-hold: $(FLOW_DIR)/6_5_eco_hold.odb
 flow-final: $(FLOW_DIR)/final.odb
 flow-gds: $(FLOW_DIR)/final.gds
 flow-picture: $(FLOW_DIR)/4_place.png

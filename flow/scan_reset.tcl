@@ -33,3 +33,18 @@ proc report_scan_reset_hold {} {
     }
     report_checks -path_delay min -from [get_ports {rst_n reg_rst_n}] -group_path_count 2 -format end
 }
+
+# Return the worst scan-mode hold path from the reset pins
+# Each clock is a path group of its own, so both groups are compared.
+proc scan_reset_worst {} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay min -from [get_ports {rst_n reg_rst_n}] -group_path_count 1] {
+        if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+        }
+    }
+    if {$worst eq ""} {
+        error "scan_reset: no scan-mode hold path from the reset pins"
+    }
+    return $worst
+}
