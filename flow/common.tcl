@@ -42,7 +42,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* SDFL*}
 # is chosen when the constraints are read, so a routed stage's parasitics
 # are read first, over placement estimates for any net that they lack.
 # Chosen without them, in release 1.2, it was clocked 0.37 ps later at FF
-# than sign-off's, and every input port's hold read that much better.
+# than sign-off's, and every input port's hold read that much better. With
+# them, 0.18 ps remain, since sign-off chooses at each corner alone.
 proc load_stage {odb sdc {tree_built 0} {spef ""}} {
     global dont_use_cells
     read_libraries

@@ -117,10 +117,12 @@ foreach entry [eco_cells::wide_slew_nets $group_size] {
 }
 
 # Repair hold with the scan enable free
-# Sign-off's target is 5 ps of hold at FF. With the budgets' reference
-# register chosen on these parasitics, this timer reads the 20 worst
-# endpoints of release 1.2 within 0.01 ps of sign-off, and the ECO's own
-# estimates of the nets it adds came within 0.03 ps of their extraction.
+# Sign-off's target is 5 ps of hold at FF. On release 1.2's block this
+# timer read the 20 worst register paths within 0.01 ps of sign-off, and
+# the ECO's own estimates of the nets it adds came within 0.03 ps of their
+# extraction. Its input port paths read 0.18 ps better than sign-off's,
+# since the budgets' reference register is the one nearest the mean at
+# every corner loaded, and sign-off's the one nearest at FF alone.
 # What it cannot foresee is the window route moving the wires of nets
 # beside the ones it routes: in release 1.2, cmd_data[2] lost 2.3 fF of
 # coupling when its neighbour cmd_data[3] got a hold buffer, and its hold
