@@ -5,6 +5,7 @@ namespace eval eco_cells {
     variable places [dict create]
     variable pins [dict create]
     variable touched {}
+    variable wired [dict create]
     variable new_cells {}
     variable changed_cells {}
 }
@@ -48,9 +49,15 @@ proc eco_cells::start {} {
     variable places
     variable pins
 
-    # Note cells and connections
+    # Note cells, connections and the nets that have wires
     set places [cell_places]
     set pins [net_pins]
+    variable wired [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set wired [$net getName] 1
+        }
+    }
     puts "eco_cells: noted [dict size $places] cells and [dict size $pins] nets"
 
     # Open incremental global routing with the global routing stage's settings
@@ -220,6 +227,18 @@ proc eco_cells::touched_nets {} {
     dict for {name names} $pins {
         if {[$block findNet $name] eq "NULL"} {
             puts "eco_cells: net $name removed"
+        }
+    }
+
+    # Add the nets that lost their wires with their pins unchanged
+    # The resizer drops the wires of every net it edits, also of one that
+    # it leaves with the pins it had: a hold repair on release 1.2's block
+    # left u_commit/_00597_ so, unrouted after the window route.
+    variable wired
+    dict for {name flag} $wired {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] eq "NULL"} {
+            dict set result $name 1
         }
     }
 
