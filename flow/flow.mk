@@ -112,7 +112,7 @@ $(FLOW_DIR)/6_5_eco_hold.odb: $(FLOW_DIR)/6_4_eco_cells.odb $(STAMP_DIR)/eco_cel
 
 # Picture of the placed block
 $(FLOW_DIR)/4_place.png: $(FLOW_DIR)/4_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD_BATCH) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -gui -threads 1 -no_init -exit flow/picture.tcl
 
 .PHONY: FORCE flow-synth flow-floorplan flow-pdn flow-global flow-place flow-cts flow-grt flow-route flow-eco flow-eco-cells \
 	flow-eco-hold flow-final flow-gds flow-picture flow-check flow-modes
@@ -310,6 +310,14 @@ views-hashes: scripts/release_hashes.py $(VIEW_HASH_FILES)
 	python3 scripts/release_hashes.py $(VIEW_HASH_FILES) > $(VIEWS_DIR)/hashes.tsv.part
 	mv $(VIEWS_DIR)/hashes.tsv.part $(VIEWS_DIR)/hashes.tsv
 	@cat $(VIEWS_DIR)/hashes.tsv
+
+# Hash of the synthesized netlist
+# Without the checkout's folder, which synthesis writes into every source
+# attribute, so that two checkouts of equal RTL give equal hashes.
+.PHONY: synth-hash
+synth-hash: scripts/release_hashes.py
+	@test -s $(FLOW_DIR)/1_synth.v || { echo "synth-hash: $(FLOW_DIR)/1_synth.v is missing; make flow-synth builds it" >&2; exit 1; }
+	python3 scripts/release_hashes.py --root $(CURDIR) $(FLOW_DIR)/1_synth.v
 
 .PHONY: views
 views: $(addprefix $(VIEWS_DIR)/,$(VIEW_FILES)) $(VIEW_CHECK_DIR)/passed $(ABSTRACT_CHECK_DIR)/passed \

@@ -54,11 +54,23 @@ def gds_content(data, path):
     return bytes(content[:offset]), f"dates of {dated} BGNLIB and BGNSTR records zeroed"
 
 
+# Drop the checkout's folder from a netlist's source attributes
+# Synthesis names each RTL file by its absolute path, so two equal
+# netlists from two checkouts differ there.
+def netlist_content(data, path, root):
+    prefix = root.rstrip("/").encode() + b"/"
+    count = data.count(prefix)
+    if count == 0:
+        fail(f"{path} never names the checkout folder {root}")
+    return data.replace(prefix, b""), f"{count} paths made relative to {root}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("files", nargs="+")
+    parser.add_argument("--root", help="checkout folder to drop from Verilog netlists' source attributes")
     args = parser.parse_args()
-    print("# file\tbytes\tsha256\tsha256 without dates\tdates")
+    print("# file\tbytes\tsha256\tsha256 without dates or paths\tnote")
     for path in args.files:
         if not os.path.isfile(path) or os.path.getsize(path) == 0:
             fail(f"{path} is missing or empty")
@@ -68,6 +80,8 @@ def main():
             content, note = spef_content(data, path)
         elif path.endswith(".gds"):
             content, note = gds_content(data, path)
+        elif path.endswith(".v") and args.root:
+            content, note = netlist_content(data, path, args.root)
         else:
             content, note = data, "no date in the file"
         print(f"{path}\t{len(data)}\t{hashlib.sha256(data).hexdigest()}\t"
