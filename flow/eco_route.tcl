@@ -103,6 +103,17 @@ proc in_window {x1 y1 x2 y2} {
     return 0
 }
 
+# Clear the dont_touch marks of this copy
+# The spare cells and their tie nets are marked, and the database refuses
+# to destroy them (ODB-0362). Only the touched nets' wires leave this
+# session, so the marks of the block itself stay as they are.
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
+
 # Remove the cells outside the windows
 set removed 0
 foreach inst [$block getInsts] {
