@@ -25,6 +25,19 @@ writers' dates (`make views-hashes`), so every figure of runs 17 to 19 below
 holds for the release. Hold at FF is met by 0.24 ps only, at an input port
 path.
 
+**Run 21 (`runs/021-spares-hold.rst`) is not a release.** It adds 85
+spare cell groups (1,105 spare cells and 170 tie cells, 0.28% of the core)
+for metal-only changes, checked in `make signoff` by
+`scripts/check_spares.tcl`, and fixes the causes of the thin hold margin:
+the port budgets' reference register is now chosen on extracted parasitics,
+and the cell ECO takes every endpoint under 5.5 ps and runs a second pass on
+its own extraction. Its sign-off read hold +5.37 ps at FF in both modes and
+setup +10.9 ps at SS, but failed `clocks`: clock slew at TT 65.9 ps at 8
+pins (limit 60 ps). Its first uninterrupted start failed in the cell ECO and
+was completed from that stage, so release 1.3 is not cut; its views, DRC
+draws and `--release` run were not made. Release 1.2 below stays the
+signed-off release.
+
 Release 1.2 changes only the hand-off views against release 1.1 (commit
 761d550, run 18). Do not use release 1.1's timing models: they count the
 10 fF output load twice and give hold the late clock-to-output delays, up to
