@@ -91,6 +91,12 @@ max = 16.0
 figure = "bench_affine128_cycles"
 max = 256
 
+# one 128x128 subblock merge CU that takes the SbTMVP candidate, at four
+# lanes, 1,024 / LANES cycles
+[[goal]]
+figure = "bench_sbtmvp128_cycles"
+max = 256
+
 # outline at RTL freeze: 1.5 times as tall as wide, 53% starting utilization
 [[goal]]
 figure = "die_area_um2"
