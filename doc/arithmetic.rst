@@ -106,7 +106,8 @@ the collocated vector of the 8x8 entry that holds (xCb + cbWidth, yCb + cbHeight
 with reference index 0 in each list (``sbFlag`` 0). It is looked up only when
 temporal prediction is enabled, xCb + cbWidth < picWidth, yCb + cbHeight <
 picHeight, yCb + cbHeight lies in the CU's CTU row, and the point is not in a
-right CTU of another subpicture (xCb + cbWidth >= xCtb + S with that flag set).
+right CTU of another subpicture (xCb + cbWidth >= xCtb + S while the CTU
+start's bit [24] is 0).
 There is no fallback to the centre. CP4 exists when L0 or (B slices) L1 gives
 a vector.
 

@@ -127,9 +127,9 @@ intake fills. The intake holds two commands.
    * - ``[31:29]``
      - log2 of the height (2 to 7)
    * - ``[34:32]``
-     - ``merge_subblock_idx`` (type 2 only)
+     - ``merge_subblock_idx`` (type 2 only, ignored by the others)
    * - ``[35]``
-     - DMVR applies to this CU (type 4 only)
+     - DMVR applies to this CU (type 4 only, ignored by the others)
    * - ``[63:36]``
      - zero
 
@@ -143,8 +143,8 @@ Regular motion port (west)
 --------------------------
 
 ``mv_valid``, ``mv_ready`` and ``mv_data[127:0]`` form a valid/ready channel on
-``clk``. ``mv_ready`` comes from a flop. A beat is pulled only when the command
-that needs it is taken, so beats may run ahead of their commands. The sender
+``clk``. ``mv_ready`` comes from a flop. The intake takes up to two beats before
+the commands that need them, so beats may run ahead of their commands. The sender
 holds a picture's beats until that picture's start command has transferred.
 Bit 127 of every beat is the picture parity.
 
@@ -165,6 +165,8 @@ Bit 127 of every beat is the picture parity.
      - BcwIdx
    * - ``[127]``
      - picture parity
+
+The vector of an unused list is ignored.
 
 .. list-table:: GPM CU beat
    :header-rows: 1
@@ -365,9 +367,11 @@ The AXI4-Lite slave is on ``reg_clk``, with a 12-bit address and 32-bit data:
 ``axil_wready``, ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``, ``axil_bvalid``,
 ``axil_bready``, ``axil_bresp[1:0]``, ``axil_arvalid``, ``axil_arready``,
 ``axil_araddr[11:0]``, ``axil_rvalid``, ``axil_rready``, ``axil_rdata[31:0]`` and
-``axil_rresp[1:0]``. The slave takes one transaction at a time. A write needs its
+``axil_rresp[1:0]``. The slave serves one transaction at a time. A write needs its
 address and data, which may arrive in either order. When a read and a write are
-both waiting, the write is served first, so the read returns the new value.
+both waiting, the write is served first, so the read returns the new value. A
+write is waiting once its address and data have both been taken, and a read
+taken before that is served first.
 Byte strobes apply to every writable register. Address bits ``[1:0]`` are
 ignored. An unmapped address reads as zero and answers SLVERR (``2'b10``), and a
 write to it changes nothing and answers SLVERR. Other accesses answer OKAY.
@@ -400,7 +404,7 @@ clear of the same ``ERROR`` bit fall in one cycle, the event wins.
      - ``CU_COUNT``
      - RO
      - ``[15:0]`` CU commands taken since the last picture start, dropped ones
-       included
+       included, modulo 65,536
    * - 0x010
      - ``PIC_SIZE``
      - RW
@@ -410,8 +414,9 @@ clear of the same ``ERROR`` bit fall in one cycle, the event wins.
      - RW
      - ``[1:0]`` CTU size (0: 32, 1: 64, 2: 128), ``[2]`` affine,
        ``[3]`` six-parameter affine, ``[4]`` SbTMVP, ``[5]`` temporal,
-       ``[6]`` PROF disabled, ``[10:8]`` ``MaxNumSubblockMergeCand`` (0 is read
-       as 1 and values above 5 as 5); a CTU size of 3 is read as 128
+       ``[6]`` PROF disabled, ``[10:8]`` ``MaxNumSubblockMergeCand`` (0 is used
+       as 1 and values above 5 as 5); a CTU size of 3 is used as 128; a read
+       returns the value written
    * - 0x018
      - ``PIC_POC``
      - RW
@@ -441,7 +446,9 @@ clear of the same ``ERROR`` bit fall in one cycle, the event wins.
      - the same for L1
 
 The picture registers are copied into the core when a picture start is taken,
-so they may be written for the next picture while one is open.
+so they may be written for the next picture while one is open. A picture start
+has been taken once an output of its picture has left on ``sb_`` or ``tmv_``. A
+write on the edge that takes the picture start is not seen by that picture.
 
 A slice bank is written only while its ``loaded`` bit is clear. Software writes
 the bank, then sets ``loaded``. At a CTU start whose first-of-slice bit is set,
@@ -474,10 +481,13 @@ and ``STATUS.picture_open`` reads 0 until the next picture start.
 A register reset alone clears ``CONTROL``, ``ERROR``, the picture registers and
 both slice banks with their ``loaded`` bits. An AXI4-Lite transaction in flight
 at a register reset is lost without a response, and the master withdraws its
-valid signals while the slave is in reset. ``STATUS`` and ``CU_COUNT`` show core
-values, which a register reset does not change. The core keeps its copies, so the
+valid signals while the slave is in reset. ``STATUS.picture_open``,
+``STATUS.core_in_reset`` and ``CU_COUNT`` show core values, which a register
+reset does not change. The core keeps its copies, so the
 picture in progress goes on, and a later first-of-slice CTU start waits until
-software loads the bank again.
+software loads the bank again. Software cannot tell whether the core copied a
+bank that was loaded at the register reset, so where the slices differ it
+resets the core as well and starts again with a picture start.
 
 Ordering
 --------

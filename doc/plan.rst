@@ -30,12 +30,14 @@ B2, B3 of clause 8.5.5), and builds the list in the standard's order:
 
 1. the SbTMVP candidate, when SbTMVP and temporal prediction are enabled and the
    CU is at least 8x8;
-2. the inherited candidate from the left (first affine neighbour of A0, A1);
-3. the inherited candidate from above (first affine neighbour of B0, B1, B2);
+2. the inherited candidate from the left (first affine neighbour of A0, A1),
+   when ``PIC_CONFIG.affine`` is set;
+3. the inherited candidate from above (first affine neighbour of B0, B1, B2),
+   when ``PIC_CONFIG.affine`` is set;
 4. constructed candidates from the corners CP1 (B2, B3, A2), CP2 (B1, B0),
    CP3 (A1, A0) and CP4 (collocated bottom-right), in the six combinations of
    clause 8.5.5.6, the three-point ones only when six-parameter affine is
-   enabled;
+   enabled, when ``PIC_CONFIG.affine`` is set;
 5. zero candidates up to ``MaxNumSubblockMergeCand``.
 
 The builder decides one candidate a cycle and stops at ``merge_subblock_idx``.
