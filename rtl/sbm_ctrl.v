@@ -15,6 +15,9 @@ module sbm_ctrl (
     input  wire [115:0] intake_mv_data,
     input  wire         intake_start_seen,
 
+    // Temporal unit
+    input  wire         col_room,
+
     // Register file
     input  wire         reg_enable,
     input  wire [31:0]  reg_pic_size,
@@ -286,10 +289,12 @@ module sbm_ctrl (
     wire slot_discard = slot_ready & ~slot_good_q;
 
     // Apply a pending CTU start once no CU is in flight
+    // A CTU start waits for room for two expected fields, as a CTU without
+    // CUs, or the end of a picture, passes no record that would wait for it.
     wire rec_seen = ~busy_q | rec_valid;
     wire bank_ready = pending_bank ? (bank1_loaded & ~bank_clear[1]) : (bank0_loaded & ~bank_clear[0]);
     wire copy_ready = copy_idle & ~ctu_start_q;
-    wire apply_ctu = pending_valid_q & rec_seen & copy_ready & (~pending_first_q | bank_ready);
+    wire apply_ctu = pending_valid_q & rec_seen & copy_ready & col_room & (~pending_first_q | bank_ready);
     wire overlap_above = ctu_valid_q & (latest_col_q == ctu_col_q);
     wire overlap_right = ctu_valid_q & (latest_col_q == ctu_col_q - 8'd1);
 

@@ -6,6 +6,7 @@ module sbm_temporal (
     input  wire         scan_en,
 
     input  wire         pic_open,
+    input  wire         start_seen,
     input  wire         pic_parity,
     input  wire [11:0]  pic_w4,
     input  wire [11:0]  pic_h4,
@@ -187,17 +188,35 @@ module sbm_temporal (
 
     // Stream context, copied when an SbTMVP CU's record leaves
     reg        stream_active;
+    reg        stream_old;
     reg [7:0]  st_col;
     reg [7:0]  st_row;
     reg        st_parity;
 
+    wire       stream_start = rec_valid & (rec_cu_type == 3'd2) & (rec_cand == 3'd0);
+
+    // Fields of the current CTU and of the stream still expected on col_
+    // A bank serves a CTU only once the queue holds no later copy of its
+    // field, so a copy loaded early may be replaced until then.
+    reg        cur_wait;
+    reg [1:0]  cur_slot;
+    reg        right_wait;
+    reg [1:0]  right_slot;
+    reg        st_cur_wait;
+    reg [1:0]  st_cur_slot;
+    reg        st_right_wait;
+    reg [1:0]  st_right_slot;
+
     // Match every bank against the CTUs that lookups and the stream use
-    wire [7:0] ctu_col_next = ctu_col + 8'd1;
-    wire [7:0] st_col_next = st_col + 8'd1;
+    // The right column has nine bits, so column 255 has no right neighbour.
+    wire [8:0] ctu_col_next = {1'b0, ctu_col} + 9'd1;
+    wire [8:0] st_col_next = {1'b0, st_col} + 9'd1;
     wire [1:0] holds_cur;
     wire [1:0] holds_right;
     wire [1:0] holds_st_cur;
     wire [1:0] holds_st_right;
+    wire [1:0] serves_now;
+    wire [1:0] serves_stream;
     wire [1:0] needed;
 
     // A read held in stage 1 during a stall repeats every cycle, so its bank stays in use
@@ -208,12 +227,14 @@ module sbm_temporal (
     generate
         for (b = 0; b < 2; b = b + 1) begin : g_match
             wire same_row_now = bank_valid[b] & ~bank_old[b] & (bank_row[b] == ctu_row) & (bank_parity[b] == pic_parity);
-            wire same_row_stream = bank_valid[b] & (bank_row[b] == st_row) & (bank_parity[b] == st_parity);
+            wire same_row_stream = bank_valid[b] & (bank_old[b] == stream_old) & (bank_row[b] == st_row) & (bank_parity[b] == st_parity);
             assign holds_cur[b] = same_row_now & (bank_col[b] == ctu_col);
-            assign holds_right[b] = same_row_now & (bank_col[b] == ctu_col_next);
+            assign holds_right[b] = same_row_now & ({1'b0, bank_col[b]} == ctu_col_next);
             assign holds_st_cur[b] = same_row_stream & (bank_col[b] == st_col);
-            assign holds_st_right[b] = same_row_stream & (bank_col[b] == st_col_next);
-            assign needed[b] = holds_cur[b] | holds_right[b] | (stream_active & (holds_st_cur[b] | holds_st_right[b])) | reading_now[b];
+            assign holds_st_right[b] = same_row_stream & ({1'b0, bank_col[b]} == st_col_next);
+            assign serves_now[b] = (holds_cur[b] & ~cur_wait) | (holds_right[b] & ~right_wait);
+            assign serves_stream[b] = stream_active & ((holds_st_cur[b] & ~st_cur_wait) | (holds_st_right[b] & ~st_right_wait));
+            assign needed[b] = serves_now[b] | serves_stream[b] | reading_now[b];
         end
     endgenerate
 
@@ -224,10 +245,10 @@ module sbm_temporal (
     reg [1:0] hit_st_right;
 
     always @(posedge clk) begin
-        hit_cur <= holds_cur & {bank_loaded[1], bank_loaded[0]};
-        hit_right <= holds_right & {bank_loaded[1], bank_loaded[0]};
-        hit_st_cur <= holds_st_cur & {bank_loaded[1], bank_loaded[0]};
-        hit_st_right <= holds_st_right & {bank_loaded[1], bank_loaded[0]};
+        hit_cur <= holds_cur & {bank_loaded[1], bank_loaded[0]} & {2{~cur_wait}};
+        hit_right <= holds_right & {bank_loaded[1], bank_loaded[0]} & {2{~right_wait}};
+        hit_st_cur <= holds_st_cur & {bank_loaded[1], bank_loaded[0]} & {2{~st_cur_wait}};
+        hit_st_right <= holds_st_right & {bank_loaded[1], bank_loaded[0]} & {2{~st_right_wait}};
     end
 
     // Count the CTU columns of the picture for the right neighbour's check
@@ -253,6 +274,7 @@ module sbm_temporal (
     // would copy their read pointers into the read ports.
     (* mem2reg *)
     reg [18:0] expect_entry [0:3];
+    reg [3:0]  expect_stale;
     reg [1:0]  expect_read;
     reg [1:0]  expect_write;
     reg [2:0]  expect_count;
@@ -263,13 +285,22 @@ module sbm_temporal (
 
     // Skip the CTU's own field when the previous CTU start already asked for it as its right neighbour
     wire        already_held = held_valid & (held_col == ctu_col) & (held_row == ctu_row) & (held_parity == pic_parity);
-    wire [7:0]  right_column = column_wrap ? {1'b0, ctu_col_next[6:0]} : ctu_col_next;
-    wire        right_inside = {2'd0, right_column} < column_limit;
+    wire [8:0]  right_column = column_wrap ? {2'd0, ctu_col_next[6:0]} : ctu_col_next;
+    wire        right_inside = {1'b0, right_column} < column_limit;
     wire        push_cur = ctu_start & pic_temporal & ~already_held;
     wire        push_right = ctu_start & pic_temporal & right_inside;
     wire [18:0] cur_field = {pic_parity, pic_ctu_code, ctu_row, ctu_col};
-    wire [18:0] right_field = {pic_parity, pic_ctu_code, ctu_row, ctu_col_next};
+    wire [18:0] right_field = {pic_parity, pic_ctu_code, ctu_row, ctu_col_next[7:0]};
+    wire [1:0]  right_write = push_cur ? (expect_write + 2'd1) : expect_write;
     wire        expect_pop;
+
+    // Note which expected field each CTU use is waiting for
+    wire        cur_arrives = expect_pop & (expect_read == cur_slot);
+    wire        right_arrives = expect_pop & (expect_read == right_slot);
+    wire        st_cur_arrives = expect_pop & (expect_read == st_cur_slot);
+    wire        st_right_arrives = expect_pop & (expect_read == st_right_slot);
+    wire        cur_wait_next = cur_wait & ~cur_arrives;
+    wire        right_wait_next = right_wait & ~right_arrives;
 
     assign col_room = (expect_count <= 3'd2);
 
@@ -298,11 +329,61 @@ module sbm_temporal (
             if (pic_start) begin
                 held_valid <= 1'b0;
             end else if (ctu_start & pic_temporal) begin
-                held_valid <= 1'b1;
-                held_col <= ctu_col_next;
+                held_valid <= push_right;
+                held_col <= ctu_col_next[7:0];
                 held_row <= ctu_row;
                 held_parity <= pic_parity;
             end
+        end
+    end
+
+    // Retire the expected fields of earlier pictures
+    // Their fields still arrive and are consumed, but no bank of this picture
+    // takes them, whatever their parity.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            expect_stale <= 4'd0;
+        end else if (pic_start) begin
+            expect_stale <= 4'hF;
+        end else begin
+            if (push_cur) begin
+                expect_stale[expect_write] <= 1'b0;
+            end
+            if (push_right) begin
+                expect_stale[right_write] <= 1'b0;
+            end
+        end
+    end
+
+    // Follow the fields that the current CTU and the stream wait for
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cur_wait <= 1'b0;
+            right_wait <= 1'b0;
+            st_cur_wait <= 1'b0;
+            st_right_wait <= 1'b0;
+        end else begin
+            if (ctu_start) begin
+                cur_wait <= push_cur | (pic_temporal & already_held & right_wait_next);
+                right_wait <= push_right;
+            end else begin
+                cur_wait <= cur_wait_next;
+                right_wait <= right_wait_next;
+            end
+            if (stream_start) begin
+                st_cur_wait <= cur_wait_next;
+                st_right_wait <= right_wait_next;
+            end else begin
+                st_cur_wait <= st_cur_wait & ~st_cur_arrives;
+                st_right_wait <= st_right_wait & ~st_right_arrives;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (ctu_start) begin
+            cur_slot <= push_cur ? expect_write : right_slot;
+            right_slot <= right_write;
         end
     end
 
@@ -354,6 +435,7 @@ module sbm_temporal (
     wire [7:0]  field_row = field[15:8];
     wire [1:0]  field_code = field[17:16];
     wire        field_parity = field[18];
+    wire        field_stale = expect_stale[expect_read];
     wire        field_pending = (expect_count != 3'd0);
 
     // Position of the entry in the expected field
@@ -365,25 +447,42 @@ module sbm_temporal (
                             ((field_code == 2'd1) ? {2'd0, head_y8[2:0], head_x8[2:0]} : {4'd0, head_y8[1:0], head_x8[1:0]});
 
     // Keep a field only while the current CTU or the stream can use it
-    wire        field_same_now = (field_row == ctu_row) & (field_parity == pic_parity);
-    wire        field_same_stream = (field_row == st_row) & (field_parity == st_parity);
-    wire        field_needed = (field_same_now & ((field_col == ctu_col) | (field_col == ctu_col_next))) |
-                               (stream_active & field_same_stream & ((field_col == st_col) | (field_col == st_col_next)));
+    wire        field_same_now = ~field_stale & (field_row == ctu_row) & (field_parity == pic_parity);
+    wire        field_same_stream = (field_stale == stream_old) & (field_row == st_row) & (field_parity == st_parity);
+    wire        field_needed = (field_same_now & ((field_col == ctu_col) | ({1'b0, field_col} == ctu_col_next))) |
+                               (stream_active & field_same_stream & ((field_col == st_col) | ({1'b0, field_col} == st_col_next)));
+
+    // Skip a field that a bank already holds
+    wire [1:0]  bank_has_field;
+
+    generate
+        for (b = 0; b < 2; b = b + 1) begin : g_has_field
+            assign bank_has_field[b] = bank_valid[b] & (bank_old[b] == field_stale) & (bank_col[b] == field_col) & (bank_row[b] == field_row) & (bank_parity[b] == field_parity);
+        end
+    endgenerate
+
+    wire        field_keep = field_needed & (bank_has_field == 2'd0);
 
     reg         load_active;
+    reg         skip_active;
     reg         load_bank;
     wire        free0 = ~needed[0];
     wire        free1 = ~needed[1];
     wire        free_any = free0 | free1;
     wire        free_bank = ~free0;
 
-    wire        drop_closed = head_valid & ~pic_open;
+    // Decide once for each field, at its first entry, whether a bank takes it
+    // Entries are held after a transferred picture start until the core
+    // takes it, since the sender may already be sending that picture's fields.
+    wire        drop_closed = head_valid & ~pic_open & ~start_seen;
     wire        judge = head_valid & pic_open & field_pending;
     wire        drop_parity = judge & (head_parity != field_parity);
     wire        drop_order = judge & (head_parity == field_parity) & ~head_inside;
     wire        accept = judge & (head_parity == field_parity) & head_inside;
-    wire        start_load = accept & ~load_active & field_needed & free_any;
-    wire        wait_bank = accept & ~load_active & field_needed & ~free_any;
+    wire        field_begin = accept & ~load_active & ~skip_active;
+    wire        start_load = field_begin & field_keep & free_any;
+    wire        wait_bank = field_begin & field_keep & ~free_any;
+    wire        start_skip = field_begin & ~field_keep;
     wire        write_entry = accept & (load_active | start_load);
     wire        write_bank = load_active ? load_bank : free_bank;
 
@@ -400,6 +499,7 @@ module sbm_temporal (
     always @(posedge clk) begin
         if (!rst_n) begin
             load_active <= 1'b0;
+            skip_active <= 1'b0;
             wr_valid <= 1'b0;
             err_parity <= 1'b0;
             err_col_order <= 1'b0;
@@ -409,6 +509,11 @@ module sbm_temporal (
                 load_bank <= free_bank;
             end else if (expect_pop) begin
                 load_active <= 1'b0;
+            end
+            if (start_skip & ~head_last) begin
+                skip_active <= 1'b1;
+            end else if (expect_pop) begin
+                skip_active <= 1'b0;
             end
             wr_valid <= write_entry;
             err_parity <= drop_parity;
@@ -427,8 +532,9 @@ module sbm_temporal (
 
     // Track bank contents
     // A picture start retires both banks, because parity alone cannot tell a
-    // field of this picture from one of two pictures back. A retired bank serves
-    // only the stream of the previous picture's last CU and is dropped after it.
+    // field of this picture from one of an earlier picture. A retired bank, or
+    // one loaded from a retired expectation, serves only the stream of the
+    // previous picture's last CU and is dropped after it.
     generate
         for (b = 0; b < 2; b = b + 1) begin : g_content
             always @(posedge clk) begin
@@ -440,7 +546,7 @@ module sbm_temporal (
                     if (pic_start) begin
                         bank_old[b] <= 1'b1;
                     end else if (start_load & (free_bank == b)) begin
-                        bank_old[b] <= 1'b0;
+                        bank_old[b] <= field_stale;
                     end
                     if (start_load & (free_bank == b)) begin
                         bank_valid[b] <= 1'b1;
@@ -570,8 +676,6 @@ module sbm_temporal (
     reg        st_lt0;
     reg        st_lt1;
 
-    wire stream_start = rec_valid & (rec_cu_type == 3'd2) & (rec_cand == 3'd0);
-
     // Stream positions
     reg        gen_active;
     reg [3:0]  gen_i;
@@ -640,6 +744,7 @@ module sbm_temporal (
             centre_a_valid <= 1'b0;
             centre_req_valid <= 1'b0;
             stream_active <= 1'b0;
+            stream_old <= 1'b0;
             gen_active <= 1'b0;
             sa_valid <= 1'b0;
             stream_req_valid <= 1'b0;
@@ -671,6 +776,11 @@ module sbm_temporal (
                 gen_active <= 1'b1;
             end else if (grant_stream & stream_req_last) begin
                 stream_active <= 1'b0;
+            end
+            if (pic_start) begin
+                stream_old <= 1'b1;
+            end else if (stream_start) begin
+                stream_old <= 1'b0;
             end
             if (gen_active & (~sa_valid | sa_taken) & (gen_i == st_w_last) & (gen_j == st_h_last)) begin
                 gen_active <= 1'b0;
@@ -757,6 +867,8 @@ module sbm_temporal (
         st_col <= ctu_col;
         st_row <= ctu_row;
         st_parity <= pic_parity;
+        st_cur_slot <= cur_slot;
+        st_right_slot <= right_slot;
     end
 
     // Collocated banks
