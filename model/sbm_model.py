@@ -122,7 +122,7 @@ class Unit:
         self.slice = None
         self.field = {}
         self.col_field = {}
-        self.held_fields = []
+        self.previous_ctu = None
 
     # Register side
 
@@ -181,7 +181,7 @@ class Unit:
         self.ctu = None
         self.slice = None
         self.field = {}
-        self.held_fields = []
+        self.previous_ctu = None
 
     def ctu_start(self, word):
         self.ctu = {
@@ -207,11 +207,13 @@ class Unit:
         here = (self.ctu["col"], self.ctu["row"])
         right = (here[0] + 1, here[1])
         needed = []
-        if here not in self.held_fields:
+
+        # Ask for the CTU's own field unless the previous CTU start was its left neighbour
+        if self.previous_ctu != (here[0] - 1, here[1]):
             needed.append(here)
         if right[0] * size < self.pic_w4 * 4:
             needed.append(right)
-        self.held_fields = [here, right]
+        self.previous_ctu = here
         return needed
 
     def collocated_beats(self, ctu_position):
@@ -312,9 +314,9 @@ class Unit:
         return arith.clip3(-128, 127, wrap16(self.poc - self.ref_poc(lx, ref)))
 
     def collocated_list(self):
-        if self.slice.b:
-            return 0 if self.slice.col_from_l0 else 1
-        return 0
+        # Follow collocated_from_l0 in P slices too, since a P slice can name its
+        # collocated picture in L1 when the reference lists are in the picture header.
+        return 0 if self.slice.col_from_l0 else 1
 
     def collocated_poc(self):
         return self.ref_poc(self.collocated_list(), self.slice.col_ref_idx)
