@@ -72,7 +72,9 @@
       "+test=backpressure",
       "+test=reset_core",
       "+test=reset_reg",
-      "+test=axil"
+      "+test=axil",
+      "+test=temporal +case=tiles,enable_late,wide8192,same_parity,p_slice_l1",
+      "+test=sbtmvp128"
     ]
   },
   "spec": "doc/plan.rst",

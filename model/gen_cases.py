@@ -19,6 +19,9 @@ CASES = os.path.join(REPOSITORY, "tests", "cases")
 FLAG_CORE_RESET = 1 << 0
 FLAG_REGISTER_RESET = 1 << 1
 FLAG_BACKPRESSURE = 1 << 2
+FLAG_LATE_ENABLE = 1 << 3
+FLAG_LATE_FIELD = 1 << 4
+FLAG_FIELDS_FIRST = 1 << 5
 
 HEX_DIGITS = {
     "meta": 32, "regs": 11, "banks": 11, "cmd": 16, "mv": 32,
@@ -181,7 +184,7 @@ class Picture:
 
     def __init__(self, case, width, height, ctu_size, poc, parity, flags=0, affine=1, six=1,
                  sbtmvp=1, temporal=1, prof_disabled=0, max_cand=5, slices=None,
-                 right_other_subpicture=(), mix=None):
+                 right_other_subpicture=(), mix=None, tiles=None):
         self.case = case
         self.rng = case.rng
         self.width = width
@@ -203,6 +206,8 @@ class Picture:
         self.slices = slices
         self.right_other_subpicture = set(right_other_subpicture)
         self.mix = mix or {"sbm": 4, "regular": 3, "gpm": 1, "amvp": 1, "intra": 1}
+        self.tiles = tiles or ([0], [0])
+        self.fields_asked = []
         self.commands = []
         self.mv_beats = []
         self.col_beats = []
@@ -238,6 +243,23 @@ class Picture:
         unit.set_collocated_field(self.col_field)
         self.issue(fmt.command_picture_start(self.parity))
 
+    def tile_of(self, col, row):
+        """Tile column and row that hold a CTU."""
+        columns, rows = self.tiles
+        return (sum(1 for start in columns if start <= col), sum(1 for start in rows if start <= row))
+
+    def ctu_order(self):
+        """CTU positions in decoding order: tiles in raster order, CTUs in raster order within each."""
+        columns = list(self.tiles[0]) + [self.ctus_x]
+        rows = list(self.tiles[1]) + [self.ctus_y]
+        order = []
+        for tile_row in range(len(rows) - 1):
+            for tile_col in range(len(columns) - 1):
+                for row in range(rows[tile_row], rows[tile_row + 1]):
+                    for col in range(columns[tile_col], columns[tile_col + 1]):
+                        order.append((col, row))
+        return order
+
     def slice_of(self, ctu_index):
         current = 0
         for number, (first, _, _) in enumerate(self.slices):
@@ -255,6 +277,8 @@ class Picture:
         def same(c, r):
             if c < 0 or r < 0 or c >= self.ctus_x:
                 return 0
+            if self.tile_of(c, r) != self.tile_of(col, row):
+                return 0
             if self.slice_of(r * self.ctus_x + c) != here:
                 return 0
             for boundary in self.right_other_subpicture:
@@ -269,6 +293,7 @@ class Picture:
                                      same(col, row - 1), same(col + 1, row - 1),
                                      right_same, bank, first)
         out = self.issue(word)
+        self.fields_asked += out.col_needed
         for position in out.col_needed:
             entries = self.case.unit.collocated_beats(position)
             for number, (x8, y8) in enumerate(entries):
@@ -421,13 +446,12 @@ class Picture:
                 self.candidate_kinds[kind] = self.candidate_kinds.get(kind, 0) + 1
 
     def run_random(self, leafiness=0.6):
-        for row in range(self.ctus_y):
-            for col in range(self.ctus_x):
-                x = col * self.ctu_size
-                y = row * self.ctu_size
-                leaves = random_leaves(self.rng, x, y, self.ctu_size, self.ctu_size,
-                                       self.width, self.height, leafiness)
-                self.run_ctu(col, row, leaves)
+        for col, row in self.ctu_order():
+            x = col * self.ctu_size
+            y = row * self.ctu_size
+            leaves = random_leaves(self.rng, x, y, self.ctu_size, self.ctu_size,
+                                   self.width, self.height, leafiness)
+            self.run_ctu(col, row, leaves)
 
     def finish(self):
         positions = [(beat >> 64 & 0x3FF, beat >> 74 & 0x3FF) for beat in self.tmv_beats]
@@ -453,8 +477,9 @@ class Case:
 
     def picture(self, width, height, ctu_size, **options):
         poc = options.pop("poc", 32 + 2 * len(self.pictures))
-        picture = Picture(self, width, height, ctu_size, poc, self.parity, **options)
-        self.parity ^= 1
+        parity = options.pop("parity", self.parity)
+        picture = Picture(self, width, height, ctu_size, poc, parity, **options)
+        self.parity = parity ^ 1
         picture.start()
         return picture
 
@@ -1023,6 +1048,159 @@ def case_reset_reg():
     return case
 
 
+def tiled_brief_picture(case):
+    # Tile columns {0} and {1, 2}, rows {0} and {1, 2}: the field of (1, 2) arrives as the
+    # right field of (0, 2) and is asked for again at the CTU start of (1, 2)
+    slices = [(0, 0, random_slice(case.rng, 84, True, long_term_chance=0.0))]
+    picture = case.picture(192, 192, 64, slices=slices, poc=84, parity=0, tiles=([0, 1], [0, 1]))
+    order = [(0, 0), (1, 0), (2, 0), (0, 1), (0, 2), (1, 1), (2, 1), (1, 2), (2, 2)]
+    assert picture.ctu_order() == order, "tile order differs from the one intended"
+
+    # Make the CP4 point (128, 160) of the CU at (96, 128) an inter entry
+    picture.col_field[(16, 20)] = fmt.pack_entry(1, 3, [0, 0], [(40, -24), (-32, 16)], [2, -2])
+    case.unit.set_collocated_field(picture.col_field)
+    bi = {"type": "regular", "pred": 3, "refs": [0, 0]}
+    with_cp4 = {"type": "sbm", "pick": is_combination(2, 3, 4)}
+    sbtmvp = {"type": "sbm", "pick": is_kind(CAND_SBTMVP)}
+    for col, row in order:
+        x = 64 * col
+        y = 64 * row
+        if (col, row) == (1, 2):
+            leaves = list(tree_leaves(("Q", [bi, with_cp4, bi, "sbm"]), x, y, 64, 64))
+        elif (col, row) == (2, 2):
+            leaves = [(x, y, 64, 64, sbtmvp)]
+        else:
+            leaves = [(x, y, 64, 64, bi)]
+        picture.run_ctu(col, row, leaves)
+
+    # Check the fields asked for against the sender's rule
+    asked = [(0, 0), (1, 0), (2, 0), (0, 1), (1, 1), (0, 2), (1, 2), (1, 1), (2, 1), (1, 2), (2, 2)]
+    assert picture.fields_asked == asked, "fields asked %s" % picture.fields_asked
+    picture.finish()
+    return picture
+
+
+def case_tiles():
+    case = Case("tiles", 1010)
+    case.col_intra_chance = 0.02
+    tiled_brief_picture(case)
+    case.col_intra_chance = 0.15
+
+    # Random tile grids, CTUs decoded tile by tile
+    layouts = [(224, 160, 32, ([0, 2, 5], [0, 2])),
+               (328, 200, 64, ([0, 1, 4], [0, 1, 3])),
+               (384, 256, 128, ([0, 2], [0, 1])),
+               (136, 232, 32, ([0, 3], [0, 1, 2, 6]))]
+    for number, (width, height, ctu_size, tiles) in enumerate(layouts):
+        poc = 86 + 2 * number
+        rng = case.rng
+        case.global_motion = random_vector(rng, 200)
+        slices = [(0, 0, random_slice(rng, poc, rng.random() < 0.8))]
+        flags = FLAG_BACKPRESSURE if number % 2 == 0 else 0
+        picture = case.picture(width, height, ctu_size, flags=flags, poc=poc, slices=slices, tiles=tiles)
+        picture.run_random(0.5)
+        picture.finish()
+    return case
+
+
+def case_enable_late():
+    case = Case("enable_late", 1011)
+    slices = [(0, 0, random_slice(case.rng, 120, True))]
+    picture = case.picture(128, 128, 64, flags=FLAG_LATE_ENABLE, poc=120, parity=1, slices=slices)
+    picture.run_random(0.5)
+    assert picture.fields_asked[:2] == [(0, 0), (1, 0)]
+    picture.finish()
+    return case
+
+
+def case_wide8192():
+    # The rightmost CTU column is 255, so no field is asked for to its right
+    case = Case("wide8192", 1012)
+    slices = [(0, 0, random_slice(case.rng, 140, True))]
+    picture = case.picture(8192, 64, 32, poc=140, slices=slices)
+    for row in range(2):
+        for col in range(256):
+            picture.run_ctu(col, row, [(32 * col, 32 * row, 32, 32, "auto")])
+    assert max(col for col, _ in picture.fields_asked) == 255
+    picture.finish()
+    return case
+
+
+def case_same_parity():
+    # Picture A's last field arrives late, after picture B of the same parity has started
+    case = Case("same_parity", 1013)
+    case.col_intra_chance = 0.05
+    rng = case.rng
+    first = case.picture(256, 128, 128, flags=FLAG_LATE_FIELD, poc=150, parity=0,
+                         slices=[(0, 0, random_slice(rng, 150, True))])
+    first.run_ctu(0, 0, [(0, 0, 128, 128, "intra")])
+    first.run_ctu(1, 0, [(128, 0, 128, 128, "intra")])
+    assert first.fields_asked == [(0, 0), (1, 0)]
+    first.finish()
+
+    second = case.picture(256, 128, 128, poc=151, parity=0,
+                          slices=[(0, 0, random_slice(rng, 151, True))])
+    sbtmvp = {"type": "sbm", "pick": is_kind(CAND_SBTMVP)}
+    second.run_ctu(0, 0, random_leaves(rng, 0, 0, 128, 128, 256, 128, 0.5))
+    ctu1 = ("Q", [("TV", ["auto", sbtmvp, "auto"]), ("Q", [sbtmvp, "auto", "auto", sbtmvp]),
+                  "auto", ("BH", [sbtmvp, "auto"])])
+    second.run_ctu(1, 0, list(tree_leaves(ctu1, 128, 0, 128, 128)))
+    second.finish()
+    return case
+
+
+def case_p_slice_l1():
+    # A P slice whose collocated picture is L1 entry 0, reached through A1's L0 entry 2
+    case = Case("p_slice_l1", 1014)
+    case.col_intra_chance = 0.05
+    params = SliceParams()
+    params.b = 0
+    params.num_ref = [3, 2]
+    params.poc[0][:3] = [196, 197, 198]
+    params.poc[1][:2] = [198, 196]
+    params.col_from_l0 = 0
+    params.col_ref_idx = 0
+    params.no_backward = 1
+    picture = case.picture(128, 64, 64, poc=200, slices=[(0, 0, params)])
+    unit = case.unit
+    regular = {"type": "regular", "pred": 1, "refs": [2, UNUSED], "mvs": [(16 * 12 + 6, 16 * 6 + 3), (0, 0)]}
+    picture.ctu_start(0, 0)
+    leaves = list(tree_leaves(("Q", [("Q", [regular, "sbtmvp", "auto", "auto"]), "auto", "auto", "auto"]),
+                              0, 0, 64, 64))
+    for x, y, w, h, spec in leaves:
+        if spec == "sbtmvp":
+            # Check that the collocated picture taken from L0 would give another candidate
+            chosen = unit.preview_list(x // 4, y // 4, log2(w), log2(h))[0]
+            unit.slice.col_from_l0 = 1
+            other = unit.preview_list(x // 4, y // 4, log2(w), log2(h))[0]
+            unit.slice.col_from_l0 = 0
+            assert chosen.kind == CAND_SBTMVP, "no SbTMVP candidate at (%d, %d)" % (x, y)
+            assert other.kind != CAND_SBTMVP or other.subblocks != chosen.subblocks, \
+                "the collocated picture of L0 gives the same SbTMVP candidate"
+            spec = {"type": "sbm", "index": 0}
+        out = picture.coding_unit(x, y, w, h, spec)
+        if out.candidate is not None:
+            picture.candidate_kinds[out.candidate.kind] = picture.candidate_kinds.get(out.candidate.kind, 0) + 1
+    picture.run_ctu(1, 0, random_leaves(case.rng, 64, 0, 64, 64, 128, 64, 0.5))
+    picture.finish()
+    return case
+
+
+def case_sbtmvp128():
+    # SbTMVP CUs of 128x128, 64x64 and 32x32 sent once both fields of their CTU are in
+    case = Case("sbtmvp128", 1015)
+    case.col_intra_chance = 0.02
+    slices = [(0, 0, random_slice(case.rng, 46, True, long_term_chance=0.0))]
+    picture = case.picture(256, 128, 128, flags=FLAG_FIELDS_FIRST, poc=46, slices=slices)
+    sbtmvp = {"type": "sbm", "pick": is_kind(CAND_SBTMVP)}
+    picture.run_ctu(0, 0, [(0, 0, 128, 128, sbtmvp)])
+    ctu1 = ("Q", [sbtmvp, ("Q", [sbtmvp, "intra", "intra", "intra"]), "intra", "intra"])
+    picture.run_ctu(1, 0, list(tree_leaves(ctu1, 128, 0, 128, 128)))
+    assert picture.fields_asked == [(0, 0), (1, 0)]
+    picture.finish()
+    return case
+
+
 CASE_BUILDERS = {
     "workload": case_workload,
     "affine128": case_affine128,
@@ -1033,6 +1211,12 @@ CASE_BUILDERS = {
     "backpressure": case_backpressure,
     "reset_core": case_reset_core,
     "reset_reg": case_reset_reg,
+    "tiles": case_tiles,
+    "enable_late": case_enable_late,
+    "wide8192": case_wide8192,
+    "same_parity": case_same_parity,
+    "p_slice_l1": case_p_slice_l1,
+    "sbtmvp128": case_sbtmvp128,
 }
 
 

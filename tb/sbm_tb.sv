@@ -150,6 +150,7 @@ module sbm_tb;
   int register_resets = 0;
   bit axil_random = 1'b0;
   bit skip_flags = 1'b0;
+  int lanes = 4;
 
   // clocks
   real period_ns = 1.111;
@@ -271,6 +272,7 @@ module sbm_tb;
   int n_tmv [0:MAX_PICTURES-1];
   int n_loads [0:MAX_PICTURES-1];
   int n_regs [0:MAX_PICTURES-1];
+  int last_field [0:MAX_PICTURES-1];
   int pic_flags [0:MAX_PICTURES-1];
   int cmd0 [0:MAX_PICTURES];
   int mv0 [0:MAX_PICTURES];
@@ -314,6 +316,11 @@ module sbm_tb;
   longint open_header_cycle = 0;
   bit open_header_big = 1'b0;
   longint affine128_cycles = -1;
+  bit open_sbtmvp = 1'b0;
+  bit open_rate_check = 1'b0;
+  logic [27:0] open_header_shape = 28'd0;
+  longint sbtmvp128_cycles = -1;
+  int rate_checks = 0;
   longint header_queue_cycle [0:MAX_HEADERS-1];
   logic [21:0] header_queue_position [0:MAX_HEADERS-1];
   int header_queue_head = 0;
@@ -486,6 +493,33 @@ module sbm_tb;
     return kind;
   endfunction
 
+  // Traffic that never stalls the outputs or spaces the inputs
+  function automatic bit full_rate_traffic();
+    return ready_percent >= 100 && gap_percent == 0 && !backpressure;
+  endfunction
+
+  // Check a square SbTMVP CU of 32x32 or more against one 8x8 block a step.
+  // Three lanes take two steps a block, as two lanes do.
+  function automatic void check_sbtmvp_rate(input longint span);
+    int log2_width;
+    int log2_height;
+    int blocks;
+    int limit;
+    log2_width = int'(open_header_shape[24:22]);
+    log2_height = int'(open_header_shape[27:25]);
+    if (log2_width == 7 && log2_height == 7 && open_rate_check && span > sbtmvp128_cycles) sbtmvp128_cycles = span;
+    if (!open_rate_check || log2_width != log2_height || log2_width < 5) return;
+    blocks = 1 << (2 * (log2_width - 3));
+    limit = blocks * ((4 + lanes - 1) / lanes);
+    rate_checks++;
+    $display("SbTMVP CU %0dx%0d at x4 %0d, y4 %0d: %0d cycles from header to last beat, limit %0d at %0d lanes",
+             1 << log2_width, 1 << log2_height, open_header_shape[10:0], open_header_shape[21:11], span, limit, lanes);
+    if (span > limit) begin
+      fail($sformatf("SbTMVP CU %0dx%0d at x4 %0d, y4 %0d took %0d cycles from header to last beat, more than %0d",
+                     1 << log2_width, 1 << log2_height, open_header_shape[10:0], open_header_shape[21:11], span, limit));
+    end
+  endfunction
+
   // sb_ receiver
   bit sb_held = 1'b0;
   logic [665:0] sb_held_beat = '0;
@@ -527,6 +561,9 @@ module sbm_tb;
             pic_headers[p]++;
             open_header_cycle = cycle;
             open_header_big = (sb_tdata[24:22] == 3'd7) && (sb_tdata[27:25] == 3'd7) && (sb_tdata[30:28] != 3'd0);
+            open_sbtmvp = (sb_tdata[30:28] == 3'd0);
+            open_header_shape = sb_tdata[27:0];
+            open_rate_check = pic_flags[p][5] && full_rate_traffic();
             while (header_queue_head != header_queue_tail) begin
               if (header_queue_position[header_queue_head % MAX_HEADERS] == sb_tdata[21:0]) begin
                 longint latency;
@@ -543,6 +580,10 @@ module sbm_tb;
           if (sb_tlast && open_header_big) begin
             if (cycle - open_header_cycle > affine128_cycles) affine128_cycles = cycle - open_header_cycle;
             open_header_big = 1'b0;
+          end
+          if (sb_tlast && open_sbtmvp) begin
+            check_sbtmvp_rate(cycle - open_header_cycle);
+            open_sbtmvp = 1'b0;
           end
 
           // Compare the beat bit for bit.
@@ -1377,6 +1418,18 @@ module sbm_tb;
     end
     $readmemh({case_dir, "/", case_name, "/err.hex"}, err_mem, 0, pictures - 1);
 
+    // Find the first beat of each picture's last field
+    for (int p = 0; p < pictures; p++) begin
+      last_field[p] = col0[p];
+      for (int i = col0[p]; i + 1 < col0[p + 1]; i++) begin
+        if (col_mem[i][128]) last_field[p] = i + 1;
+      end
+      if (pic_flags[p][4] && n_col[p] == 0) begin
+        fail($sformatf("case %s: picture %0d sends its last field late but has no col_ beats", case_name, p + 1));
+        ok = 1'b0;
+      end
+    end
+
     // Check every bank load and pair it with the CTU start that copies it.
     for (int l = 0; l < load0[pictures]; l++) begin
       logic [43:0] first;
@@ -1457,6 +1510,12 @@ module sbm_tb;
         if (i == hold_command) begin
           wait (hold_release);
         end
+
+        // Hold CU commands until every col_ beat of the picture has transferred
+        if (pic_flags[p][5] && cmd_mem[i][3:0] >= 4'd2 && cmd_mem[i][3:0] <= 4'd6 && col_sent < col0[p + 1]) begin
+          wait (col_sent >= col0[p + 1]);
+          $display("picture %0d: all %0d col_ beats transferred at cycle %0d, CU commands follow", p + 1, n_col[p], cycle);
+        end
         if (gap_percent > 0 && $urandom_range(1, 100) <= gap_percent) begin
           wait_core_cycles($urandom_range(1, 8));
         end
@@ -1514,6 +1573,17 @@ module sbm_tb;
       for (int i = col0[p]; i < col0[p + 1]; i++) begin
         wait (pic_started[p]);
 
+        // Send the last field late, once the next picture runs
+        if (pic_flags[p][4] && i == last_field[p]) begin
+          int delay;
+          wait ((p + 1 >= pictures || pic_started[p + 1]) && sb_got >= sb0[p + 1] && tmv_got >= tmv0[p + 1]);
+          delay = $urandom_range(600, 1000);
+          $display("picture %0d: outputs complete and the next picture start transferred at cycle %0d, last field held %0d more cycles",
+                   p + 1, cycle, delay);
+          wait_core_cycles(delay);
+          $display("picture %0d: last field of %0d col_ beats sent from cycle %0d", p + 1, col0[p + 1] - i, cycle);
+        end
+
         // Leave col_ empty for a while at each picture and at some CTU ends.
         if ((base_backpressure || pic_flags[p][2]) && (i == col0[p] || (col_mem[i - 1][128] && $urandom_range(1, 100) <= 30))) begin
           wait_core_cycles($urandom_range(100, 500));
@@ -1563,7 +1633,7 @@ module sbm_tb;
 
   // Wait until a picture's inputs have gone and its outputs have arrived.
   task automatic wait_picture(input int p);
-    wait (cmd_sent >= cmd0[p + 1] && mv_sent >= mv0[p + 1] && col_sent >= col0[p + 1]);
+    wait (cmd_sent >= cmd0[p + 1] && mv_sent >= mv0[p + 1] && col_sent >= (pic_flags[p][4] ? last_field[p] : col0[p + 1]));
     wait ((sb_got >= sb0[p + 1] && tmv_got >= tmv0[p + 1]) || pic_lost[p]);
     wait_core_cycles(64);
   endtask
@@ -1610,8 +1680,42 @@ module sbm_tb;
   endtask
 
   task automatic write_picture_registers(input int first, input int last);
+    logic [31:0] data;
     for (int i = first; i < last; i++) begin
-      write_checked(reg_mem[i][43:32], reg_mem[i][31:0], 4'hF, RESP_OKAY, "picture register");
+      data = reg_mem[i][31:0];
+
+      // Keep CONTROL.enable clear for a picture that sets it late
+      for (int p = 0; p < pictures; p++) begin
+        if (i >= reg0[p] && i < reg0[p + 1] && pic_flags[p][3] && reg_mem[i][43:32] == ADDR_CONTROL) data = 32'd0;
+      end
+      write_checked(reg_mem[i][43:32], data, 4'hF, RESP_OKAY, "picture register");
+    end
+  endtask
+
+  // Set CONTROL.enable 1,500 cycles after the first CTU start of each picture that holds it clear.
+  task automatic enable_late();
+    int first;
+    logic [31:0] status;
+    for (int p = 0; p < pictures; p++) begin
+      if (!pic_flags[p][3]) continue;
+      first = cmd0[p + 1];
+      for (int i = cmd0[p + 1] - 1; i >= cmd0[p]; i--) begin
+        if (cmd_mem[i][3:0] == 4'd1) first = i;
+      end
+      if (first >= cmd0[p + 1]) begin
+        fail($sformatf("picture %0d holds CONTROL.enable clear but has no CTU start", p + 1));
+        continue;
+      end
+      wait (cmd_sent > first);
+      $display("picture %0d: first CTU start transferred at cycle %0d with CONTROL.enable clear", p + 1, cycle);
+      wait_core_cycles(1500);
+      if (p == 0) begin
+        read_status(status);
+        if (status[0]) fail($sformatf("picture 1: STATUS 0x%01h, the picture start was taken while CONTROL.enable was clear", status));
+      end
+      $display("picture %0d: %0d of %0d col_ beats transferred, CONTROL.enable set at cycle %0d",
+               p + 1, col_sent - col0[p], n_col[p], cycle);
+      write_checked(ADDR_CONTROL, 32'd1, 4'hF, RESP_OKAY, "CONTROL enable");
     end
   endtask
 
@@ -1953,6 +2057,7 @@ module sbm_tb;
       drive_registers();
       run_core_resets();
       write_next_registers();
+      enable_late();
     join
     watch_stall = 1'b0;
 
@@ -1981,6 +2086,14 @@ module sbm_tb;
       end else begin
         fail("workload: fewer than two CUs gave a header beat, no throughput figure");
       end
+    end
+    if (test_name == "sbtmvp128") begin
+      if (sbtmvp128_cycles >= 0) begin
+        $display("FIGURE sbtmvp128_cycles %0d", sbtmvp128_cycles);
+      end else begin
+        fail("sbtmvp128: no 128x128 SbTMVP CU completed at full rate, no figure");
+      end
+      if (rate_checks < 3) fail($sformatf("sbtmvp128: %0d SbTMVP CUs of 32x32 or more checked, 3 expected", rate_checks));
     end
     if (test_name == "affine128") begin
       if (affine128_cycles >= 0) begin
@@ -2268,10 +2381,15 @@ module sbm_tb;
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 64'd3000000;
     if (!$value$plusargs("max_errors=%d", max_errors)) max_errors = 200;
     skip_flags = $test$plusargs("skip_flags");
+    if (!$value$plusargs("lanes=%d", lanes)) lanes = 4;
+    if (lanes < 1 || lanes > 4) begin
+      fail($sformatf("+lanes=%0d: the RTL builds 1 to 4 lanes", lanes));
+      lanes = 4;
+    end
 
     // Choose the traffic of the run.
     case (test_name)
-      "workload", "affine128", "reset_core", "reset_reg": begin
+      "workload", "affine128", "sbtmvp128", "temporal", "reset_core", "reset_reg": begin
         gap_percent = 0;
         ready_percent = 100;
       end
