@@ -22,6 +22,7 @@ FLAG_BACKPRESSURE = 1 << 2
 FLAG_LATE_ENABLE = 1 << 3
 FLAG_LATE_FIELD = 1 << 4
 FLAG_FIELDS_FIRST = 1 << 5
+FLAG_LATE_SECOND_FIELD = 1 << 6
 
 HEX_DIGITS = {
     "meta": 32, "regs": 11, "banks": 11, "cmd": 16, "mv": 32,
@@ -1132,19 +1133,46 @@ def case_same_parity():
     case.col_intra_chance = 0.05
     rng = case.rng
     first = case.picture(256, 128, 128, flags=FLAG_LATE_FIELD, poc=150, parity=0,
-                         slices=[(0, 0, random_slice(rng, 150, True))])
+                         slices=[(0, 0, random_slice(rng, 150, True, long_term_chance=0.0))])
+    first.col_field[(16, 8)] = 0
     first.run_ctu(0, 0, [(0, 0, 128, 128, "intra")])
     first.run_ctu(1, 0, [(128, 0, 128, 128, "intra")])
     assert first.fields_asked == [(0, 0), (1, 0)]
     first.finish()
 
-    second = case.picture(256, 128, 128, poc=151, parity=0,
-                          slices=[(0, 0, random_slice(rng, 151, True))])
+    # Picture B's own field of CTU (1, 0) comes late too, so that a lookup of CTU (0, 0)
+    # into CTU (1, 0) finds only picture A's field there before it
+    second = case.picture(256, 128, 128, flags=FLAG_LATE_SECOND_FIELD, poc=151, parity=0,
+                          slices=[(0, 0, random_slice(rng, 151, True, long_term_chance=0.0))])
+    second.col_field[(16, 8)] = fmt.pack_entry(1, 3, [0, 0], [(48, -20), (-36, 12)], [1, -1])
+    case.unit.set_collocated_field(second.col_field)
+    bi = {"type": "regular", "pred": 3, "refs": [0, 0]}
+    ctu0 = ("Q", ["auto", ("Q", [bi, bi, bi, "cp4"]), "auto", "auto"])
+    second.ctu_start(0, 0)
+    for x, y, w, h, spec in tree_leaves(ctu0, 0, 0, 128, 128):
+        if spec == "cp4":
+            # Check that picture A's field at the CP4 point (128, 64) gives another candidate
+            unit = case.unit
+            chosen = None
+            for index, candidate in enumerate(unit.preview_list(x // 4, y // 4, log2(w), log2(h))):
+                if candidate.kind == CAND_CONSTRUCTED and candidate.comb in (2, 3, 4):
+                    chosen = (index, candidate)
+                    break
+            assert chosen is not None, "no candidate with CP4 at (%d, %d)" % (x, y)
+            unit.set_collocated_field(first.col_field)
+            other = unit.preview_list(x // 4, y // 4, log2(w), log2(h))
+            unit.set_collocated_field(second.col_field)
+            assert len(other) <= chosen[0] or other[chosen[0]] != chosen[1], \
+                "picture A's field gives the same candidate at (%d, %d)" % (x, y)
+            spec = {"type": "sbm", "index": chosen[0]}
+        out = second.coding_unit(x, y, w, h, spec)
+        if out.candidate is not None:
+            second.candidate_kinds[out.candidate.kind] = second.candidate_kinds.get(out.candidate.kind, 0) + 1
     sbtmvp = {"type": "sbm", "pick": is_kind(CAND_SBTMVP)}
-    second.run_ctu(0, 0, random_leaves(rng, 0, 0, 128, 128, 256, 128, 0.5))
     ctu1 = ("Q", [("TV", ["auto", sbtmvp, "auto"]), ("Q", [sbtmvp, "auto", "auto", sbtmvp]),
                   "auto", ("BH", [sbtmvp, "auto"])])
     second.run_ctu(1, 0, list(tree_leaves(ctu1, 128, 0, 128, 128)))
+    assert second.fields_asked == [(0, 0), (1, 0)]
     second.finish()
     return case
 

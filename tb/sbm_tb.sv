@@ -273,6 +273,7 @@ module sbm_tb;
   int n_loads [0:MAX_PICTURES-1];
   int n_regs [0:MAX_PICTURES-1];
   int last_field [0:MAX_PICTURES-1];
+  int second_field [0:MAX_PICTURES-1];
   int pic_flags [0:MAX_PICTURES-1];
   int cmd0 [0:MAX_PICTURES];
   int mv0 [0:MAX_PICTURES];
@@ -1418,14 +1419,18 @@ module sbm_tb;
     end
     $readmemh({case_dir, "/", case_name, "/err.hex"}, err_mem, 0, pictures - 1);
 
-    // Find the first beat of each picture's last field
+    // Find the first beats of each picture's second and last fields
     for (int p = 0; p < pictures; p++) begin
       last_field[p] = col0[p];
+      second_field[p] = col0[p + 1];
+      for (int i = col0[p + 1] - 2; i >= col0[p]; i--) begin
+        if (col_mem[i][128]) second_field[p] = i + 1;
+      end
       for (int i = col0[p]; i + 1 < col0[p + 1]; i++) begin
         if (col_mem[i][128]) last_field[p] = i + 1;
       end
-      if (pic_flags[p][4] && n_col[p] == 0) begin
-        fail($sformatf("case %s: picture %0d sends its last field late but has no col_ beats", case_name, p + 1));
+      if ((pic_flags[p][4] && n_col[p] == 0) || (pic_flags[p][6] && second_field[p] >= col0[p + 1])) begin
+        fail($sformatf("case %s: picture %0d sends a field late but has no such field", case_name, p + 1));
         ok = 1'b0;
       end
     end
@@ -1582,6 +1587,14 @@ module sbm_tb;
                    p + 1, cycle, delay);
           wait_core_cycles(delay);
           $display("picture %0d: last field of %0d col_ beats sent from cycle %0d", p + 1, col0[p + 1] - i, cycle);
+        end
+
+        // Send the second field late
+        if (pic_flags[p][6] && i == second_field[p]) begin
+          int delay;
+          delay = $urandom_range(600, 1000);
+          $display("picture %0d: first field sent by cycle %0d, second field held %0d cycles", p + 1, cycle, delay);
+          wait_core_cycles(delay);
         end
 
         // Leave col_ empty for a while at each picture and at some CTU ends.
