@@ -166,18 +166,30 @@ module sbm_commit (
     reg [3:0]   sbt_row_q;
     reg         sbt_done_q;
     reg  [1:0]  sbt_pass_q;
-    reg         hold_valid_q;
+
+    // Queue of edge beats
+    // A bottom-row beat gives two horizon jobs (three at the corner) and the
+    // port takes one a cycle, so the bottom row of a 128-wide CU, with the
+    // right-column beat before it, leaves up to ten beats unwritten. The queue
+    // holds them while the stream goes on at one beat a cycle.
+    localparam EDGE_DEPTH = 10;
+    localparam EDGE_BITS = 74;
+    reg [3:0]   edge_write_q;
+    reg [3:0]   edge_read_q;
+    reg [3:0]   edge_count_q;
+    reg         edge_valid_q;
+    reg         edge_full_q;
+    wire [EDGE_DEPTH * EDGE_BITS - 1:0] edge_beats;
+
+    // Position of the beat at the queue head, which the edge order gives
     // Kept in binary: synthesis must not re-encode it, so that the netlist's
     // register bits keep the meaning of the RTL's (sign-off's RTL comparison
     // pairs registers by name).
     (* fsm_encoding = "none" *)
-    reg [1:0]   hold_kind_q;
-    reg [1:0]   hold_index_q;
-    reg [3:0]   hold_col_q;
-    reg [3:0]   hold_row_q;
-    reg [1:0]   hold_pred_q;
-    reg [35:0]  hold_mv0_q;
-    reg [35:0]  hold_mv1_q;
+    reg [1:0]   head_kind_q;
+    reg [1:0]   head_index_q;
+    reg [3:0]   head_col_q;
+    reg [3:0]   head_row_q;
 
     // Job and write stages
     reg         job_valid_q;
@@ -568,33 +580,33 @@ module sbm_commit (
         end
     end
 
-    assign sbt_ready_commit = sbt_passing | (sbt_active & (~hold_valid_q | ~sbt_edge));
+    assign sbt_ready_commit = sbt_passing | (sbt_active & (~edge_full_q | ~sbt_edge));
 
     // Next job: bottom row left to right, then the right column upwards
     wire [4:0] last_x = writer_w4_q[4:0] - 5'd1;
     wire       enum_last = (enum_x_q == last_x) & (enum_y_q == 5'd0);
-    reg  [4:0] hold_x;
-    reg  [4:0] hold_y;
+    reg  [4:0] head_x;
+    reg  [4:0] head_y;
 
     always @(*) begin
-        case (hold_kind_q)
+        case (head_kind_q)
             2'd0: begin
-                hold_x = writer_w4_q[4:0] - 5'd1;
-                hold_y = {hold_row_q, hold_index_q[0]};
+                head_x = writer_w4_q[4:0] - 5'd1;
+                head_y = {head_row_q, head_index_q[0]};
             end
             2'd1: begin
-                hold_x = {hold_col_q, hold_index_q[0]};
-                hold_y = writer_h4_q[4:0] - 5'd1;
+                head_x = {head_col_q, head_index_q[0]};
+                head_y = writer_h4_q[4:0] - 5'd1;
             end
             default: begin
-                hold_x = (hold_index_q == 2'd0) ? (writer_w4_q[4:0] - 5'd2) : (writer_w4_q[4:0] - 5'd1);
-                hold_y = (hold_index_q == 2'd2) ? (writer_h4_q[4:0] - 5'd2) : (writer_h4_q[4:0] - 5'd1);
+                head_x = (head_index_q == 2'd0) ? (writer_w4_q[4:0] - 5'd2) : (writer_w4_q[4:0] - 5'd1);
+                head_y = (head_index_q == 2'd2) ? (writer_h4_q[4:0] - 5'd2) : (writer_h4_q[4:0] - 5'd1);
             end
         endcase
     end
 
-    wire hold_last_job = (hold_kind_q == 2'd2) ? (hold_index_q == 2'd2) : (hold_index_q == 2'd1);
-    wire job_available = writer_busy_q & (writer_sbtmvp ? hold_valid_q : ~writer_jobs_done_q) & (~writer_gpm | line_ready_q);
+    wire head_last_job = (head_kind_q == 2'd2) ? (head_index_q == 2'd2) : (head_index_q == 2'd1);
+    wire job_available = writer_busy_q & (writer_sbtmvp ? edge_valid_q : ~writer_jobs_done_q) & (~writer_gpm | line_ready_q);
     wire job_to_write = job_valid_q & writer_fallback_valid_q & (~writer_gpm | gpm_ready_q) & (~store_valid_q | write_grant);
     wire job_load = job_available & (~job_valid_q | job_to_write);
 
@@ -614,7 +626,6 @@ module sbm_commit (
             writer_fallback_valid_q <= 1'b0;
             writer_jobs_done_q <= 1'b0;
             sbt_done_q <= 1'b0;
-            hold_valid_q <= 1'b0;
             job_valid_q <= 1'b0;
             store_valid_q <= 1'b0;
         end else if (writer_load) begin
@@ -622,7 +633,6 @@ module sbm_commit (
             writer_fallback_valid_q <= bypass_fallback_valid_q | fallback_for_bypass;
             writer_jobs_done_q <= 1'b0;
             sbt_done_q <= 1'b0;
-            hold_valid_q <= 1'b0;
         end else begin
             if (fallback_for_writer) begin
                 writer_fallback_valid_q <= 1'b1;
@@ -632,11 +642,6 @@ module sbm_commit (
             end
             if (sbt_take & sbt_last) begin
                 sbt_done_q <= 1'b1;
-            end
-            if (sbt_take & sbt_edge) begin
-                hold_valid_q <= 1'b1;
-            end else if (job_load & writer_sbtmvp & hold_last_job) begin
-                hold_valid_q <= 1'b0;
             end
             if (job_load) begin
                 job_valid_q <= 1'b1;
@@ -648,7 +653,7 @@ module sbm_commit (
             end else if (write_grant) begin
                 store_valid_q <= 1'b0;
             end
-            if (writer_busy_q & ~job_valid_q & ~store_valid_q & (writer_sbtmvp ? (sbt_done_q & ~hold_valid_q) : writer_jobs_done_q)) begin
+            if (writer_busy_q & ~job_valid_q & ~store_valid_q & (writer_sbtmvp ? (sbt_done_q & ~edge_valid_q) : writer_jobs_done_q)) begin
                 writer_busy_q <= 1'b0;
             end
         end
@@ -670,7 +675,7 @@ module sbm_commit (
         end
     end
 
-    // SbTMVP beat position and held motion
+    // SbTMVP beat position
     always @(posedge clk) begin
         if (writer_load) begin
             sbt_col_q <= 4'd0;
@@ -685,35 +690,114 @@ module sbm_commit (
         end
     end
 
+    // Push each edge beat, pop the head with its last job
+    // The push follows the stream handshake and the pop the horizon grant, both
+    // late, so the flags are formed from compares on the registered count.
+    wire edge_push = sbt_take & sbt_edge;
+    wire edge_pop = job_load & writer_sbtmvp & head_last_job;
+    wire edge_one = edge_count_q == 4'd1;
+    wire edge_almost_full = edge_count_q == EDGE_DEPTH - 1;
+    wire [3:0] edge_write_next = (edge_write_q == EDGE_DEPTH - 1) ? 4'd0 : edge_write_q + 4'd1;
+    wire [3:0] edge_read_next = (edge_read_q == EDGE_DEPTH - 1) ? 4'd0 : edge_read_q + 4'd1;
+
     always @(posedge clk) begin
-        if (sbt_take & sbt_edge) begin
-            hold_index_q <= 2'd0;
-        end else if (job_load & writer_sbtmvp) begin
-            hold_index_q <= hold_index_q + 2'd1;
+        if (!rst_n) begin
+            edge_write_q <= 4'd0;
+            edge_read_q <= 4'd0;
+            edge_count_q <= 4'd0;
+            edge_valid_q <= 1'b0;
+            edge_full_q <= 1'b0;
+        end else begin
+            if (edge_push) begin
+                edge_write_q <= edge_write_next;
+            end
+            if (edge_pop) begin
+                edge_read_q <= edge_read_next;
+            end
+            edge_count_q <= edge_count_q + {3'd0, edge_push} - {3'd0, edge_pop};
+            edge_valid_q <= edge_push | (edge_valid_q & ~(edge_one & edge_pop));
+            edge_full_q <= (edge_almost_full & edge_push & ~edge_pop) | (edge_full_q & ~edge_pop);
         end
     end
 
-    // Gate the held beat, whose load comes late from the stream handshake
-    wire hold_clk;
+    // Store each edge beat in its queue entry
+    // Only the entry at the write pointer is clocked, so the late push reaches
+    // one clock gate instead of every data bit.
+    genvar e;
 
-    sbm_clock_gate u_hold_gate (
-        .clk         (clk),
-        .enable      ((sbt_take & sbt_edge) | ~rst_n),
-        .test_enable (scan_en),
-        .gated_clk   (hold_clk)
-    );
+    generate
+        for (e = 0; e < EDGE_DEPTH; e = e + 1) begin : g_edge
+            reg [EDGE_BITS - 1:0] beat_q;
+            wire entry_clk;
 
-    always @(posedge hold_clk) begin
-        hold_kind_q <= (sbt_at_col & sbt_at_row) ? 2'd2 : (sbt_at_col ? 2'd0 : 2'd1);
-        hold_col_q <= sbt_col_q;
-        hold_row_q <= sbt_row_q;
-        hold_pred_q <= sbt_pred;
-        hold_mv0_q <= sbt_mv0;
-        hold_mv1_q <= sbt_mv1;
+            sbm_clock_gate u_entry_gate (
+                .clk         (clk),
+                .enable      ((edge_push & (edge_write_q == e)) | ~rst_n),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                beat_q <= {sbt_pred, sbt_mv1, sbt_mv0};
+            end
+
+            // Keep the entry only where the read pointer selects it
+            assign edge_beats[e * EDGE_BITS +: EDGE_BITS] = {EDGE_BITS{edge_read_q == e}} & beat_q;
+        end
+    endgenerate
+
+    // Select the head entry
+    reg [EDGE_BITS - 1:0] head_beat;
+    integer n;
+
+    always @(*) begin
+        head_beat = {EDGE_BITS{1'b0}};
+        for (n = 0; n < EDGE_DEPTH; n = n + 1) begin
+            head_beat = head_beat | edge_beats[n * EDGE_BITS +: EDGE_BITS];
+        end
+    end
+
+    wire [1:0]  head_pred = head_beat[73:72];
+    wire [35:0] head_mv1 = head_beat[71:36];
+    wire [35:0] head_mv0 = head_beat[35:0];
+
+    // Step the head through the edge beats in raster order
+    // The right column comes first, one beat a row, then the bottom row from
+    // the left, and the last beat is the corner.
+    wire [3:0] load_last_col = bypass_w4_q[4:1] - 4'd1;
+    wire       load_one_row = bypass_h4_q[5:1] == 5'd1;
+    wire       load_one_col = bypass_w4_q[4:1] == 4'd1;
+    wire [3:0] head_col_next = head_col_q + 4'd1;
+    wire [3:0] head_row_next = head_row_q + 4'd1;
+    wire       head_right = head_kind_q == 2'd0;
+    wire       head_enter_row = head_row_next == sbt_last_row;
+    wire       head_one_col = sbt_last_col == 4'd0;
+
+    always @(posedge clk) begin
+        if (writer_load) begin
+            head_row_q <= 4'd0;
+            head_col_q <= load_one_row ? 4'd0 : load_last_col;
+            head_kind_q <= ~load_one_row ? 2'd0 : (load_one_col ? 2'd2 : 2'd1);
+            head_index_q <= 2'd0;
+        end else if (job_load & writer_sbtmvp) begin
+            head_index_q <= head_last_job ? 2'd0 : head_index_q + 2'd1;
+            if (head_last_job & head_right) begin
+                head_row_q <= head_row_next;
+                if (head_enter_row) begin
+                    head_col_q <= 4'd0;
+                    head_kind_q <= head_one_col ? 2'd2 : 2'd1;
+                end
+            end else if (head_last_job) begin
+                head_col_q <= head_col_next;
+                if (head_col_next == sbt_last_col) begin
+                    head_kind_q <= 2'd2;
+                end
+            end
+        end
     end
 
     // Job stage
-    wire [6:0] hold_diag = {2'd0, writer_x_rel_q} - {2'd0, writer_y_rel_q} + {2'd0, hold_x} - {2'd0, hold_y};
+    wire [6:0] head_diag = {2'd0, writer_x_rel_q} - {2'd0, writer_y_rel_q} + {2'd0, head_x} - {2'd0, head_y};
 
     // Gate the job stage, whose load also follows the horizon grant
     wire job_clk;
@@ -726,11 +810,11 @@ module sbm_commit (
     );
 
     always @(posedge job_clk) begin
-        job_y_q <= writer_sbtmvp ? hold_y : enum_y_q;
-        job_diag_q <= writer_sbtmvp ? hold_diag : enum_diag_q;
-        job_pred_q <= hold_pred_q;
-        job_mv0_q <= hold_mv0_q;
-        job_mv1_q <= hold_mv1_q;
+        job_y_q <= writer_sbtmvp ? head_y : enum_y_q;
+        job_diag_q <= writer_sbtmvp ? head_diag : enum_diag_q;
+        job_pred_q <= head_pred;
+        job_mv0_q <= head_mv0;
+        job_mv1_q <= head_mv1;
     end
 
     // Stored motion of one 4x4 of a GPM CU
