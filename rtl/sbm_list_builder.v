@@ -675,8 +675,11 @@ module sbm_list_builder (
     wire [15:0]  lt_table_l0 = {1'b0, sl_lt_l0};
     wire [15:0]  lt_table_l1 = {1'b0, sl_lt_l1};
 
+    // Take the collocated list from the flag in every slice type
+    // A P slice whose reference lists are in the picture header inherits the
+    // picture's flag, so it can name its collocated picture in L1.
     reg  [15:0] col_poc;
-    wire        col_from_l1 = sl_b & ~sl_col_from_l0;
+    wire        col_from_l1 = ~sl_col_from_l0;
 
     always @(posedge clk) begin
         col_poc <= col_from_l1 ? poc_table_l1[16 * sl_col_ref_idx +: 16] : poc_table_l0[16 * sl_col_ref_idx +: 16];
