@@ -677,7 +677,10 @@ The bench's ``workload`` run sends 384 8x8 subblock merge CUs in six 64x64
 CTUs with no gaps, and measures 14.73 cycles a CU between header beats
 (figure ``bench_cu8x8_cycles``, run 20, against the specification's 16). A
 128x128 affine CU takes 255 cycles from its header beat to its last beat
-(``bench_affine128_cycles``, run 20, against 1,024 / 4 lanes = 256).
+(``bench_affine128_cycles``, run 22, against 1,024 / 4 lanes = 256), and so
+does a 128x128 subblock merge CU that takes the SbTMVP candidate
+(``bench_sbtmvp128_cycles``, run 22). Every CU type expands at one 8x8 block
+a cycle with four lanes.
 
 An 8K picture at 60 frames/s has 60 x 33.75 = 2,025 CTUs of 128x128, so at 900
 MHz each CTU may take 900,000,000 / (60 x 2,025) = 7,407 cycles.
@@ -694,7 +697,7 @@ MHz each CTU may take 900,000,000 / (60 x 2,025) = 7,407 cycles.
    * - the same at the specification's 16 cycles
      - 4,096
      - 55%
-   * - one 128x128 affine CU, expansion
+   * - one 128x128 affine or SbTMVP CU, expansion
      - 255
      - 3.4%
 

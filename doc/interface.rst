@@ -47,7 +47,11 @@ is driven straight from a flop, so it can stay high for one cycle after the
 intake fills. The intake holds two commands.
 
 ``cmd_data[3:0]`` gives the command type. Reserved types are dropped and set
-``ERROR.bad_command``.
+``ERROR.bad_command``. A picture may end after any CTU, so a picture start may
+follow any CTU start or CU command. The senders still deliver the ``mv_``
+beats and ``col_`` fields that the ended picture's commands asked for, in
+order, and the unit consumes those fields without using them for the next
+picture.
 
 .. list-table:: Command types
    :header-rows: 1
@@ -352,9 +356,10 @@ the 4x4 uses, with the distance computed in 16-bit arithmetic and clipped to
 ``col_`` brings the collocated picture's field, one CTU at a time, each CTU's
 entries that lie inside the picture in raster order, with ``col_tlast`` on its
 last. At each CTU start, the
-unit needs the field of that CTU (unless it already holds it) and then that of
-the CTU to its right, if the right CTU is inside the picture. The sender gives
-them in that order. The unit holds two CTU fields. Fields are needed only when
+unit needs the field of that CTU, unless the CTU start just before it in the
+same picture was that of its left neighbour, and then the field of the CTU to
+its right, if the right CTU is inside the picture. The sender gives them in
+that order, also when it has sent the same field before. The unit holds two CTU fields. Fields are needed only when
 ``PIC_CONFIG.temporal`` is set. Entries of the wrong parity are dropped and set
 ``ERROR.parity``. An entry outside the CTU that the unit expects is dropped and
 sets ``ERROR.col_order``.
@@ -389,7 +394,8 @@ clear of the same ``ERROR`` bit fall in one cycle, the event wins.
    * - 0x000
      - ``CONTROL``
      - RW
-     - ``[0]`` enable: a picture start waits in the intake while it is 0
+     - ``[0]`` enable: a picture start waits in the intake while it is 0, and
+       the ``mv_`` beats and ``col_`` entries behind it are held
    * - 0x004
      - ``STATUS``
      - RO
@@ -505,7 +511,8 @@ Ordering
      - the lookup waits or takes the bypass, and always sees the earlier
        CU's motion
    * - a neighbour lookup and the refill of a collocated bank
-     - the lookup waits until the bank is loaded
+     - the lookup waits until the bank is loaded and, in a tiled order, until
+       any later copy of that field on ``col_`` has been consumed
    * - ``sb_`` against ``tmv_``
      - the order is free: each stream is in decoding order on its own
    * - ``cmd_`` against ``mv_``

@@ -67,9 +67,11 @@ CTU is in another subpicture, SbTMVP positions are clipped at the current CTU's
 right edge and CP4 is unavailable where it would reach into the right CTU.
 POC distances are held in 8 bits, so a picture and each of its references must
 be within 127 pictures of each other in POC. A picture start retires both
-collocated banks, so a lookup never uses a field of an earlier picture. A CTU
-whose own field is not held yet (the first CTU of a picture or of a CTU row)
-waits for its field, about 70 cycles for a 64x64 CTU. Temporal entries leave on ``tmv_``
+collocated banks and the fields still expected, so a lookup never uses a field
+of an earlier picture, and such a field is consumed without use when it
+arrives. A CTU whose CTU start does not follow its left neighbour's (the first
+CTU of a picture, of a CTU row or of a row within a tile) waits for its own
+field, about 70 cycles for a 64x64 CTU. Temporal entries leave on ``tmv_``
 for the picture-aligned 8x8 grid, as the interface document describes. A DMVR
 CU's entries carry the refined mark, and the vectors in them are the
 unrefined ones, which motion compensation replaces.
@@ -262,7 +264,10 @@ cycles:
      - chosen model in the last-CU bypass register
 
 A lookup reads the bypass before the horizon. Horizon writes of a committed CU
-drain behind it. A lookup of an entry that is still pending (the edge of an
+drain behind it. The right-column and bottom-row beats of an SbTMVP CU wait in
+a queue of ten, since each gives two horizon writes (three at the corner) and
+the horizon takes one a cycle. The stream goes on at one beat a cycle, and the
+next CU's lookups wait until the queue is empty. A lookup of an entry that is still pending (the edge of an
 SbTMVP CU larger than 8x8 whose subblock motion is not expanded yet, or of a
 GPM CU) waits on a scoreboard. The single subblock of an 8x8 SbTMVP CU looks up
 the same collocated entry as its centre, so such a CU is committed from the
@@ -411,7 +416,11 @@ block in two steps, as two lanes do. A 128x128 CU therefore takes
 1,024/``LANES`` cycles at one, two and four lanes, and 512 at three. With the
 RTL elaborated at one, two and three lanes, the testbench's directed, random32,
 random64, affine128, workload and backpressure runs pass as they do at four,
-and affine128 measures 1,023, 511 and 511 cycles, against 255 at four.
+and affine128 measures 1,023, 511 and 511 cycles, against 255 at four. The
+same rate holds for every CU type: a 128x128 subblock merge CU that takes the
+SbTMVP candidate also expands in 255 cycles at four lanes
+(``bench_sbtmvp128_cycles``), and the testbench checks 64x64 and 32x32 ones
+against 64 and 16 cycles.
 
 Cell count
 ~~~~~~~~~~

@@ -27,8 +27,8 @@ each run in the table further down:
 the kit's SRAM models in their place. They OR each write into the word
 already stored instead of replacing it, so a word reads back wrong unless it
 held zeros before the write. Built with the kit's two
-SRAM models in place of those in ``tb/sim_models.v``, 8 of the 10 runs ended
-in ``BENCH FAIL`` and only ``affine128`` and ``axil`` passed, while all 10
+SRAM models in place of those in ``tb/sim_models.v``, 8 of the ten runs that the bench then had ended
+in ``BENCH FAIL`` and only ``affine128`` and ``axil`` passed, while all of them
 pass with the command above (Verilator 5.046). The ``signoff`` command corrects the kit's
 SRAM models and supplies its own clock gate model, so its ``bench`` check is
 not affected. ``make premises`` builds the bench the same way.
@@ -225,6 +225,22 @@ Runs
      - no case file
      - see `Register run`_
      - R6
+   * - ``+test=temporal +case=tiles,enable_late,wide8192,same_parity,p_slice_l1``
+     - five cases in turn at full rate: tiled CTU orders, a picture whose
+       fields arrive while ``CONTROL.enable`` is 0, an 8192x64 picture of
+       32x32 CTUs, two pictures of the same parity with the first picture's
+       last field arriving during the second, and a P slice whose collocated
+       picture is in L1
+     - the sender's field rule in tiled orders, entries held until the core
+       takes the picture start, the last CTU column, fields of an ended
+       picture consumed without use, the collocated list of a P slice
+     - S2
+   * - ``+test=sbtmvp128``
+     - ``sbtmvp128``: SbTMVP CUs of 128x128, 64x64 and 32x32 after both
+       fields of their CTU, at full rate
+     - ``sbtmvp128_cycles``, and each CU against one 8x8 block a cycle at four
+       lanes (256, 64 and 16 cycles)
+     - none
 
 Findings R10 and R11 concern placement and the clock tree and are covered by
 the runs recorded under ``runs/``, not by the testbench.
@@ -250,6 +266,11 @@ Figures
      - the most cycles from the header beat transfer of a 128x128 CU with an
        affine candidate to the transfer of its ``sb_tlast`` beat. With four
        lanes the specification expects 256.
+   * - ``sbtmvp128_cycles``
+     - ``sbtmvp128``
+     - the cycles from the header beat transfer of the 128x128 subblock merge
+       CU that takes the SbTMVP candidate to the transfer of its ``sb_tlast``
+       beat. With four lanes the specification expects at most 256.
    * - ``header_latency_cycles``
      - ``workload``, ``directed``
      - the least number of cycles from a subblock merge or affine AMVP
@@ -399,17 +420,17 @@ command (``make survivors``), so CI runs them as well.
      - change
      - settled by
      - command
-   * - 20 (all)
+   * - 21 (all)
      - ``sbm_mv_compress`` in ``u_compress_l1_x``: ``magnitude[4]``
        inverted as the condition of ``leading = b[4:0]``
      - proof for all inputs
      - ``make prove-mv-compress``
-   * - 100 (control)
+   * - 101 (control)
      - ``sbm_list_builder``: ``finish_go`` stuck at 1 as the load
        condition of ``rec_ref1``
      - assertion of its premise in every bench run
      - ``make premises``
-   * - 109 (control)
+   * - 110 (control)
      - ``sbm_linebuf``: ``~pass3_parity_q`` stuck at 1 in the write
        condition of ``result_even_q``
      - assertion of its premise in every bench run
