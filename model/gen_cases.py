@@ -1226,7 +1226,83 @@ def case_sbtmvp128():
     picture.run_ctu(1, 0, list(tree_leaves(ctu1, 128, 0, 128, 128)))
     assert picture.fields_asked == [(0, 0), (1, 0)]
     picture.finish()
+    sbtmvp_edges(case)
     return case
+
+
+def edge_cells(x, y, w, h, edge):
+    """4x4 cells of an SbTMVP CU's bottom row or right column, without the corner 8x8."""
+    x4, y4, w4, h4 = x // 4, y // 4, w // 4, h // 4
+    if edge == "bottom":
+        return [(x4 + c, y4 + h4 - 1) for c in range(w4 - 2)]
+    return [(x4 + w4 - 1, y4 + r) for r in range(h4 - 2)]
+
+
+def set_cells(unit, cells):
+    for cell, value in cells.items():
+        if value is None:
+            unit.field.pop(cell, None)
+        else:
+            unit.field[cell] = value
+
+
+def displaced_lists(unit, x, y, w, h, cells, shift):
+    """Candidate lists with the cells missing, then with each cell taken from the cell shift back."""
+    original = {cell: unit.field.get(cell) for cell in cells}
+    moved = {cell: unit.field.get((cell[0] - shift[0], cell[1] - shift[1])) for cell in cells}
+    lists = []
+    for replacement in (dict.fromkeys(cells), moved):
+        set_cells(unit, replacement)
+        lists.append(unit.preview_list(x // 4, y // 4, log2(w), log2(h)))
+        set_cells(unit, original)
+    return lists
+
+
+def sbtmvp_edges(case):
+    # Subblock merge CUs whose constructed candidates read the bottom row or right column of a tall SbTMVP CU
+    # Collocated entries stay short-term, because a long-term centre entry gives no SbTMVP candidate here.
+    case.long_term_chance = 0.0
+    picture = case.picture(256, 128, 128, flags=FLAG_FIELDS_FIRST, poc=48,
+                           slices=[(0, 0, random_slice(case.rng, 48, True, long_term_chance=0.0))])
+    unit = case.unit
+    sbtmvp = {"type": "sbm", "pick": is_kind(CAND_SBTMVP)}
+    owner_top = (0, 0, 128, 64)
+    owner_left = (128, 0, 64, 64)
+    below_top = {"type": "sbm", "edges": [(owner_top, "bottom")]}
+    right_left = {"type": "sbm", "edges": [(owner_left, "right")]}
+    below_left = {"type": "sbm", "edges": [(owner_left, "bottom")]}
+    ctu0 = ("BH", [sbtmvp, ("BV", [("Q", [below_top, below_top, "auto", "auto"]),
+                                   ("BV", [("BV", [below_top, below_top]), ("BH", [below_top, "auto"])])])])
+    ctu1 = ("Q", [sbtmvp, ("Q", [right_left, "auto", right_left, "auto"]),
+                  ("Q", [below_left, below_left, "auto", "auto"]), "auto"])
+    checked = 0
+    for col, ctu in ((0, ctu0), (1, ctu1)):
+        picture.ctu_start(col, 0)
+        for x, y, w, h, spec in tree_leaves(ctu, 128 * col, 0, 128, 128):
+            if isinstance(spec, dict) and "edges" in spec:
+                # Take the first constructed candidate that a displaced or missing edge changes
+                candidates = unit.preview_list(x // 4, y // 4, log2(w), log2(h))
+                others = []
+                for owner, edge in spec["edges"]:
+                    shift = (8, 0) if edge == "bottom" else (0, 8)
+                    others += displaced_lists(unit, x, y, w, h, edge_cells(*owner, edge), shift)
+                chosen = None
+                for index, candidate in enumerate(candidates):
+                    if candidate.kind != CAND_CONSTRUCTED:
+                        continue
+                    if all(len(other) <= index or other[index] != candidate for other in others):
+                        chosen = index
+                        break
+                assert chosen is not None, "no constructed candidate at (%d, %d) reads the SbTMVP edge" % (x, y)
+                spec = {"type": "sbm", "index": chosen}
+                checked += 1
+            out = picture.coding_unit(x, y, w, h, spec)
+            if out.candidate is not None:
+                kind = out.candidate.kind
+                picture.candidate_kinds[kind] = picture.candidate_kinds.get(kind, 0) + 1
+    assert picture.fields_asked == [(0, 0), (1, 0)]
+    assert checked == 9
+    picture.finish()
 
 
 CASE_BUILDERS = {
