@@ -237,7 +237,9 @@ Runs
      - S2
    * - ``+test=sbtmvp128``
      - ``sbtmvp128``: SbTMVP CUs of 128x128, 64x64 and 32x32 after both
-       fields of their CTU, at full rate
+       fields of their CTU, at full rate, then subblock merge CUs whose
+       constructed candidates read the bottom row and right column of tall
+       SbTMVP CUs
      - ``sbtmvp128_cycles``, and each CU against one 8x8 block a cycle at four
        lanes (256, 64 and 16 cycles)
      - none
