@@ -517,7 +517,7 @@ Premise runs
 ~~~~~~~~~~~~
 
 ``scripts/premises.py`` builds the bench top ``sbm_tb`` with Verilator, with
-the checkers bound in and the models of ``tb/sim_models.v``. It plays the ten
+the checkers bound in and the models of ``tb/sim_models.v``. It plays the
 runs that ``design.json`` lists for the sign-off bench, with the same seed,
 the sign-off clock period and unique random initial values. It fails when a
 run does not end with ``BENCH PASS``, on a failed premise assertion or any
@@ -527,8 +527,8 @@ one record held past its earliest cycle, one pair that waited for its write,
 one even entry behind an unwritten pair and one affine even entry that left
 while the next odd entry's results were on their way.
 
-The counts of ``make premises`` on commit 11ea043 were these, over the ten
-runs. The script took 38 s on three threads.
+The counts of ``make premises`` on commit b6c1919 were these, over the
+twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -536,14 +536,14 @@ runs. The script took 38 s on three threads.
    * - count
      - result
    * - records checked from finish to leave
-     - 2,306, of which 132 were held past the earliest cycle. The longest
-       wait was 1,472 cycles (``backpressure``).
+     - 3,934, of which 193 were held past the earliest cycle. The longest
+       wait was 1,473 cycles.
    * - pairs that waited for their line-buffer write
-     - 8, the longest for 3 cycles (``reset_reg``)
+     - 18, the longest for 3 cycles
    * - even entries that found the pair before them unwritten
-     - 28, none of them affine
+     - 53, none of them affine
    * - affine even entries that left with the next odd result on its way
-     - 130. For 123 it was two cycles from its write and for 7 three
+     - 577. For 568 it was two cycles from its write and for 9 three
        cycles, and none left one cycle before it.
    * - premise assertions that failed
      - none
@@ -564,22 +564,23 @@ must fail for its own reason:
      - reported
    * - ``record_input_moves``
      - ``next_ref1`` inverted in bit 0 while a record waits
-     - the record-index assertion, in all ten runs, while every bench run
+     - the record-index assertion, in all twelve runs, while every bench run
        passes
    * - ``pair_write_late``
      - every pair written no earlier than five cycles after it is complete
-     - the pair-wait and odd-result assertions, in seven runs
+     - the pair-wait and odd-result assertions, in eight runs
    * - ``even_entry_held``
      - an even entry kept in the collect stage for five cycles
-     - the odd-result assertion only, in seven runs
+     - the odd-result assertion only, in eight runs
    * - ``even_entry_held_with_mutant``
-     - the same, with mutant 109 applied
-     - the odd-result assertion, and ``BENCH FAIL`` in ``directed``
+     - the same, with mutant 110 applied
+     - the odd-result assertion, and ``BENCH FAIL`` in ``directed`` and
+       ``temporal``
    * - ``axil_only``
      - the unchanged RTL, with only the ``axil`` run
      - every premise that no run exercised
 
-The fourth copy shows that mutant 109 reaches the ports once its premise is
+The fourth copy shows that mutant 110 reaches the ports once its premise is
 broken, so the premise is what keeps it invisible. The self-test takes about
 two minutes on four threads and is not part of CI.
 

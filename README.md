@@ -185,7 +185,7 @@ Open (`signoff/pending` holds one row, `views`; every figure is from run 20):
   not checked (`runs/020-release-1.2.rst`, `scripts/drc_windows.py`).
 - Of the three surviving mutants only the `sbm_mv_compress` one is proved
   equivalent (`make prove-mv-compress`). The premises that keep the
-  list-builder and line-buffer ones invisible are asserted over the ten bench
+  list-builder and line-buffer ones invisible are asserted over the twelve bench
   runs and hold there (`make premises`), which proves nothing for other
   inputs.
 
@@ -201,7 +201,7 @@ on `PATH`.
 | `make test` | the test command: lock, design, bench, coverage and mutants through `signoff`, then `make survivors` |
 | `make survivors` | the checks of the surviving mutants: `make prove-mv-compress`, its self-test and `make premises` |
 | `make prove-mv-compress` | the Yosys SAT proof that the `sbm_mv_compress` survivor never changes the code |
-| `make premises` | the ten bench runs with the premise checkers of `tb/sbm_premises.sv` bound in |
+| `make premises` | the twelve bench runs with the premise checkers of `tb/sbm_premises.sv` bound in |
 | `make prove-mv-compress-selftest`, `make premises-selftest` | changed copies on which each of those checks must fail |
 | `make cases` | rewrites the generated cases from the reference model |
 | `make model-check` | the model's own hand-worked checks |
