@@ -38,6 +38,18 @@ set_propagated_clock [all_clocks]
 # estimate, route and extract the moved nets like any other.
 source flow/eco_clock.tcl
 eco_clock::move_branch_sinks 3
+
+# Split the leaf nets whose registers span over twice the clustering diameter
+# The tree builder's leaves below clock gates, and some leaves along the
+# slice columns, reach 90 um. In a rebuild of commit b8d514f to detailed
+# routing, the two leaves with the worst clock slew at TT were of this kind:
+# clknet_4_15__leaf_u_temporal/stream_clk at 65.9 ps against the
+# specification's 60 ps (its buffer 35 to 60 um from eight of its nine
+# registers) and clknet_leaf_18_u_linebuf/issue_clk at 55.3 ps. Every leaf
+# whose pins span 60 um or less stayed at 41.3 ps or under, and placement
+# estimates read every register pin under 40 ps.
+eco_clock::split_long_leaves 60
 detailed_placement
+global_connect
 save_stage 5_1_tree
 

@@ -96,3 +96,121 @@ proc eco_clock::move_branch_sinks {min_buffers} {
     puts "eco_clock: [llength $moved] registers moved from branch nets to leaf nets"
     return $moved
 }
+
+# A clock pin's place: the centre of its shapes, else its cell's origin
+proc eco_clock::pin_place {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+# Split each long leaf net between its buffer and a copy of it
+# Leaves that the tree builder makes below a clock gate, and leaves of
+# sliced registers, can span far more than the clustering diameter. The
+# loads are sorted along the longer side and cut where the longer of the
+# two parts is shortest, which parts a far register from the rest. The
+# second part goes to a copy of the leaf buffer on the same branch net, so
+# both parts keep the depth and the buffer type of the tree, and each buffer
+# is put at its part's centre for the placer to legalize. Returns the split
+# nets.
+proc eco_clock::split_long_leaves {max_span} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+    # Collect the leaf nets over the span, with their buffer
+    set long {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+        lassign [loads $net] sinks buffers
+        if {[llength $buffers] > 0 || [llength $sinks] < 2} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "" || ![is_tree_cell $driver]} continue
+        set xs {}
+        set ys {}
+        foreach iterm $sinks {
+            lassign [pin_place $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {($width + $height) > $max_span * $dbu} {
+            lappend long [list $net $driver $sinks [expr {$width >= $height ? 1 : 2}] [expr {double($width + $height) / $dbu}]]
+        }
+    }
+
+    # Cut each in two behind a copy of its buffer
+    set index 0
+    set split {}
+    foreach entry $long {
+        lassign $entry net driver sinks axis span
+        set branch ""
+        set input_name ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                set branch [$iterm getNet]
+                set input_name [[$iterm getMTerm] getName]
+            }
+            if {[$iterm isOutputSignal]} {
+                set output_name [[$iterm getMTerm] getName]
+            }
+        }
+        if {$branch eq "" || $branch eq "NULL"} {
+            puts "eco_clock: [$net getName] has no branch net above its buffer, left as it is"
+            continue
+        }
+        set placed {}
+        foreach iterm $sinks {
+            lappend placed [list $iterm {*}[pin_place $iterm]]
+        }
+        set placed [lsort -integer -index $axis $placed]
+        set coords [lmap item $placed {lindex $item $axis}]
+        set last [expr {[llength $coords] - 1}]
+        set cut 0
+        set best ""
+        for {set i 0} {$i < $last} {incr i} {
+            set longer [expr {max([lindex $coords $i] - [lindex $coords 0], [lindex $coords $last] - [lindex $coords [expr {$i + 1}]])}]
+            if {$best eq "" || $longer < $best} {
+                set best $longer
+                set cut $i
+            }
+        }
+        set halves [list [lrange $placed 0 $cut] [lrange $placed [expr {$cut + 1}] end]]
+
+        # Make the copy and its net
+        set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$index]
+        set copy_net [odb::dbNet_create $block clknet_split_$index]
+        $copy_net setSigType CLOCK
+        [$copy findITerm $input_name] connect $branch
+        [$copy findITerm $output_name] connect $copy_net
+        foreach item [lindex $halves 1] {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+
+        # Put each buffer at its part's centre
+        foreach buffer [list $driver $copy] group $halves {
+            set sx 0
+            set sy 0
+            foreach item $group {
+                incr sx [lindex $item 1]
+                incr sy [lindex $item 2]
+            }
+            set count [llength $group]
+            $buffer setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+            $buffer setPlacementStatus PLACED
+        }
+        puts [format "eco_clock: %s (%d loads over %.1f um) split with clkbuf_split_%d" \
+            [$net getName] [llength $sinks] $span $index]
+        lappend split [$net getName]
+        incr index
+    }
+    puts "eco_clock: [llength $split] leaf nets over $max_span um split in two"
+    return $split
+}
