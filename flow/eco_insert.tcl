@@ -128,10 +128,12 @@ foreach entry [eco_cells::wide_slew_nets $group_size] {
 # coupling when its neighbour cmd_data[3] got a hold buffer, and its hold
 # fell by 3.0 ps. The second pass repairs such endpoints on the first
 # pass's extraction. Both passes take every endpoint under the margin, up
-# to a cap that keeps the window route small enough to finish clean: the
-# first pass had 160 endpoints under 5 ps in release 1.2.
+# to a cap that keeps the window route within the machine's memory: run
+# 21's first pass took 194 endpoints and routed 387 nets at 32.8 GB, and
+# run 22's took 299 and was stopped by the kernel at 41.3 GB while routing
+# 635 nets. The second pass takes what the first left.
 set hold_margin 5.5
-set endpoint_cap 300
+set endpoint_cap 200
 if {[info exists ::env(ECO_HOLD_MARGIN)]} {
     set hold_margin $::env(ECO_HOLD_MARGIN)
 }
