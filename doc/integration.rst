@@ -16,6 +16,16 @@ views, unless another run is named. Figures that rest on the SRAM views,
 which have typical timing only and in one case no model, are marked as
 estimates.
 
+The RTL on the main line differs from release 1.2's. It finishes tiled CTU
+orders, keeps ``col_`` entries sent while ``CONTROL.enable`` is 0, handles
+the last CTU column of an 8,192-wide picture with 32x32 CTUs, ignores late
+fields of an ended picture of the same parity, takes a P slice's collocated
+picture from L1 when ``collocated_from_l0`` is 0, and expands SbTMVP CUs at
+one 8x8 block a cycle. Release 1.2's macro has none of these repairs, and
+the repaired block has not been laid out to sign-off yet
+(``runs/022-rtl-repairs-eco-memory.rst``). The interface document describes
+the repaired block.
+
 Views
 -----
 
@@ -677,10 +687,10 @@ The bench's ``workload`` run sends 384 8x8 subblock merge CUs in six 64x64
 CTUs with no gaps, and measures 14.73 cycles a CU between header beats
 (figure ``bench_cu8x8_cycles``, run 20, against the specification's 16). A
 128x128 affine CU takes 255 cycles from its header beat to its last beat
-(``bench_affine128_cycles``, run 22, against 1,024 / 4 lanes = 256), and so
+(``bench_affine128_cycles``, run 20, against 1,024 / 4 lanes = 256), and so
 does a 128x128 subblock merge CU that takes the SbTMVP candidate
-(``bench_sbtmvp128_cycles``, run 22). Every CU type expands at one 8x8 block
-a cycle with four lanes.
+(``bench_sbtmvp128_cycles``, ``make test`` on commit 01374d0). Every CU type
+expands at one 8x8 block a cycle with four lanes.
 
 An 8K picture at 60 frames/s has 60 x 33.75 = 2,025 CTUs of 128x128, so at 900
 MHz each CTU may take 900,000,000 / (60 x 2,025) = 7,407 cycles.

@@ -38,6 +38,24 @@ was completed from that stage, so release 1.3 is not cut; its views, DRC
 draws and `--release` run were not made. Release 1.2 below stays the
 signed-off release.
 
+**The main line's RTL is not laid out to sign-off.** It mends six faults
+at the ports that release 1.2's block has: tiled CTU orders hung the
+temporal unit, collocated entries sent while `CONTROL.enable` was 0 were
+dropped, an 8,192-wide picture with 32x32 CTUs hung at its second CTU row,
+a late field of an ended picture of the same parity was used by the next
+picture, a P slice with its collocated picture in L1 got the wrong
+`tempMv`, and SbTMVP CUs expanded slower than one 8x8 block a cycle (287
+cycles for a 128x128 CU, now 255). The testbench's new `temporal` and
+`sbtmvp128` runs failed on release 1.2's RTL and pass now. Run 22
+(`runs/022-rtl-repairs-eco-memory.rst`), the release attempt of commit
+674d657, found and removed the cause of run 21's clock slew miss (long clock
+leaves, now split in the clock tree stage: 46.6 ps at TT after detailed
+routing, against 65.9 ps), reached +4.8 ps of setup at SS in the flow after
+the threshold-voltage ECO, and then stopped in the cell ECO, whose window
+route the kernel killed at 41.3 GB. The cell ECO now takes at most 200
+endpoints a pass. No sign-off ran on the repaired block, so release 1.3 is
+not cut.
+
 Release 1.2 changes only the hand-off views against release 1.1 (commit
 761d550, run 18). Do not use release 1.1's timing models: they count the
 10 fF output load twice and give hold the late clock-to-output delays, up to
@@ -56,6 +74,8 @@ again every figure that its stage logs, own checks and sign-off report hold,
 and each was the same; the run time, the router's memory and DRC are given
 for run 20. The hold buffer classes (`scripts/hold_buffer_classes.tcl`) were
 not counted again on run 20's final netlist, which equals that of runs 17 to 19.
+The table is of release 1.2's block, whose RTL lacks the repairs above;
+only the SbTMVP row is measured on the main line's RTL.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -69,6 +89,7 @@ not counted again on run 20's final netlist, which equals that of runs 17 to 19.
 | clock slew at TT | at most 60 ps | 55.4 ps worst (`u_temporal/st_cur_diff0[6]`), 0 of 18,994 register clock pins over (run 14: 93.3 ps) | run 17 final, sign-off `clocks` |
 | sustained 8x8 subblock merge CUs | at most 16.0 cycles a CU | 14.73 | run 17, bench `workload` |
 | 128x128 affine CU | 1,024/`LANES` = 256 cycles | 255 | run 17, bench `affine128` |
+| 128x128 SbTMVP CU | 1,024/`LANES` = 256 cycles | 255 on the main line's RTL (release 1.2's RTL: 287); the bench also holds 64x64 and 32x32 SbTMVP CUs to 64 and 16 cycles | `make test` on commit 01374d0, bench `sbtmvp128` |
 | SLVT share | at most 35% of cells | 19.24% of logic cells | run 17 final, `scripts/report_design.tcl` |
 | outline | 1.5 times as tall as wide, at most 62,500 um2 | 204.066 x 306.180 um (1.5004, 62,481 um2) | run 17, `scripts/report_design.tcl`, sign-off `goals` |
 | starting utilization | 53% after the scan swap | 52.99% | run 17, `scripts/report_design.tcl` |
@@ -130,6 +151,9 @@ message, as it did before.
 The bench's `workload` run measures 14.73 cycles a sustained 8x8 subblock
 merge CU (`bench_cu8x8_cycles`, against the specification's 16), and one
 128x128 affine CU takes 255 cycles (`bench_affine128_cycles`, against 256).
+On the main line's RTL a 128x128 subblock merge CU that takes the SbTMVP
+candidate also takes 255 (`bench_sbtmvp128_cycles`), so every CU type
+expands at one 8x8 block a cycle with four lanes.
 An 8K picture at 60 frames/s has 2,025 CTUs of 128x128, so at 900 MHz each
 CTU may take 7,407 cycles. A CTU of 256 such 8x8 CUs takes about 3,771
 cycles (51% of the budget), and a 128x128 affine CU 255 (3.4%). The block
@@ -153,7 +177,14 @@ windows, IR drop, the GDS, the own checks (floorplan, slices, design report,
 clock report, scan shift and four-state simulations), CI, and `SIGNOFF PASS
 sbm` on runs 17 to 20, among them run 18 (release 1.1) and run 20 (release 1.2).
 
-Open (`signoff/pending` holds one row, `views`; every figure is from run 20):
+Open (`signoff/pending` holds two rows, `views` and `layout`; every figure
+is from run 20 unless another run is named):
+
+- The main line's RTL, which mends six faults at the ports, has no signed-off
+  layout (the `layout` row). Run 22 stopped in the cell ECO's window route,
+  killed at 41.3 GB with 299 hold endpoints in its first pass; the cell ECO
+  now caps a pass at 200 endpoints, and that change has not yet completed a
+  run. Release 1.2's macro has the six faults.
 
 - No sign-off item judges the hand-off views: `signoff` 1.6d judges a
   block's Liberty and LEF only at a top that uses it as a macro, and this
