@@ -38,19 +38,15 @@ foreach inst [$block getInsts] {
 }
 puts [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
-# Size the core for 53% utilization in an outline 1.5 times as tall as wide
-# The die is the core plus a margin of four rows on every side. Its width
-# solves (w - 2m)(1.5w - 2m) = area, and the height is then rounded to rows.
-set utilization 0.53
-set aspect 1.5
+# Use the outline frozen with the RTL
+# The outline was sized for 53% utilization, 1.5 times as tall as wide, and
+# joined the specification's limits at RTL freeze (at most 62,500 um2). It
+# stays fixed since, so later RTL changes raise the utilization instead.
 set margin 1.08
-set site_width 0.054
 set row_height 0.27
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set die_width [expr {(5.0 * $margin + sqrt(25.0 * $margin * $margin - 6.0 * (4.0 * $margin * $margin - $core_target))) / 3.0}]
-set core_width [expr {round(($die_width - 2 * $margin) / $site_width) * $site_width}]
+set core_width 201.906
+set core_height 304.020
 set die_width [expr {$core_width + 2 * $margin}]
-set core_height [expr {round(($aspect * $die_width - 2 * $margin) / $row_height) * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%, aspect %.4f" \
     $die_width $die_height $core_width $core_height \

@@ -35,7 +35,9 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $area / (($right - $left) * ($top - $bottom))}]
 puts [format "check_floorplan: starting utilization %.2f%%, %d flops left without scan" $utilization $plain_flops]
-expect {abs($utilization - 53.0) <= 0.5} [format "starting utilization is %.2f%%, not 53%%" $utilization]
+# The outline was sized for 53% at RTL freeze and is fixed since, so RTL
+# changes after the freeze may raise the figure by up to one point.
+expect {$utilization >= 52.5 && $utilization <= 54.0} [format "starting utilization is %.2f%%, not 53%% to 54%%" $utilization]
 expect {$plain_flops == 4} "$plain_flops flops are left without scan, not the 4 reset synchronizer stages"
 
 # Read the placed design
@@ -51,6 +53,9 @@ set middle_y [expr {($bottom + $top) / 2.0}]
 set aspect [expr {($die_top - $die_bottom) / ($die_right - $die_left)}]
 puts [format "check_floorplan: outline %.3f x %.3f um, aspect %.4f" [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $aspect]
 expect {abs($aspect - 1.5) <= 0.005} [format "outline aspect is %.4f, not 1.5" $aspect]
+set die_size [list [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}]]
+expect {abs([lindex $die_size 0] - 204.066) < 0.0005 && abs([lindex $die_size 1] - 306.180) < 0.0005} \
+    [format "outline is %.3f x %.3f um, not the frozen 204.066 x 306.180 um" {*}$die_size]
 
 # Find the macros, in name order
 set macros {}

@@ -61,7 +61,7 @@ if {![file exists $floorplan_db]} {
     set utilization [dict get $areas utilization]
     puts [format "report_design: floorplan: logic cells %.1f um2, macros %.1f um2, core %.1f um2" \
         [dict get $areas logic] [dict get $areas macro] [dict get $areas core]]
-    verdict [expr {abs($utilization - 53.0) <= 0.5}] [format "starting utilization %.2f%% (target 53%% within 0.5 points)" $utilization]
+    verdict [expr {$utilization >= 52.5 && $utilization <= 54.0}] [format "starting utilization %.2f%% (53%% at RTL freeze, at most one point above since)" $utilization]
 }
 
 puts "report_design: reading $database"
@@ -116,6 +116,7 @@ set aspect [expr {$die_height / $die_width}]
 puts [format "report_design: outline %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height \
     [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
 verdict [expr {abs($aspect / 1.5 - 1.0) <= 0.01}] [format "outline aspect %.4f (target 1.5 within 1%%)" $aspect]
+verdict [expr {[$die dx] == 204066 && [$die dy] == 306180}] [format "outline %.3f x %.3f um (frozen at 204.066 x 306.180 um)" $die_width $die_height]
 
 # Count the core rows
 set row_height [expr {round(0.27 * $dbu)}]
