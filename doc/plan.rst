@@ -644,7 +644,11 @@ Floorplan
 ~~~~~~~~~
 
 The outline is 1.5 times as tall as wide, at 53% starting utilization counted
-after the scan swap.
+after the scan swap. That rule sized it at RTL freeze to 204.066 x 306.180 um
+(62,481 um2), and the outline is fixed at that size since, because the
+specification's die area joined the limits at the freeze. RTL changes after
+the freeze raise the starting utilization instead (53.56% with the repairs
+of the temporal unit, the list builder and the SbTMVP edge queue).
 
 .. list-table::
    :header-rows: 1

@@ -25,36 +25,24 @@ writers' dates (`make views-hashes`), so every figure of runs 17 to 19 below
 holds for the release. Hold at FF is met by 0.24 ps only, at an input port
 path.
 
-**Run 21 (`runs/021-spares-hold.rst`) is not a release.** It adds 85
-spare cell groups (1,105 spare cells and 170 tie cells, 0.28% of the core)
-for metal-only changes, checked in `make signoff` by
-`scripts/check_spares.tcl`, and fixes the causes of the thin hold margin:
-the port budgets' reference register is now chosen on extracted parasitics,
-and the cell ECO takes every endpoint under 5.5 ps and runs a second pass on
-its own extraction. Its sign-off read hold +5.37 ps at FF in both modes and
-setup +10.9 ps at SS, but failed `clocks`: clock slew at TT 65.9 ps at 8
-pins (limit 60 ps). Its first uninterrupted start failed in the cell ECO and
-was completed from that stage, so release 1.3 is not cut; its views, DRC
-draws and `--release` run were not made. Release 1.2 below stays the
-signed-off release.
-
-**The main line's RTL is not laid out to sign-off.** It mends six faults
-at the ports that release 1.2's block has: tiled CTU orders hung the
-temporal unit, collocated entries sent while `CONTROL.enable` was 0 were
-dropped, an 8,192-wide picture with 32x32 CTUs hung at its second CTU row,
-a late field of an ended picture of the same parity was used by the next
-picture, a P slice with its collocated picture in L1 got the wrong
-`tempMv`, and SbTMVP CUs expanded slower than one 8x8 block a cycle (287
-cycles for a 128x128 CU, now 255). The testbench's new `temporal` and
-`sbtmvp128` runs failed on release 1.2's RTL and pass now. Run 22
-(`runs/022-rtl-repairs-eco-memory.rst`), the release attempt of commit
-674d657, found and removed the cause of run 21's clock slew miss (long clock
-leaves, now split in the clock tree stage: 46.6 ps at TT after detailed
-routing, against 65.9 ps), reached +4.8 ps of setup at SS in the flow after
-the threshold-voltage ECO, and then stopped in the cell ECO, whose window
-route the kernel killed at 41.3 GB. The cell ECO now takes at most 200
-endpoints a pass. No sign-off ran on the repaired block, so release 1.3 is
-not cut.
+**The main line's block is not signed off.** Its RTL mends six faults at
+the ports that release 1.2's block has: tiled CTU orders hung the temporal
+unit, collocated entries sent while `CONTROL.enable` was 0 were dropped, an
+8,192-wide picture with 32x32 CTUs hung at its second CTU row, a late field
+of an ended picture of the same parity was used by the next picture, a P
+slice with its collocated picture in L1 got the wrong `tempMv`, and SbTMVP
+CUs expanded slower than one 8x8 block a cycle (287 cycles for a 128x128
+CU, now 255). The testbench's `temporal` and `sbtmvp128` runs failed on
+release 1.2's RTL and pass now. Run 23
+(`runs/023-rtl-repairs-outline.rst`), the release attempt of commit
+e8155c3, built every stage to the GDS in one invocation, and its sign-off
+passed every group but `goals`: the floorplan had sized the outline again
+from the repaired netlist, 205.146 x 307.800 um (63,144 um2), over the
+specification's 62,500 um2. Setup was +4.7 ps at SS, hold +2.9 ps at FF
+and clock slew 53.9 ps at TT there. The floorplan now keeps the outline
+frozen with the RTL, 204.066 x 306.180 um, with release 1.2's pins and
+straps, at a starting utilization of 53.56%. A trial of that outline from the floorplan to global routing, on run 23's netlist, read setup +6.1 ps at SS and no overflow. That outline has not
+yet been routed and signed off, so release 1.3 is not cut.
 
 Release 1.2 changes only the hand-off views against release 1.1 (commit
 761d550, run 18). Do not use release 1.1's timing models: they count the
@@ -89,7 +77,7 @@ only the SbTMVP row is measured on the main line's RTL.
 | clock slew at TT | at most 60 ps | 55.4 ps worst (`u_temporal/st_cur_diff0[6]`), 0 of 18,994 register clock pins over (run 14: 93.3 ps) | run 17 final, sign-off `clocks` |
 | sustained 8x8 subblock merge CUs | at most 16.0 cycles a CU | 14.73 | run 17, bench `workload` |
 | 128x128 affine CU | 1,024/`LANES` = 256 cycles | 255 | run 17, bench `affine128` |
-| 128x128 SbTMVP CU | 1,024/`LANES` = 256 cycles | 255 on the main line's RTL (release 1.2's RTL: 287); the bench also holds 64x64 and 32x32 SbTMVP CUs to 64 and 16 cycles | `make test` on commit 01374d0, bench `sbtmvp128` |
+| 128x128 SbTMVP CU | 1,024/`LANES` = 256 cycles | 255 on the main line's RTL (release 1.2's RTL: 287); the bench also holds 64x64 and 32x32 SbTMVP CUs to 64 and 16 cycles | run 23, sign-off `goals` (commit e8155c3) |
 | SLVT share | at most 35% of cells | 19.24% of logic cells | run 17 final, `scripts/report_design.tcl` |
 | outline | 1.5 times as tall as wide, at most 62,500 um2 | 204.066 x 306.180 um (1.5004, 62,481 um2) | run 17, `scripts/report_design.tcl`, sign-off `goals` |
 | starting utilization | 53% after the scan swap | 52.99% | run 17, `scripts/report_design.tcl` |
@@ -181,11 +169,14 @@ Open (`signoff/pending` holds two rows, `views` and `layout`; every figure
 is from run 20 unless another run is named):
 
 - The main line's RTL, which mends six faults at the ports, has no signed-off
-  layout (the `layout` row). Run 22 stopped in the cell ECO's window route,
-  killed at 41.3 GB with 299 hold endpoints in its first pass; the cell ECO
-  now caps a pass at 200 endpoints, and that change has not yet completed a
-  run. Release 1.2's macro has the six faults.
-
+  layout (the `layout` row). Run 23's sign-off failed only on the die area,
+  63,144 um2 against 62,500, because the floorplan sized the outline again;
+  the floorplan now keeps the frozen outline, and that has not yet completed
+  a run. Release 1.2's macro has the six faults.
+- In the frozen outline the repaired RTL starts at 53.56% utilization, 0.56
+  points over the 53% that sized the outline at RTL freeze, because the
+  specification's die area joined the limits at the freeze and the repairs
+  came after it.
 - No sign-off item judges the hand-off views: `signoff` 1.6d judges a
   block's Liberty and LEF only at a top that uses it as a macro, and this
   project has no top (a `tool:` row of `signoff/pending`, tried again for
@@ -203,13 +194,16 @@ is from run 20 unless another run is named):
   can turn it. The cell ECO's hold margin came down from 5 ps to 3.5 ps to
   stay within its cap of 60 endpoints.
 - The hold repair after the clock tree stops at -29.9 ps at FF
-  (`RSZ-0064`); the repair on routed estimates then meets its margin. Not
-  looked into.
+  (`RSZ-0064`) in release 1.2's run; the repair on routed estimates then
+  meets its margin. On the main line's RTL (run 23) it ends at +5.0 ps.
 - The router peaked at 37.5 GiB, which is 40.3 GB in decimal units, 0.3 GB
   over the 40 GB target in those units (run 17: 39.8 GB). Why its workers
   hold 15 GB more on the routed flow's global route than on a global route
   of the placement without a clock tree was not found
-  (`runs/017-router-memory.rst`).
+  (`runs/017-router-memory.rst`). On the main line's RTL (run 23) it
+  peaked at 39,639,144 kB (40.6 GB), and the cell ECO's two passes took
+  3,895 and 3,331 s, each with two window routes of 18 to 26 minutes at
+  up to 34.0 GB.
 - `LANES` of 5 and 6, which the specification allows, stop elaboration.
 - DRC: the sign-off draw and eight more (seeds 5 to 12) of the release GDS
   passed and cover 443 of the die's 651 windows of 10 um; the other 208 were
