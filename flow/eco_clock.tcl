@@ -14,7 +14,29 @@ proc eco_clock::is_tree_cell {inst} {
     return [expr {[string match BUF* $master] || [string match INV* $master] || [string match CKINV* $master]}]
 }
 
-# The register clock pins and leaf buffers that a net drives
+# Whether a tree cell is a dummy load: an inverter or buffer whose output
+# drives nothing, which the tree builder adds to balance a net's load
+proc eco_clock::is_dummy_load {inst} {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return 1 }
+        foreach load [$net getITerms] {
+            if {![$load isOutputSignal]} { return 0 }
+        }
+        return [expr {[llength [$net getBTerms]] == 0}]
+    }
+    return 1
+}
+
+# The register clock pins and tree buffers that a net drives
+# Dummy loads count as neither, so that a net of registers and dummy loads
+# is a leaf. In run 24 the leaf clknet_4_6_0_u_temporal/stream_clk held
+# nine registers over 74 um and one dummy load (clkload207); the dummy load
+# made it count as a branch net with one buffer, so it was neither split
+# nor a branch whose registers are moved. Seven of its registers read 63.8
+# to 65.9 ps of clock slew at TT, the only register clock pins of the block
+# over the specification's 60 ps.
 proc eco_clock::loads {net} {
     set sinks {}
     set buffers {}
@@ -22,7 +44,7 @@ proc eco_clock::loads {net} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         if {[is_tree_cell $inst]} {
-            lappend buffers $inst
+            if {![is_dummy_load $inst]} { lappend buffers $inst }
         } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [[$inst getMaster] getName]]} {
             lappend sinks $iterm
         }
@@ -212,5 +234,27 @@ proc eco_clock::split_long_leaves {max_span} {
         incr index
     }
     puts "eco_clock: [llength $split] leaf nets over $max_span um split in two"
+
+    # Report the longest leaf that is left
+    set longest 0.0
+    set longest_name ""
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+        lassign [loads $net] sinks buffers
+        if {[llength $buffers] > 0 || [llength $sinks] < 2} continue
+        set xs {}
+        set ys {}
+        foreach iterm $sinks {
+            lassign [pin_place $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+        if {$span > $longest} {
+            set longest $span
+            set longest_name [$net getName]
+        }
+    }
+    puts [format "eco_clock: longest leaf left %s, registers over %.1f um" $longest_name $longest]
     return $split
 }
