@@ -22,7 +22,8 @@ the last CTU column of an 8,192-wide picture with 32x32 CTUs, ignores late
 fields of an ended picture of the same parity, takes a P slice's collocated
 picture from L1 when ``collocated_from_l0`` is 0, and expands SbTMVP CUs at
 one 8x8 block a cycle. Release 1.2's macro has none of these repairs, and
-the repaired block is not signed off yet (``runs/023-rtl-repairs-outline.rst``).
+the repaired block is not signed off yet: its last build failed sign-off
+only on clock slew at one leaf (``runs/024-frozen-outline-clock-slew.rst``).
 It keeps release 1.2's outline, pins and supply straps. The interface
 document describes the repaired block.
 

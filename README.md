@@ -33,16 +33,22 @@ of an ended picture of the same parity was used by the next picture, a P
 slice with its collocated picture in L1 got the wrong `tempMv`, and SbTMVP
 CUs expanded slower than one 8x8 block a cycle (287 cycles for a 128x128
 CU, now 255). The testbench's `temporal` and `sbtmvp128` runs failed on
-release 1.2's RTL and pass now. Run 23
-(`runs/023-rtl-repairs-outline.rst`), the release attempt of commit
-e8155c3, built every stage to the GDS in one invocation, and its sign-off
-passed every group but `goals`: the floorplan had sized the outline again
-from the repaired netlist, 205.146 x 307.800 um (63,144 um2), over the
-specification's 62,500 um2. Setup was +4.7 ps at SS, hold +2.9 ps at FF
-and clock slew 53.9 ps at TT there. The floorplan now keeps the outline
-frozen with the RTL, 204.066 x 306.180 um, with release 1.2's pins and
-straps, at a starting utilization of 53.56%. A trial of that outline from the floorplan to global routing, on run 23's netlist, read setup +6.1 ps at SS and no overflow. That outline has not
-yet been routed and signed off, so release 1.3 is not cut.
+release 1.2's RTL and pass now. Run 24
+(`runs/024-frozen-outline-clock-slew.rst`), the release attempt of commit
+c4d869c, built every stage to the GDS in one invocation from an empty build folder in the outline frozen with the RTL,
+204.066 x 306.180 um, with release 1.2's pins and straps (starting
+utilization 53.56%), and its sign-off passed every group but `clocks`:
+setup +20.2 ps at SS, hold +4.3 ps at FF, die 62,481 um2, but seven
+register clock pins on one leaf net read up to 65.9 ps of clock slew at TT,
+over the specification's 60 ps. The clock tree stage had not split that
+74 um leaf, because a dummy load on it made it count as a branch; commit
+06e2b66 mends that rule, and a trial of it from run 24's placement to
+global routing split the leaf, left no leaf whose registers span over
+59.8 um, and read setup +7.5 ps at SS and no overflow. The mended flow has not yet been
+routed and signed off, so release 1.3 is not cut. Run 23
+(`runs/023-rtl-repairs-outline.rst`), the attempt before, failed only on
+its die area, because the floorplan had then sized the outline again from
+the netlist.
 
 Release 1.2 changes only the hand-off views against release 1.1 (commit
 761d550, run 18). Do not use release 1.1's timing models: they count the
@@ -63,7 +69,8 @@ and each was the same; the run time, the router's memory and DRC are given
 for run 20. The hold buffer classes (`scripts/hold_buffer_classes.tcl`) were
 not counted again on run 20's final netlist, which equals that of runs 17 to 19.
 The table is of release 1.2's block, whose RTL lacks the repairs above;
-only the SbTMVP row is measured on the main line's RTL.
+only the SbTMVP row is measured on the main line's RTL. Run 24's record
+compares its sign-off figures with release 1.2's.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -77,7 +84,7 @@ only the SbTMVP row is measured on the main line's RTL.
 | clock slew at TT | at most 60 ps | 55.4 ps worst (`u_temporal/st_cur_diff0[6]`), 0 of 18,994 register clock pins over (run 14: 93.3 ps) | run 17 final, sign-off `clocks` |
 | sustained 8x8 subblock merge CUs | at most 16.0 cycles a CU | 14.73 | run 17, bench `workload` |
 | 128x128 affine CU | 1,024/`LANES` = 256 cycles | 255 | run 17, bench `affine128` |
-| 128x128 SbTMVP CU | 1,024/`LANES` = 256 cycles | 255 on the main line's RTL (release 1.2's RTL: 287); the bench also holds 64x64 and 32x32 SbTMVP CUs to 64 and 16 cycles | run 23, sign-off `goals` (commit e8155c3) |
+| 128x128 SbTMVP CU | 1,024/`LANES` = 256 cycles | 255 on the main line's RTL (release 1.2's RTL: 287); the bench also holds 64x64 and 32x32 SbTMVP CUs to 64 and 16 cycles | runs 23 and 24, sign-off `goals` (commits e8155c3 and c4d869c) |
 | SLVT share | at most 35% of cells | 19.24% of logic cells | run 17 final, `scripts/report_design.tcl` |
 | outline | 1.5 times as tall as wide, at most 62,500 um2 | 204.066 x 306.180 um (1.5004, 62,481 um2) | run 17, `scripts/report_design.tcl`, sign-off `goals` |
 | starting utilization | 53% after the scan swap | 52.99% | run 17, `scripts/report_design.tcl` |
@@ -169,10 +176,11 @@ Open (`signoff/pending` holds two rows, `views` and `layout`; every figure
 is from run 20 unless another run is named):
 
 - The main line's RTL, which mends six faults at the ports, has no signed-off
-  layout (the `layout` row). Run 23's sign-off failed only on the die area,
-  63,144 um2 against 62,500, because the floorplan sized the outline again;
-  the floorplan now keeps the frozen outline, and that has not yet completed
-  a run. Release 1.2's macro has the six faults.
+  layout (the `layout` row). Run 24's sign-off, in the frozen outline,
+  failed only on clock slew at TT: 65.9 ps at seven register clock pins of
+  one leaf that the tree stage had not split, against 60 ps. Commit 06e2b66
+  mends the rule that missed it; that flow has been run only to global
+  routing. Release 1.2's macro has the six faults.
 - In the frozen outline the repaired RTL starts at 53.56% utilization, 0.56
   points over the 53% that sized the outline at RTL freeze, because the
   specification's die area joined the limits at the freeze and the repairs
@@ -195,15 +203,25 @@ is from run 20 unless another run is named):
   stay within its cap of 60 endpoints.
 - The hold repair after the clock tree stops at -29.9 ps at FF
   (`RSZ-0064`) in release 1.2's run; the repair on routed estimates then
-  meets its margin. On the main line's RTL (run 23) it ends at +5.0 ps.
+  meets its margin. On the main line's RTL it ends at +5.0 ps (run 23) and
+  +4.1 ps (run 24).
 - The router peaked at 37.5 GiB, which is 40.3 GB in decimal units, 0.3 GB
   over the 40 GB target in those units (run 17: 39.8 GB). Why its workers
   hold 15 GB more on the routed flow's global route than on a global route
   of the placement without a clock tree was not found
-  (`runs/017-router-memory.rst`). On the main line's RTL (run 23) it
-  peaked at 39,639,144 kB (40.6 GB), and the cell ECO's two passes took
-  3,895 and 3,331 s, each with two window routes of 18 to 26 minutes at
-  up to 34.0 GB.
+  (`runs/017-router-memory.rst`). On the main line's RTL it
+  peaked at 39,639,144 kB (40.6 GB) in run 23 and 39,844,964 kB (40.8 GB)
+  in run 24. A window route of the cell ECO over a few hundred nets takes
+  18 to 26 minutes, mostly in the router's first iterations over the whole
+  die, at up to 34.0 GB (run 23); run 24's first pass needed three such
+  routes (5,299 s in all, 32.5 GB peak), and its second pass two routes of
+  14 and 16 nets at about 8 GB.
+- Sign-off judges clock slew at register clock pins only. In run 24 a
+  timing session at TT read 108.7 and 71.2 ps at the clock pins of two
+  clock gates on `clknet_leaf_13_clk`; they are not mended.
+- In run 24, 79 hold buffers stand directly in front of 79 of the 1,476
+  SRAM inputs (run 23: none), where the SRAM clocks lead the registers' mean
+  by as little as 38.0 ps at FF.
 - `LANES` of 5 and 6, which the specification allows, stop elaboration.
 - DRC: the sign-off draw and eight more (seeds 5 to 12) of the release GDS
   passed and cover 443 of the die's 651 windows of 10 um; the other 208 were
