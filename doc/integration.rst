@@ -9,23 +9,22 @@ its AXI4-Lite register port on the south side. These notes are for you if you
 place the macro in the decoder. The interface document gives the ports, beat
 formats and registers, and the specification gives the floorplan and clocking.
 
-The block was signed off (``SIGNOFF PASS``) by run 20, the release run,
-built from a clean checkout of commit aafff6b (release 1.2). Every figure
-below comes from run 20's final block, its sign-off runs and its hand-off
+The block was signed off (``SIGNOFF PASS``) by run 25, the release run,
+built from a clean checkout of commit 803dd1d (release 1.3). Every figure
+below comes from run 25's final block, its sign-off runs and its hand-off
 views, unless another run is named. Figures that rest on the SRAM views,
 which have typical timing only and in one case no model, are marked as
 estimates.
 
-The RTL on the main line differs from release 1.2's. It finishes tiled CTU
-orders, keeps ``col_`` entries sent while ``CONTROL.enable`` is 0, handles
-the last CTU column of an 8,192-wide picture with 32x32 CTUs, ignores late
-fields of an ended picture of the same parity, takes a P slice's collocated
-picture from L1 when ``collocated_from_l0`` is 0, and expands SbTMVP CUs at
-one 8x8 block a cycle. Release 1.2's macro has none of these repairs, and
-the repaired block is not signed off yet: its last build failed sign-off
-only on clock slew at one leaf (``runs/024-frozen-outline-clock-slew.rst``).
-It keeps release 1.2's outline, pins and supply straps. The interface
-document describes the repaired block.
+Release 1.3 keeps release 1.2's outline, pins and supply straps, and its
+RTL mends six faults at the ports that release 1.2's macro has. It finishes
+tiled CTU orders, keeps ``col_`` entries sent while ``CONTROL.enable`` is 0,
+handles the last CTU column of an 8,192-wide picture with 32x32 CTUs,
+ignores late fields of an ended picture of the same parity, takes a P
+slice's collocated picture from L1 when ``collocated_from_l0`` is 0, and
+expands SbTMVP CUs at one 8x8 block a cycle. The interface document
+describes this block. Replace a release 1.2 macro by it: the layout inside
+is new, so take every view from release 1.3.
 
 Views
 -----
@@ -127,13 +126,12 @@ moved to the late or early arrival at the pin, so it carries the driver's
 response to the load but not the delay that the load adds to the wire between
 the driver and the pin. The check measures that delay as the difference of the
 wire's flat delay with and without the output loads, and allows it at each
-output on top of the 1 ps. The allowance is largest at ``scan_out[0]``, whose
-wire from its buffer is long (16.4 ps at SS), and 4.2 ps or less at every
-``sb_`` output. The two faulty fast models of the self-test below exceeded
-it at 2,020 and at 810 port figures (runs 19 and 20).
+output on top of the 1 ps. The allowance is largest at ``axil_rdata[2]``,
+whose wire from its driver is long (22.4 ps at TT), and at ``scan_out[0]``
+(17.2 ps), and 4.8 ps or less at every ``sb_`` output. The two faulty fast models of the self-test below exceeded
+it at 2,038 and at 810 port figures (run 25).
 
-On the views of run 20 the check passed at SS, TT and FF, with the same
-report as on run 19's. The worst
+On the views of run 25 the check passed at SS, TT and FF. The worst
 differences by port group, model minus flat slack in ps, were these (a
 positive figure means the model is optimistic):
 
@@ -146,43 +144,43 @@ positive figure means the model is optimistic):
      - late clock-to-output
      - early clock-to-output
    * - ``cmd_``
-     - +0.001
      - -0.001
-     - +0.755 (FF)
-     - -0.825 (FF)
+     - +0.001
+     - +0.684 (SS)
+     - -0.681 (FF)
    * - ``mv_``
-     - +0.001
-     - +0.001
-     - +0.599 (FF)
-     - -0.625 (TT)
+     - -0.001
+     - -0.001
+     - +0.705 (SS)
+     - -0.730 (TT)
    * - ``sb_``
      - +0.000
-     - +0.000
-     - +1.311 (SS)
-     - -1.155 (SS)
-   * - ``col_``
      - +0.001
+     - +1.582 (SS)
+     - -1.399 (SS)
+   * - ``col_``
      - -0.001
-     - +1.174 (SS)
-     - -1.198 (SS)
+     - -0.001
+     - +2.549 (SS)
+     - -2.178 (SS)
    * - ``tmv_``
      - +0.000
      - +0.000
-     - +2.759 (SS)
-     - -2.344 (SS)
+     - +3.247 (SS)
+     - -2.661 (SS)
    * - ``axil_``
      - -0.001
-     - -0.001
-     - +4.121 (SS, ``axil_rdata[30]``)
-     - -3.767 (FF, ``axil_rdata[30]``)
+     - +0.001
+     - +10.012 (FF, ``axil_rdata[2]``)
+     - -10.525 (FF, ``axil_rdata[2]``)
    * - other
      - +0.001
-     - +0.001
-     - +6.440 (FF, ``scan_out[0]``)
-     - -6.934 (FF, ``scan_out[0]``)
+     - +0.000
+     - +7.018 (FF, ``scan_out[0]``)
+     - -7.428 (FF, ``scan_out[0]``)
 
 The late models are thus optimistic at the outputs by the load's delay on the
-port wire, up to 6.4 ps at ``scan_out[0]`` and 4.1 ps at an ``axil_`` output
+port wire, up to 10.0 ps at ``axil_rdata[2]`` and 7.0 ps at ``scan_out[0]``
 with a 10 fF load, and more with a heavier load. The early models err the other
 way, which is safe for hold. Keep that margin at the top for setup into the
 decoder from those ports.
@@ -190,7 +188,7 @@ decoder from those ports.
 ``make views-selftest`` writes two faulty fast models into
 ``build/views/selftest`` and requires the check to fail on each: one written
 with the input drivers kept and one written with the slow and the fast corner
-loaded in one session. The figures of run 20 are in its record.
+loaded in one session. The figures of run 25 are in its record.
 
 What no check judges: the models under loads, input slews and clock slews
 other than those of the check. The supply pins lie on M9 alone, M9 holds no
@@ -209,10 +207,10 @@ reads them with one corner loaded at a time. Each mode's constraints are
 therefore written once for each corner, in a session with that corner alone,
 so that every file names the register that sign-off measured from at that
 corner. Read the file of your corner for each analysis view, or for a flat run
-of your own. On run 20 the functional files name three different registers of
-``clk`` at SS, TT and FF, and the single functional file that earlier views
-wrote with SS and FF loaded together named a fourth, which sign-off measured
-from at no corner.
+of your own. On run 25 the functional files name three different registers of
+``clk`` at SS, TT and FF. The single functional file that release 1.1's
+views wrote with SS and FF loaded together named a register that sign-off
+measured from at no corner.
 
 ``make views`` holds each written file to what sign-off timed
 (``scripts/check_mode_constraints.py`` with ``scripts/mode_timing.tcl``). For
@@ -234,10 +232,10 @@ the database's block masters and leave them out of the mean. Read into
 OpenSTA alone, the flow's constraints counted the SRAMs' clock pins, chose
 other registers of ``clk`` and moved port slacks by up to 0.63 ps.
 
-On the views of runs 19 and 20 the check passed in both modes at SS, TT and FF, with
-no difference at all at any of the 1,270 ports, the 58,450 register inputs or
-the two clocks, and the same disabled arcs on both sides (116,702 report lines
-in the functional mode at SS, 705 in the scan mode). The worst slacks by group
+On the views of run 25 the check passed in both modes at SS, TT and FF, with
+no difference at all at any of the 1,270 ports, the 61,051 register inputs or
+the two clocks, and the same disabled arcs on both sides (128,112 report lines
+in the functional mode at SS, 7,841 in the scan mode). The worst slacks by group
 were these, in ps (the same under both constraints):
 
 .. list-table::
@@ -249,57 +247,57 @@ were these, in ps (the same under both constraints):
      - scan, setup at SS
      - scan, hold at FF
    * - ``cmd_``
-     - 38.388
-     - 0.242
-     - 3,575.674
-     - 0.242
+     - 37.244
+     - 5.349
+     - 3,608.662
+     - 5.349
    * - ``mv_``
-     - 277.111
-     - 3.176
-     - 3,614.767
-     - 3.176
+     - 270.530
+     - 6.096
+     - 3,625.566
+     - 6.096
    * - ``sb_``
-     - 202.437
-     - 12.842
-     - 3,504.324
-     - 12.842
+     - 160.128
+     - 16.124
+     - 3,488.092
+     - 16.124
    * - ``col_``
-     - 41.461
-     - 4.283
-     - 3,540.736
-     - 4.283
+     - 49.008
+     - 3.776
+     - 3,561.273
+     - 3.776
    * - ``tmv_``
-     - 64.098
-     - 12.984
-     - 3,491.385
-     - 12.984
+     - 57.563
+     - 19.876
+     - 3,540.066
+     - 19.876
    * - ``axil_``
-     - 727.608
-     - 9.947
-     - 3,462.455
-     - 9.947
+     - 702.628
+     - 5.806
+     - 3,455.756
+     - 5.806
    * - ``scan_``
-     - 232.601
-     - 6.888
-     - 6,176.190
-     - 6.888
+     - 258.256
+     - 6.878
+     - 6,144.305
+     - 6.878
    * - register inputs
-     - 12.417
-     - 0.242
-     - 6,178.324
-     - 0.242
+     - 7.210
+     - 3.776
+     - 6,133.360
+     - 3.776
    * - clock ``clk``
-     - 877.731
-     - 0.242
-     - 3,491.385
-     - 0.242
+     - 907.495
+     - 3.776
+     - 3,488.092
+     - 3.776
    * - clock ``reg_clk``
-     - 2,095.346
-     - 4.008
-     - 3,462.455
-     - 4.008
+     - 2,075.056
+     - 5.806
+     - 3,455.756
+     - 5.806
 
-The check ran twelve sessions side by side in 9 min 26 s. The functional
+The functional
 figures at the register inputs are sign-off's worst setup and hold slack of
 the block.
 
@@ -324,13 +322,13 @@ file fails the check, and so does any statement that it does not read in a
 section that it relies on, such as a polygon or via in the obstruction, a
 pin placed in an orientation other than N, or a special wire with a style.
 
-.. list-table:: Abstract check rules (views of run 20)
+.. list-table:: Abstract check rules (views of run 25)
    :header-rows: 1
 
    * - rule
      - what is checked
      - source of the rule
-     - run 20
+     - run 25
    * - ``outline``
      - ``SIZE`` equals the DEF's ``DIEAREA``, the die starts at (0, 0),
        ``FOREIGN sbm 0 0`` and no ``ORIGIN`` other than 0 0, and both files
@@ -378,10 +376,10 @@ the label of metal ``Mn`` on datatype 2 (``M4.LABEL`` is 40/2) and its pin
 shapes on datatype 251. A label outside its pin, a label that names no LEF
 pin, and a LEF pin without a label each fail the ``gds`` rule, because a
 top-level layout-versus-schematic run would see a port that the abstract does
-not have or miss one that it has. In run 20 the labels are on M4 (868), M5
+not have or miss one that it has. In run 25 the labels are on M4 (868), M5
 (372), M7 (30) and M9 (2, one on a strap of each supply), and no text lies on
 any other layer of the top cell. A box larger than the outline fails,
-because shapes beyond the outline are hidden from your router. Run 20's box
+because shapes beyond the outline are hidden from your router. Run 25's box
 equals the outline.
 
 The supply straps are read from the special wiring as OpenROAD's DEF reader
@@ -399,7 +397,7 @@ the abutment of your cells open (see `Supplies and keep-outs`_).
 ``build/views/selftest/abstract`` and requires each to fail the rules named
 below. The track pitch and the site width are taken from the kit's LEFs.
 
-.. list-table:: Faulty abstracts of the self-test (run 20)
+.. list-table:: Faulty abstracts of the self-test (run 25)
    :header-rows: 1
 
    * - fault
@@ -421,8 +419,8 @@ below. The track pitch and the site width are taken from the kit's LEFs.
      - width 204.12 um, one 0.054 um site wider
      - ``outline``, ``gds``
 
-On the views of run 19 the check took 9 to 10 s, of which reading the DEF
-took 4.5 s and the GDS about 4 s, and the five faulty abstracts 46 s together. The check does not judge the layout itself
+On the views of run 25 the check took 10.1 s. On run 19's it took 9 to 10 s,
+of which reading the DEF took 4.5 s and the GDS about 4 s. The check does not judge the layout itself
 against the DEF (sign-off's DRC and LVS cover the layout), the pins' antenna
 data, which the abstract does not carry, or signal wiring on M9 beyond the
 layer names in the DEF's regular nets.
@@ -431,10 +429,12 @@ Outline and pins
 ----------------
 
 The outline is 204.066 x 306.180 um (62,481 um2) and the core is inset by
-1.08 um on every side (run 20). The macro is drawn in R0 with its origin at the
+1.08 um on every side (run 25). Release 1.3's abstract, ``sbm.lef``, is
+byte for byte release 1.2's (``make views-hashes``), so the outline, pins,
+straps and obstructions below are those of release 1.2. The macro is drawn in R0 with its origin at the
 lower left corner. Every signal pin is a stub at the edge, 0.192 um deep.
 
-.. list-table:: Signal pins, in macro coordinates (run 20)
+.. list-table:: Signal pins, in macro coordinates (run 25)
    :header-rows: 1
 
    * - side
@@ -482,14 +482,14 @@ The east pins follow the bit slices of the output register. Slice index
 ``i`` is ``sb_tdata[i]`` for ``i`` up to 663, then 664 ``sb_tuser``, 665
 ``sb_tlast``, 666 ``sb_tvalid`` and 667 ``sb_tready``. Index ``i`` lies in slice
 row ``i / 2``, and row ``r`` spans y = 150.660 + 0.27r to 150.930 + 0.27r um,
-with the even index below the odd one (run 20). Place the consumer of
+with the even index below the odd one (run 25). Place the consumer of
 ``sb_`` east of the macro, so that its 668 wires leave the edge in order.
 
 Supplies and keep-outs
 ----------------------
 
 ``VDD`` and ``VSS`` are the block's pins, and each is a set of vertical M9
-straps 1.6 um wide from y = 1.071 to 305.109 um (run 20):
+straps 1.6 um wide from y = 1.071 to 305.109 um (run 25):
 
 .. list-table::
    :header-rows: 1
@@ -530,35 +530,34 @@ with the same insertion delay from the PLL.
 The two trees inside are balanced against each other. The insertion delay is
 the mean clock arrival at the registers, which the port budgets count from.
 
-.. list-table:: Clock insertion delay inside the block, in ps (run 20)
+.. list-table:: Clock insertion delay inside the block, in ps (run 25)
    :header-rows: 1
 
    * - clock
      - SS
      - FF
    * - ``clk``, mean (least to most)
-     - 376.6 (340.0 to 414.5)
-     - 242.4 (212.7 to 278.6)
+     - 374.0 (334.6 to 433.8)
+     - 238.8 (212.1 to 300.4)
    * - ``reg_clk``, mean (least to most)
-     - 402.4 (391.7 to 409.2)
-     - 242.2 (233.6 to 248.7)
+     - 399.8 (394.2 to 409.0)
+     - 240.4 (235.4 to 249.9)
    * - ``reg_clk`` mean less ``clk`` mean
      - 25.8
-     - -0.2
+     - 1.6
 
 The figures come from ``scripts/report_clock.tcl`` on the final block with its
 extracted parasitics. Each corner's constraint files name one reference
 register for each clock, the one whose arrival lies nearest the mean at that
 corner (see `Mode constraints`_): for ``clk``,
-``u_eval_array/u_tmv_packer/point_mv0_q[22]`` at SS,
-``u_eval_array/g_entry[0].gradient_q[37]`` at TT and
-``u_eval_array/g_lane[0].u_lane/g_component[3].rounded_q[7]`` at FF, and for
-``reg_clk``, ``u_regfile/bresp_error_q`` at SS,
-``u_regfile/bank_poc_l1_q[13]`` at TT and ``u_regfile/bank_poc_l1_q[259]`` at
-FF. The sign-off run gives the clock arrival at TT as 290.0 ps for ``clk``
-and 301.4 ps for ``reg_clk``. The seven SRAMs hang on an
-early branch of ``clk``, 83.3 to 97.1 ps ahead of the registers' mean at SS
-and 45.8 to 61.1 ps at FF. These leads are
+``u_temporal/u_scale1/s4_carry[28]`` at SS,
+``u_eval_array/g_entry[1].gradient_q[140]`` at TT and
+``u_list_builder/g_inherit[2].left_cp[23]`` at FF, and for ``reg_clk``,
+``u_regfile/bank_poc_l1_q[195]`` at SS, ``u_regfile/bank_poc_l1_q[192]`` at
+TT and ``u_regfile/bank_poc_l1_q[266]`` at FF. The sign-off run gives the clock arrival at TT as 286.4 ps for ``clk``
+and 299.3 ps for ``reg_clk``. The seven SRAMs hang on an
+early branch of ``clk``, 88.8 to 100.4 ps ahead of the registers' mean at SS
+and 39.8 to 62.3 ps at FF. These leads are
 estimates, because the SRAMs' clock pins are timed with their typical views at
 every corner.
 
@@ -607,10 +606,11 @@ time, or you must allow for the difference.
      - 3,000 ps
 
 The budgets hold for inputs and outputs alike, with a hold budget of 0 ps
-against the same edge. In run 20's sign-off the block meets its part of
+against the same edge. In run 25's sign-off the block meets its part of
 every functional budget at SS, TT and FF. The least setup slack at SS is
-12.4 ps, and the least hold slack at FF is 0.24 ps, on the input path from
-``cmd_data[2]`` into the command skid entry. These slacks are the block's
+7.2 ps, between two registers, and the least hold slack at FF is 3.78 ps,
+on the input path from ``col_tdata[77]`` into the temporal unit's skid
+entry. These slacks are the block's
 own margin. Your side has no margin beyond the budgets, so your launching and
 capturing registers must meet them exactly as given.
 
@@ -658,7 +658,7 @@ testbench measures the cycles from a subblock merge or affine AMVP command's
 transfer on ``cmd_`` to its header beat's transfer on ``sb_``. These are
 measured figures, not limits.
 
-.. list-table:: Command-to-header latency in ``clk`` cycles (run 20 bench, RTL)
+.. list-table:: Command-to-header latency in ``clk`` cycles (run 25 bench, RTL)
    :header-rows: 1
 
    * - run of the bench
@@ -670,9 +670,9 @@ measured figures, not limits.
      - 209
      - 235
    * - ``directed``, input gaps, ``sb_tready`` high 75% of cycles
-     - 44
+     - 41
      - 228
-     - 469
+     - 514
 
 Every CU leaves one entry on ``tmv_`` for each 8x8 point that it covers. The
 entries of a regular CU that motion compensation refines with DMVR carry bit
@@ -686,17 +686,17 @@ Throughput
 
 The bench's ``workload`` run sends 384 8x8 subblock merge CUs in six 64x64
 CTUs with no gaps, and measures 14.73 cycles a CU between header beats
-(figure ``bench_cu8x8_cycles``, run 20, against the specification's 16). A
+(figure ``bench_cu8x8_cycles``, run 25, against the specification's 16). A
 128x128 affine CU takes 255 cycles from its header beat to its last beat
-(``bench_affine128_cycles``, run 20, against 1,024 / 4 lanes = 256), and so
+(``bench_affine128_cycles``, run 25, against 1,024 / 4 lanes = 256), and so
 does a 128x128 subblock merge CU that takes the SbTMVP candidate
-(``bench_sbtmvp128_cycles``, ``make test`` on commit 01374d0). Every CU type
+(``bench_sbtmvp128_cycles``, run 25). Every CU type
 expands at one 8x8 block a cycle with four lanes.
 
 An 8K picture at 60 frames/s has 60 x 33.75 = 2,025 CTUs of 128x128, so at 900
 MHz each CTU may take 900,000,000 / (60 x 2,025) = 7,407 cycles.
 
-.. list-table:: Cycles a 128x128 CTU (derived from run 20's bench figures)
+.. list-table:: Cycles a 128x128 CTU (derived from run 25's bench figures)
    :header-rows: 1
 
    * - CTU content
@@ -726,30 +726,30 @@ specification's figures of 3 mW for each 256x256, 1.5 mW for the 64x256 and
 power and drop figure here is an estimate. The parts are summed from the
 check's figures for each instance, grouped by cell.
 
-.. list-table:: Power at the sustained workload in mW, TT, 0.7 V, 25 C (run 20, estimate)
+.. list-table:: Power at the sustained workload in mW, TT, 0.7 V, 25 C (run 25, estimate)
    :header-rows: 1
 
    * - part
      - power
    * - total
-     - 66.87
+     - 67.52
    * - SRAM macros
      - 33.81
    * - clock network (tree buffers and clock gates)
-     - 15.22
+     - 15.61
    * - registers
-     - 12.94
+     - 13.17
    * - logic
-     - 4.91
+     - 4.94
    * - leakage of the standard cells, included above
      - 0.46
 
 Run 12 gave 61.63 mW at SS with the same check and the power corner set to
-SS; runs 18 to 20 were not measured at SS.
+SS; runs 18 to 25 were not measured at SS.
 
 The block's static IR drop is within 3% on each rail, the specification's
-share for this level: 2.12% (14.8 mV) on ``VDD`` and 2.38% (16.7 mV) on
-``VSS`` at the TT power, with ideal supplies at the M9 straps (run 20,
+share for this level: 2.63% (18.4 mV) on ``VDD`` and 2.50% (17.5 mV) on
+``VSS`` at the TT power, with ideal supplies at the M9 straps (run 25,
 estimate). The drops of the levels add, so the chip's budget
 must leave the block 3%, and your grid must hold its own drop to the M9
 straps within the rest.
@@ -761,28 +761,29 @@ The block has 16 scan chains, stitched by location. Chains 0 to 14 are on
 ``clk`` and chain 15 on ``reg_clk``, so no chain crosses a clock. The kit's
 scan flop has only an inverted output, so a chain of odd length inverts.
 
-.. list-table:: Chains (run 20)
+.. list-table:: Chains (run 25)
    :header-rows: 1
 
    * - chains
      - clock
      - flops each
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 5, 7, 10, 12
+   * - 0 to 13
      - ``clk``
-     - 1,185
-     - inverted
-   * - 1, 3, 4, 6, 8, 9, 11, 13, 14
-     - ``clk``
-     - 1,186
+     - 1,232
      - not inverted
+   * - 14
+     - ``clk``
+     - 1,233
+     - inverted
    * - 15
      - ``reg_clk``
      - 1,206
      - not inverted
 
-The chains hold 18,990 flops. The four flops of the two reset synchronizers
-are in no chain. A full load takes 1,206 shift cycles, 12.06 us at 100 MHz.
+The chains hold 19,687 flops. The four flops of the two reset synchronizers
+and the 170 spare flops are in no chain. A full load takes 1,233 shift
+cycles, 12.33 us at 100 MHz.
 
 To test, hold ``test_mode`` at 1 for the whole test. This bypasses both reset
 synchronizers, so ``rst_n`` and ``reg_rst_n`` act on the registers directly,
@@ -792,9 +793,10 @@ clock gates are open while ``scan_en`` is 1. The tester gets 3,000 ps of each
 10 ns cycle on every port, inputs and outputs alike. In functional operation
 hold ``scan_en``, ``test_mode`` and ``scan_in`` low.
 
-In run 20's sign-off every path of the scan mode holds at FF. The reset pins
-hold with 4.7 ps to spare, and the least hold slack is the 0.24 ps of the
-functional mode at ``cmd_data[2]``, which is not a scan path.
+In run 25's sign-off every path of the scan mode holds at FF. The reset pins
+hold with 7.9 ps to spare in the flow's report, and the least hold slack is
+the 3.78 ps of the functional mode at ``col_tdata[77]``, which is not a scan
+path.
 
 Spare cells and metal-only changes
 ----------------------------------
@@ -858,5 +860,5 @@ its ``sb_`` pins from your abstract back into the macro's coordinates and holds
 them to the same rows and order. It prints the side of your floorplan that the
 pins face and the direction of the slice order there (an MX copy, for example,
 runs north to south). It ends with ``check_slices: PASS``, or lists the faults
-and exits with status 1. On run 20's views it checks 668 pins and 2,148 flops
+and exits with status 1. On run 25's views it checks 668 pins and 2,148 flops
 and passes.

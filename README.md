@@ -8,107 +8,88 @@ the chosen model into 4x4 subblock vectors with the standard's bandwidth
 fallback. Affine AMVP CUs use only the expansion. The block is one flat ASAP7
 macro, `sbm`, with seven fakeram SRAMs, clocked at 900 MHz.
 
-![routed block, run 17](runs/sbm_routed.png)
+![routed block, run 25](runs/sbm_run25_routed.png)
 
-**Release 1.2 is commit aafff6b, signed off by run 20**
-(`runs/020-release-1.2.rst`). `make signoff SIGNOFF_FLAGS=--record` on a
-clean clone of that commit with an empty build folder, on a machine with
-47 GiB of memory and no swap file, ran every stage from synthesis to the GDS
-and the sign-off in one invocation (2 h 51 min). The floorplan, slice, design
-report, clock report, scan shift and four-state checks passed on its final
-database, the recording sign-off run ended `SIGNOFF PASS sbm` (28 groups
-passed, six not applicable), and `signoff run --release` on the same build
-ended `SIGNOFF PASS sbm` (29 passed) with the locked limits present.
-Run 20 rebuilt run 19's block file for file: the final
-netlist and DEF are equal as written, and the SPEF and GDS equal without the
-writers' dates (`make views-hashes`), so every figure of runs 17 to 19 below
-holds for the release. Hold at FF is met by 0.24 ps only, at an input port
-path.
+**Release 1.3 is commit 803dd1d, signed off by run 25**
+(`runs/025-release-1.3.rst`). `make signoff FLOW_THREADS=14 SIGNOFF_THREADS=8
+SIGNOFF_FLAGS=--record` on a clean clone of that commit with an empty build
+folder, on a machine with 47 GiB of memory and no swap file, ran every stage
+from synthesis to the GDS and the sign-off in one invocation (4 h 07 min: 3 h 34 min to the GDS, then 33 min of sign-off beside the own checks). The
+floorplan, slice, design report, clock report, scan shift, four-state and
+spare checks passed on its final database, the recording sign-off run ended
+`SIGNOFF PASS sbm` (28 groups passed, six not applicable), and `signoff run --release` on the same build
+ended `SIGNOFF PASS sbm` (29 passed) with the locked limits present. `make
+views` wrote the hand-off views and passed its three checks, and `make
+views-selftest` saw each check fail on its faulty copies.
 
-**The main line's block is not signed off.** Its RTL mends six faults at
-the ports that release 1.2's block has: tiled CTU orders hung the temporal
-unit, collocated entries sent while `CONTROL.enable` was 0 were dropped, an
-8,192-wide picture with 32x32 CTUs hung at its second CTU row, a late field
-of an ended picture of the same parity was used by the next picture, a P
-slice with its collocated picture in L1 got the wrong `tempMv`, and SbTMVP
-CUs expanded slower than one 8x8 block a cycle (287 cycles for a 128x128
-CU, now 255). The testbench's `temporal` and `sbtmvp128` runs failed on
-release 1.2's RTL and pass now. Run 24
-(`runs/024-frozen-outline-clock-slew.rst`), the release attempt of commit
-c4d869c, built every stage to the GDS in one invocation from an empty build folder in the outline frozen with the RTL,
-204.066 x 306.180 um, with release 1.2's pins and straps (starting
-utilization 53.56%), and its sign-off passed every group but `clocks`:
-setup +20.2 ps at SS, hold +4.3 ps at FF, die 62,481 um2, but seven
-register clock pins on one leaf net read up to 65.9 ps of clock slew at TT,
-over the specification's 60 ps. The clock tree stage had not split that
-74 um leaf, because a dummy load on it made it count as a branch; commit
-06e2b66 mends that rule, and a trial of it from run 24's placement to
-global routing split the leaf, left no leaf whose registers span over
-59.8 um, and read setup +7.5 ps at SS and no overflow. The mended flow has not yet been
-routed and signed off, so release 1.3 is not cut. Run 23
-(`runs/023-rtl-repairs-outline.rst`), the attempt before, failed only on
-its die area, because the floorplan had then sized the outline again from
-the netlist.
+Release 1.3 mends six faults at the ports that release 1.2's block has:
+tiled CTU orders hung the temporal unit, collocated entries sent while
+`CONTROL.enable` was 0 were dropped, an 8,192-wide picture with 32x32 CTUs
+hung at its second CTU row, a late field of an ended picture of the same
+parity was used by the next picture, a P slice with its collocated picture in
+L1 got the wrong `tempMv`, and SbTMVP CUs expanded slower than one 8x8 block
+a cycle (287 cycles for a 128x128 CU, now 255). The testbench's `temporal`
+and `sbtmvp128` runs fail on release 1.2's RTL and pass on release 1.3's.
+The layout is new, built from the RTL by the whole flow in the outline of
+release 1.2 (204.066 x 306.180 um, frozen with the RTL), with release 1.2's
+pins and supply straps. It also carries 85 groups of spare cells for later
+changes in metal alone, and its clock tree stage splits leaves whose
+registers span over 60 um. Runs 21 to 24 were the attempts before it: run 21
+failed only on clock slew at TT (65.9 ps on a leaf whose registers span
+63.5 um), run 22
+stopped in the cell ECO's window route (killed at 41.3 GB), run 23 failed
+only on die area, since its outline had been sized again from the netlist,
+and run 24 failed only on clock slew at TT (65.9 ps at one leaf that the tree
+stage had not split, because a dummy load made it count as a branch).
 
-Release 1.2 changes only the hand-off views against release 1.1 (commit
-761d550, run 18). Do not use release 1.1's timing models: they count the
-10 fF output load twice and give hold the late clock-to-output delays, up to
-306.5 ps too late at SS (`runs/019-views-check.rst`), and its one SDC a mode
-names a reference register that sign-off used at no corner. Release 1.2
-writes late and early timing models, and each mode's constraints once for
-each corner (`sbm_func_ss.sdc` and so on). `make views` checks the models
-against flat timing at every port, the abstract against the DEF and GDS,
-and each constraint file against the flow's constraints on the flat block,
-and `make views-selftest` sees each check fail on faulty copies.
-All three checks and the self-test passed on run 20's views.
-Release 1.0 (commit 7c58130, run 14) was not signed off.
+Release 1.2 (commit aafff6b, run 20, `runs/020-release-1.2.rst`) has the
+six faults; use release 1.3. Do not use release 1.1's timing models (commit
+761d550, run 18): they count the 10 fF output load twice and give hold the
+late clock-to-output delays, up to 306.5 ps too late at SS
+(`runs/019-views-check.rst`). Release 1.0 (commit 7c58130, run 14) was not
+signed off.
 
-Each figure below names the run that first measured it. Run 20 measured
-again every figure that its stage logs, own checks and sign-off report hold,
-and each was the same; the run time, the router's memory and DRC are given
-for run 20. The hold buffer classes (`scripts/hold_buffer_classes.tcl`) were
-not counted again on run 20's final netlist, which equals that of runs 17 to 19.
-The table is of release 1.2's block, whose RTL lacks the repairs above;
-only the SbTMVP row is measured on the main line's RTL. Run 24's record
-compares its sign-off figures with release 1.2's.
+Every figure below is run 25's unless another run is named. Figures of
+release 1.2's block are in run 20's record.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, WNS >= 0 | setup met in both modes at SS, TT and FF, +12.4 ps worst at SS | run 17 final, sign-off `slack` |
-| hold at SS, TT and FF | >= 0 | met in both modes: +0.24 ps at FF (`cmd_data[2]` to the command skid buffer), +4.5 ps at TT, +8.0 ps at SS | run 17 final, sign-off `slack` |
-| hold in scan mode at the reset pins | >= 0 | met: +18.7 ps at `u_core_reset/stage1_q` in the flow's report (run 12: -88.6 ps at SS) | run 17, sign-off `slack` and `6_4_eco_cells.log` |
-| setup at placement | WNS no worse than about -55 ps | +18.8 ps | run 17, `4_place.log` |
-| hold buffers and `clk` skew | reduced at their cause | 5,512 hold buffers (run 14: 5,060; run 12: 10,935): 1,443 on scan shift paths (run 12: 7,364), 1,364 functional `clk` to `clk`, 875 `reg_clk` to `clk`, 1,233 from input ports, 590 serving several classes, none in front of an SRAM input; `clk` spreads 74.5 ps at SS and 65.9 ps at FF over the whole tree (run 14: 96.1 and 80.8 ps) | run 17 final, `scripts/hold_buffer_classes.tcl`, `scripts/report_clock.tcl` |
-| SRAM clocks ahead of the registers | at most 150 ps at SS, 36 to 140 ps at FF (`doc/plan.rst`) | 83.3 to 97.1 ps at SS, 45.8 to 61.1 ps at FF, all 14 checks pass; no hold buffer in front of an SRAM input (run 12: 228) | run 17 final, `scripts/report_clock.tcl` |
-| `reg_clk` tree balanced against `clk` | balanced | `reg_clk` mean 402.4 ps within `clk`'s 340.0 to 414.5 ps at SS, 242.2 ps within 212.7 to 278.6 ps at FF | run 17 final, `scripts/report_clock.tcl` |
-| clock slew at TT | at most 60 ps | 55.4 ps worst (`u_temporal/st_cur_diff0[6]`), 0 of 18,994 register clock pins over (run 14: 93.3 ps) | run 17 final, sign-off `clocks` |
-| sustained 8x8 subblock merge CUs | at most 16.0 cycles a CU | 14.73 | run 17, bench `workload` |
-| 128x128 affine CU | 1,024/`LANES` = 256 cycles | 255 | run 17, bench `affine128` |
-| 128x128 SbTMVP CU | 1,024/`LANES` = 256 cycles | 255 on the main line's RTL (release 1.2's RTL: 287); the bench also holds 64x64 and 32x32 SbTMVP CUs to 64 and 16 cycles | runs 23 and 24, sign-off `goals` (commits e8155c3 and c4d869c) |
-| SLVT share | at most 35% of cells | 19.24% of logic cells | run 17 final, `scripts/report_design.tcl` |
-| outline | 1.5 times as tall as wide, at most 62,500 um2 | 204.066 x 306.180 um (1.5004, 62,481 um2) | run 17, `scripts/report_design.tcl`, sign-off `goals` |
-| starting utilization | 53% after the scan swap | 52.99% | run 17, `scripts/report_design.tcl` |
-| signal layers | M1 to M7, supply on M8 and M9 | no overflow on M2 to M7, clock nets on M4 to M7, no net above M7 | run 17, `6_1_global_route.log`, sign-off `routing` |
-| slice check | every sliced flop in its column, east pins in slice order | PASS on the final block and on the hand-off DEF (2,148 sliced flops, 668 pins) | run 17 final, `scripts/check_slices.tcl`, `make views` |
-| scan chains | 16 chains stitched by location | 18,990 scan flops in 16 chains of 1,185 to 1,206; the shift simulation passes through all 16 on the final netlist | run 17 final, `scripts/check_floorplan.tcl`, `scripts/scan_shift_sim.py` |
-| four-state reset | no control output unknown after reset | PASS on the final netlist | run 17 final, `scripts/four_state_sim.py` |
-| cells | about 145,000 synthesized (the customer's estimate was about 50,000), at most 290,000 | 143,586 after synthesis, 149,913 logic cells placed before fill | run 17, sign-off `size` |
-| detailed routing | no router markers | 0 after five iterations (35,936, 3,493, 1,773, 64, 0), 42 min at 14 threads; the cell ECO's 112 nets routed to 0 markers, every other net's wires unchanged | run 20 (run 17: 40 min) |
-| run time of `make signoff` | well inside a session, about 5 h | 2 h 21 min of stages from an empty build folder to the GDS (8,478 s), and 29 min of sign-off beside the own checks: 2 h 51 min in all, a CI run sharing the cores during the cell ECO | run 20, `build/flow/stage_times.log` |
-| router memory | under 40 GB with no swap | 37.5 GiB (39,310,884 kB; the router's own peak 38,390 MB) at 14 threads with no swap file, which is 40.3 GB in decimal units, 0.3 GB over in those units (run 17: 37.0 GiB, 39.8 GB); the cell ECO's window routes 18.1 GiB. Run 16: 47.7 GB with a swap file | run 20, `6_2_route.log`, `stage_times.log` |
-| logic and gate simulation | equivalence, RTL comparison, structure, crossings, gate simulation pass | all pass on the final netlist | run 17 final, sign-off |
-| electrical | slew, capacitance and fanout within limits | PASS: no pin over 0.32 ns at any corner (worst 0.317 ns at SS) | run 17 final, sign-off `electrical` |
-| static IR drop | within 3% per rail | VDD 2.12%, VSS 2.38%, supplies ideal at the M9 pins | run 17 final, sign-off `ir` |
-| DRC | clean | sign-off `drc` passes on its draw of 131 of 651 windows and on eight more draws (seeds 5 to 12), 443 windows in all; 36,067 to 39,167 markers a draw in 17 rules that the command does not judge | run 20 final |
-| LVS | clean | sign-off `lvs` passes; the kit has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted | run 17 final |
-| antennas | clean | 0 violations after detailed routing; the kit has no antenna rules, so sign-off's `antenna` is not applicable | run 17 |
-| testbench | passes | 14 of 14 bench items | run 17, sign-off `bench` |
-| coverage | 90% lines and branches | 99.6% lines (2,486 of 2,496) and 98.7% branches (1,539 of 1,559) | run 17, sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 control | 29 of 30 caught (one set aside), 18 of 20 control caught (one more proved equivalent) | run 17, sign-off `mutants` |
+| core clock at SS, 0.63 V, 100 C, 5% OCV | 1.111 ns, WNS >= 0 | setup met in both modes at SS, TT and FF, +7.2 ps worst at SS (`u_eval_array/g_setup_select[1].select_q` to `u_eval_array/g_entry[0].base_q[127]`) | run 25 final, sign-off `slack` |
+| hold at SS, TT and FF | >= 0 | met in both modes: +3.78 ps at FF (`col_tdata[77]` to the temporal unit's skid entry`), +8.5 ps at TT, +9.1 ps at SS | run 25 final, sign-off `slack` |
+| hold in scan mode at the reset pins | >= 0 | met: +7.9 ps at `u_reg_reset/stage1_q` in the flow's report (run 12: -88.6 ps at SS) | run 25, `6_4_eco_cells.log` |
+| setup at placement | WNS no worse than about -55 ps | +17.1 ps | run 25, `4_place.log` |
+| hold buffers and `clk` skew | reduced at their cause | 4,894 hold buffers (release 1.2: 5,512; run 12: 10,935): 1,572 on scan shift paths, 1,591 functional `clk` to `clk`, 59 `reg_clk` to `clk`, 1,012 from input ports, 339 on paths into SRAM inputs (79 of them directly in front of one, release 1.2: none), 317 serving several classes, 4 on no hold path; `clk` spreads 99.2 ps at SS and 88.3 ps at FF over the whole tree (release 1.2: 74.5 and 65.9 ps) | run 25 final, `scripts/hold_buffer_classes.tcl`, `scripts/report_clock.tcl` |
+| SRAM clocks ahead of the registers | at most 150 ps at SS, 36 to 140 ps at FF (`doc/plan.rst`) | 88.8 to 100.4 ps at SS, 39.8 to 62.3 ps at FF, all 14 checks pass | run 25 final, `scripts/report_clock.tcl` |
+| `reg_clk` tree balanced against `clk` | balanced | `reg_clk` mean 399.8 ps within `clk`'s 334.6 to 433.8 ps at SS, 240.4 ps within 212.1 to 300.4 ps at FF | run 25 final, `scripts/report_clock.tcl` |
+| clock slew at TT | at most 60 ps | 53.6 ps worst (`u_temporal/st_cur_diff0[6]`), 0 of 19,861 register clock pins over (run 24: 65.9 ps); clock gates' clock pins are not judged (see the open list) | run 25 final, sign-off `clocks` |
+| sustained 8x8 subblock merge CUs | at most 16.0 cycles a CU | 14.73 | run 25, bench `workload` |
+| 128x128 affine CU | 1,024/`LANES` = 256 cycles | 255 | run 25, bench `affine128` |
+| 128x128 SbTMVP CU | 1,024/`LANES` = 256 cycles | 255 (release 1.2: 287); the bench also holds 64x64 and 32x32 SbTMVP CUs to 64 and 16 cycles | run 25, bench `sbtmvp128` |
+| SLVT share | at most 35% of cells | 18.58% of logic cells | run 25 final, `scripts/report_design.tcl` |
+| outline | 1.5 times as tall as wide, at most 62,500 um2 | 204.066 x 306.180 um (1.5004, 62,481 um2), frozen with the RTL | run 25, `scripts/report_design.tcl`, sign-off `goals` |
+| starting utilization | 53% after the scan swap | 53.56%: the repairs came after the outline was frozen at 52.99% (release 1.2) | run 25, `scripts/report_design.tcl` |
+| signal layers | M1 to M7, supply on M8 and M9 | no overflow on M2 to M7, no net above M7 | run 25, `6_1_global_route.log`, sign-off `routing` |
+| slice check | every sliced flop in its column, east pins in slice order | PASS on the final block and on the hand-off DEF (2,148 sliced flops, 668 pins) | run 25 final, `scripts/check_slices.tcl`, `make views` |
+| scan chains | 16 chains stitched by location | 19,687 scan flops in 16 chains: 15 of 1,232 or 1,233 on `clk`, 1,206 on `reg_clk`; the shift simulation passes through all 16 on the final netlist | run 25 final, `scripts/check_floorplan.tcl`, `scripts/scan_shift_sim.py` |
+| four-state reset | no control output unknown after reset | PASS on the final netlist | run 25 final, `scripts/four_state_sim.py` |
+| cells | about 145,000 synthesized (the customer's estimate was about 50,000), at most 290,000 | 144,970 after synthesis, 152,449 logic cells placed before fill | run 25, sign-off `size` |
+| spare cells | the specification's grid (Floorplan, Spare cells) | 85 groups, 1,275 cells, all tied, off the chains (`scripts/check_spares.tcl` PASS on 8 rules) | run 25 final |
+| detailed routing | no router markers | 0 after six iterations (36,522, 3,875, 1,949, 49, 4, 0), 52 min at 14 threads; the cell ECO's window routes of 283 and 12 nets ended with 0 markers, every other net's wires unchanged | run 25 |
+| run time of `make signoff` | well inside a session, about 5 h | 3 h 34 min from an empty build folder to the GDS (12,759 s of stages), and 33 min of sign-off beside the own checks: 4 h 07 min in all, nothing else on the machine until the GDS | run 25, `build/flow/stage_times.log` |
+| router memory | under 40 GB with no swap | 37.5 GiB (39,300,940 kB; the router's own peak 38,380 MB) at 14 threads with no swap file, which is 40.2 GB in decimal units, 0.2 GB over in those units; the cell ECO's window routes 31.7 GiB (34.0 GB). Run 16: 47.7 GB with a swap file | run 25, `6_2_route.log`, `stage_times.log` |
+| logic and gate simulation | equivalence, RTL comparison, structure, crossings, gate simulation pass | all pass on the final netlist | run 25 final, sign-off |
+| electrical | slew, capacitance and fanout within limits | PASS: no pin over 0.32 ns at any corner (worst 0.311 ns at SS) | run 25 final, sign-off `electrical` |
+| static IR drop | within 3% per rail | VDD 2.63%, VSS 2.50%, supplies ideal at the M9 pins | run 25 final, sign-off `ir` |
+| DRC | clean | sign-off `drc` passes on its draw of 131 of 651 windows and on four more draws (seeds 5 to 8), 371 windows in all; 37,143 to 39,748 markers a draw in 16 or 17 rules that the command does not judge | run 25 final |
+| LVS | clean | sign-off `lvs` passes; the kit has no LVS deck, so metal and vias were traced to the cells' pins and no device was extracted | run 25 final |
+| antennas | clean | 0 violations after detailed routing; the kit has no antenna rules, so sign-off's `antenna` is not applicable | run 25 |
+| testbench | passes | 16 of 16 bench items | run 25, sign-off `bench` |
+| coverage | 90% lines and branches | 99.69% lines (2,556 of 2,564) and 98.88% branches (1,586 of 1,604) | run 25, sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 control | 29 of 30 caught (one set aside), 18 of 20 control caught (one more proved equivalent) | run 25, sign-off `mutants` |
 
-The bench, coverage and mutant figures come from the sign-off run of run 17
-on RTL commit 3f3a968 (with the `LANES` check of 6ca399b); the own checks
-ran beside it (`make signoff`). Every figure that rests on the SRAMs is an
+The bench, coverage and mutant figures come from run 25's recording sign-off
+run on the release commit; the own checks ran beside it (`make signoff`).
+Every figure that rests on the SRAMs is an
 estimate, because the fakeram views have typical timing only and
 `fakeram7_64x256` ships no model. Of the three mutants that survive, one is
 proved equivalent and the premises of the other two are asserted in every
@@ -127,14 +108,15 @@ along every rail, made up most of what the router's workers hold, and with
 the cuts at 0.54 um it peaked at 37.0 GiB.
 
 The customer's estimate was about 50,000 cells. The block synthesizes to
-about 145,000 at `LANES` = 4 (143,586 in run 14, counting the seven SRAM
+about 145,000 at `LANES` = 4 (144,970 in run 25, counting the seven SRAM
 macros), about three times the estimate. Of those cells, 87% are logic, much
 of it arithmetic (the two extrapolation engines take 22,313 cells and the two
-POC scalers 9,452), and the 18,994 flip-flops hold wide values such as 108-bit
-control point sets and the 664-bit output beat with its skid entry. The
-Cell count section of `doc/plan.rst` breaks the total down by unit, and its
-rows add up to it. The specification's size limit is 290,000 cells, twice the
-synthesized size.
+POC scalers 9,452 in release 1.2's netlist), and the 19,691 flip-flops hold
+wide values such as 108-bit control point sets and the 664-bit output beat
+with its skid entry. The Cell count section of `doc/plan.rst` breaks release
+1.2's RTL down by unit (143,586 cells, run 14), and its rows add up to that;
+release 1.3's repairs add 1,384 cells, which it does not break down. The
+specification's size limit is 290,000 cells, twice the synthesized size.
 
 `LANES` builds one to four lanes; any other value stops elaboration with an
 error. The specification allows two to six lanes, so five and six are a
@@ -146,14 +128,14 @@ message, as it did before.
 The bench's `workload` run measures 14.73 cycles a sustained 8x8 subblock
 merge CU (`bench_cu8x8_cycles`, against the specification's 16), and one
 128x128 affine CU takes 255 cycles (`bench_affine128_cycles`, against 256).
-On the main line's RTL a 128x128 subblock merge CU that takes the SbTMVP
-candidate also takes 255 (`bench_sbtmvp128_cycles`), so every CU type
+A 128x128 subblock merge CU that takes the SbTMVP candidate also takes 255
+(`bench_sbtmvp128_cycles`; 287 on release 1.2's RTL), so every CU type
 expands at one 8x8 block a cycle with four lanes.
 An 8K picture at 60 frames/s has 2,025 CTUs of 128x128, so at 900 MHz each
 CTU may take 7,407 cycles. A CTU of 256 such 8x8 CUs takes about 3,771
 cycles (51% of the budget), and a 128x128 affine CU 255 (3.4%). The block
-draws 66.9 mW at TT at the sustained workload (sign-off `power`, run 17
-final, as in run 14; an estimate because the SRAMs' power comes from their typical views
+draws 67.5 mW at TT at the sustained workload (sign-off `power`, run 25
+final; an estimate because the SRAMs' power comes from their typical views
 and the specification's figures). `doc/integration.rst` gives the
 breakdown.
 
@@ -169,18 +151,14 @@ the SRAM clock leads, global and detailed routing with no marker with no
 swap file, the threshold-voltage ECO and the
 cell ECO that routes only the nets it touches, slew, LVS, DRC on the deck's
 windows, IR drop, the GDS, the own checks (floorplan, slices, design report,
-clock report, scan shift and four-state simulations), CI, and `SIGNOFF PASS
-sbm` on runs 17 to 20, among them run 18 (release 1.1) and run 20 (release 1.2).
+clock report, scan shift and four-state simulations, spares), CI, the six
+faults at the ports mended in the RTL and in the layout, the hand-off views
+and their checks, and `SIGNOFF PASS sbm` on runs 17 to 20 and 25, among them
+run 18 (release 1.1), run 20 (release 1.2) and run 25 (release 1.3).
 
-Open (`signoff/pending` holds two rows, `views` and `layout`; every figure
-is from run 20 unless another run is named):
+Open (`signoff/pending` holds one row, `views`; every figure is from run 25
+unless another run is named):
 
-- The main line's RTL, which mends six faults at the ports, has no signed-off
-  layout (the `layout` row). Run 24's sign-off, in the frozen outline,
-  failed only on clock slew at TT: 65.9 ps at seven register clock pins of
-  one leaf that the tree stage had not split, against 60 ps. Commit 06e2b66
-  mends the rule that missed it; that flow has been run only to global
-  routing. Release 1.2's macro has the six faults.
 - In the frozen outline the repaired RTL starts at 53.56% utilization, 0.56
   points over the 53% that sized the outline at RTL freeze, because the
   specification's die area joined the limits at the freeze and the repairs
@@ -188,44 +166,41 @@ is from run 20 unless another run is named):
 - No sign-off item judges the hand-off views: `signoff` 1.6d judges a
   block's Liberty and LEF only at a top that uses it as a macro, and this
   project has no top (a `tool:` row of `signoff/pending`, tried again for
-  release 1.2). `make views` checks them itself and passed on run 20: the
+  release 1.3). `make views` checks them itself and passed on run 25: the
   timing models against flat timing at every port at SS, TT and FF, the
   abstract against the DEF and GDS, and each mode's constraints of each
   corner against the flow's constraints at every port, register input and
   clock. No check judges the models under other loads and slews than the
   check's, or the GDS's drawn geometry against the DEF beyond the pins and
   the outline. The late models stay optimistic at outputs by what the load
-  adds to the port wire, up to 6.4 ps at `scan_out[0]` with 10 fF. The mode
+  adds to the port wire, up to 10.0 ps at `axil_rdata[2]`, whose port wire is long, and 7.0 ps at `scan_out[0]` with 10 fF. The mode
   constraint check compares worst slacks and disabled arcs, not every path.
-- Hold at FF is met by 0.24 ps at the `cmd_data[2]` input path, where the
-  flow's own extracted timing read +0.6 ps; a change anywhere in the flow
-  can turn it. The cell ECO's hold margin came down from 5 ps to 3.5 ps to
-  stay within its cap of 60 endpoints.
-- The hold repair after the clock tree stops at -29.9 ps at FF
-  (`RSZ-0064`) in release 1.2's run; the repair on routed estimates then
-  meets its margin. On the main line's RTL it ends at +5.0 ps (run 23) and
-  +4.1 ps (run 24).
-- The router peaked at 37.5 GiB, which is 40.3 GB in decimal units, 0.3 GB
-  over the 40 GB target in those units (run 17: 39.8 GB). Why its workers
-  hold 15 GB more on the routed flow's global route than on a global route
-  of the placement without a clock tree was not found
-  (`runs/017-router-memory.rst`). On the main line's RTL it
-  peaked at 39,639,144 kB (40.6 GB) in run 23 and 39,844,964 kB (40.8 GB)
-  in run 24. A window route of the cell ECO over a few hundred nets takes
-  18 to 26 minutes, mostly in the router's first iterations over the whole
-  die, at up to 34.0 GB (run 23); run 24's first pass needed three such
-  routes (5,299 s in all, 32.5 GB peak), and its second pass two routes of
-  14 and 16 nets at about 8 GB.
-- Sign-off judges clock slew at register clock pins only. In run 24 a
-  timing session at TT read 108.7 and 71.2 ps at the clock pins of two
-  clock gates on `clknet_leaf_13_clk`; they are not mended.
-- In run 24, 79 hold buffers stand directly in front of 79 of the 1,476
-  SRAM inputs (run 23: none), where the SRAM clocks lead the registers' mean
-  by as little as 38.0 ps at FF.
+- Setup at SS is met by 7.2 ps and hold at FF by 3.78 ps, at the
+  `col_tdata[77]` input path. The cell ECO's hold margin is 5.5 ps on the
+  flow's extraction; after the first pass's window route the flow read
+  +1.4 ps at FF, and the second pass brought it to +3.9 ps.
+- Sign-off judges clock slew at register clock pins only. A timing session
+  at TT on the routed block before the cell ECO read 123.8 and 74.3 ps at the
+  clock pins of the clock gates `u_linebuf/u_issue_gate/u_icg` and
+  `u_ctrl/u_slice_gate/u_icg`, which hang on one long net of the `clk`
+  tree (`clknet_leaf_13_clk`, about 170 um north and 50 um west of its
+  driver) with the SRAM branch's buffer; they are not mended. Run 24 read
+  108.7 and 71.2 ps there.
+- 79 hold buffers stand directly in front of 79 of the 1,476 SRAM inputs
+  (release 1.2: none), where the SRAM clocks lead the registers' mean by as
+  little as 39.8 ps at FF.
+- The router peaked at 37.5 GiB (39,300,940 kB), which is 40.2 GB in decimal
+  units, 0.2 GB over the 40 GB target in those units (run 17: 39.8 GB; run
+  24: 40.8 GB). Why its workers hold 15 GB more on the routed flow's global
+  route than on a global route of the placement without a clock tree was not
+  found (`runs/017-router-memory.rst`). The cell ECO's window route over a
+  few hundred nets takes about 25 minutes, mostly in the router's first
+  iterations over the whole die, at up to 34.0 GB; run 25's first pass
+  needed two such routes (4,306 s in all).
 - `LANES` of 5 and 6, which the specification allows, stop elaboration.
-- DRC: the sign-off draw and eight more (seeds 5 to 12) of the release GDS
-  passed and cover 443 of the die's 651 windows of 10 um; the other 208 were
-  not checked (`runs/020-release-1.2.rst`, `scripts/drc_windows.py`).
+- DRC: the sign-off draw and four more (seeds 5 to 8) of the release GDS
+  passed and cover 371 of the die's 651 windows of 10 um; the other 280 were
+  not checked (`runs/025-release-1.3.rst`, `scripts/drc_windows.py`).
 - Of the three surviving mutants only the `sbm_mv_compress` one is proved
   equivalent (`make prove-mv-compress`). The premises that keep the
   list-builder and line-buffer ones invisible are asserted over the twelve bench
@@ -278,7 +253,9 @@ command, an empty HOME and `CI_THREADS=14`, CI passed in 7.7 minutes (`make
 ci-flow` 464 s, the test command 194 s). On a clean clone of commit aafff6b, the
 release 1.2 commit, with `CI_THREADS=6` while the release run's cell ECO used
 14 threads, CI passed in 11.1 minutes (`make ci-flow` 668 s, the test
-command 373 s).
+command 373 s). On a clean clone of commit 803dd1d, the release 1.3 commit, with an
+empty HOME and `CI_THREADS=14` on an otherwise idle machine, CI passed in
+10.1 minutes (`make ci-flow` 594 s, the test command 246 s).
 
 ## Layout of the repository
 
